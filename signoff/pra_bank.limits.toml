@@ -1,0 +1,32 @@
+# pra_bank: occupancy bank partition, eight instances in pra_top
+kind = "block"
+kit = "asap7"
+
+# planned 20,000 cells; the ceiling allows for synthesis settings
+cells = 40000
+
+# static drop per rail: 1% of the 3% budget, the rest is the top's
+[limits]
+ir_drop_pct = 1.0
+
+# partitions route M1 to M6
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power is an estimate
+[power]
+macro_mw.fakeram_256x128 = 6.0
+
+# core clock, 937.5 MHz, at the SS corner with 5% OCV
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.06667
+uncertainty_ns = [0.010, 0.032]
+
+# scan shift clock, 100 MHz, on the same clock pin
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
