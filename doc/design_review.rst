@@ -1,0 +1,177 @@
+============================
+Quzhou-PRA design review
+============================
+
+.. sectnum::
+   :suffix: .
+
+Review table
+============
+
+The plan of Quzhou-PRA was reviewed before any design work by readers who had
+only the requirements and the plan, and who worked concrete cases through it.
+Each finding below was shown with a failing case, and the plan was fixed. Rows
+DR-1 to DR-13 are the findings of the review of the plan. Rows DR-14 to DR-16
+are later cases against the plan that led to its amendments A, B and C, which
+the Quzhou-PRA specification includes. Findings of the review of the amendments
+follow as further rows.
+
+The rows are given in the following table. The last column names the
+testbench run, Murphi model or layout run that covers each row. The runs are
+described in the Quzhou-PRA specification, section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A request with the same tuple as another, taken three cycles after it,
+       matched the write buffer before the first commit arrived and was decided
+       outside a three-cycle winner table, so one port was granted twice.
+     - serious
+     - Visibility is defined at the cycle-4 match, which also covers the
+       commit input register. W = 4, plus 2 per pair of register stations,
+       derived in the Quzhou-PRA specification, section 3.2.
+     - races run (same-tuple pairs 1 to 8 cycles apart on both lanes, no port
+       granted twice), ``model/pipeline.m``
+   * - DR-2
+     - A release-pair hold or an almost-full stop held issue while ready still
+       counted only grant places. A further request overwrote a held one, its
+       grant place leaked, and the lane deadlocked once all places had leaked.
+     - serious
+     - Two-entry skid register per lane. Ready requires a free skid entry and
+       a reserved grant place.
+     - races run (release pairs colliding in each cycle, tuples chosen to fill
+       one bank's write buffer, one grant per tag)
+   * - DR-3
+     - After a key write in mid-traffic, a tuple claimed under the old key
+       hashed to another bucket, was granted a second time, and its release
+       returned not found for ever.
+     - serious
+     - Key and port range are writable only while the slice is disabled, and
+       refused otherwise. Enabling reruns the SRAM clear.
+     - ring run (key write in mid-traffic, then repeats and releases of earlier
+       tuples)
+   * - DR-4
+     - With lane 1's release held, a stream of colliding lane 0 releases kept
+       lane 1 waiting without bound, and a younger lane 0 allocation of the same
+       tuple was decided before the older held release.
+     - serious
+     - On a release collision both lanes hold their next request for one
+       cycle, so the lanes stay paired by age.
+     - races run (lane 0 release stream against a held lane 1 release, and a
+       same-tuple allocation behind a held release, with the wait bounded),
+       ``model/protocol.m``
+   * - DR-5
+     - The protocol was hashed, so a UDP allocation could be granted a public
+       address, port and destination already granted to TCP.
+     - serious
+     - Bucket and fingerprint cover the public address index, the public port
+       and the destination address and port. The protocol is carried only.
+     - directed run (TCP then UDP on one tuple and seed)
+   * - DR-6
+     - Two releases of one claim a cycle apart both read the slot as valid
+       before the first free landed, both returned released, and the
+       occupancy counter fell below the true count.
+     - serious
+     - The winner table records each decision with its opcode and slot, and
+       its youngest matching entry overrides the probe, so a pending free turns
+       a later release into not found.
+     - races run (double releases 0 to W + 1 cycles apart, same lane and
+       across lanes, after claims in flight and landed), ``model/pipeline.m``
+   * - DR-7
+     - A core reset cleared the held read data while the acknowledge was still
+       crossing, and the ring completed the read with value 0 and good status.
+     - serious
+     - The held read data register is outside the core reset. The Quzhou-PRA
+       interface specification, section 9.1, states what a read cut by a core
+       reset returns.
+     - resets run (four-state ring read with ``rst_n`` asserted at every core
+       cycle from 2 before the acknowledge to 3 ring cycles after it)
+   * - DR-8
+     - The registered ready stayed high through the synchronizer cycles, and a
+       request was taken into registers that were in reset.
+     - serious
+     - ``req*_ready`` and ``gnt*_valid`` are forced low by the synchronized
+       reset. Requests taken in the synchronizer cycles are dropped without a
+       grant, as specified.
+     - resets run (``rst_n`` in mid-traffic at every phase with valid held
+       high, tags counted against grants)
+   * - DR-9
+     - At the spine edge the north corridor carried the probes and full commits
+       of four banks, 452 wires against 583 tracks in 16 um, before the ring,
+       scan, clock trunk and via stacks.
+     - serious
+     - Commits enter the banks on the south edge and name their probe by a
+       tag. Both corridors are 14 um. The Quzhou-PRA specification, section
+       5.4, keeps the count of wires against tracks.
+     - trial global route of the top with the bank abstracts, overflow per
+       corridor
+   * - DR-10
+     - With the grant registers at the end of a 550 ps tree, the 430 ps output
+       budget missed by about 57 ps, and the request inputs missed hold.
+     - serious
+     - Request and grant registers sit next to their pins and are clocked
+       within 30 ps of the mean arrival. The skew limit is split as 40 ps
+       between banks, 40 ps inside a bank and 20 ps between spine and banks.
+     - flat timing across both levels at SS and FF with parasitics, setup and
+       hold on ``req*`` and ``gnt*``, with the per-instance clock table
+   * - DR-11
+     - Counted from transfer to transfer, the plan had one spare cycle against
+       the 10-cycle limit, not two, and a pair of register stations costs two.
+     - minor
+     - A grant bypasses the empty queue, which gives 8 cycles. The plan allows
+       one station pair at most.
+     - directed run (single request on an idle slice, grant within 10 edges)
+   * - DR-12
+     - A bank of 118 x 140 um gave 52.2% utilization, and eight banks overran a
+       strip of 1,032 um.
+     - minor
+     - Bank 114 x 140 um (54.0%), strip 1,008 x 168 um.
+     - floorplan check script (utilization, aspect, channel widths)
+   * - DR-13
+     - With banks of 24,000 cells, choosing the bank count on cells alone gave
+       six banks and 160,000 cells, leaving 24 SRAMs and 49,152 claims against
+       the 32 SRAMs of the scope, with nothing in timing or floorplan forcing
+       it.
+     - minor
+     - The bank count is chosen on cells and SRAMs together, and the
+       first-synthesis run record gives the reason.
+     - first-synthesis run record (cells, SRAMs, claim capacity)
+   * - DR-14
+     - With both lanes allocating in each cycle into empty banks, lane 1's
+       candidate in a bank fell in the SRAM of lane 0's candidate with another
+       row in about one case in four. Lane 0 kept the SRAM, so lane 1 lost two
+       of its eight candidates on average and tried fewer than six ports in
+       about one request in three.
+     - serious
+     - Amendment A. Lane 0 takes one half of the port space and lane 1 the
+       other in each cycle, and the half selects the SRAM pair, so allocations
+       never collide with allocations.
+     - empty_banks run (no refusal and no dropped candidate)
+   * - DR-15
+     - Writing the enable reran the clear at once. Grants still queued behind
+       a low ``gnt*_ready`` were delivered after the clear had erased their
+       claims, so the session engine held ports that the slice could grant
+       again.
+     - serious
+     - Amendment B. The enable sequence holds the lanes and waits until the
+       pipeline, all write buffers and commit registers and both grant queues
+       are empty before it starts the clear.
+     - ring run (enable with grants queued and ``gnt*_ready`` low, all grants
+       of the old claims transferred before the lanes reopen)
+   * - DR-16
+     - An answer sent as a frame of its own met a frame forwarded from the
+       previous slice in the same ring cycles, so the node had to buffer or
+       drop one of them.
+     - serious
+     - Amendment C. The addressed slice answers in place, in the status and
+       read data symbols of the same frame, with a fixed forwarding delay of
+       two ring cycles and eight wait symbols to cover the crossing.
+     - ring run (back-to-back frames to this slice and to others, one idle
+       symbol apart, forwarded unchanged and answered in place)
