@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------------
+# top.mk  pra_top synthesis, floorplan, placement and trial route
+# ----------------------------------------------------------------------------
+# Included by the Makefile after tools/tools.mk. Stages rerun only when the
+# content of an input changes, as for the bank.
+
+.PHONY: synth-top floorplan-top place-top groute-top corridors-top corridors-bad early-top clean-top
+
+TOP          := pra_top
+TOP_BUILD    := build/$(TOP)
+TOP_SDC      := $(wildcard constraints/$(TOP)_*.sdc)
+TOP_RTL      ?= $(wildcard rtl/*.v)
+TOP_SETUP    := flow/$(TOP)/setup.tcl
+BANK_VIEWS   ?= build/pra_bank/views
+BANK_LEF     := $(BANK_VIEWS)/pra_bank.lef
+BANK_LIBS    := $(BANK_VIEWS)/pra_bank_SS.lib $(BANK_VIEWS)/pra_bank_FF.lib $(BANK_VIEWS)/pra_bank_TT.lib
+TOP_COMMON   := flow/lib/platform.tcl flow/lib/common.tcl tools/tools.mk flow/$(TOP)/top.mk \
+                $(TOP_SETUP) $(BANK_LEF) $(BANK_LIBS)
+export BANK_VIEWS
+
+# The top's runs take six threads, as they share the machine with the bank's.
+$(TOP_BUILD)/%: SYNTH_THREADS := 6
+$(TOP_BUILD)/%: PNR_THREADS   := 6
+
+top_layout = $(call layout,$(TOP),$(TOP_BUILD),$(1),$(2))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The banks stay black boxes; the layout links them to their abstract.
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl flow/lib/platform.tcl tools/tools.mk
+
+$(TOP_BUILD)/1_synth.stamp: $(TOP_SYNTH_IN) FORCE
+	$(call stamp,$(TOP_SYNTH_IN))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
+	@echo "synthesis: $(TOP)"
+	@mkdir -p $(TOP_BUILD)/logs
+	@DESIGN=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_OUT=$(TOP_BUILD) \
+	    THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth_top.tcl > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -n 30 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/1_synth.summary.rpt
+
+synth-top: $(TOP_BUILD)/1_synth.v
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+TOP_FLOORPLAN_IN := $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(TOP_COMMON) flow/lib/floorplan.tcl \
+                    flow/$(TOP)/floorplan.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/pdn.tcl
+
+$(TOP_BUILD)/2_floorplan.stamp: $(TOP_FLOORPLAN_IN) FORCE
+	$(call stamp,$(TOP_FLOORPLAN_IN))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
+	@echo "floorplan: $(TOP)"
+	@NETLIST=$(TOP_BUILD)/1_synth.v $(call top_layout,flow/lib/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
+	@grep '^floorplan:' $(TOP_BUILD)/logs/2_floorplan.log
+
+floorplan-top: $(TOP_BUILD)/2_floorplan.odb
+
+# ============================================================================
+# Scan swap, global and detailed placement
+# ============================================================================
+TOP_SCAN_IN   := $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC) $(TOP_COMMON) flow/lib/scan_swap.tcl
+TOP_GLOBAL_IN := $(TOP_BUILD)/3_scan.odb $(TOP_SDC) $(TOP_COMMON) flow/$(TOP)/global_place.tcl \
+                 flow/$(TOP)/scan_stitch.tcl flow/lib/checks.tcl
+TOP_DETAIL_IN := $(TOP_BUILD)/4_global_place.odb $(TOP_SDC) $(TOP_COMMON) flow/lib/detail_place.tcl \
+                 flow/lib/checks.tcl
+TOP_REPORT_IN := $(TOP_BUILD)/5_place.odb $(TOP_SDC) $(TOP_COMMON) flow/lib/timing_modes.tcl \
+                 flow/$(TOP)/paths.tcl flow/$(TOP)/ir.tcl flow/$(TOP)/image.tcl
+
+$(TOP_BUILD)/3_scan.stamp: $(TOP_SCAN_IN) FORCE
+	$(call stamp,$(TOP_SCAN_IN))
+
+$(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/3_scan.stamp
+	@echo "scan swap: $(TOP)"
+	@$(call top_layout,flow/lib/scan_swap.tcl,$(TOP_BUILD)/logs/3_scan.log)
+
+$(TOP_BUILD)/4_global_place.stamp: $(TOP_GLOBAL_IN) FORCE
+	$(call stamp,$(TOP_GLOBAL_IN))
+
+$(TOP_BUILD)/4_global_place.odb: $(TOP_BUILD)/4_global_place.stamp
+	@echo "global placement and spine scan chains: $(TOP)"
+	@$(call top_layout,flow/$(TOP)/global_place.tcl,$(TOP_BUILD)/logs/4_global_place.log)
+	@grep '^scan stitch:' $(TOP_BUILD)/logs/4_global_place.log
+
+$(TOP_BUILD)/5_place.stamp: $(TOP_DETAIL_IN) FORCE
+	$(call stamp,$(TOP_DETAIL_IN))
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.stamp
+	@echo "detailed placement: $(TOP)"
+	@$(call top_layout,flow/lib/detail_place.tcl,$(TOP_BUILD)/logs/5_place.log)
+
+$(TOP_BUILD)/5_place.reports.stamp: $(TOP_REPORT_IN) FORCE
+	$(call stamp,$(TOP_REPORT_IN))
+
+$(TOP_BUILD)/reports/5_place.paths.rpt: $(TOP_BUILD)/5_place.reports.stamp
+	@echo "placed timing by mode and by bank: $(TOP)"
+	@for mode in func shift; do \
+	    STAGE=5_place MODE=$$mode $(call top_layout,flow/lib/timing_modes.tcl,$(TOP_BUILD)/logs/5_place.$$mode.log) \
+	    && head -n 3 $(TOP_BUILD)/reports/5_place.$$mode.rpt | sed "s/^/  $$mode: /" || exit 1; \
+	done
+	@STAGE=5_place $(call top_layout,flow/$(TOP)/paths.tcl,$(TOP_BUILD)/logs/5_place.paths.log)
+	@cat $@
+	@STAGE=5_place $(call top_layout,flow/$(TOP)/ir.tcl,$(TOP_BUILD)/logs/5_place.ir.log)
+	@grep -E '^Net|^Percentage' $(TOP_BUILD)/reports/5_place.ir.rpt
+	@BUILD=$(TOP_BUILD) STAGE=5_place QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(TOP)/image.tcl \
+	    > $(TOP_BUILD)/logs/5_place.image.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/5_place.image.log; exit 1; }
+	@echo "picture: $(TOP_BUILD)/5_place.png"
+
+place-top: $(TOP_BUILD)/reports/5_place.paths.rpt
+
+# ============================================================================
+# Trial global route and corridor overflow
+# ============================================================================
+TOP_GROUTE_IN := $(TOP_BUILD)/5_place.odb $(TOP_SDC) $(TOP_COMMON) flow/$(TOP)/groute.tcl
+
+$(TOP_BUILD)/6_groute.stamp: $(TOP_GROUTE_IN) FORCE
+	$(call stamp,$(TOP_GROUTE_IN))
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/6_groute.stamp
+	@echo "trial global route: $(TOP)"
+	@$(call top_layout,flow/$(TOP)/groute.tcl,$(TOP_BUILD)/logs/6_groute.log)
+	@head -n 3 $(TOP_BUILD)/reports/6_groute.timing.rpt
+
+groute-top: $(TOP_BUILD)/6_groute.odb
+
+corridors-top: $(TOP_BUILD)/6_groute.odb
+	@python3 scripts/corridor_overflow.py --def $(TOP_BUILD)/6_groute.def --lef $(BANK_LEF) \
+	    --congestion $(TOP_BUILD)/reports/6_groute.congestion.rpt
+
+# A congestion report with overflow planted in a channel must fail the check.
+corridors-bad:
+	@if python3 scripts/corridor_overflow.py --def tests/cases/corridor_overflow/strip.def \
+	    --lef tests/cases/corridor_overflow/pra_bank.lef \
+	    --congestion tests/cases/corridor_overflow/congestion.rpt; \
+	then echo "corridor_overflow passed a report with overflow"; exit 1; \
+	else echo "corridor_overflow failed on the planted overflow, as it must"; fi
+
+# ---- early sign-off on the synthesized netlist ------------------------------------------------
+# CI does not place the top, so the early check reads its netlist.
+early-top: $(TOP_BUILD)/1_synth.v
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/1_synth.v
+
+# ---- housekeeping ----------------------------------------------------------------------------
+clean-top:
+	rm -rf $(TOP_BUILD)
