@@ -32,6 +32,12 @@ read_rtl -top $top -language 1364-2005 -blackbox pra_bank $files
 set ::env(SDC_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# ---- clock muxes ------------------------------------------------------------------------
+# The clock muxes are kit cells at the roots of the core and ring trees.
+# dont_touch keeps them as written, so that neither clock leaks through the
+# other's select.
+set_dont_touch [get_cells -hierarchical *_clock_mux]
+
 # ---- build ------------------------------------------------------------------------------
 file delete -force $out/stages
 synthesize -stages $out/stages

@@ -40,3 +40,18 @@ equivalence = tclsh tools/equivalence_job.tcl job $(1) "$(3)" $(EQUIV_THREADS) $
 	&& cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > $(abspath $(4)) 2>&1; \
 	status=$$?; tail -n 3 $(abspath $(4)); \
 	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+
+# ---- simulation -----------------------------------------------------------------------
+# Four-state runs in which every register starts unknown. $error, $fatal
+# and a failed assertion give exit status 1. The RTL has no timescale.
+SIM_SEED       := 1
+SIM_TIMEOUT_S  := 900
+SIM_OPTIONS    := --timescale 1ns/1ps --seed $(SIM_SEED)
+
+# $(call simulate,FILES,TOP,LOG)
+simulate = timeout $(SIM_TIMEOUT_S) $(SIM) sim $(SIM_OPTIONS) --top $(2) $(1) > $(3) 2>&1
+
+# $(call simulate_netlist,FILES,TOP,LOG,PLUSARG_FILE,PARAMETERS): cell models
+# without their path delays and timing checks.
+simulate_netlist = timeout $(SIM_TIMEOUT_S) $(SIM) sim $(SIM_OPTIONS) -nospecify --top $(2) \
+	$(foreach parameter,$(5),-G$(parameter)) -f $(4) $(1) > $(3) 2>&1
