@@ -36,10 +36,10 @@ set request_inputs [get_ports {req0_valid req0_data* req1_valid req1_data*}]
 set_input_delay  {*}$core_edge -max 480.0 $request_inputs
 set_input_delay  {*}$core_edge -min   0.0 $request_inputs
 
-# The ready lines go back to the flow classifier over the same link, so they
-# take the slice's output budget.
+# The ready lines go back to the flow classifier over the request link, so
+# they take that link's budget.
 set request_outputs [get_ports {req0_ready req1_ready}]
-set_output_delay {*}$core_edge -max 430.0 $request_outputs
+set_output_delay {*}$core_edge -max 480.0 $request_outputs
 set_output_delay {*}$core_edge -min   0.0 $request_outputs
 
 # ============================================================================
@@ -49,10 +49,10 @@ set grant_outputs [get_ports {gnt0_valid gnt0_data* gnt1_valid gnt1_data*}]
 set_output_delay {*}$core_edge -max 430.0 $grant_outputs
 set_output_delay {*}$core_edge -min   0.0 $grant_outputs
 
-# The ready lines come from the session table engine, so they take the
-# slice's input budget.
+# The ready lines come from the session table engine over the grant link,
+# so they take that link's budget.
 set grant_inputs [get_ports {gnt0_ready gnt1_ready}]
-set_input_delay  {*}$core_edge -max 480.0 $grant_inputs
+set_input_delay  {*}$core_edge -max 430.0 $grant_inputs
 set_input_delay  {*}$core_edge -min   0.0 $grant_inputs
 
 # ============================================================================
@@ -61,6 +61,10 @@ set_input_delay  {*}$core_edge -min   0.0 $grant_inputs
 # rst_n is asserted asynchronously and enters only the two-flop reset
 # synchroniser on clk; its delay is bounded by one core period.
 set_max_delay 1066.67 -ignore_clock_latency -from [get_ports rst_n]
+# The zero input delay only gives the layout's setup check a start clock
+# for the synchroniser's first stage. It sets no budget, because the bound
+# above replaces the setup check on every path from the port.
+set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 # The synchroniser takes whichever edge the reset meets, so it has no hold.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -78,12 +82,16 @@ set_output_delay {*}$ring_edge -min    0.0 $ring_outputs
 # ring_rst_n is asserted asynchronously and enters only the two-flop reset
 # synchroniser on ring_clk; its delay is bounded by one ring period.
 set_max_delay 5000.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Zero input delay as a start clock for the layout's setup check, as for rst_n
+set_input_delay {*}$ring_edge 0.0 [get_ports ring_rst_n]
 # The synchroniser takes whichever edge the reset meets, so it has no hold.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # slice_id is a strap that never changes while the slice runs; the ring
 # node compares it with frame headers, so one ring period bounds it.
 set_max_delay 5000.0 -ignore_clock_latency -from [get_ports slice_id*]
+# Zero input delay as a start clock for the layout's setup check, as for rst_n
+set_input_delay {*}$ring_edge 0.0 [get_ports slice_id*]
 # A strap that never changes has no hold.
 set_false_path -hold -from [get_ports slice_id*]
 
@@ -114,7 +122,10 @@ set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_i
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay  {*}$core_edge -max 480.0 $core_scan_in
 set_input_delay  {*}$core_edge -min   0.0 $core_scan_in
-set_output_delay {*}$core_edge -max 430.0 $core_scan_out
+# The scan outputs carry nothing while scan_en is low, so their budget only
+# keeps the paths timed. It leaves room for the last chain flop of the far
+# bank, whose clock reaches it through the bank's own tree.
+set_output_delay {*}$core_edge -max 200.0 $core_scan_out
 set_output_delay {*}$core_edge -min   0.0 $core_scan_out
 
 set ring_scan_in  [get_ports {scan_in[5]}]
@@ -123,3 +134,9 @@ set_input_delay  {*}$ring_edge -max 2500.0 $ring_scan_in
 set_input_delay  {*}$ring_edge -min    0.0 $ring_scan_in
 set_output_delay {*}$ring_edge -max 2500.0 $ring_scan_out
 set_output_delay {*}$ring_edge -min    0.0 $ring_scan_out
+
+# scan_en is held at 0 in this mode, but the layout frees it so that repair
+# builds its buffer tree and sees the shift paths. It switches only while
+# the scan clock runs, so it counts from clk with the whole core period.
+set_input_delay  {*}$core_edge -max 0.0 [get_ports scan_en]
+set_input_delay  {*}$core_edge -min 0.0 [get_ports scan_en]

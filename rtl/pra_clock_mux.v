@@ -8,6 +8,22 @@ module pra_clock_mux (
     output clk_out
 );
 
-assign clk_out = test_mode ? scan_clk : clk;
+// Built from kit cells, so that synthesis cannot merge the two clocks into
+// one gate with a clk & scan_clk term. Each clock then passes only while
+// test_mode selects it.
+wire functional;
+
+INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (functional)
+);
+
+AO22x2_ASAP7_75t_R u_select_ao (
+    .A1 (clk),
+    .A2 (functional),
+    .B1 (scan_clk),
+    .B2 (test_mode),
+    .Y  (clk_out)
+);
 
 endmodule

@@ -13,6 +13,17 @@ if {[llength $banks] != 2 * $banks_per_side} {
     error "pra_top holds [llength $banks] $bank_master instances, not [expr {2 * $banks_per_side}]"
 }
 
+# ---- clock muxes -------------------------------------------------------------------
+# The select cells at the roots of the core and ring trees are kit cells
+# that the RTL instantiates. dont_touch keeps repair from resizing, merging
+# or buffering through them, which could let one clock reach the other's
+# registers.
+set clock_mux_cells [get_cells -quiet {*_clock_mux.u_select_*}]
+if {[llength $clock_mux_cells] != 4} {
+    error "pra_top holds [llength $clock_mux_cells] clock mux cells, not 4"
+}
+set_dont_touch $clock_mux_cells
+
 # ---- bank rows --------------------------------------------------------------------
 # Scan chains 0 to 3 run from bank 0 to bank 7 and start and end at west
 # pins. Banks 0 to 3 therefore stand west of the spine from the west end
