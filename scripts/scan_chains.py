@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# scan_chains.py  Chain lengths and flop count for the scan flush
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+
+STITCH_LINE = re.compile(r"^scan stitch: chain (\d+) holds (\d+) flops$")
+INSTANCE    = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
+FLOP_CELL   = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL)$")
+
+# The PDK has cell models for the regular threshold flavour only, so the
+# simulated copy of the netlist names the regular twin of every cell.
+FLAVOUR     = re.compile(r"(_ASAP7_75t_)(L|SL)\b")
+
+
+def fail(message):
+    print(f"scan_chains: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def chain_lengths(report, chains):
+    lengths = {}
+    with open(report) as lines:
+        for line in lines:
+            match = STITCH_LINE.match(line.strip())
+            if match:
+                chain, length = int(match.group(1)), int(match.group(2))
+                if chain in lengths:
+                    fail(f"{report} reports chain {chain} twice")
+                lengths[chain] = length
+    missing = [chain for chain in range(chains) if chain not in lengths]
+    if missing or len(lengths) != chains:
+        fail(f"{report} reports chains {sorted(lengths)}, expected 0 to {chains - 1}")
+    return [lengths[chain] for chain in range(chains)]
+
+
+def count_flops(netlist, netlist_out):
+    flops = 0
+    with open(netlist) as source, open(netlist_out, "w") as copy:
+        for line in source:
+            match = INSTANCE.match(line)
+            if match and FLOP_CELL.match(match.group(1)):
+                flops += 1
+            copy.write(FLAVOUR.sub(r"\1R", line))
+    return flops
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chain lengths for the scan flush, checked against the flop count")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--report", required=True, help="log of the stitch step")
+    parser.add_argument("--chains", required=True, type=int)
+    parser.add_argument("--netlist-out", required=True)
+    parser.add_argument("--args-out", required=True)
+    options = parser.parse_args()
+
+    lengths = chain_lengths(options.report, options.chains)
+    flops = count_flops(options.netlist, options.netlist_out)
+
+    for chain, length in enumerate(lengths):
+        print(f"scan_chains: chain {chain}  {length:6d} flops")
+    print(f"scan_chains: sum      {sum(lengths):6d} flops, netlist {flops} flops")
+
+    if min(lengths) < 1:
+        fail("a chain holds no flop")
+    if sum(lengths) != flops:
+        fail(f"chains hold {sum(lengths)} flops, the netlist has {flops}")
+
+    with open(options.args_out, "w") as args:
+        args.write(f"+chains={options.chains}\n")
+        for chain, length in enumerate(lengths):
+            args.write(f"+length{chain}={length}\n")
+
+
+if __name__ == "__main__":
+    main()
