@@ -12,13 +12,16 @@ The plan of Quzhou-PRA was reviewed before any design work by readers who had
 only the requirements and the plan, and who worked concrete cases through it.
 Each finding below was shown with a failing case, and the plan was fixed. Rows
 DR-1 to DR-13 are the findings of the review of the plan. Rows DR-14 to DR-16
-are later cases against the plan that led to its amendments A, B and C, which
-the Quzhou-PRA specification includes. Findings of the review of the amendments
-follow as further rows.
+are later cases against the plan that led to its amendments A, B and C. Rows
+DR-17 to DR-27 are the findings of a review of those amendments, made in the
+same way by readers who had only the requirements, the plan and the
+amendments. The Quzhou-PRA specification includes all fixes.
 
 The rows are given in the following table. The last column names the
-testbench run, Murphi model or layout run that covers each row. The runs are
-described in the Quzhou-PRA specification, section 9.
+testbench run, Murphi model or layout run that covers each row. The testbench
+runs and models are described in the Quzhou-PRA specification, section 9. A
+row that names a layout run gives its result, and the other rows name what
+will cover them.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +113,8 @@ described in the Quzhou-PRA specification, section 9.
      - Commits enter the banks on the south edge and name their probe by a
        tag. Both corridors are 14 um. The Quzhou-PRA specification, section
        5.4, keeps the count of wires against tracks.
-     - trial global route of the top with the bank abstracts, overflow per
-       corridor
+     - trial global route of top_place_1 and top_place_6 with the bank
+       abstracts: overflow zero in every region, both corridors included
    * - DR-10
      - With the grant registers at the end of a 550 ps tree, the 430 ps output
        budget missed by about 57 ps, and the request inputs missed hold.
@@ -132,17 +135,22 @@ described in the Quzhou-PRA specification, section 9.
      - A bank of 118 x 140 um gave 52.2% utilization, and eight banks overran a
        strip of 1,032 um.
      - minor
-     - Bank 114 x 140 um (54.0%), strip 1,008 x 168 um.
-     - floorplan check script (utilization, aspect, channel widths)
+     - The bank outline is solved from its synthesis, 105.192 x 140 um
+       (bank_synth_1), and the strip is 1,009.26 x 168.21 um (6.00:1) with the
+       spine taking the rest of the width (top_place_1).
+     - floorplan check on bank_place_1 (54.8% utilization, every target
+       passed), strip figures of top_place_1
    * - DR-13
      - With banks of 24,000 cells, choosing the bank count on cells alone gave
        six banks and 160,000 cells, leaving 24 SRAMs and 49,152 claims against
        the 32 SRAMs of the scope, with nothing in timing or floorplan forcing
        it.
      - minor
-     - The bank count is chosen on cells and SRAMs together, and the
-       first-synthesis run record gives the reason.
-     - first-synthesis run record (cells, SRAMs, claim capacity)
+     - The bank count is chosen on cells and SRAMs together. With 15,141 cells
+       per bank and 23,829 at the top, eight banks give 144,957 cells and 32
+       SRAMs, six give 114,675 and 24, seven 129,816 and 28, so
+       ``NUM_BANKS`` is 8.
+     - bank_place_1 and top_place_1 (cells), specification section 7
    * - DR-14
      - With both lanes allocating in each cycle into empty banks, lane 1's
        candidate in a bank fell in the SRAM of lane 0's candidate with another
@@ -150,9 +158,9 @@ described in the Quzhou-PRA specification, section 9.
        of its eight candidates on average and tried fewer than six ports in
        about one request in three.
      - serious
-     - Amendment A. Lane 0 takes one half of the port space and lane 1 the
-       other in each cycle, and the half selects the SRAM pair, so allocations
-       never collide with allocations.
+     - Amendment A, revised by DR-17 and DR-18. The half of a port selects the
+       SRAM pair of its bank, and two allocations issued together take
+       opposite halves, so allocations never collide with allocations.
      - empty_banks run (no refusal and no dropped candidate)
    * - DR-15
      - Writing the enable reran the clear at once. Grants still queued behind
@@ -162,7 +170,7 @@ described in the Quzhou-PRA specification, section 9.
      - serious
      - Amendment B. The enable sequence holds the lanes and waits until the
        pipeline, all write buffers and commit registers and both grant queues
-       are empty before it starts the clear.
+       are empty before it clears or sets ``ENABLE``.
      - ring run (enable with grants queued and ``gnt*_ready`` low, all grants
        of the old claims transferred before the lanes reopen)
    * - DR-16
@@ -175,3 +183,100 @@ described in the Quzhou-PRA specification, section 9.
        two ring cycles and eight wait symbols to cover the crossing.
      - ring run (back-to-back frames to this slice and to others, one idle
        symbol apart, forwarded unchanged and answered in place)
+   * - DR-17
+     - The half came from a flop that toggled in each cycle. With lane 0
+       issuing on even cycles and lane 1 on odd ones, every claim fell in
+       half 0, so half of each bank was never used and 60% occupancy could not
+       be reached.
+     - serious
+     - An allocation takes the half opposite to the other lane's probe of the
+       same cycle, and its own hash bit ``par(S & QMASK)`` when the other lane
+       issues no probe.
+     - empty_banks run (alternating lanes, both halves fill evenly), workload
+       run
+   * - DR-18
+     - A release and an allocation candidate of the other lane in one SRAM
+       still dropped the candidate, in about a quarter of such cycles, so the
+       allocation tried seven ports instead of eight.
+     - serious
+     - An allocation takes the half opposite to a release of the other lane,
+       so no candidate is ever dropped. ``DROPPED_CANDIDATES`` is replaced by
+       ``HOLDS``, which counts release collisions.
+     - races run (a release and an allocation in one cycle in each bank, all
+       eight candidates probed)
+   * - DR-19
+     - A ring node leaving reset in the middle of a frame forwarded the rest of
+       it, and the next slice parsed a data symbol (0x4D) as the header of a
+       write to slice 4. Frames of the wrong length were not defined.
+     - serious
+     - After reset the node sends idle symbols until it has received an idle
+       symbol, and parses only frames that start after one. Its symbol count
+       saturates, and answer symbols are overwritten only with the frame bit
+       set. A check symbol was not added, and the specification lists its
+       absence as a limit.
+     - ring run (ring reset in mid-frame, short and long frames)
+   * - DR-20
+     - A reset of either domain could repeat an access or misreport it. With a
+       short core reset the in-reset flag reached the ring side at about
+       18 ns and the lowered request reached the core at about 27 ns, after a
+       10.7 ns reset had ended, so a write was performed and reported failed.
+     - serious
+     - Four-phase handshake. The core serves a request only after it has seen
+       it low after reset, and the ring side ends its access on the in-reset
+       flag and starts no access while the acknowledge is high. ``rst_n`` lasts
+       at least 32 core cycles and ``ring_rst_n`` at least 8 ring cycles.
+     - resets run (each reset at its minimum length in each cycle of a ring
+       crossing), ``model/protocol.m``
+   * - DR-21
+     - Each enable cleared all claims, even without a change of the key or
+       range, so live sessions were granted again and their stale releases
+       freed unrelated claims (about 6 in 39,322 at 60% occupancy).
+     - serious
+     - The enable clears only after a write of the key or range. The session
+       table engine must drop the slice's sessions before such an enable. An
+       epoch in the grants was not added, and the specification lists it as a
+       limit.
+     - ring run (enable with and without a write of the key or range)
+   * - DR-22
+     - Writes of ``ENABLE`` during the enable sequence were undefined, and the
+       ring master could not see the sequence.
+     - minor
+     - The write of 1 is answered when the sequence starts, ``BUSY`` shows it,
+       a further 1 has no effect and a 0 aborts it.
+     - ring run (writes of ``CTRL`` while ``BUSY``)
+   * - DR-23
+     - A core reset alone silently restored the reset key and range and
+       enabled the slice.
+     - minor
+     - Sticky ``RESET_SEEN`` bit in ``CTRL``. The reset range excludes port 0.
+       The slice still comes up enabled, and the master must check the bit.
+     - resets run, ring run
+   * - DR-24
+     - The rule that ports stay inside the range was not enforced, and
+       releases outside it were probed.
+     - minor
+     - None needed. An invalid range is refused at enable, a release outside
+       the range is not found without a probe, and the reset range excludes
+       port 0.
+     - port_range run
+   * - DR-25
+     - With six banks the range could not cover the port space (top port
+       49,151) and could start only on multiples of 12 ports.
+     - minor
+     - None. Only eight banks are built, and the specification states the
+       limit for six and seven.
+     - none, six and seven banks are not built
+   * - DR-26
+     - The counters were not defined across disable and enable.
+     - minor
+     - A clear zeroes only the occupancy counters. The others are zeroed only
+       by a core reset, and ``REJECTS`` counts rejected requests.
+     - ring run (counters across disable and enable)
+   * - DR-27
+     - With a GF(2)-linear hash the key only added a constant, so the pairs of
+       tuples that collide did not depend on the key.
+     - minor
+     - The tuple XOR the key passes through a chi layer before the linear
+       hashes.
+     - directed run (worked example and check values of the interface
+       specification, section 4)

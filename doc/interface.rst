@@ -17,9 +17,10 @@ daisy-chained register ring. The lanes, the grant links and the registers run
 on the core clock ``clk``, the ring on ``ring_clk``.
 
 A transfer on a lane or a grant link takes place at a rising edge of ``clk`` at
-which valid and ready are both high. ``req*_ready`` is a register output and
-does not depend on ``req*_valid``. Once ``gnt*_valid`` is high, the slice holds
-it and ``gnt*_data`` until the grant transfers.
+which valid and ready are both high. ``req*_ready`` does not depend on
+``req*_valid``. ``gnt*_ready`` is not registered and acts at the edge at which
+it is sampled, so a grant can transfer in every cycle. Once ``gnt*_valid`` is
+high, the slice holds it and ``gnt*_data`` until the grant transfers.
 
 Top ports
 =========
@@ -95,67 +96,67 @@ starts with ``req``, ``gnt``, ``ring_in_`` or ``ring_out_``.
      - in
      - 1
      -
-     - west
+     - west, south end
      - ring clock, 200 MHz
    * - ``ring_rst_n``
      - in
      - 1
      - asynchronous assert
-     - west
+     - west, south end
      - ring reset, active low
    * - ``ring_in_data``
      - in
      - 8
      - ``ring_clk``
-     - west
+     - west, south end
      - symbol data from the previous slice
    * - ``ring_in_frame``
      - in
      - 1
      - ``ring_clk``
-     - west
+     - west, south end
      - symbol frame bit from the previous slice
    * - ``ring_out_data``
      - out
      - 8
      - ``ring_clk``
-     - west
+     - west, south end
      - symbol data to the next slice
    * - ``ring_out_frame``
      - out
      - 1
      - ``ring_clk``
-     - west
+     - west, south end
      - symbol frame bit to the next slice
    * - ``slice_id``
      - in
      - 4
      - static
-     - west
+     - west, south end
      - ring address of this slice
    * - ``test_mode``
      - in
      - 1
      - static
-     - west
+     - west, north end
      - 1 selects ``scan_clk`` for all flops and SRAMs
    * - ``scan_en``
      - in
      - 1
      - ``scan_clk``
-     - west
+     - west, north end
      - shift enable, also opens the clock gates
    * - ``scan_in``
      - in
      - 6
      - ``scan_clk``
-     - west
+     - west, north end
      - scan chain inputs
    * - ``scan_out``
      - out
      - 6
      - ``scan_clk``
-     - west
+     - west, north end
      - scan chain outputs
 
 Chains 0 to 3 run through the same chain of each bank from bank 0 to bank 7,
@@ -255,11 +256,12 @@ only exception is a core reset, section 9.1. With an idle slice and
 request, and at the latest at the tenth. Outside resets, clears and enable
 sequences, a lane with ``gnt*_ready`` held high takes one request in each cycle
 in which no hold of section 5.1 applies. ``gnt*_ready`` low never stalls the
-pipeline. It stops intake once the lane's grant queue of at least 10 places is
-taken.
+pipeline. It stops intake once the lane's ten grant places are taken. A place
+is taken when the request transfers and freed one cycle after its grant
+transfers.
 
 A request is decided at the seventh edge after its transfer, or later when it
-waits in the skid register or is held at issue. With ``gnt*_ready`` held high,
+waits in the skid entry or is held at issue. With ``gnt*_ready`` held high,
 a grant transfers at the edge after its decision, so the grant transfer order
 is the decision order, with lane 0 before lane 1 within one edge. With grants
 queued, the decision of a request lies between its transfer edge plus 7 and its
@@ -288,15 +290,17 @@ Hash inputs
 -----------
 
 The hashes read three vectors, built as follows from the request, the 64-bit
-key ``KEY = {KEY_HI, KEY_LO}`` and the port (m, q, b)::
+key ``KEY = {KEY_HI, KEY_LO}`` and the port (m, q, b). The tuple is XORed with
+the key and passed through one chi layer::
 
-    V = {8'h00, dst_port[15:0], dst_addr[31:0], addr_index[7:0]} ^ KEY     64 bits
+    T = {8'h00, dst_port[15:0], dst_addr[31:0], addr_index[7:0]}            64 bits
+    X = T ^ KEY
+    V[i] = X[i] ^ (~X[(i+1) mod 64] & X[(i+2) mod 64])     i = 0 to 63       64 bits
     S = {V, seed[15:0]}                                                      80 bits
     P = {m[11:0], q, b[2:0]}                                                 16 bits
 
-So ``V[7:0]`` is the address index XOR ``KEY[7:0]``, ``V[63:56]`` equals
-``KEY[63:56]``, and ``S[15:0]`` is the seed. ``P`` keeps a 3-bit bank field for
-all values of ``NB``.
+So ``S[15:0]`` is the seed, and ``P`` keeps a 3-bit bank field for all values
+of ``NB``.
 
 Mask generator
 --------------
@@ -309,7 +313,7 @@ modulo 2^64::
     next():  x = x ^ (x << 13);  x = x ^ (x >> 7);  x = x ^ (x << 17);  return x
 
 The draw order is given in the following table. It is the same for all
-values of ``NB``, always as for eight banks, and takes 246 draws. A two-draw
+values of ``NB``, always as for eight banks, and takes 248 draws. A two-draw
 mask is ``{n1[15:0], n2[63:0]}``, where ``n1`` is the first of its two draws.
 
 .. list-table::
@@ -351,6 +355,11 @@ mask is ``{n1[15:0], n2[63:0]}``, where ``n1`` is the first of its two draws.
      - 1
      - bits 15:0 of the draw
      - ``P``
+   * - 7
+     - ``QMASK``, draws 247 and 248
+     - 2
+     - 80 bits
+     - ``S``
 
 Hash outputs and candidates
 ---------------------------
@@ -377,14 +386,36 @@ per half. The candidate order is set by a rotation::
     r[i]    = par(S & RMASK[i])                              i = 0 to 2
     rank(b) = (b - (r mod NB)) mod NB                        lowest rank wins
 
-All candidates of one allocation take the same half. Lane 0 takes
-``q = t`` and lane 1 ``q = not t``, where ``t`` is a flop that toggles in each
-core cycle from 0 at reset and is sampled in the request's issue cycle. A
-testbench cannot predict ``t``, so it checks that a granted port is one of the
-16 ports of the request's eight block offsets with either half. For the same
-``m`` and ``b``, ``hrow[i]`` for ``q = 1`` is ``hrow[i]`` for ``q = 0`` XOR bit
-3 of ``PBMASK[i]``, and ``fp[i]`` likewise with ``PFMASK[i]``, so the spine
-computes both halves in the hash stage and picks one at issue.
+For the same ``m`` and ``b``, ``hrow[i]`` for ``q = 1`` is ``hrow[i]`` for
+``q = 0`` XOR bit 3 of ``PBMASK[i]``, and ``fp[i]`` likewise with
+``PFMASK[i]``, so the half can be chosen at issue.
+
+Half of an allocation
+---------------------
+
+All candidates of one allocation take the same half ``q``, chosen in its issue
+cycle from the request's own bit ``h = par(S & QMASK)`` and from what the other
+lane issues in that cycle, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Issued in the same cycle
+     - Lane 0 allocation
+     - Lane 1 allocation
+   * - Nothing on the other lane, or a request without a probe
+     - ``q0 = h0``
+     - ``q1 = h1``
+   * - An allocation on the other lane
+     - ``q0 = h0``
+     - ``q1 = not q0``
+   * - A release in range on the other lane, of port half ``qr``
+     - ``q0 = not qr``
+     - ``q1 = not qr``
+
+A request without a probe is a rejected request or a release outside the
+range. A release always probes the half of its own port.
 
 Release probe
 -------------
@@ -399,8 +430,8 @@ of (m, q, b) and its own ``V``. The seed is not used.
 Check values
 ------------
 
-The following values check an implementation of the generator and the masks
-(hexadecimal, most significant digit first).
+The following values check an implementation of the generator, the masks and
+the chi layer (hexadecimal, most significant digit first).
 
 .. list-table::
    :header-rows: 1
@@ -408,12 +439,14 @@ The following values check an implementation of the generator and the masks
 
    * - Value
      - Hex
-   * - First ``next()``
+   * - Draw 1, the first ``next()``
      - ``DC1B77AE0BF34DAD``
-   * - Second ``next()``
+   * - Draw 2
      - ``64F0EEB9026E6076``
-   * - Draw 246, the last
+   * - Draw 246
      - ``C01D77809EF4F1D4``
+   * - Draws 247 and 248, the last
+     - ``131DC70966A1ED37``, ``8EBED168E7EB032D``
    * - ``GMASK[0][0]``
      - ``4DAD64F0EEB9026E6076``
    * - ``GMASK[7][11]``
@@ -426,14 +459,21 @@ The following values check an implementation of the generator and the masks
      - ``01EA4C72979CE7EF``
    * - ``PBMASK[0]``, ``PFMASK[0]``, ``PFMASK[14]``
      - ``AE72``, ``88B6``, ``F1D4``
+   * - ``QMASK``
+     - ``ED378EBED168E7EB032D``
+   * - ``V`` for ``X`` = ``0000000000000001``
+     - ``4000000000000001``
+   * - ``V`` for ``X`` = ``0123456789ABCDEF``
+     - ``416B142FAB81DCE7``
 
 The worked example below uses the reset configuration (``KEY`` =
 ``5A17C3E9_0F1E2D3C``, ``PORT_BASE`` = 64, ``PORT_BLOCKS`` = 4,032) and an
 allocation with address index ``05``, destination ``C6336407`` port 443
-(``01BB``) and seed ``1234``. Then ``V`` = ``5A16782F3C7A2A39``,
-``S`` = ``5A16782F3C7A2A391234`` and ``r`` = 1, so bank 1 has rank 0. The
-candidates are given in the following table (ports in decimal, the rest in
-hexadecimal).
+(``01BB``) and seed ``1234``. Then ``T`` = ``0001BBC633640705``,
+``X`` = ``5A16782F3C7A2A39``, ``V`` = ``0892FA277D78A0BB``,
+``S`` = ``0892FA277D78A0BB1234``, ``r`` = 5 and ``h`` = 1, so bank 5 has rank 0
+and an allocation issued alone takes half 1. The candidates are given in the
+following table (ports in decimal, the rest in hexadecimal).
 
 .. list-table::
    :header-rows: 1
@@ -450,89 +490,90 @@ hexadecimal).
      - Bucket
      - FP
    * - 0
-     - 7
-     - D4E
-     - D4E
-     - 55,520
-     - 25B
-     - 6F33
-     - 55,528
-     - 3F5
-     - 6657
-   * - 1
-     - 0
-     - 0F2
-     - 0F2
-     - 4,897
-     - 0E7
-     - 6330
-     - 4,905
-     - 149
-     - 6A54
-   * - 2
-     - 1
-     - EDB
-     - EDB
-     - 61,874
-     - 0D4
-     - 1CA0
-     - 61,882
-     - 17A
-     - 15C4
-   * - 3
-     - 2
-     - 02C
-     - 02C
-     - 1,731
-     - 024
-     - 119E
-     - 1,739
-     - 18A
-     - 18FA
-   * - 4
      - 3
-     - ECB
-     - ECB
-     - 61,620
-     - 28B
-     - 0748
-     - 61,628
-     - 325
-     - 0E2C
-   * - 5
+     - 862
+     - 862
+     - 35,360
+     - 018
+     - 0FD6
+     - 35,368
+     - 1B6
+     - 06B2
+   * - 1
      - 4
-     - 8DB
-     - 8DB
-     - 37,301
-     - 2EE
-     - 6EF0
-     - 37,309
-     - 340
-     - 6794
-   * - 6
+     - C79
+     - C79
+     - 52,113
+     - 0DE
+     - 3037
+     - 52,121
+     - 170
+     - 3953
+   * - 2
      - 5
-     - 8BE
-     - 8BE
-     - 36,838
-     - 203
-     - 4FD6
-     - 36,846
-     - 3AD
-     - 46B2
-   * - 7
+     - E50
+     - E50
+     - 59,650
+     - 082
+     - 6FFC
+     - 59,658
+     - 12C
+     - 6698
+   * - 3
      - 6
-     - D6C
-     - D6C
-     - 56,007
-     - 266
-     - 310E
-     - 56,015
-     - 3C8
-     - 386A
+     - 770
+     - 770
+     - 31,491
+     - 07C
+     - 5E73
+     - 31,499
+     - 1D2
+     - 5717
+   * - 4
+     - 7
+     - FBA
+     - FBA
+     - 65,444
+     - 07D
+     - 20CF
+     - 65,452
+     - 1D3
+     - 29AB
+   * - 5
+     - 0
+     - 02A
+     - 02A
+     - 1,701
+     - 02A
+     - 638F
+     - 1,709
+     - 184
+     - 6AEB
+   * - 6
+     - 1
+     - C1E
+     - C1E
+     - 50,662
+     - 0EA
+     - 559D
+     - 50,670
+     - 144
+     - 5CF9
+   * - 7
+     - 2
+     - 836
+     - 836
+     - 34,663
+     - 22F
+     - 7F9E
+     - 34,671
+     - 381
+     - 76FA
 
-A release of port 2,637 with the same tuple probes bank 5 with q = 1 and
-m = 100, bucket ``3C8`` and fingerprint ``3B69``. The fold of ``g`` into the
-range is checked by the following table.
+Issued alone on an empty slice, this allocation is granted port 1,709 (bank 5,
+bucket ``184``, slot 0). A release of port 2,637 with the same tuple probes
+bank 5 with q = 1 and m = 100, bucket ``1C9`` and fingerprint ``4D4B``. The
+fold of ``g`` into the range is checked by the following table.
 
 .. list-table::
    :header-rows: 1
@@ -576,30 +617,28 @@ Issue
 The issue stage takes at most one request from the head of each lane in a
 cycle, and acts as follows.
 
-* A request that issues while ``ENABLE`` is 0, or that carries opcode 2 or 3,
-  is rejected without a probe.
-* An allocation probes each bank with its candidate for its half.
+* ``ENABLE`` is sampled at issue. A request that issues while ``ENABLE`` is 0,
+  or that carries opcode 2 or 3, is rejected without a probe.
+* An allocation probes each bank with its candidate for the half of section
+  4.5.
 * A release in range probes its port's bank. A release outside the range is
   answered not found without a probe.
-* When a release and an allocation candidate of the other lane need different
-  rows of one SRAM, the candidate is not probed, is unavailable and is counted
-  in ``DROPPED_CANDIDATES``.
 * When two releases need different rows of one SRAM, lane 0's release issues.
   In the next cycle lane 1's release issues alone and lane 0 issues nothing.
-  Both lanes then go on.
+  Both lanes then go on, and ``HOLDS`` counts one.
 * When both lanes need the same row of one SRAM, both probes go.
 * While any bank's almost-full flag is set, neither lane issues.
 
-Requests that are not probed still pass through the pipeline, so grants stay in
-order and keep their latency.
+An allocation never shares an SRAM with the other lane's probe, so no
+candidate is left unprobed. Requests that are not probed still pass through
+the pipeline, so grants stay in order and keep their latency.
 
 Allocation
 ----------
 
-Lane 0 is decided first and lane 1 second within one cycle. A winner table
-holds the commits (claims and frees) of the last four cycles, and lane 0's
-commit of the same cycle counts as the youngest entry for lane 1. A candidate
-is available when all of the following hold:
+Both lanes are decided in one cycle. A winner table holds the commits (claims
+and frees) of the last four cycles. A candidate is available when all of the
+following hold:
 
 * it was probed,
 * its bucket has a free slot,
@@ -613,7 +652,9 @@ Release
 -------
 
 The youngest winner-table entry with the release's bank, bucket and fingerprint
-decides first. A claim entry gives released, and the release frees that entry's
+decides first. For two releases decided in one cycle with the same bank,
+bucket and fingerprint, lane 0's decision counts as the youngest entry for
+lane 1. A claim entry gives released, and the release frees that entry's
 slot. A free entry gives not found. Without such an entry, the probe decides. A
 valid entry with the release's fingerprint gives released and is freed, and
 otherwise the release is not found.
@@ -621,8 +662,10 @@ otherwise the release is not found.
 Counters
 --------
 
-The counters count the events given in the following table. Each counts per
-lane, so it can rise by 2 in a cycle.
+The counters count the events given in the following table. The status
+counters count per lane, so they can rise by 2 in a cycle. A core reset
+zeroes every counter. A clear zeroes the ``OCCUPANCY_b`` counters only, and
+the others keep counting across disable and enable.
 
 .. list-table::
    :header-rows: 1
@@ -638,8 +681,8 @@ lane, so it can rise by 2 in a cycle.
      - status released
    * - ``RELEASES_NOT_FOUND``
      - status not found, in range or not
-   * - ``DROPPED_CANDIDATES``
-     - allocation candidate made unavailable by an SRAM conflict
+   * - ``HOLDS``
+     - cycle in which lane 1's release is held by a release collision
    * - ``REJECTS``
      - status rejected
    * - ``OCCUPANCY_b``
@@ -653,19 +696,20 @@ Where requests meet
 
 Apart from candidates that are skipped, each outcome is that of the requests
 executed one at a time in decision order, lane 0 before lane 1 within a cycle.
-A candidate is skipped when its bucket has a commit in the last four cycles,
-when its bucket is full, or when a release of the other lane takes its SRAM.
-Skipping only moves an allocation to a candidate of higher rank or refuses it,
-and never grants a claimed port. A decision that commits nothing (refused, not
-found or rejected) has no effect on later requests. In the tables below a tuple
-is the public address index with the destination address and port, and "same
-cycle" means issued in the same cycle.
+A candidate is skipped when its bucket has a commit in the last four cycles or
+when its bucket is full. Skipping only moves an allocation to a candidate of
+higher rank or refuses it, and never grants a claimed port. A decision that
+commits nothing (refused, not found or rejected) has no effect on later
+requests. In the tables below a tuple is the public address index with the
+destination address and port, and "same cycle" means issued in the same cycle.
 
 Same cycle, one tuple
 ---------------------
 
 The four combinations of allocation and release on one tuple in one cycle have
-the outcomes given in the following table.
+the outcomes given in the following table. By the half rule of section 4.5 an
+allocation never shares a bucket with the other lane's request in the same
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -676,22 +720,18 @@ the outcomes given in the following table.
      - Outcome
    * - allocate
      - allocate
-     - The two take opposite halves, so they are never granted the same port.
-       Each is decided as if alone.
+     - The two take opposite halves, so they never meet on a port, a bucket or
+       an SRAM. Each is decided as if alone.
    * - allocate
      - release of ``p``
-     - When lane 0's candidate in ``p``'s bank is ``p`` itself, it is read as
-       claimed if ``p`` is claimed, and lane 1 releases ``p``. If ``p`` is not
-       claimed and lane 0 wins with it, lane 1 finds that claim in the table
-       and releases it. When the candidate shares ``p``'s SRAM with another row,
-       it is dropped and counted. Otherwise the two do not interact.
+     - Lane 0 takes the half opposite to ``p``'s, so it is never granted
+       ``p`` in this cycle. Lane 1 is released if ``p`` is claimed and not
+       found otherwise. Each is decided as if alone, with all eight candidates
+       of lane 0 probed.
    * - release of ``p``
      - allocate
-     - Lane 0 is released if ``p`` is claimed and not found otherwise. When it
-       is released, lane 1's candidates in ``p``'s bucket are unavailable, so
-       lane 1 does not receive ``p`` in this cycle. When lane 0 is not found, a
-       lane 1 candidate equal to ``p`` can be granted. A lane 1 candidate that
-       shares ``p``'s SRAM with another row is dropped and counted.
+     - As the row above with the lanes exchanged. Lane 1 is never granted
+       ``p`` in this cycle.
    * - release of ``p``
      - release of ``p``
      - One read serves both. If ``p`` is claimed, lane 0 is released and lane 1
@@ -709,24 +749,20 @@ have the outcomes given in the following table.
 
    * - Meeting
      - Outcome
-   * - Two allocations, any bank
-     - cannot meet on one SRAM, because of the halves
-   * - Release and allocation candidate, same bucket
-     - one read serves both. If the release is lane 0's and is released, the
-       lane 1 candidate is unavailable. Otherwise each is decided on its own
-       result, and lane 1 also sees lane 0's decision through the table.
-   * - Release and allocation candidate, same SRAM, different rows
-     - the candidate is dropped and counted, the release goes ahead
+   * - Two allocations, or an allocation and a release
+     - cannot meet on one SRAM, because of the half rule
    * - Two releases, same bucket
-     - one read serves both, each is decided on its own fingerprint
+     - one read serves both. Each is decided on its own fingerprint, and two
+       releases with the same fingerprint are decided as in the row of the
+       table above.
    * - Two releases, same SRAM, different rows
-     - lane 0's release goes first and lane 1's one cycle later. Both lanes
-       hold their next request for that cycle. The outcomes are those of lane
-       1's release decided one cycle after lane 0's.
+     - lane 0's release goes first and lane 1's one cycle later, and ``HOLDS``
+       counts one. Both lanes hold their next request for that cycle. The
+       outcomes are those of lane 1's release decided one cycle after lane 0's.
 
-Two commits of one cycle do not target the same slot. An allocation claims a
-free slot, a release frees a valid one, and a lane 1 allocation does not commit
-to the bucket of lane 0's commit.
+Two commits of one cycle never target the same slot. Two allocations, or an
+allocation and a release, use different buckets. Two releases free different
+valid entries, and a lane 1 release that matches lane 0's commit is not found.
 
 Across cycles
 -------------
@@ -751,7 +787,8 @@ for a commit D (a claim or a free) decided at edge ``e``.
      - released, however soon after the grant
    * - Release decided before the allocation that grants its port
      - not found
-   * - Second release of one claim, same lane or the other, any distance
+   * - Second release of one claim, same lane or the other, in the same cycle
+       or at any distance
      - not found, and ``OCCUPANCY_b`` falls only once
    * - Allocation of a tuple that already holds port ``p``
      - ``p`` reads as claimed and is not granted again
@@ -759,13 +796,15 @@ for a commit D (a claim or a free) decided at edge ``e``.
      - one port space. The second allocation is never granted the first's
        port.
 
-Configuration, enable and clear
-===============================
+Where the order of two requests is free (section 3.3), each of these outcomes
+holds for the order in which they are decided.
 
-The slice comes out of a core reset enabled, with the reset values of the key
-and the port range, and clears its SRAMs. The key and the range can be written
-only while the slice is disabled. The cases that meet a configuration change
-are listed in the following table.
+Disable, enable and reset
+-------------------------
+
+Requests that meet a change of ``ENABLE`` or a reset have the outcomes given in
+the following table. Section 7 gives the enable sequence and section 9 the
+resets.
 
 .. list-table::
    :header-rows: 1
@@ -774,45 +813,92 @@ are listed in the following table.
    * - Case
      - Outcome
    * - ``ENABLE`` written 0 in mid-traffic
-     - takes effect at once. The lanes stay ready. Requests issued before the
-       change are served as usual, all later ones are rejected. Per lane the
-       change falls between two requests, and which two is free.
+     - takes effect at the issue stage. Requests issued before it are served as
+       usual, and every later request of either lane is rejected until the
+       slice is enabled again. Per lane the change falls between two requests,
+       and which two is free. A lane 1 release held by a release collision
+       across the change is rejected, while lane 0's release of that pair is
+       served.
    * - Requests while disabled
-     - taken and rejected in order, without a probe. Only ``REJECTS`` counts
-       them.
-   * - Key or range written while enabled or during a sequence
-     - refused (ring status 0x02). Nothing changes, so live claims keep their
-       buckets.
-   * - Key or range written while disabled
-     - done (0x01). The next enable erases all claims.
-   * - ``ENABLE`` written 1 while disabled, range valid
-     - done (0x01), and the enable sequence starts, described below
-   * - ``ENABLE`` written 1 with ``PORT_BLOCKS`` = 0 or ``PORT_BASE +
-       PORT_BLOCKS`` above 4,096
-     - refused (0x02), nothing changes
-   * - ``ENABLE`` written 1 while enabled
+     - taken and rejected in order, without a probe and without effect on the
+       claims. An allocation returns port 0, a release its own port, in range
+       or not. Only ``REJECTS`` counts them.
+   * - Enable without a write of the key or range since the last clear
+     - the lanes are not ready during the sequence. Every claim made before the
+       disable is kept and is seen by every request after the enable.
+   * - Enable after a write of the key or range
+     - the lanes are not ready during the sequence. All grants of erased
+       claims have transferred before the clear starts, and no request taken
+       after the sequence sees a claim made before it.
+   * - Requests in the first cycles after a core reset
+     - not taken. ``req*_ready`` stays low until the clear after the reset
+       ends, and the first request taken after that is served as usual.
+   * - Requests across a ring reset
+     - not affected
+
+Configuration, enable and clear
+===============================
+
+The slice comes out of a core reset enabled, with the reset values of the key
+and the port range (ports 1,024 to 65,535), and clears its SRAMs. ``CTRL``
+reads ``RESET_SEEN`` = 1 from the reset until a ``CTRL`` write with bit 2 set.
+The key and the range can be written only while the slice is disabled, that is
+with ``ENABLE`` = 0 and ``BUSY`` = 0. The ring writes that meet the
+configuration have the outcomes given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Write
+     - Outcome
+   * - ``ENABLE`` = 0, not ``BUSY``
+     - done (0x01). ``ENABLE`` falls at once and the lanes stay ready.
+   * - Key or range, while disabled
+     - done (0x01). The next enable clears all banks.
+   * - Key or range, while enabled or ``BUSY``
+     - refused (0x02). Nothing changes, so live claims keep their buckets.
+   * - ``ENABLE`` = 1, while disabled, range valid
+     - done (0x01). ``BUSY`` rises and the enable sequence starts.
+   * - ``ENABLE`` = 1, while disabled, with ``PORT_BLOCKS`` = 0 or
+       ``PORT_BASE + PORT_BLOCKS`` above 4,096
+     - refused (0x02). Nothing changes, ``RESET_SEEN`` included.
+   * - ``ENABLE`` = 1, while enabled and not ``BUSY``
      - done (0x01), nothing changes
-   * - ``CTRL`` written while ``BUSY`` is 1
-     - refused (0x02), nothing changes
-   * - Enable while grants are queued
-     - the sequence waits until all grants have transferred, for as long as
-       ``gnt*_ready`` stays low
-   * - Requests during a clear
-     - not taken, ``req*_ready`` is low
+   * - ``ENABLE`` = 1, while ``BUSY``
+     - done (0x01), no effect. The sequence or clear goes on as before.
+   * - ``ENABLE`` = 0, while ``BUSY`` in the drain of an enable sequence
+     - done (0x01). The sequence ends at once without a clear, and the slice
+       stays disabled. A pending write of the key or range still clears at the
+       next enable.
+   * - ``ENABLE`` = 0, while ``BUSY`` in a clear (of an enable sequence or
+       after a core reset)
+     - done (0x01). ``ENABLE`` falls at once, the clear finishes, and the slice
+       stays disabled. A later ``ENABLE`` = 1 while still ``BUSY`` has no
+       effect.
+   * - ``CTRL`` with bit 2 set
+     - clears ``RESET_SEEN``. Bit 0 of the same write acts on ``ENABLE`` as in
+       the rows above, so 0x5 keeps an enabled slice enabled.
 
 The enable sequence runs as follows. ``CTRL`` reads ``BUSY`` = 1 and
 ``ENABLE`` = 0 from the write until the end.
 
-#. Both lanes are held not ready within a few core cycles of the write.
-#. The spine waits until no request is in the skid registers or the pipeline,
-   the write buffers and commit registers of all banks are empty, and both
-   grant queues are empty with all grants transferred.
-#. All banks clear their SRAMs, 256 cycles and a few.
-#. ``ENABLE`` becomes 1, ``BUSY`` 0 and all ``OCCUPANCY_b`` registers 0, and
-   the lanes open. The other counters keep their values.
+#. ``req*_ready`` falls within two core cycles of the write. A request taken
+   in that time is served as usual.
+#. The spine waits until both lanes hold no request and no grant place (all
+   grants have transferred) and every bank reports its write buffer and commit
+   registers empty, for four core cycles in a row. It waits for as long as
+   ``gnt*_ready`` stays low.
+#. If ``PORT_BASE``, ``PORT_BLOCKS``, ``KEY_LO`` or ``KEY_HI`` was written
+   since the last clear, all banks clear their SRAMs (256 cycles and a few)
+   and all ``OCCUPANCY_b`` registers become 0. Otherwise nothing is cleared
+   and the claims are kept.
+#. ``ENABLE`` becomes 1 and ``BUSY`` 0, and the lanes open. The other counters
+   keep their values.
 
-All grants of claims that the clear erases transfer before the clear starts,
-and no request taken after the sequence sees a claim made before it.
+Because the clear erases every claim, the session table engine must drop every
+session of the slice before it enables the slice after a write of the key or
+the range.
 
 Register ring
 =============
@@ -856,21 +942,26 @@ The symbols of a frame are given in the following table.
      - read data, bits 7:0 first, 0 for a write and for a failed access
 
 A slice is addressed when the header's slice id equals its ``slice_id``. All
-other slices forward the whole frame unchanged. Symbols of a longer frame past
-symbol 18 are forwarded unchanged. A shorter frame that reaches symbol 5 still
-starts its access, so a write can take effect although its answer is lost. The
-master must treat an access whose frame returns short as of unknown outcome.
+other slices forward the whole frame unchanged. A slice parses only a frame
+whose header follows an idle symbol at its input. The symbol count stops at
+19, so symbols of a longer frame past symbol 18 are forwarded unchanged, and
+the answer symbols are overwritten only while the frame bit is 1. A shorter
+frame that reaches symbol 5 still starts its access, so a write can take
+effect although its answer is lost. The master must treat an access whose
+frame returns short as of unknown outcome.
 
 Answer timing and status
 ------------------------
 
 The addressed slice starts its core access when symbol 5 is in its input
 register, and must have the answer by the time symbol 14 reaches that register,
-nine ring cycles later. The access takes about five ring cycles (two core
+nine ring cycles later. It does not start the access when it sees the core in
+reset (status 0x04) or the acknowledge of the previous access still high
+(status 0x05). The access takes about five ring cycles (two core
 synchronizer cycles, the access and the acknowledge flop, about 5 ns, then two
 ring synchronizer cycles and a capture). The slice overwrites symbols 14 to 18
 on their way to its output register. The status codes are given in the following
-table.
+table. A failed access (0x04 or 0x05) returns read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -883,15 +974,16 @@ table.
    * - 0x01
      - done
    * - 0x02
-     - write refused: locked register, read-only register, ``CTRL`` while
-       ``BUSY``, or an invalid enable
+     - write refused: locked register, read-only register, or an invalid
+       enable
    * - 0x03
      - no such register, for a read or a write
    * - 0x04
-     - core in reset, seen by the ring side
+     - core in reset, seen by the ring side before or together with the
+       acknowledge
    * - 0x05
-     - the core did not answer in time, or the previous access is still
-       completing
+     - no acknowledge by symbol 13, or the previous acknowledge still high at
+       symbol 5
 
 Register map
 ------------
@@ -912,8 +1004,9 @@ wrap.
    * - 0x00
      - ``CTRL``
      - read and write
-     - 0x1
-     - [0] ``ENABLE``, [1] ``BUSY`` (read only)
+     - 0x7, then 0x5
+     - [0] ``ENABLE``, [1] ``BUSY`` (read only), [2] ``RESET_SEEN`` (write 1
+       to clear)
    * - 0x01
      - ``PORT_BASE``
      - read, write while disabled
@@ -955,7 +1048,7 @@ wrap.
      - 0
      - count
    * - 0x0C
-     - ``DROPPED_CANDIDATES``
+     - ``HOLDS``
      - read only
      - 0
      - count
@@ -971,14 +1064,15 @@ wrap.
      - [13:0] valid entries in bank b
 
 "While disabled" means ``ENABLE`` = 0 and ``BUSY`` = 0. ``BUSY`` is 1 during an
-enable sequence and during the clear after a core reset. A write to a read-only
+enable sequence and during the clear after a core reset, so ``CTRL`` reads 0x7
+after a core reset until the clear ends and 0x5 after it. A write to a read-only
 register returns 0x02, and a read or write of any other address returns 0x03.
 
 Resets
 ======
 
-Each clock domain has its own reset. The minimum lengths are 16 ``clk`` cycles
-for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``, derived in the
+Each clock domain has its own reset. The minimum lengths are 32 ``clk`` cycles
+for ``rst_n`` and 8 ``ring_clk`` cycles for ``ring_rst_n``, derived in the
 Quzhou-PRA specification, section 4.3. The resets may be asserted alone or
 together, in any order.
 
@@ -991,23 +1085,25 @@ A core reset acts at the ports as follows.
   edges), the lanes and links still transfer. Requests taken then are dropped
   without a grant. Grants that transfer then are delivered, but the clear that
   follows erases their claims.
-* While the synchronized reset is active, ``req*_ready`` and ``gnt*_valid`` are
-  low. The configuration takes its reset values with ``ENABLE`` = 1, all
-  counters are 0, and the skid registers, pipeline, winner table and grant
-  queues are emptied. All requests in flight are dropped without a grant.
+* From the first edge at which the synchronized reset is asserted,
+  ``req*_ready`` and ``gnt*_valid`` are low. The configuration takes its reset
+  values with ``ENABLE`` = 1 and ``RESET_SEEN`` = 1, all counters are 0, and
+  the skid registers, pipeline, winner table and grant queues are emptied. All
+  requests in flight are dropped without a grant.
 * After the reset each bank clears its SRAMs. ``BUSY`` reads 1 and
   ``req*_ready`` stays low until all banks have finished, 256 cycles and a
-  few. The first request taken after that is served as usual.
+  few.
 * A ring access that is pending when the core reset arrives ends with status
-  0x04 when the ring side sees the core's in-reset flag first, or with its
-  normal answer when it sees the acknowledge first. A read answered so returns
-  the correct data, never 0 or an unknown value with status 0x01, because the
-  held read data register is outside the core reset. An access that starts
-  while the ring side sees the core in reset ends with 0x04.
-* A request still raised by the ring side when the core leaves reset can be
-  performed once more. A write is then refused because the slice is enabled
-  and clearing, and a read changes nothing. The next access can return 0x05
-  if it starts before the core has dropped that acknowledge.
+  0x04 when the ring side sees the core's in-reset flag before or together with
+  the acknowledge, and with its normal answer when it sees the acknowledge
+  first. A read answered so returns the correct data, never 0 or an unknown
+  value with status 0x01, because the held read data register is outside the
+  core reset. A write answered so can have been undone by the reset, which
+  ``RESET_SEEN`` shows. An access that starts while the ring side sees the
+  core in reset ends with 0x04 without a request.
+* After the reset the core serves a ring request only after it has seen the
+  request low, so an access raised before the reset is never performed after
+  it.
 
 The ring keeps forwarding frames throughout.
 
@@ -1017,13 +1113,14 @@ Ring reset alone
 A ring reset acts at the ports as follows.
 
 * While the synchronized ring reset is active, the slice drives idle symbols
-  (frame 0, data 0) and drops the incoming symbols, which cuts a frame passing
-  through. The ring request falls, and the core drops its acknowledge. A core
-  access that has already been made stays made, and its answer is lost.
-* After the reset the slice forwards nothing and decodes nothing until it has
-  received an idle symbol. The rest of a cut frame is therefore dropped whole
-  and does not reach a later slice as a shorter frame. A frame whose header
-  follows an idle symbol received after the reset is handled as usual.
+  (frame 0, data 0) and does not forward the incoming symbols, which cuts a
+  frame passing through. The ring request falls, and the core drops its
+  acknowledge once it sees the request low. A core access that has already
+  been made stays made, and its answer is lost.
+* After the reset the slice drives idle symbols and parses nothing until it
+  has sampled an idle symbol at its input. The rest of a cut frame is
+  therefore dropped whole and does not reach a later slice as a frame of its
+  own. A frame whose header follows an idle symbol is handled as usual.
 * The configuration, the claims and the traffic on the lanes are not affected.
 
 First cycle after a reset
@@ -1041,13 +1138,16 @@ table.
    * - ``rst_n``
      - ``req*_ready`` low until all banks have cleared, ``gnt*_valid`` low
        until a grant exists. A ring access can still see the in-reset flag for
-       up to four ring cycles and end with 0x04. Reads return reset values.
-       All writes are refused until the clear ends, and writes to the key and
-       range registers stay refused while the slice is enabled.
+       up to three ring cycles and end with 0x04. Reads return the reset
+       values, with ``CTRL`` = 0x7 until the clear ends. Writes of ``CTRL``
+       are done as in section 7 while ``BUSY``, and writes of the key and
+       range are refused while the slice is enabled or ``BUSY``.
    * - ``ring_rst_n``
-     - A frame symbol in the first ring cycle after the reset is dropped with
-       its frame, because no idle symbol has been received yet. A header that
-       follows an idle symbol is answered as usual.
+     - The node samples its input during the last reset cycle too. A header
+       sampled at the first ``ring_clk`` edge after the reset is parsed and
+       answered if the input was idle at the last reset edge. If the frame bit
+       was 1 at that edge, the frame is dropped whole and the node sends idle
+       symbols until its input is idle.
    * - Both
      - each domain as above. The lanes open only after the clear.
 
@@ -1104,7 +1204,8 @@ register next to its pin. All ports are on ``clk`` in func mode.
      - in
      - 3
      - north
-     - tag of the probe, the spine's cycle count modulo 8
+     - tag of the probe, the spine's issue cycle count modulo 8, the same on
+       both lanes
    * - ``commit_valid_L``
      - in
      - 1
@@ -1154,12 +1255,12 @@ register next to its pin. All ports are on ``clk`` in func mode.
      - out
      - 1
      - south
-     - fewer than 18 write-buffer records would stay free
+     - more than 14 of the 32 write-buffer records used or pending
    * - ``idle``
      - out
      - 1
      - south
-     - write buffer and commit input register empty
+     - write buffer, commit input and staging registers empty
    * - ``clear_busy``
      - out
      - 1
@@ -1186,8 +1287,10 @@ register next to its pin. All ports are on ``clk`` in func mode.
      - east
      - four chain outputs, tied low in the RTL and stitched by the bank flow
 
-A bank has 58 probe wires and 61 pins on its north edge, and 37 wires on its
-south edge (16 of commits, 18 of results, 3 flags).
+A bank has 61 pins on its north edge (58 of probes) and 37 on its south edge
+(16 of commits, 18 of results, 3 flags). The top drives ``probe_tag_0`` and
+``probe_tag_1`` of a bank from one net, and ``commit_tag_0`` and
+``commit_tag_1`` from another.
 
 Behaviour at the bank ports
 ---------------------------
@@ -1205,13 +1308,17 @@ guarantees the following, and the bank may rely on it:
 * counting all earlier commits, a claim names a free slot and a free names a
   valid one.
 
-A result reads the bucket with all buffer records and the commit input
-register's record of that bucket laid over it. A commit is seen by all probes
-captured at the same edge as the commit or later. ``almost_full`` is registered
-and set when fewer than 18 of the 24 records would stay free once the commits
-already inside the bank have entered the buffer. ``idle`` is registered. ``clear_busy`` is
-registered, high while ``rst`` is high, and high from no later than the second
-edge after the bank captured ``clear_start`` until the edge at which the last
-row is written. A clear writes zero to one row of all four SRAMs per cycle for
-256 cycles and empties the write buffer, the commit input register and the tag
-table. While ``rst`` is high, ``result_valid_L`` and ``almost_full`` are low.
+A result reads the bucket with all buffer records and the records of that
+bucket in the commit input and staging registers laid over it. A commit is
+seen by all probes captured at the same edge as the commit or later. The
+result outputs read 0 whenever ``result_valid_L`` is 0. ``almost_full`` is
+registered and set when more than 14 of the 32 records are used, counting
+every commit in the commit input and staging registers as a new record.
+``idle`` is registered and high when the write buffer and both registers are
+empty. ``clear_busy`` is registered. It rises at the edge after the bank's pin
+register captures ``clear_start``, the rows 0 to 255 are written at the next
+256 edges, and it falls at the last of them. After ``rst`` it is high while
+``rst`` is high and falls at the 256th edge after ``rst`` is released. A clear
+writes zero to one row of all four SRAMs per cycle and empties the write
+buffer and the commit input and staging registers. While ``rst`` is high,
+``result_valid_L`` and ``almost_full`` are low.

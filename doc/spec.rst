@@ -18,35 +18,49 @@ session table engine.
 
 The design has two levels. The top, ``pra_top``, holds the shared logic in a
 central spine. The partition ``pra_bank`` is hardened once and placed as eight
-identical instances, ``u_bank_0`` to ``u_bank_7``, four on each side of the
+identical instances, ``bank[k].u_bank`` (k = 0 to 7), four on each side of the
 spine. Each bank holds four ``fakeram_256x128`` macros, so the slice holds 32
 SRAMs and tracks 65,536 claims. The ports, formats and behaviour seen at the
 ports are given in the Quzhou-PRA interface specification. This document gives
 the function, pipeline, clocking, floorplan and budgets behind them.
 
-The planned sizes are listed in the following table. Section 7 compares them
-with the first synthesis.
+The sizes are listed in the following table. The bank figures come from its
+first synthesis and placement (bank_synth_1, bank_place_1) and the top figures
+from the first top synthesis (top_place_1). Section 7 derives the bank count
+from them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 20 46
+   :widths: 16 10 18 18 38
 
    * - Level
      - Instances
-     - Own cells
+     - First plan
+     - Measured
      - Macros
    * - ``pra_bank``
      - 8
-     - 20,000
+     - 20,000 cells
+     - 15,141 cells
      - 4 x ``fakeram_256x128``
    * - ``pra_top``
      - 1
-     - 16,000
+     - 16,000 cells
+     - 23,829 cells
      - 8 x ``pra_bank``
    * - Slice
      -
-     - 176,000
+     - 176,000 cells
+     - about 145,000 cells
      - 32 SRAMs
+
+The bank's 15,141 cells are its logic after placement and repair, without taps
+(bank_place_1). The top's 23,829 cells are its synthesized netlist, with the
+configuration unit and the ring node (top_place_1). The spine came out about
+half again as large as planned, mostly in the hash trees and in the request
+context carried beside the bank round trip. The slice row is the sum
+8 x 15,141 + 23,829, which is the planned size of the slice from here on:
+about 145,000 cells and 32 SRAMs before clock tree synthesis and hold repair.
 
 The specification's limits are listed in the following table. They are held in
 the locked sign-off limits of each level.
@@ -102,17 +116,22 @@ and bank ``b``.
 
 For an allocation the spine derives one block offset per bank from a keyed hash
 of the tuple and the request's seed, which gives one candidate port per bank.
-The half is chosen at issue. A spine flop ``t`` toggles in each core cycle,
-and in the issue cycle lane 0's candidates take ``q = t`` and lane 1's take
-``q = not t``. Bit 0 of a bucket's SRAM select equals ``q``, so the ports of
-half 0 live in SRAMs 0 and 2 and those of half 1 in SRAMs 1 and 3 of their
-bank. Two allocations issued in one cycle therefore use different SRAMs in
-each bank.
+All candidates of one allocation take the same half, chosen at issue. Bit 0 of
+a bucket's SRAM select equals ``q``, so the ports of half 0 live in SRAMs 0 and
+2 and those of half 1 in SRAMs 1 and 3 of their bank. An allocation takes the
+half opposite to the probe that the other lane issues in the same cycle, which
+is the half of a release's port or, for lane 1, the half of lane 0's
+allocation. When the other lane issues no probe, the allocation takes a hash
+bit of its own request. An allocation therefore never shares an SRAM with the
+other lane's probe, and both halves fill evenly whatever the timing of the two
+lanes. The only SRAM conflict left is between two releases.
 
 For each candidate the spine computes a 10-bit bucket index (2 bits of SRAM
-select and 8 bits of row) and a 15-bit fingerprint. Both are keyed GF(2)-linear
-hashes of the public address index, the destination address and port, and the
-port itself. The protocol is carried to the grant but is not hashed, so all
+select and 8 bits of row) and a 15-bit fingerprint. Both are GF(2)-linear
+hashes of the port and of the keyed tuple, which is the public address index
+with the destination address and port, XORed with the 64-bit key and passed
+through one non-linear chi layer. The chi layer makes the pairs of tuples that
+collide depend on the key. The protocol is carried to the grant but is not hashed, so all
 protocols share one port space toward a destination. The order of the
 candidates is rotated by a 3-bit hash of the request so that the banks fill
 evenly. A release names its port, so it probes only that port's bank. The
@@ -130,30 +149,39 @@ lowest free slot). The two lanes' probes of one cycle use different SRAMs, or
 one SRAM and the same row, and one read serves a same-row pair.
 
 The bank keeps the bucket and fingerprint of each probe in flight in a tag
-table of eight entries per lane, indexed by the probe's 3-bit tag. The tag is a
-spine counter that advances in each core cycle, and a commit arrives six
-cycles after its probe left the spine, so no entry is reused before its commit
-has been looked up. A commit therefore carries only its lane, opcode, tag and
+table of eight entries per lane, indexed by the probe's 3-bit tag. The tag is the
+spine's issue cycle count modulo 8, the same for both lanes, and a commit
+arrives six cycles after its probe left the spine, so no entry is reused
+before its commit has been looked up. Every entry is written by its probe
+before a commit reads it, so the table is never cleared. A commit therefore carries only its lane, opcode, tag and
 slot. The bank turns it into a record of bucket, slot and entry, where the
 entry is the valid bit and the fingerprint for a claim and zero for a free.
 
-Records wait in a write buffer of 24 records until they are written to SRAM. A
-record that enters with the bucket and slot of a record already held replaces
-it, so the buffer holds at most one record per slot and needs no age order.
-Each probe matches its bucket against all buffer records and against the
-commit input register in the cycle in which it addresses the SRAM, and the
-matching records are laid over the SRAM data in the next cycle. The buffer
-drains by read-merge-write into cycles in which an SRAM has no probe, which the
-bank knows one cycle ahead from its probe input register. The drain reads the
-row of the oldest record for that SRAM, and in a later cycle without a probe it
-writes the row back merged with all records of that row, including one in the
-commit input register, and removes exactly the records it merged. No other
-write reaches a row between the drain's read and its write.
+A commit spends one cycle in the commit input register, where the tag table is
+read, and one in a staging register before it enters a write buffer of 32
+records. A record that enters with the bucket and slot of a record already
+held replaces it, so the buffer holds at most one record per slot and needs no
+age order. Each probe matches its bucket against all buffer records, the
+commit input register and the staging register in the cycle in which it
+addresses the SRAM, and the matching records are laid over the SRAM data in
+the next cycle.
+
+Each SRAM has its own drain, which writes one record per read-merge-write. In
+a cycle in which the SRAM has no probe, which the bank knows one cycle ahead
+from its probe input register, the drain reads the row of the record for that
+SRAM in the lowest buffer position. In the next cycle, if the SRAM again has no
+probe, it writes the row back with that record's entry in its slot and removes
+the record. The entry is taken at the write, so a replacement that arrived
+after the read is the one written. If a probe takes the SRAM in the cycle
+after the read, the write is dropped and the record is picked again later.
 
 After reset and on each ``clear_start`` pulse the bank writes zero to the same
-row of all four SRAMs in each cycle, 256 cycles in all, and empties the write
-buffer, the commit input register and the tag table. ``clear_busy`` is high
-from reset or from the pulse until the last write.
+row of all four SRAMs in each cycle, rows 0 to 255, and empties the write
+buffer, the commit input register and the staging register. ``clear_busy``
+rises at the edge after the bank samples ``clear_start``, the rows are written
+at the next 256 edges, and ``clear_busy`` falls at the last of them, the
+257th edge after the sample. After reset ``clear_busy`` is high while ``rst``
+is high and falls at the 256th edge after ``rst`` is released.
 
 Spine decision
 --------------
@@ -161,53 +189,72 @@ Spine decision
 The issue stage takes at most one request from the head of each lane in a
 cycle. An allocation sends one probe to each bank. A release in range sends
 one probe to its port's bank, and a release outside the range is answered not
-found without a probe. A request while the slice is disabled, and a request
-with a reserved opcode, is answered rejected without a probe. Each request,
-probed or not, keeps its place in the pipeline so that grants stay in order.
+found without a probe. ``ENABLE`` is sampled at issue. A request issued while
+the slice is disabled, and a request with a reserved opcode, is answered
+rejected without a probe. Each request, probed or not, keeps its place in the
+pipeline so that grants stay in order.
 
-The spine sends at most one row address to each SRAM in a cycle. Two
-allocations cannot collide, because of the halves. When a release and an
-allocation candidate of the other lane need different rows of one SRAM, the
-release keeps the SRAM and the candidate is dropped and counted. When two
-releases collide, lane 0's release issues, lane 1's release issues alone in the
-next cycle, and both lanes then go on together, so the lanes stay paired by age
-and neither waits without bound. While any bank's registered almost-full flag
-is set, neither lane issues.
+The spine sends at most one row address to each SRAM in a cycle. Because of
+the half rule, only two releases can need one SRAM. When they need different
+rows of it, lane 0's release issues, lane 1's release issues alone in the next
+cycle while lane 0 waits, and both lanes then go on together. The lanes stay
+paired by age, neither waits without bound, and the hold is counted in
+``HOLDS``. While any bank's registered almost-full flag is set, neither lane
+issues.
 
-Results return to the decision stage, which decides lane 0 and then lane 1 in
-one cycle. A winner table holds the commits of the last four cycles (bank,
-bucket, slot, fingerprint and opcode), and lane 0's commit of the same cycle
-counts as the youngest entry for lane 1. An allocation candidate is available
-when it was probed, its bucket has a free slot, no valid entry carries its
-fingerprint, and no table entry has its bank and bucket. The available
-candidate of lowest rank wins and is committed as a claim in the lowest free
-slot. For a release, the youngest table entry with the same bank, bucket and
-fingerprint overrides the probe result. A claim entry turns the release into a
-free of that entry's slot, and a free entry turns it into not found. Without
-such an entry, a claimed result is freed at its slot and anything else is not
-found. The bucket compares against the table, and against the candidates of
-the requests decided one cycle earlier, are made in the cycle before, so that
-the decision cycle holds only masks and priority selects.
+Results return to the decision stage, which decides both lanes in one cycle.
+A winner table holds the commits of the last four cycles (bank, bucket, slot,
+fingerprint and opcode). An allocation candidate is available when it was
+probed, its bucket has a free slot, no valid entry carries its fingerprint,
+and no table entry has its bank and bucket. The available candidate of lowest
+rank wins and is committed as a claim in the lowest free slot. For a release,
+the youngest table entry with the same bank, bucket and fingerprint overrides
+the probe result. A claim entry turns the release into a free of that entry's
+slot, and a free entry turns it into not found. Without such an entry, a
+claimed result is freed at its slot and anything else is not found.
+
+The two requests of one decision cycle were issued in the same cycle, so by
+the half rule they can share a bucket only when both are releases. Lane 1
+therefore decides beside lane 0, and the only dependency between them is two
+releases of the same bank, bucket and fingerprint, for which lane 0 frees the
+entry and lane 1 is not found. The table compares are made one cycle ahead
+(section 3.2), so that the decision cycle holds only masks, a rotating
+first-available select and small priority selects.
 
 Ring, configuration and counters
 --------------------------------
 
 The register ring node runs on ``ring_clk``. It forwards 9-bit symbols with a
 fixed delay of two ring cycles and answers frames addressed to its slice in
-place, in the status and read data symbols of the same frame. Configuration
-registers and counters sit on ``clk``, and each access crosses by a request and
-acknowledge handshake through two-flop synchronizers with held data. The held
-read data register is outside the core reset, so a reset during a crossing
-cannot change data that is already on its way to the ring.
+place, in the status and read data symbols of the same frame. It parses only
+a frame whose header follows an idle symbol. After a ring reset it sends idle
+symbols until it has received an idle symbol, so the tail of a frame cut by
+the reset never reaches the next slice, where it could be parsed as a frame of
+its own.
+
+Configuration registers and counters sit on ``clk``. Each access crosses by a
+four-phase level handshake through two-flop synchronizers, with address, data
+and the write bit held while the request is high. The core performs the access,
+raises its acknowledge with the status and read data held, and lowers the
+acknowledge once it sees the request low. The held status and read data
+registers are outside the core reset, so a reset during a crossing cannot
+change an answer that is already on its way to the ring. The ring side sees a
+registered in-reset flag of the core through its own synchronizer. When it
+sees the flag, it ends the pending access with status 0x04 and lowers its
+request, and it starts no access while the acknowledge is still high. After a
+core reset the core serves a request only after it has seen the request low,
+so an access raised before the reset is never performed after it.
 
 The hash key and the port range decide where each claim is stored, so they are
-written only while the slice is disabled. Enabling the slice runs a sequence
-that waits until no request is in the skid registers or the pipeline, the
-write buffers and commit registers of all banks are empty and all grants have
-transferred, then clears all banks and only then reopens the lanes. A grant is
-therefore never delivered after the clear that erases its claim has started.
-The register map, the frame format and the sequence at the ports are given in
-the Quzhou-PRA interface specification, sections 7 and 8.
+written only while the slice is disabled. Enabling the slice holds the lanes
+and waits until no request is in the skid registers, the pipeline or the grant
+queues and the write buffers and commit registers of all banks are empty. If
+the key or the range was written since the last clear, it then clears all
+banks. Only then does it set ``ENABLE`` and reopen the lanes. A grant is
+therefore never delivered after the clear that erases its claim has started,
+and an enable without a change of the key or range keeps every claim. The
+register map, the frame format and the sequence at the ports are given in the
+Quzhou-PRA interface specification, sections 7 and 8.
 
 Pipeline
 ========
@@ -220,23 +267,29 @@ the edge at which the request transfers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 78
+   :widths: 8 10 82
 
    * - Edge
      - Where
      - Registered at this edge
    * - 0
      - spine
-     - request in the lane's skid register
+     - request in the lane's input register at the pins, or in its skid entry
+       when the input register is taken, with the tuple already keyed and
+       passed through the chi layer
    * - 1
      - spine
-     - block offsets, buckets and fingerprints of both halves, rotation
+     - tuple parts of the row and fingerprint hashes, block offset of each bank
+       (drawn, masked and folded), release bank, half, bucket and range check,
+       own half bit, rotation
    * - 2
      - spine
-     - half chosen, conflicts resolved, probes in the bank bus drivers
+     - half chosen, port parts of the hashes finished, probes and tags in the
+       bank bus drivers, request context (kind, half, rotation, release bank,
+       grant fields, block of each bank)
    * - 3
      - bank
-     - probe in the bank's input register
+     - probe in the bank's input register, context in the spine's delay stage
    * - 4
      - bank
      - SRAM address captured, write-buffer match registered, tag table written
@@ -245,10 +298,13 @@ the edge at which the request transfers.
      - SRAM data overlaid and compared, result in the bank's output register
    * - 6
      - spine
-     - result in the spine's result register
+     - result and context registered, table compares made (banks blocked by
+       table rows 1 to 3, youngest release hit, same-bucket bits against the
+       pair decided now)
    * - 7
      - spine
-     - decision, commit in the commit bus drivers, grant in its output register
+     - decision, commit in the commit bus drivers and in table row 1, grant in
+       its output register or queue
    * - 8
      - port and bank
      - grant transfers when ``gnt*_ready`` is high, commit in the bank's commit
@@ -277,39 +333,51 @@ one cycle to D and one to C, so W grows by 2 per pair. A station on the probe
 bus alone adds latency but does not change W. Requests accepted in the cycle
 after a grant therefore always honour it, as the requirements ask.
 
+The table keeps three rows of commits per lane. In cycle 6 each incoming
+request is compared, bank by bank, against rows 1 to 3 and against both
+requests being decided in that cycle, whose winners are not yet known. In
+cycle 7 the same-bucket bits against that pair are masked with its commits,
+which by then sit in row 1. Together this covers exactly the four cycles
+before the decision.
+
 Write buffer and almost-full
 ----------------------------
 
-A bank registers ``almost_full`` at edge ``x`` from the state during the cycle
-before it. The spine registers the flag at edge ``x + 1``, and its issue stage
-holds both lanes from the cycle that follows, so the last probes that did not
-see the flag issued at edge ``x + 1``. A probe issued at edge ``i`` commits into
-the bank's commit input register at edge ``i + 6``, so commits can still arrive
-at edges ``x`` to ``x + 7``. That is 8 edges with up to two commits each, 16
-records. The flag must therefore be set when fewer than 16 records would stay
-free once the commits already inside the bank have entered the buffer. The bank
-sets it when fewer than 18 would stay free, which keeps two records of margin.
-With 24 records the flag rises when more than 6 records are held or pending,
-which leaves room for normal traffic. At the workload a bank receives
-about 0.25 commits per cycle (two requests per cycle spread over eight banks),
-and each SRAM is free of probes in about half of all cycles, so the drain keeps
-the buffer well below the flag. The buffer never overflows, and the bank RTL
-asserts it.
+A bank registers ``almost_full`` at edge ``x`` from its state after edge
+``x - 1``, counting every record in the buffer and every commit in the commit
+input and staging registers as a new record. The spine registers the flag at
+edge ``x + 1`` and issues no probe at edge ``x + 2`` or later, so the last
+probes that can still commit were issued at edge ``x + 1``. A probe issued at
+edge ``i`` commits into the commit input register at edge ``i + 6``, so the
+commits captured at edges ``x`` to ``x + 7`` are not counted in the flag. That
+is 8 edges with up to two commits each, 16 records. The bank keeps 18 records
+in reserve and sets the flag when more than 32 - 18 = 14 records are used,
+which leaves two records of margin. The flag does not credit a drain in
+progress or a record that will replace another. At the workload a bank
+receives about 0.25 commits per cycle (two requests per cycle spread over
+eight banks), and each SRAM is free of probes in about half of all cycles, so
+the drain keeps the buffer well below the flag. The buffer never overflows,
+and the bank RTL asserts it.
 
 Intake and grant queues
 -----------------------
 
 Each lane has a two-entry skid register in front of the hash stage, because
-``req*_ready`` is a register output and one more request can arrive in the cycle
-after the lane stops. ``req*_ready`` is high only when the lane will have a free
-skid entry and a reserved place in its grant queue in the next cycle, and the
-slice is not in reset, not clearing and not draining for an enable. A place is
-reserved at the request transfer and freed when its grant transfers, at best
-eight cycles later. Because ready is decided a cycle ahead, up to nine places
-can be taken when the tenth request is admitted, so each grant queue has at
-least 10 places and a lane with ``gnt*_ready`` held high takes one request in
-each cycle. ``gnt*_ready`` low never stalls the pipeline. It stops intake once
-the places are taken.
+``req*_ready`` is registered and one more request can arrive in the cycle
+after the lane stops. ``req*_ready`` is high only when the lane will have a
+free skid entry and a place in its grant queue in the next cycle, and the
+slice is not in reset and no enable sequence or clear runs. A place is
+reserved at the request transfer and freed one cycle after its grant
+transfers, at best nine edges later. Because ready is decided a cycle ahead,
+nine places are taken when the next request is admitted, so each lane has ten
+places (the grant output register and a queue of nine) and a lane with
+``gnt*_ready`` held high takes one request in each cycle. ``gnt*_ready`` low
+never stalls the pipeline. It stops intake once the places are taken.
+
+``gnt*_ready`` is not registered. It reaches the load enable of the grant
+output registers through one gate, because a ready sampled a cycle late would
+repeat a grant after each transfer. The next state of the output registers is
+formed in advance for both values of ``gnt*_ready``.
 
 Critical cycles
 ---------------
@@ -317,12 +385,43 @@ Critical cycles
 Cycle 5 in the bank is the tightest path with an SRAM. It holds the SRAM clock
 to data delay of 218 ps, the overlay of the matched records, the fingerprint
 compare of eight entries and two priority encoders. The write-buffer match is
-done in cycle 4 so that cycle 5 holds only a two-input overlay per entry. The
-218 ps comes from the SRAM's typical view, the only one available, so all
-margins of this cycle are estimates. Cycle 7 in the spine is the one-cycle
-loop of winner select, race check and table compare, which the next decision
-depends on. Cycles 3 and 6 hold only the wire of up to 450 um between the
-spine and the farthest bank, planned at 250 to 300 ps with repeaters.
+done in cycle 4 so that cycle 5 holds only a two-input overlay per entry. In
+bank_place_1 this path has 226 ps of slack at SS with the SRAM delay derated by
+10%, and the worst path of the bank is the cycle-4 match (+81.8 ps). The SRAM
+delay comes from the abstract model's typical view, the only one available,
+so all margins of this cycle are estimates.
+
+Cycle 7 in the spine is the one-cycle loop of winner select and table masks,
+which the next decision depends on, and cycle 1 holds the tuple hash, the
+offset draw and its fold in series. Cycles 3 and 6 hold only the wire of up to
+450 um between the spine and the farthest bank. The placed figures of
+top_place_1 at SS, with ideal clocks and placement estimates, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Path group
+     - Worst slack
+     - Worst path
+   * - Spine registers
+     - +24.9 ps
+     - input register to block offset (cycle 1)
+   * - Request pins to registers
+     - +124.9 ps
+     - ``req0_valid`` to the lane's ready register
+   * - Registers to grant pins
+     - +145.6 ps
+     - synchronized reset to ``gnt0_valid``
+   * - Spine to farthest bank
+     - +223.4 ps
+     - probe bucket to bank 4
+   * - Farthest bank to spine
+     - +186.2 ps
+     - ``clear_busy`` of bank 4
+
+The bank buses therefore need no register station.
 
 Clocks, resets and test
 =======================
@@ -365,13 +464,15 @@ ring crossing.
 Clock tree
 ----------
 
-The core clock enters at the middle of the north edge (x = 504 um). The mux and
-the root buffer sit in the spine next to the pin. The trunk runs in the north
-corridor as a binary tree with branch points at x = 246 and 762 um, then at
-x = 122, 370, 638 and 886 um, and ends at the bank ``clk`` pins at the middle of
-each bank's north edge. Each bank pin is 444 um of wire from the root, so the
-trunk is balanced by construction and needs only small trims. The spine's own
-tree hangs off the root and is delayed to the mean arrival at the bank flops.
+The core clock enters at the middle of the north edge (x = 504.6 um, the
+middle of the spine). The mux and the root buffer sit in the spine next to the
+pin. The trunk is planned to run in the north corridor as a binary tree with
+branch points at x = 228.4 and 780.9 um, then at x = 113.2, 343.6, 665.7 and
+896.1 um, and to end at the bank ``clk`` pins at the middle of each bank's
+north edge. The strip is symmetric about the spine, so each bank pin is 449 um
+of wire from the root and the trunk is balanced by construction. The spine's
+own tree hangs off the root and is delayed to the mean arrival at the bank
+flops. No run has built the clock tree yet, so the figures below are budgets.
 
 The insertion and skew budgets are given in the following table. The
 insertion limit is 595 ps and the skew limit 100 ps.
@@ -422,34 +523,50 @@ rises, so a pin pulse of ``n`` cycles holds the internal reset for at least
 registers again at its pin, so a bank enters and leaves reset two cycles after
 the spine.
 
-The minimum lengths are derived in the following table (T_core = 1.0667 ns,
-T_ring = 5.0 ns).
+The minimum lengths are 32 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk``
+cycles for ``ring_rst_n``. A core reset must last until the ring side has seen
+the core's in-reset flag and its lowered request has reached the core, so that
+the core leaves reset with no access pending from before it. The steps are
+given in the following table, as worst-case times from the fall of ``rst_n``
+(T_core = 1.0667 ns, T_ring = 5.0 ns).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 64 18 18
 
-   * - Reset
-     - Need
-     - Length
-   * - ``rst_n``
-     - All core flops, the spine's copies of ``clear_busy`` and the bank
-       resets see at least one active edge (one cycle). The ring side must see
-       the core's in-reset flag, a registered copy of the internal reset, so
-       that a pending ring access ends with status 0x04. Its two-flop
-       synchronizer catches a level with certainty when the level lasts 3 ring
-       cycles (15 ns).
-     - ``(n - 1) x 1.0667 ns >= 15 ns`` gives n = 16 core cycles
-       (17.1 ns at the pin, at least 16.0 ns inside).
-   * - ``ring_rst_n``
-     - The first active edge forces the ring request low and the ring output
-       idle. The core sees the request fall and drops its acknowledge within 4
-       core cycles (4.3 ns), inside the next ring cycle. The acknowledge must
-       then stay low for a full ring cycle before the ring's acknowledge
-       synchronizer leaves reset, so that its first sample cannot resolve high.
-       This takes two active edges.
-     - n - 1 = 2 gives 3 ring cycles. Four ring cycles (20 ns) are
-       specified, which keeps one cycle of margin.
+   * - Step
+     - Takes
+     - Time
+   * - Internal reset through the two-flop synchronizer, then the registered
+       in-reset flag
+     - 3 T_core
+     - 3.2 ns
+   * - In-reset flag through the ring side's two-flop synchronizer, including
+       the sampling edge
+     - 3 T_ring
+     - 18.2 ns
+   * - Ring side ends the access with 0x04 and lowers its request register
+     - 1 T_ring
+     - 23.2 ns
+   * - Low request through the core's two-flop synchronizer
+     - 3 T_core
+     - 26.4 ns
+
+The internal reset lasts at least as long as the pin pulse less one cycle, and
+ends two or three edges after the pin rises, so a pulse of
+``n x 1.0667 ns >= 26.4 ns`` suffices, which gives n = 25. The specified 32
+cycles (34.1 ns) keep 7.7 ns of margin, more than one ring cycle, and cover
+more than six ring cycles, so the ring side sees the flag with certainty.
+
+A ring reset forces the ring request low at its first active edge. The core
+may have just started an access. It sees the request low through its
+synchronizer and drops its acknowledge within about 6 core cycles (6.4 ns),
+inside two ring cycles. The acknowledge must then stay low for a full ring
+cycle before the ring side's acknowledge synchronizer leaves reset, so that
+its first sample cannot resolve high. That takes 1 + 2 + 1 = 4 active edges,
+and a pulse of ``n`` ring cycles gives at least ``n - 1``, so n = 5 (25 ns)
+suffices. The specified 8 ring cycles (40 ns) keep three ring cycles of
+margin.
 
 The pipelines, skid registers, grant queues and winner table hold valid bits
 with synchronous reset and are emptied by a single active edge, so they add
@@ -487,8 +604,9 @@ The spine RTL ties ``scan_out[4]`` and ``scan_out[5]`` low and the top flow
 stitches the two spine chains. No chain may end on the first stage of a
 synchronizer. Register groups with a common load enable are clocked through a
 clock gate, the ASAP7 ``ICGx1_ASAP7_75t_R`` behind a wrapper, whose test
-enable is driven by ``scan_en`` so that the gates are open during shift. The
-chain lengths come from the first scan insertion.
+enable is driven by ``scan_en`` so that the gates are open during shift. Each bank
+chain holds about 453 flops (bank_place_1), and the spine chains 4 and 5 hold
+6,466 and 112 flops (top_place_1), each starting and ending at the west pins.
 
 Floorplan
 =========
@@ -496,86 +614,87 @@ Floorplan
 Bank outline
 ------------
 
-The bank outline follows from the planned standard-cell area, the SRAMs and
-the 54% utilization target, as the following table shows. These are first-cut
-figures, to be solved again from the first synthesis.
+The bank outline is solved from the first synthesis (bank_synth_1) for the
+54% utilization target, counted as cells, taps and macros over the core. The
+height stays at 140 um, which the 168 um strip leaves between its two 14 um
+corridors, and the width follows from the areas in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 64 36
 
    * - Item
-     - First cut
-   * - Standard cells, 20,000 cells after clock tree and repair
-     - 3,000 um2
-   * - SRAMs, 4 x 16.72 x 84.00 um
-     - 5,617.9 um2
-   * - Placed area
-     - 8,617.9 um2
-   * - Outline at 54% utilization
-     - 15,959 um2
-   * - Outline
-     - 114 x 140 um (15,960 um2, 54.0%)
+     - Area
+   * - Standard cells after synthesis, 13,658 cells
+     - 1,850.96 um2
+   * - Scan flops, 1,809 x 0.0729 um2 over the plain flops
+     - 131.88 um2
+   * - Taps and end caps, 2,048 x 0.108 x 0.270 um
+     - 59.72 um2
+   * - SRAMs, 4 x 16.720 x 84.000 um
+     - 5,617.92 um2
+   * - Total
+     - 7,660.48 um2
+   * - Core at 54%, 7,660.48 / 0.54
+     - 14,186 um2
 
-The side lengths come from the strip. With corridors of 14 um the strip is
-``H = h + 28`` high and, with the spine, channels and margins of section 5.2,
-``8w + 96`` wide, where ``w`` and ``h`` are the bank's sides. A 6:1 strip then
-requires ``w = 0.75h + 9``, and ``w * h = 15,959 um2`` gives h = 140.0 um and
-w = 114.0 um. The flow snaps the outline to the placement grid (0.054 by
-0.270 um), which moves each side by less than 0.3 um.
+With 510 rows of 0.270 um (137.70 um) the core is 103.02 um wide, rounded up
+to 1,908 sites (103.032 um). A core margin of 1.080 um on each side gives a die
+of 105.192 x 140.000 um. After placement (bank_place_1) the bank holds 15,141
+logic cells (2,100.4 um2) at 54.8% utilization, with an SLVT share of 6.4%, and
+meets the clock with +81.8 ps of setup slack and +30.1 ps of hold slack at SS
+with ideal clocks. The floorplan check passed every target on that placement.
+The outline is solved again at RTL freeze.
 
-The SRAMs stand upright in the middle band of the bank, from y = 28 to 112 um,
-in two mirrored pairs. The SRAM pins are all on one long edge on M4, so the
-left SRAM of each pair is flipped and both face a logic channel between them.
-The north band holds the probe input registers, the tag table and the match
-logic. The south band holds the write buffer, the commit input register and
-the output registers. The bands across the bank are listed in the following
-table, from west to east.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 16 40
-
-   * - Band
-     - Width
-     - Holds
-   * - West edge
-     - 5.00 um
-     - scan and test inputs, halo
-   * - SRAM 0 (flipped, pins east)
-     - 16.72 um
-     -
-   * - Pin channel
-     - 14.00 um
-     - SRAM 0 and 1 address, write data, overlay and compare
-   * - SRAM 1 (pins west)
-     - 16.72 um
-     -
-   * - Centre
-     - 9.12 um
-     - clock and reset distribution
-   * - SRAM 2 (flipped, pins east)
-     - 16.72 um
-     -
-   * - Pin channel
-     - 14.00 um
-     - SRAM 2 and 3 address, write data, overlay and compare
-   * - SRAM 3 (pins west)
-     - 16.72 um
-     -
-   * - East edge
-     - 5.00 um
-     - scan outputs, halo
-
-The SRAM abstracts block M1 to M4 only, so the bank routes M5 and M6 over them.
+The SRAMs stand upright as two mirrored pairs, oriented MY, R0, MY and R0 from
+west to east. The outer two sit on the core edges and the inner two back to
+back, so the pins of each pair face a logic channel of
+(103.032 - 4 x 16.720) / 2 = 18.076 um. A keep-out of 1.080 um on each SRAM
+side leaves channel rows of 15.916 um, above the 14 um below which a row beside
+a macro gets no tap. The SRAM abstracts block M1 to M4 only, so the bank routes
+M5 and M6 over them. The four scan chains hold 453, 453, 453 and 450 flops
+(bank_place_1).
 
 Strip
 -----
 
-The strip is 1,008 x 168 um (6.0:1, 169,344 um2). The origin is the south-west
-corner. The south corridor spans y = 0 to 14 um, the banks y = 14 to 154 um and
-the north corridor y = 154 to 168 um. The columns are listed in the following
-table.
+The strip is solved from the bank outline in top_place_1 and kept through
+top_place_6, as the following table shows. The origin is the south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Height
+     - 14 + 140 + 14 = 168, rounded to 619 rows of 0.270 um inside a
+       0.540 um core margin
+     - 168.210 um
+   * - Bank row
+     - 2 x 3 + 8 x 105.192 + 6 x 10
+     - 907.536 um
+   * - Width
+     - 6 x 168.210, at least the bank row plus a 30 um spine
+     - 1,009.260 um
+   * - Spine
+     - 1,009.260 - 907.536
+     - 101.724 um
+   * - South corridor
+     - bank row at y = 14.064 um, snapped to a track
+     - 14.064 um
+   * - North corridor
+     - 168.210 - (14.064 + 140.000)
+     - 14.146 um
+   * - Channels
+     - as placed, three on each side
+     - 9.960 to 10.008 um
+
+The strip is 1,009.26 x 168.21 um (6.00:1, 169,768 um2), of which the banks
+take 117,815 um2. The columns are listed in the following table, with nominal
+edges that the flow snaps to the site grid.
 
 .. list-table::
    :header-rows: 1
@@ -586,58 +705,68 @@ table.
      - x to (um)
    * - West margin
      - 0
-     - 3
-   * - ``u_bank_0``
-     - 3
-     - 117
-   * - ``u_bank_1``
-     - 127
-     - 241
-   * - ``u_bank_2``
-     - 251
-     - 365
-   * - ``u_bank_3``
-     - 375
-     - 489
+     - 3.000
+   * - ``bank[0]``
+     - 3.000
+     - 108.192
+   * - ``bank[1]``
+     - 118.192
+     - 223.384
+   * - ``bank[2]``
+     - 233.384
+     - 338.576
+   * - ``bank[3]``
+     - 348.576
+     - 453.768
    * - Spine
-     - 489
-     - 519
-   * - ``u_bank_4``
-     - 519
-     - 633
-   * - ``u_bank_5``
-     - 643
-     - 757
-   * - ``u_bank_6``
-     - 767
-     - 881
-   * - ``u_bank_7``
-     - 891
-     - 1,005
+     - 453.768
+     - 555.492
+   * - ``bank[7]``, mirrored
+     - 555.492
+     - 660.684
+   * - ``bank[6]``, mirrored
+     - 670.684
+     - 775.876
+   * - ``bank[5]``, mirrored
+     - 785.876
+     - 891.068
+   * - ``bank[4]``, mirrored
+     - 901.068
+     - 1,006.260
    * - East margin
-     - 1,005
-     - 1,008
+     - 1,006.260
+     - 1,009.260
 
-The channels between neighbouring banks are 10 um wide, within the 12 um limit,
-and hold only repeaters, clock buffers and hold buffers. The banks are placed
-unflipped, so the scan chains run west to east from bank 0 to bank 7. The spine
-is 30 um wide between the banks and widens into both corridors over
-x = 474 to 534 um, where the request and grant port registers and the bank bus
-drivers sit. The spine offers about 5,900 um2, of which the 16,000 planned top
-cells take about 2,400 um2 (41%) at 0.15 um2 per cell. The corridor rows hold
-the repeaters.
+Banks 0 to 3 stand west of the spine from the west end inwards, unflipped,
+and banks 4 to 7 east of it from the east end inwards, mirrored about the
+vertical axis. Scan chains 0 to 3 then enter bank 0 beside the west pins, run
+east to bank 3, jump once to bank 4 at the east end and leave bank 7 beside
+the spine. With the banks in index order the returning ``scan_out`` wires
+crossed the whole strip and missed their budget by 324 ps (top_place_4). Lane 0
+is the outer probe lane of every bank. The channels hold only repeaters, clock
+buffers and hold buffers.
+
+The spine takes the width that the narrower bank leaves. Its 23,829 cells
+take 4,756 um2 as placed, 33% of a 101.7 x 140 um spine (top_place_1). The
+first-cut spine of 30 um (a 937.55 um strip at 5.57:1) overflowed the trial
+route in 21 tracks inside the spine and at its corner with the north corridor
+(top_place_3). Rows stop 1.08 um from every bank, and the channels and end
+margins carry soft placement blockages. The corridors beside the banks are
+capped at 10% density during global placement, which keeps the spine's logic
+in the spine. Without the cap the north corridor overflowed by 7 tracks at the
+corner over bank 7 (top_place_2).
 
 Pins
 ----
 
 The top pins are placed as in the following table. All request and grant pins
-lie over the widened spine, inside the middle thirds that the requirements ask
-for (x = 336 to 672 um), so that request and grant wires stay out of the
+lie over the spine, inside the middle thirds of the north and south edges
+(x = 336.4 to 672.8 um), so that request and grant wires stay out of the
 corridors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 30 10 10 50
 
    * - Pins
      - Edge
@@ -646,24 +775,28 @@ corridors.
    * - ``clk``, ``scan_clk``, ``rst_n``
      - north
      - M5
-     - at x = 504 um, ``scan_clk`` beside ``clk``
-   * - ``req0_*`` (130 pins)
+     - ``clk`` at x = 504.6 um, the other two 0.5 um on either side
+   * - ``req0_*``, ``req1_*`` (260 pins)
      - north
      - M5
-     - x = 478 to 503 um, 4 tracks (0.192 um) apart
-   * - ``req1_*`` (130 pins)
-     - north
-     - M5
-     - x = 505 to 530 um, 4 tracks apart
-   * - ``gnt0_*`` and ``gnt1_*`` (132 pins)
+     - 25 um on each side of ``clk``, lane 0 west of it, 0.192 um apart
+   * - ``gnt0_*``, ``gnt1_*`` (132 pins)
      - south
      - M5
-     - x = 478 to 530 um, lane 0 west of lane 1
-   * - ring, ``slice_id``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out`` (38 pins)
+     - 25 um on each side of the middle, lane 0 west of lane 1
+   * - ring, ``slice_id`` (24 pins)
      - west
      - M4
      - y = 1 to 13 um, facing the south corridor
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (14 pins)
+     - west
+     - M4
+     - y = 155 to 167 um, facing the north corridor
+
+The test pins face the north corridor, level with the banks' scan pins in
+their north band (y = 131 um). With them on the south corridor the returning
+``scan_out`` wires ran about 100 um further and missed their budget by 56 ps
+(top_place_6).
 
 A bank takes its probes, ``clk``, ``rst`` and ``clear_start`` on its north edge
 (61 pins on M5, ``clk`` in the middle), gives its results and flags and takes
@@ -679,75 +812,91 @@ M7, the top's only routing layer over the banks, is vertical in ASAP7, so the
 bank buses run east and west in the two corridors on M4 and M6. From the
 technology LEF, M4 has a pitch of 0.048 um and M6 of 0.064 um, which gives 291
 M4 tracks and 218 M6 tracks in 14 um, 509 in all. M2 is left to the corridor's
-cells, and M8 and M9 carry power. The count of wires against tracks at the
-spine edge, where the buses of four banks meet, is given in the following
-table for each corridor.
+cells, and M8 and M9 carry power. The top drives both probe tag pins of a bank
+from one tag net and both commit tag pins from another, so a bank needs 55
+probe wires and 34 wires of commits, results and flags. The count of wires
+against tracks at the spine edge, where the buses of four banks meet, is given
+in the following table for each corridor half.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 15 15 15 15
 
    * - Signals
-     - North, each half
-     - South, west half
-     - South, east half
-   * - Probes, 4 x 58
-     - 232
+     - North, west
+     - North, east
+     - South, west
+     - South, east
+   * - Probes, 4 x 55
+     - 220
+     - 220
      -
      -
-   * - ``rst`` and ``clear_start``, one each per bank
+   * - ``rst`` and ``clear_start``, 4 x 2
+     - 8
      - 8
      -
      -
    * - Clock trunk, up to three shielded segments
      - 7
+     - 7
      -
      -
-   * - Commits, results and flags, 4 x 37
+   * - Chains 0 to 3, back from bank 7 or across to bank 4
+     - 4
+     - 4
      -
-     - 148
-     - 148
+     -
+   * - Chains 4 and 5, in and out
+     - 4
+     -
+     -
+     -
+   * - ``scan_en`` and ``test_mode``
+     - 2
+     - 2
+     -
+     -
+   * - Commits, results and flags, 4 x 34
+     -
+     -
+     - 136
+     - 136
    * - Ring and ``slice_id``
+     -
      -
      - 24
      -
-   * - Spine chains 4 and 5, in and out
-     -
-     - 4
-     -
-   * - Bank chains 0 to 3 back from bank 7
-     -
-     - 4
-     - 4
-   * - ``scan_en`` and ``test_mode``
-     -
-     - 2
-     - 2
    * - Tracks used
-     - 247
-     - 182
-     - 154
+     - 245
+     - 241
+     - 160
+     - 136
    * - Share of 509 tracks
-     - 49%
-     - 36%
-     - 30%
+     - 48%
+     - 47%
+     - 31%
+     - 27%
 
 Half the tracks remain for the via stacks of the power grid, pin access of the
 corridor repeaters and detours, which sets the corridor width at 14 um. The
-trial global route of the top with the bank abstracts reports the overflow of
-each corridor.
+trial global route of top_place_1 and of top_place_6 found no overflow in any
+region: both corridors, the spine, the six channels and the two ends over the
+banks.
 
 Power grid
 ----------
 
 The banks carry M1 and M2 rails, M5 and M6 straps and supply pins on M6. The
-top carries power on an M8 and M9 mesh and joins it to the banks' M6 pins
-through M7. The static drop limit of 3% of the supply per rail is shared as 1%
-inside a bank and 2% at the top, because the drops of the two levels add. At
-the typical supply of 0.70 V these are 7 mV and 14 mV. A bank is analysed fed
-at its M6 supply pins. The power of each SRAM is taken as 6 mW, an estimate
-from the abstract model, which gives 24 mW of SRAM power per bank and 192 mW
-per slice. The logic power comes from the activity of the workload run.
+top carries M1 and M2 rails and M5 and M6 straps in the spine and corridors,
+M7 pairs every 5.4 um that drop onto the banks' M6 pins, M8 pairs every 10 um
+and M9 pairs on the bump columns. The static drop limit of 3% of the supply
+per rail is shared as 1% inside a bank and 2% at the top, because the drops of
+the two levels add. At the typical supply of 0.70 V these are 7 mV and 14 mV.
+A bank is analysed fed at its M6 supply pins. The power of each SRAM is taken
+as 6 mW, an estimate from the abstract model, which gives 24 mW of SRAM power
+per bank and 192 mW per slice. The logic power comes from the activity of the
+workload run.
 
 The slice is fed from VDD and VSS bumps on a 50 um grid over the strip. A bump
 site is at ``x = 29 + 50i`` um (i = 0 to 19) and ``y = 34 + 50j`` um
@@ -758,6 +907,12 @@ and the VSS strap 3 um east of it. The feed point of a bump is on its net's
 strap of that column at the bump's row, for example VDD at (26, 34) um and VSS
 at (32, 84) um for column 0. The M8 straps run east and west and tie the
 columns together.
+
+The flow's own static analysis of top_place_1, with each bank drawing its
+24 mW of SRAM power at one point and no logic power, gave a worst drop of
+1.47% on VDD and 1.39% on VSS against the top's 2%. These figures are
+estimates. With M7 pairs every 10.8 um and M8 pairs every 20 um the drop rose
+to 2.45% (top_place_5), so the denser grid stays.
 
 Budgets
 =======
@@ -777,12 +932,12 @@ from the mean clock arrival at the port registers.
      - Max
      - Min
      - Mode
-   * - ``req*`` inputs
+   * - ``req*`` inputs, ``req*_ready`` outputs
      - ``clk``
      - 480 ps
      - 0 ps
      - func
-   * - ``gnt*`` outputs
+   * - ``gnt*`` outputs, ``gnt*_ready`` inputs
      - ``clk``
      - 430 ps
      - 0 ps
@@ -807,6 +962,9 @@ Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output is loaded
 with 4 fF. With the port registers at their pins and clocked within 30 ps of the
 mean arrival, the request budget leaves about 500 ps at SS between pin and
 register, and the grant budget about 600 ps between register and pin.
+``req*_ready`` and ``gnt*_valid`` are registers ANDed with the synchronized
+core reset, and ``gnt*_ready`` reaches the grant output registers through one
+gate (section 3.4).
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are bounded only into their
 synchronizers, ``test_mode`` is set per mode by case analysis, and ``slice_id``
 is a static strap. Paths between ``clk`` and ``ring_clk`` exist only into the
@@ -820,7 +978,10 @@ Bank ports
 One set of bank budgets holds in any placement, because each bank input is
 registered next to its pin, each bank output comes from a register next to its
 pin, and the spine drives and captures the bank buses from and into registers
-with a whole cycle for the wire. The budgets are given in the following table,
+with a whole cycle for the wire. A budget of 700 ps left some bank output
+paths short in synthesis, so the cycle is split with 600 ps to the top, which
+is ample for the wire to the farthest bank (section 3.5). The budgets are
+given in the following table,
 counted from the mean arrival of the core clock at the bank's registers.
 
 .. list-table::
@@ -832,15 +993,15 @@ counted from the mean arrival of the core clock at the bank's registers.
      - Min
      - Reason
    * - Inputs
-     - 700 ps
+     - 600 ps
      - 40 ps
-     - the top has 700 ps for its launch and the corridor wire, the bank the
-       rest of the cycle (about 335 ps after the 32 ps uncertainty) for its pin
+     - the top has 600 ps for its launch and the corridor wire, the bank the
+       rest of the cycle (about 435 ps after the 32 ps uncertainty) for its pin
        register
    * - Outputs
-     - 700 ps
+     - 600 ps
      - 0 ps
-     - the bank has about 335 ps for its output register, the top 700 ps for
+     - the bank has about 435 ps for its output register, the top 600 ps for
        the wire to its capturing register
 
 The 40 ps minimum on the inputs is the earliest change that the top guarantees,
@@ -858,49 +1019,46 @@ Bank count
 ==========
 
 ``NUM_BANKS`` is a parameter of ``pra_top`` with a default of 8 and legal values
-6 to 8. It is chosen after the first synthesis to bring the slice nearest its
-planned 176,000 placed cells and 32 SRAMs, weighing both. Cells alone would
-favour fewer banks when banks come out large, while six banks would leave 24
-SRAMs and 49,152 claims. The RTL elaborates for 6 and 7, but only 8 is built,
-timed and tested. The following table gives the planned figures for each choice
-and the columns that the first-synthesis run record fills.
+6 to 8. It is chosen on cells and SRAMs together, against the planned 176,000
+cells and 32 SRAMs of the slice. Cells alone would favour fewer banks when
+banks come out large, while six banks would leave 24 SRAMs and 49,152 claims.
+The figures for each choice are given in the following table, with 15,141
+cells per bank (bank_place_1) and 23,829 cells at the top (top_place_1), before
+clock tree synthesis and hold repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 12 14 15 15
+   :widths: 12 30 16 12 14 16
 
    * - Banks
-     - Planned cells
-     - Measured cells
+     - Cells
+     - Against 176,000
      - SRAMs
      - Claims
-     - Planned bank cells
-     - Measured bank cells
+     - Candidates
    * - 6
-     - 136,000
-     -
+     - 6 x 15,141 + 23,829 = 114,675
+     - -61,325
      - 24
      - 49,152
-     - 20,000
-     -
+     - 6
    * - 7
-     - 156,000
-     -
+     - 7 x 15,141 + 23,829 = 129,816
+     - -46,184
      - 28
      - 57,344
-     - 20,000
-     -
+     - 7
    * - 8
-     - 176,000
-     -
+     - 8 x 15,141 + 23,829 = 144,957
+     - -31,043
      - 32
      - 65,536
-     - 20,000
-     -
+     - 8
 
-The planned count is 8. The first-synthesis run record states the count chosen
-and the reason, and the outline of section 5.1 is then solved again from the
-measured bank area.
+Eight banks come nearest the plan on both counts, so ``NUM_BANKS`` is 8. The
+RTL elaborates for 6 and 7, but only 8 is built, timed and tested. With six
+banks a block is 12 ports, so a range could start only on a multiple of 12 and
+could not reach above port 49,151. These limits are stated and not built.
 
 RTL structure
 =============
@@ -920,13 +1078,14 @@ modules are listed by level in the following table.
      - spine datapath, the bank generate loop, scan wiring
    * - top
      - ``pra_intake``
-     - request input and skid registers, ready and grant places, one per lane
+     - request input and skid registers, key and chi layer, ready and grant
+       places, one per lane
    * - top
      - ``pra_hash``
      - keyed hashes, block offsets, buckets and fingerprints of both halves
    * - top
      - ``pra_issue``
-     - half choice, SRAM conflicts, release holds, probe drivers and tags
+     - half choice, release collisions, probe drivers and tags
    * - top
      - ``pra_delay``
      - request context carried beside the bank round trip
@@ -944,7 +1103,8 @@ modules are listed by level in the following table.
      - grant queue and grant link output registers, one per lane
    * - top
      - ``pra_status``
-     - bank resets, ``clear_start`` and the registered bank flags
+     - bank resets, ``clear_start``, the registered bank flags and
+       ``pipe_idle``
    * - top
      - ``pra_config``
      - registers, counters, enable sequence, core half of the ring crossing
@@ -974,10 +1134,10 @@ modules are listed by level in the following table.
      - cycle-5 overlay, compare, lowest claimed and free slot
    * - bank
      - ``pra_bank_write_buffer``
-     - 24 records, almost-full and idle flags
+     - 32 records, almost-full and idle flags
    * - bank
      - ``pra_bank_drain``
-     - read-merge-write, one per SRAM
+     - read-merge-write of one record at a time, one per SRAM
    * - bank
      - ``pra_bank_clear``
      - 256-row clear after reset and on ``clear_start``
@@ -1025,33 +1185,44 @@ together take less than 40 seconds.
      - Covers
    * - directed
      - single requests on an idle slice with each status, latency of 8 edges,
-       reserved opcodes, releases out of range, TCP and UDP on one tuple
-     - DR-5, DR-11
+       reserved opcodes, TCP and UDP on one tuple, the worked example of the
+       interface specification, section 4
+     - DR-5, DR-11, DR-27
    * - races
      - same-tuple pairs 0 to 8 cycles apart on both lanes, double releases 0
-       to W + 1 cycles apart, release pairs colliding in each cycle, tuples
-       chosen to fill one bank's write buffer
-     - DR-1, DR-2, DR-4, DR-6
+       to W + 1 cycles apart, release pairs colliding in each cycle, a release
+       and an allocation in one cycle in each bank with all eight candidates
+       probed and ``HOLDS`` unchanged, tuples chosen to fill one bank's write
+       buffer
+     - DR-1, DR-2, DR-4, DR-6, DR-18
    * - empty_banks
-     - both lanes allocate in each cycle into empty banks
-     - DR-14
+     - both lanes allocate in each cycle into empty banks, then lane 0 on even
+       and lane 1 on odd cycles, with both halves of each bank filling evenly
+     - DR-14, DR-17
    * - random
      - random mix with back-pressure on the grant links (seeds 1 and 2)
      -
+   * - port_range
+     - ranges of 1 and 4,096 blocks and the reset range, releases below and
+       above the range, invalid ranges refused at enable
+     - DR-24
    * - ring
      - all registers and statuses, locked writes, key write in mid-traffic,
-       enable with grants queued, back-to-back frames
-     - DR-3, DR-15, DR-16
+       enable with and without a change of the key or range, writes of
+       ``CTRL`` while ``BUSY``, ``RESET_SEEN``, counters across disable and
+       enable, enable with grants queued, back-to-back frames, short and long
+       frames, a ring reset in mid-frame
+     - DR-3, DR-15, DR-16, DR-19, DR-21, DR-22, DR-23, DR-26
    * - resets
      - each reset alone and both, at the minimum lengths, in mid-traffic, in
        each cycle of a ring crossing, and an access in the first cycle after
        each reset
-     - DR-7, DR-8
+     - DR-7, DR-8, DR-20, DR-23
    * - workload
      - preload to 60% occupancy through the lanes, then sustained allocation
        that prints ``FIGURE allocs_per_cycle`` (at least 1.5), and the activity
        for power
-     -
+     - DR-17
 
 Models
 ------
@@ -1108,17 +1279,25 @@ at most 8 in 32,768 (eight valid entries in the bucket). The session engine
 releases only ports it was granted, so the first case needs an error on its
 side.
 
-The half that a request's candidates take depends on the cycle in which it
-issues, which stalls can move. Grants are therefore not a function of the
-request stream alone. A testbench can check that a granted port is one of the
-16 ports formed by the request's eight block offsets with either half.
+An allocation's half depends on what the other lane issues in the same
+cycle. On an idle pipeline a request issues in the second cycle after its
+transfer, so the half follows from the two lanes' requests of that cycle.
+Holds and almost-full stops can move the issue cycle, and then a testbench can
+only check that a granted port is one of the 16 ports formed by the request's
+eight block offsets with either half, and that two allocations issued together
+take opposite halves.
 
 An allocation candidate is skipped when its bucket has a commit in the last
-four cycles, when its bucket is full, and when a release of the other lane
-takes its SRAM. An allocation can therefore be refused while some of its
-ports are free. None of these grants a claimed port.
+four cycles or when its bucket is full. An allocation can therefore be refused
+while some of its ports are free. Neither case grants a claimed port.
 
-A core reset and each enable erase all claims. The session engine must treat
-all grants received before them as void. The counters can lag their events by
-a few cycles and wrap at 2^32. The SRAM timing and power rest on the abstract
-model's typical view and are estimates.
+A core reset erases all claims, and so does an enable after a write of the key
+or the port range. The session table engine must treat all grants received
+before a core reset as void, and must drop every session of the slice before
+it enables the slice after such a write. Grants carry no epoch, so the slice
+cannot tell a stale release from a current one. After a core reset the slice
+comes up enabled with the reset key and range, so the ring master must watch
+``RESET_SEEN`` and write its configuration again. Ring frames carry no check
+symbol, so a corrupted symbol is not detected. The counters can lag their
+events by a few cycles and wrap at 2^32. The SRAM timing and power rest on the
+abstract model's typical view and are estimates.model's typical view and are estimates.
