@@ -12,7 +12,8 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+.PHONY: all ci ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+        cts-bank route-bank gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank FORCE
 .DELETE_ON_ERROR:
 
@@ -113,6 +114,69 @@ $(BANK_BUILD)/reports/5_place.func.rpt: $(BANK_BUILD)/5_place.modes.stamp
 
 place-bank: $(BANK_BUILD)/reports/5_place.func.rpt
 
+# ---- clock tree, global and detailed route ---------------------------------------------
+# Each stage is timed at the slow and fast corners; the route stage ends
+# with fill, the saved layout and its extracted parasitics.
+BANK_FINAL   := 8_route
+BANK_CTS_IN  := $(BANK_BUILD)/5_place.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/clock_tree.tcl \
+                flow/lib/checks.tcl $(FLOW_COMMON)
+BANK_GRT_IN  := $(BANK_BUILD)/6_cts.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/global_route.tcl \
+                flow/lib/checks.tcl $(FLOW_COMMON)
+BANK_ROUTE_IN := $(BANK_BUILD)/7_global_route.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/route.tcl \
+                 flow/lib/checks.tcl $(FLOW_COMMON)
+
+$(BANK_BUILD)/6_cts.stamp: $(BANK_CTS_IN) FORCE
+	$(call stamp,$(BANK_CTS_IN))
+
+$(BANK_BUILD)/6_cts.odb: $(BANK_BUILD)/6_cts.stamp
+	@echo "clock tree: $(BANK)"
+	@$(call bank_layout,flow/lib/clock_tree.tcl,$(BANK_BUILD)/logs/6_cts.log)
+	@grep -h 'CTS-0901\|^clock tree:' $(BANK_BUILD)/logs/6_cts.log | sed 's/^/  /'
+	@head -n 3 $(BANK_BUILD)/reports/6_cts.timing.rpt | sed 's/^/  /'
+
+$(BANK_BUILD)/7_global_route.stamp: $(BANK_GRT_IN) FORCE
+	$(call stamp,$(BANK_GRT_IN))
+
+$(BANK_BUILD)/7_global_route.odb: $(BANK_BUILD)/7_global_route.stamp
+	@echo "global route: $(BANK)"
+	@$(call bank_layout,flow/lib/global_route.tcl,$(BANK_BUILD)/logs/7_global_route.log)
+	@grep -h 'GRT-9010\|GRT-9011' $(BANK_BUILD)/logs/7_global_route.log | sed 's/^/  /'
+	@head -n 3 $(BANK_BUILD)/reports/7_global_route.timing.rpt | sed 's/^/  /'
+
+$(BANK_BUILD)/8_route.stamp: $(BANK_ROUTE_IN) FORCE
+	$(call stamp,$(BANK_ROUTE_IN))
+
+$(BANK_BUILD)/8_route.odb $(BANK_BUILD)/8_route.def $(BANK_BUILD)/8_route.spef &: $(BANK_BUILD)/8_route.stamp
+	@echo "detailed route and fill: $(BANK)"
+	@$(call bank_layout,flow/lib/route.tcl,$(BANK_BUILD)/logs/8_route.log)
+	@grep -h 'DRT-0199' $(BANK_BUILD)/logs/8_route.log | tail -n 1 | sed 's/^/  /'
+	@head -n 3 $(BANK_BUILD)/reports/8_route.timing.rpt | sed 's/^/  /'
+
+cts-bank: $(BANK_BUILD)/6_cts.odb
+route-bank: $(BANK_BUILD)/8_route.odb
+
+# ---- GDS ------------------------------------------------------------------------------------
+# Streamed from the final DEF with the kit's layer map; the SRAMs have no
+# layout and stay black boxes.
+BANK_GDS    := $(BANK_BUILD)/views/$(BANK).gds
+BANK_GDS_IN := $(BANK_BUILD)/$(BANK_FINAL).def flow/lib/gds.py flow/lib/kit_files.tcl flow/lib/platform.tcl
+
+$(BANK_BUILD)/gds.stamp: $(BANK_GDS_IN) FORCE
+	$(call stamp,$(BANK_GDS_IN))
+
+$(BANK_GDS): $(BANK_BUILD)/gds.stamp
+	@echo "GDS: $(BANK) from $(BANK_FINAL)"
+	@mkdir -p $(dir $@)
+	@klayout -zz -r flow/lib/gds.py -rd top=$(BANK) -rd def_file=$(BANK_BUILD)/$(BANK_FINAL).def \
+	    -rd lyt="$$(tclsh flow/lib/kit_files.tcl lyt)" -rd lefs="$$(tclsh flow/lib/kit_files.tcl lefs)" \
+	    -rd cells="$$(tclsh flow/lib/kit_files.tcl cell_gds)" \
+	    -rd black_boxes="$$(tclsh flow/lib/kit_files.tcl black_boxes)" -rd out_file=$(@:.gds=.new.gds) \
+	    > $(BANK_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BANK_BUILD)/logs/gds.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@grep '^gds:' $(BANK_BUILD)/logs/gds.log | sed 's/^/  /'
+
+gds-bank: $(BANK_GDS)
+
 # ---- floorplan and scan targets ---------------------------------------------------------
 check-floorplan-bank: $(BANK_BUILD)/5_place.odb
 	@$(call bank_layout_status,scripts/check_floorplan.tcl,$(BANK_BUILD)/logs/check_floorplan.log); \
@@ -140,9 +204,10 @@ equivalence-bank: $(BANK_BUILD)/5_place.odb
 	@$(call equivalence,$(BANK),$(BANK_EQUIV),clk,$(BANK_BUILD)/logs/equivalence.log)
 
 # ---- abstract and timing views for the top ------------------------------------------------
-# Written from the latest bank stage, one corner per session.
-BANK_VIEW_STAGE := 5_place
-BANK_VIEWS_IN   := $(BANK_BUILD)/$(BANK_VIEW_STAGE).odb $(BANK_SDC) $(BANK_SETUP) flow/lib/views.tcl \
+# Written from the routed and extracted bank, one corner per session.
+BANK_VIEW_STAGE := $(BANK_FINAL)
+BANK_VIEWS_IN   := $(BANK_BUILD)/$(BANK_VIEW_STAGE).odb $(BANK_BUILD)/$(BANK_VIEW_STAGE).spef \
+                   $(BANK_SDC) $(BANK_SETUP) flow/lib/views.tcl \
                    $(FLOW_COMMON)
 
 $(BANK_BUILD)/views.stamp: $(BANK_VIEWS_IN) FORCE
@@ -162,6 +227,43 @@ views-bank: $(BANK_BUILD)/views/pra_bank.lef
 early-bank: $(BANK_BUILD)/5_place.odb
 	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/5_place.def
 
+# ---- whole sign-off on the routed bank ---------------------------------------------------------
+signoff-bank: $(BANK_BUILD)/1_synth.v $(BANK_BUILD)/$(BANK_FINAL).def $(BANK_GDS)
+	signoff run signoff/$(BANK).toml -j $(PNR_THREADS)
+
+# ---- targets that sign-off does not measure ------------------------------------------------------
+# Insertion and skew with the SRAM clock pins, the SLVT share and the hold
+# buffer area of the routed bank; each figure is kept in runs/checks.tsv.
+BANK_KIT_LEFS = $(shell tclsh flow/lib/kit_files.tcl lefs)
+BANK_CHECKS   := runs/checks.tsv
+
+check-bank: $(BANK_BUILD)/$(BANK_FINAL).odb
+	@CHECK_STAGE=$(BANK_FINAL) CHECK_RECORD=$(BANK_CHECKS) \
+	    $(call bank_layout_status,scripts/check_clock_tree.tcl,$(BANK_BUILD)/logs/check_clock_tree.log); \
+	    status=$$?; grep '^check_clock_tree' $(BANK_BUILD)/logs/check_clock_tree.log; \
+	python3 scripts/check_vt_mix.py --record $(BANK_CHECKS) $(BANK_BUILD)/$(BANK_FINAL).def \
+	    $(BANK_KIT_LEFS) || status=1; \
+	python3 scripts/check_hold_buffers.py --record $(BANK_CHECKS) $(BANK_BUILD)/$(BANK_FINAL).def \
+	    $(BANK_KIT_LEFS) || status=1; \
+	exit $$status
+
+# Each check must fail on its bad input: an SRAM clocked off the tree, a
+# block that is mostly SLVT, and one whose hold buffers take a quarter of
+# its area.
+check-bank-bad: $(BANK_BUILD)/$(BANK_FINAL).odb
+	@STAGE=$(BANK_FINAL) $(call bank_layout,tests/cases/bad_clock_tree.tcl,$(BANK_BUILD)/logs/bad_clock_tree.log)
+	@status=0; \
+	if CHECK_STAGE=bad/$(BANK_FINAL) \
+	    $(call bank_layout_status,scripts/check_clock_tree.tcl,$(BANK_BUILD)/logs/check_clock_tree_bad.log); \
+	then echo "check_clock_tree passed a bad clock tree"; status=1; \
+	else grep '^check_clock_tree: FAIL' $(BANK_BUILD)/logs/check_clock_tree_bad.log; fi; \
+	if python3 scripts/check_vt_mix.py tests/cases/vt_mix/slvt_heavy.def $(BANK_KIT_LEFS); \
+	then echo "check_vt_mix passed a bad Vt mix"; status=1; fi; \
+	if python3 scripts/check_hold_buffers.py tests/cases/hold_buffers/hold_heavy.def $(BANK_KIT_LEFS); \
+	then echo "check_hold_buffers passed a bad hold buffer share"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "every check failed on its bad input, as it must"; fi; \
+	exit $$status
+
 # ---- housekeeping ----------------------------------------------------------------------------
 clean-bank:
 	rm -rf $(BANK_BUILD)
@@ -170,6 +272,74 @@ clean-bank:
 # pra_top
 # ============================================================================
 -include flow/pra_top/top.mk
+
+# ============================================================================
+# Reset and scan simulations
+# ============================================================================
+.PHONY: reset-xcheck reset-xcheck-bad scan-flush-bank scan-flush-bad
+
+# ---- no unknown control output after reset, slice top and bank RTL --------------------------
+XCHECK_BUILD := build/xcheck
+XCHECK_RTL   := $(wildcard rtl/*.v)
+# the clock muxes are kit cells in the RTL, so their models come from the kit
+XCHECK_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+XCHECK_BENCH := $(XCHECK_CELLS) tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_R.v tests/reset_xcheck_tb.sv
+XCHECK_FAULT := tests/cases/reset_xcheck/pra_bank_clear.v
+
+reset-xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@$(call simulate,$(XCHECK_RTL) $(XCHECK_BENCH),reset_xcheck_tb,$(XCHECK_BUILD)/reset_xcheck.log); \
+	    status=$$?; grep 'reset_xcheck:' $(XCHECK_BUILD)/reset_xcheck.log || tail -n 20 $(XCHECK_BUILD)/reset_xcheck.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^reset_xcheck: PASS' $(XCHECK_BUILD)/reset_xcheck.log; \
+	    then echo "reset check failed, see $(XCHECK_BUILD)/reset_xcheck.log"; exit 1; fi
+
+# The clear sequencer with its reset removed must fail the check.
+reset-xcheck-bad:
+	@mkdir -p $(XCHECK_BUILD)
+	@$(call simulate,$(filter-out rtl/$(notdir $(XCHECK_FAULT)),$(XCHECK_RTL)) $(XCHECK_FAULT) $(XCHECK_BENCH),reset_xcheck_tb,$(XCHECK_BUILD)/reset_xcheck_bad.log); \
+	    status=$$?; grep 'reset_xcheck:' $(XCHECK_BUILD)/reset_xcheck_bad.log || tail -n 20 $(XCHECK_BUILD)/reset_xcheck_bad.log; \
+	    if [ $$status -ne 0 ] && grep -q 'reset_xcheck: FAIL' $(XCHECK_BUILD)/reset_xcheck_bad.log; \
+	    then echo "reset check failed on the planted fault, as it must"; \
+	    else echo "reset check passed a planted fault"; exit 1; fi
+
+# ---- scan shift through every chain of a stitched netlist -------------------------------------
+# dff.v repeats three of the sequential cell models for another simulator,
+# so it is left out.
+SCAN_BUILD        := build/scanflush
+SCAN_CELL_MODELS  := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SCAN_BENCH        := tests/models/fakeram_256x128.v tests/scan_flush_tb.sv
+SCAN_BANK_STAGE   := 5_place
+SCAN_BANK_NETLIST := $(SCAN_BUILD)/$(BANK)/$(SCAN_BANK_STAGE).v
+SCAN_BANK_CHAINS  := $(BANK_BUILD)/logs/4_global_place.log
+
+# $(call scan_flush,DESIGN,NETLIST,STITCH_LOG,CHAINS,FOLDER): one shell
+# command, whose status is that of the simulation
+scan_flush = mkdir -p $(5) && rm -f $(5)/scan_flush.log && python3 scripts/scan_chains.py --netlist $(2) --report $(3) --chains $(4) \
+	--netlist-out $(5)/netlist.v --args-out $(5)/chains.args \
+	&& $(call simulate_netlist,$(SCAN_CELL_MODELS) $(SCAN_BENCH) $(5)/netlist.v,scan_flush_tb,$(5)/scan_flush.log,$(5)/chains.args,DESIGN=\"$(1)\")
+
+# Written from the stage's database, so that any later stage can be flushed.
+$(SCAN_BANK_NETLIST): $(BANK_BUILD)/$(SCAN_BANK_STAGE).odb
+	@mkdir -p $(dir $@)
+	@STAGE=$(SCAN_BANK_STAGE) NETLIST_OUT=$@ \
+	    $(call bank_layout,scripts/write_netlist.tcl,$(SCAN_BUILD)/$(BANK)/write_netlist.log)
+
+scan-flush-bank: $(SCAN_BANK_NETLIST)
+	@$(call scan_flush,$(BANK),$(SCAN_BANK_NETLIST),$(SCAN_BANK_CHAINS),4,$(SCAN_BUILD)/$(BANK)); \
+	    status=$$?; grep 'scan_flush:' $(SCAN_BUILD)/$(BANK)/scan_flush.log || tail -n 20 $(SCAN_BUILD)/$(BANK)/scan_flush.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^scan_flush: PASS' $(SCAN_BUILD)/$(BANK)/scan_flush.log; \
+	    then echo "scan flush of $(BANK) failed, see $(SCAN_BUILD)/$(BANK)/scan_flush.log"; exit 1; fi
+
+# The bank netlist with chains 0 and 1 crossed halfway must fail the flush.
+scan-flush-bad: $(SCAN_BANK_NETLIST)
+	@mkdir -p $(SCAN_BUILD)/bad
+	@python3 tests/cases/scan_flush/cross_chains.py $(SCAN_BANK_NETLIST) $(SCAN_BUILD)/bad/crossed.v
+	@$(call scan_flush,$(BANK),$(SCAN_BUILD)/bad/crossed.v,$(SCAN_BANK_CHAINS),4,$(SCAN_BUILD)/bad); \
+	    status=$$?; grep 'scan_flush:' $(SCAN_BUILD)/bad/scan_flush.log || tail -n 20 $(SCAN_BUILD)/bad/scan_flush.log; \
+	    if [ $$status -ne 0 ] && grep -q 'scan_flush: FAIL' $(SCAN_BUILD)/bad/scan_flush.log; \
+	    then echo "scan flush failed on the crossed chains, as it must"; \
+	    else echo "scan flush passed crossed chains"; exit 1; fi
 
 # ============================================================================
 # Continuous integration
@@ -184,3 +354,14 @@ ci-flow:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) equivalence-bank
 	$(MAKE) early-bank
+
+# ---- the test command of the README ---------------------------------------------------------
+# Sign-off's function checks on both levels, the bank flow with its checks,
+# and the early sign-off of the top on its synthesized netlist.
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+ci:
+	signoff run signoff/pra_bank.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
+	signoff run signoff/pra_top.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_top
+	$(MAKE) ci-flow
+	$(MAKE) early-top

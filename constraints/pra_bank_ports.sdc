@@ -37,9 +37,9 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set at_clock [at_mean_arrival $bank_clock]
 
-set input_max   700.0
+set input_max   600.0
 set input_min    40.0
-set output_max  700.0
+set output_max  600.0
 set output_min    0.0
 
 # ---- probe bus and control, north edge --------------------------------------

@@ -1,3 +1,16 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 bank_synth_1,2026-12-22,uncommitted,pra_bank,synthesis,-75.3,-1060.3,,,,1851.0,13658
 bank_place_1,2026-12-22,uncommitted,pra_bank,detailed placement,81.8,0.0,30.1,,,2100.4,15141
+top_place_1,2026-12-22,uncommitted,pra_top,trial global route,-4.1,-4.1,-8.2,0,,4756.2,29412
+top_place_2,2026-12-22,uncommitted,pra_top,trial global route,1.8,0.0,-8.3,7,,4760.8,29419
+top_place_3,2026-12-22,uncommitted,pra_top,trial global route,-6.6,-10.2,6.3,21,,4977.7,31780
+top_place_4,2026-12-22,uncommitted,pra_top,trial global route,-323.8,-1063.2,-8.3,1,,4745.6,29242
+top_place_5,2026-12-22,uncommitted,pra_top,trial global route,-4.0,-4.0,-8.2,0,,4756.2,29412
+top_place_6,2026-12-22,uncommitted,pra_top,trial global route,-56.0,-76.0,-11.2,0,,4750.7,29404
+top_place_7,2026-12-22,uncommitted,pra_top,trial global route,-63.4,-63.4,-8.1,0,,4738.0,29126
+bank_place_2,2026-12-22,uncommitted,pra_bank,detailed placement,64.2,0.0,30.3,,,2164.7,16096
+bank_cts_1,2026-12-22,uncommitted,pra_bank,clock tree,17.4,0.0,15.1,,,2274.1,17125
+bank_groute_1,2026-12-22,uncommitted,pra_bank,global route,27.0,0.0,15.1,4,,2296.6,17277
+bank_route_1,2026-12-22,uncommitted,pra_bank,detailed route,55.3,0.0,14.6,,0,2296.6,17277
+bank_signoff_1,2026-12-22,uncommitted,pra_bank,sign-off (whole run),98.7,0.0,9.5,,0,2275.5,16981
+bank_signoff_2,2026-12-22,uncommitted,pra_bank,sign-off (layout and timing),73.0,0.0,13.6,,0,2296.6,17277

@@ -5,10 +5,11 @@ include = "signoff/pra_bank.limits.toml"
 design  = "designs/pra_bank.json"
 
 # ---- files -----------------------------------------------------------------
+# The routed and filled bank, and the GDS that the top merges as well.
 [files]
 synth = "build/pra_bank/1_synth.v"
-def   = "build/pra_bank/6_final.def"
-gds   = "build/pra_bank/6_final.gds"
+def   = "build/pra_bank/8_route.def"
+gds   = "build/pra_bank/views/pra_bank.gds"
 
 # ---- modes -----------------------------------------------------------------
 [[mode]]
@@ -24,8 +25,8 @@ sdc  = ["constraints/pra_bank_shift.sdc"]
 # each input is registered at its pin and each output leaves a register.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.040, 0.700]
-output_ns = [0.000, 0.700]
+input_ns  = [0.040, 0.600]
+output_ns = [0.000, 0.600]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -33,6 +34,10 @@ load_ff   = 4.0
 name           = "scan_clk"
 modes          = ["shift"]
 uncertainty_ns = [0.010, 0.032]
+
+# ---- power -------------------------------------------------------------------
+# No sources are listed: the bank is fed over its M6 supply pins, which run
+# across its width and take the top's M7 straps every 5.4 um.
 
 # ---- macros ----------------------------------------------------------------
 [[macro]]

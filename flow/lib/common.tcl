@@ -15,12 +15,21 @@ set_thread_count $threads
 file mkdir $build/reports
 
 # ---- loading ------------------------------------------------------------------
+# A stage that sets corners to {slow fast} is timed at both, for hold
+# repair behind the clock tree; the others load one corner.
 proc read_views {} {
-    global tech_lef cell_lefs sram_lef corner
+    global tech_lef cell_lefs sram_lef corner corners
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $sram_lef
-    foreach lib [corner_libs $corner] { read_liberty $lib }
+    if {[info exists corners] && [llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach name $corners {
+            foreach lib [corner_libs $name] { read_liberty -corner $name $lib }
+        }
+    } else {
+        foreach lib [corner_libs $corner] { read_liberty $lib }
+    }
 }
 
 # The layout is timed in functional mode with scan_en freed from its case
@@ -67,14 +76,17 @@ proc save_stage {name} {
 }
 
 # ---- reports ------------------------------------------------------------------
-# Cells by threshold flavour (taps apart), for the share of SLVT cells.
+# Cells by threshold flavour (taps and fill apart), for the share of SLVT
+# cells.
 proc report_flavours {file} {
-    set counts [dict create R 0 L 0 SL 0 tap 0 macro 0]
+    set counts [dict create R 0 L 0 SL 0 tap 0 fill 0 macro 0]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set kind macro
         if {[$master getType] eq "CORE_WELLTAP"} {
             set kind tap
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            set kind fill
         } elseif {![$master isBlock]} {
             regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind
         }
@@ -87,14 +99,30 @@ proc report_flavours {file} {
     close $channel
 }
 
+# Worst slack of one corner, for stages that load two.
+proc corner_slack {corner side} {
+    with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only }
+    if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} { return "none" }
+    return $slack
+}
+
 proc report_stage {name} {
-    global build
+    global build corners
     set path $build/reports/$name
     report_design_area                            > $path.area.rpt
     report_flavours                                 $path.area.rpt
     report_tns                                    > $path.timing.rpt
     report_worst_slack -max                      >> $path.timing.rpt
     report_worst_slack -min                      >> $path.timing.rpt
+    if {[info exists corners] && [llength $corners] > 1} {
+        set channel [open $path.timing.rpt a]
+        foreach corner $corners {
+            set setup [corner_slack $corner max]
+            set hold  [corner_slack $corner min]
+            puts $channel "worst slack $corner setup $setup hold $hold"
+        }
+        close $channel
+    }
     report_checks -path_delay max -group_path_count 10 -fields {fanout slew cap} \
                                                  >> $path.timing.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators \

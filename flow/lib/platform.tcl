@@ -69,3 +69,13 @@ set scan_map {
 # ---- routing tracks and wire values -------------------------------------------
 set tracks_script  $platform_dir/openRoad/make_tracks.tcl
 set rc_script      $platform_dir/setRC.tcl
+set rcx_rules      $platform_dir/rcx_patterns.rules
+
+# ---- layouts for the GDS --------------------------------------------------------
+set cell_gds       [lmap vt {R L SL} { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set layer_map_lyt  $platform_dir/KLayout/asap7.lyt
+set black_boxes    {fakeram.*}
+
+# ---- fill ----------------------------------------------------------------------
+# A gap between cells of one threshold flavour is filled with that flavour.
+set fill_cells     [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]

@@ -10,9 +10,13 @@ set corner $::env(CORNER)
 set views  $build/views
 file mkdir $views
 
+# A routed stage is timed on its extracted parasitics with the tree's
+# propagated clocks; an earlier one on placement estimates.
+set spef $build/$stage.spef
 set ::env(SDC_VIEWS) 1
+set ::clock_tree_built [file exists $spef]
 open_stage $stage func
-estimate_parasitics -placement
+if {$::clock_tree_built} { read_spef $spef } else { estimate_parasitics -placement }
 
 set tag [dict get $corner_tags $corner]
 write_timing_model -library_name ${design}_$tag -cell_name $design $views/${design}_$tag.lib
