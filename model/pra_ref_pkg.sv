@@ -39,7 +39,7 @@ package pra_ref_pkg;
   localparam bit [7:0] REG_REFUSALS    = 8'h09;
   localparam bit [7:0] REG_RELEASES    = 8'h0A;
   localparam bit [7:0] REG_NOT_FOUND   = 8'h0B;
-  localparam bit [7:0] REG_DROPPED     = 8'h0C;
+  localparam bit [7:0] REG_HOLDS       = 8'h0C;
   localparam bit [7:0] REG_REJECTS     = 8'h0D;
   localparam bit [7:0] REG_OCCUPANCY   = 8'h10;
 
@@ -124,6 +124,7 @@ package pra_ref_pkg;
     static bit [63:0] fmask  [15];
     static bit [15:0] pbmask [9];
     static bit [15:0] pfmask [15];
+    static bit [79:0] qmask;
     static bit        built = 1'b0;
 
     static function bit [63:0] xorshift64(bit [63:0] x);
@@ -168,12 +169,28 @@ package pra_ref_pkg;
         state = xorshift64(state);
         pfmask[i] = state[15:0];
       end
+      state = xorshift64(state);
+      first = state;
+      state = xorshift64(state);
+      qmask = {first[15:0], state};
       built = 1'b1;
+    endfunction
+
+    static function bit [63:0] chi(bit [63:0] x);
+      bit [63:0] y;
+      for (int i = 0; i < 64; i++) y[i] = x[i] ^ (~x[(i + 1) % 64] & x[(i + 2) % 64]);
+      return y;
     endfunction
 
     static function bit [63:0] tuple_vector(bit [63:0] key, bit [7:0] addr_index,
                                             bit [31:0] dst_addr, bit [15:0] dst_port);
-      return {8'h00, dst_port, dst_addr, addr_index} ^ key;
+      return chi({8'h00, dst_port, dst_addr, addr_index} ^ key);
+    endfunction
+
+    // Half an allocation takes when the other lane issues no probe beside it
+    static function bit own_half(bit [79:0] s);
+      if (!built) build();
+      return ^(s & qmask);
     endfunction
 
     static function int fold_width(bit [12:0] blocks);
@@ -290,6 +307,8 @@ package pra_ref_pkg;
   // --------------------------------------------------------------------------
   class register_model;
     bit        enable;
+    bit        reset_seen;
+    bit        config_changed;
     bit [11:0] base;
     bit [12:0] blocks;
     bit [63:0] key;
@@ -299,10 +318,20 @@ package pra_ref_pkg;
     endfunction
 
     function void reset();
-      enable = 1'b1;
-      base   = RESET_PORT_BASE;
-      blocks = RESET_PORT_BLOCKS;
-      key    = RESET_KEY;
+      enable         = 1'b1;
+      reset_seen     = 1'b1;
+      config_changed = 1'b0;
+      base           = RESET_PORT_BASE;
+      blocks         = RESET_PORT_BLOCKS;
+      key            = RESET_KEY;
+    endfunction
+
+    function bit [31:0] ctrl(bit busy);
+      return {29'd0, reset_seen, busy, enable};
+    endfunction
+
+    function bit range_valid();
+      return blocks != 13'd0 && int'(base) + int'(blocks) <= 4096;
     endfunction
 
     function bit is_counter(bit [7:0] addr);
@@ -318,27 +347,28 @@ package pra_ref_pkg;
       return is_config(addr) || is_counter(addr);
     endfunction
 
-    // Status of a write while no enable sequence or clear runs
-    function bit [7:0] write_status(bit [7:0] addr, bit [31:0] data);
+    // Status of a write; busy means an enable sequence or a clear runs
+    function bit [7:0] write_status(bit [7:0] addr, bit [31:0] data, bit busy);
       if (!exists(addr)) return RING_NO_REG;
       if (is_counter(addr)) return RING_REFUSED;
       if (addr == REG_CTRL) begin
-        if (data[0] && !enable && (blocks == 13'd0 || int'(base) + int'(blocks) > 4096)) return RING_REFUSED;
+        if (!busy && data[0] && !enable && !range_valid()) return RING_REFUSED;
         return RING_DONE;
       end
-      if (enable) return RING_REFUSED;
+      if (enable || busy) return RING_REFUSED;
       return RING_DONE;
     endfunction
 
+    // Accepted writes of the configuration registers; CTRL is handled by the caller
     function void apply_write(bit [7:0] addr, bit [31:0] data);
       case (addr)
-        REG_CTRL:        enable = data[0];
         REG_PORT_BASE:   base   = data[11:0];
         REG_PORT_BLOCKS: blocks = data[12:0];
         REG_KEY_LO:      key[31:0]  = data;
         REG_KEY_HI:      key[63:32] = data;
         default:         ;
       endcase
+      if (addr != REG_CTRL) config_changed = 1'b1;
     endfunction
   endclass
 
@@ -432,8 +462,7 @@ package pra_ref_pkg;
     int          effect_key;
     int          effect_bank;
     bit [9:0]    effect_bucket;
-    int          drop_lo;
-    int          drop_hi;
+    bit          own_half;
 
     function bit is_allocate();
       return req.opcode == OP_ALLOCATE;
@@ -488,13 +517,11 @@ package pra_ref_pkg;
     bit             lane_exact [2];
     int             idle_latency;
     bit             idle_latency_known;
-    bit             parity_known;
-    bit             parity;
     longint         now;
 
     // expected counters
     longint grants, refusals, releases, not_found, rejects;
-    longint dropped_lo, dropped_hi;
+    longint holds_lo, holds_hi;
 
     // statistics
     longint delivered_total;
@@ -527,15 +554,13 @@ package pra_ref_pkg;
       seq[1] = 0;
       lane_exact[0] = 1'b1;
       lane_exact[1] = 1'b1;
-      parity_known = 1'b0;
-      parity = 1'b0;
       grants = 0;
       refusals = 0;
       releases = 0;
       not_found = 0;
       rejects = 0;
-      dropped_lo = 0;
-      dropped_hi = 0;
+      holds_lo = 0;
+      holds_hi = 0;
     endfunction
 
     // Opens the window in which a disable write takes effect
@@ -564,6 +589,7 @@ package pra_ref_pkg;
       bit [63:0] v = pra_hash::tuple_vector(r.key, r.req.addr_index, r.req.dst_addr, r.req.dst_port);
       bit [79:0] s = {v, r.req.seed};
       bit [2:0]  rot = pra_hash::rotation(s);
+      r.own_half = pra_hash::own_half(s);
       for (int b = 0; b < NUM_BANKS; b++) begin
         bit [11:0] m = pra_hash::block_offset(s, b, r.blocks);
         r.rank[b] = pra_hash::bank_rank(b, rot);
@@ -606,11 +632,6 @@ package pra_ref_pkg;
         end
       end
       return -1;
-    endfunction
-
-    // Half that lane 0 uses at the decision one cycle before edge at_edge
-    function bit lane0_half(longint at_edge);
-      return parity ^ at_edge[0];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -757,43 +778,112 @@ package pra_ref_pkg;
       return result;
     endfunction
 
-    // A release probe of the other lane in the same cycle on the same SRAM
-    // but another row takes the SRAM from this candidate
-    function int sram_conflict(request_record r, place_t c);
-      int result = CERT_NO;
-      int other = 1 - r.lane;
+    // Will x probe the banks at its issue
+    function int probe_state(request_record x);
+      if (!x.may_probe()) return CERT_NO;
+      if (x.delivered) return (x.gnt.status == ST_REJECTED) ? CERT_NO : CERT_SURE;
+      return (x.reject_mode == 2) ? CERT_MAYBE : CERT_SURE;
+    endfunction
+
+    // Halves an allocation may take.  It takes the half opposite to a probe
+    // of the other lane in its issue cycle, else its own hash bit; beside a
+    // lane 0 allocation, lane 1 takes the opposite of lane 0's hash bit.
+    function bit [1:0] allowed_halves(request_record r, output bit sure);
+      bit [1:0] mask = 2'b00;
+      bit       partner_sure = 1'b0;
+      int       other = 1 - r.lane;
       for (int pass = 0; pass < 2; pass++) begin
         int n = (pass == 0) ? history.size() : pending[other].size();
         for (int i = 0; i < n; i++) begin
           request_record x = (pass == 0) ? history[i] : pending[other][i];
-          int s;
-          if (x.lane != other || !x.is_release() || !x.may_probe()) continue;
-          if (x.applied && x.gnt.status == ST_REJECTED) continue;
-          if (x.rel.bank != c.bank || x.rel.bucket[9:8] != c.bucket[9:8] ||
-              x.rel.bucket[7:0] == c.bucket[7:0]) continue;
-          s = same_cycle(x, r);
-          if (s == CERT_SURE && x.reject_mode == 2 && !x.applied) s = CERT_MAYBE;
-          if (s > result) result = s;
+          int ps, sc;
+          bit forced;
+          if (x.lane != other) continue;
+          ps = probe_state(x);
+          if (ps == CERT_NO) continue;
+          sc = same_cycle(x, r);
+          if (sc == CERT_NO) continue;
+          if (x.is_release()) forced = ~x.req.port[3];
+          else if (r.lane == 1) forced = ~x.own_half;
+          else forced = r.own_half;
+          mask[forced] = 1'b1;
+          if (sc == CERT_SURE && ps == CERT_SURE) partner_sure = 1'b1;
         end
       end
-      return result;
+      if (!partner_sure) mask[r.own_half] = 1'b1;
+      sure = r.exact && (mask != 2'b11);
+      return mask;
+    endfunction
+
+    // Two releases that need one SRAM of a bank at different rows
+    function bit release_conflict(request_record x, request_record y);
+      return x.rel.bank == y.rel.bank && x.rel.bucket[9:8] == y.rel.bucket[9:8] &&
+             x.rel.bucket[7:0] != y.rel.bucket[7:0];
+    endfunction
+
+    function longint decision_of(request_record x);
+      return x.del - 1;
+    endfunction
+
+    // A lane 1 release is held for one cycle when a conflicting lane 0
+    // release issues in the cycle in which it could have issued itself.
+    function void count_hold(request_record y);
+      bit possible = 1'b0;
+      bit certain = 1'b0;
+      if (y.lane != 1 || !y.is_release() || !y.in_range || y.reserved_op() || y.reject_mode == 1) return;
+      for (int pass = 0; pass < 2; pass++) begin
+        int n = (pass == 0) ? history.size() : pending[0].size();
+        for (int i = 0; i < n; i++) begin
+          request_record x = (pass == 0) ? history[i] : pending[0][i];
+          int ps;
+          if (x.lane != 0 || !x.is_release() || !release_conflict(x, y)) continue;
+          ps = probe_state(x);
+          if (ps == CERT_NO) continue;
+          if (x.delivered && x.exact && y.exact) begin
+            longint dx = decision_of(x);
+            longint dy = decision_of(y);
+            if (dx == dy && ps == CERT_SURE && y.reject_mode == 0 && y.gnt.status != ST_REJECTED)
+              error($sformatf("%s: lane 1 release of port %0d issued beside lane 0 release of port %0d in one SRAM",
+                              where(y), y.req.port, x.req.port));
+            if (dx == dy - 1) begin
+              int ready = present_at(y, dx);
+              if (ready != CERT_NO) possible = 1'b1;
+              if (ready == CERT_SURE && ps == CERT_SURE && y.reject_mode == 0) certain = 1'b1;
+            end
+          end else begin
+            if (dlo(x) <= dhi(y) - 1 && (dhi(x) == TIME_NEVER || dhi(x) >= dlo(y) - 1)) possible = 1'b1;
+          end
+        end
+      end
+      if (possible) holds_hi++;
+      if (certain) holds_lo++;
+    endfunction
+
+    // Could lane 1 request y have issued in the cycle decided at edge d
+    function int present_at(request_record y, longint d);
+      if (earliest_decision(y) > d) return CERT_NO;
+      foreach (history[i]) begin
+        request_record p = history[i];
+        if (p.lane != y.lane || p.seq != y.seq - 1) continue;
+        if (!p.exact) return CERT_MAYBE;
+        return (decision_of(p) <= d - 1) ? CERT_SURE : CERT_NO;
+      end
+      return CERT_SURE;
     endfunction
 
     // Availability of one candidate, with the reason when it is surely unavailable
-    function int availability(request_record r, place_t c, output string reason, output int conflict);
+    function int availability(request_record r, place_t c, output string reason);
       int lo_entry, hi_entry, lo_fill, hi_fill;
       int recent;
       bit maybe = 1'b0;
       reason = "";
       entry_bounds(r, c, lo_entry, hi_entry, lo_fill, hi_fill);
       recent = recent_decision(r, c);
-      conflict = sram_conflict(r, c);
       if (lo_entry >= 1) reason = "its entry is claimed";
       else if (lo_fill >= SLOTS) reason = "its bucket is full";
       else if (recent == CERT_SURE) reason = "its bucket was decided within the window";
-      else if (conflict == CERT_SURE) reason = "its SRAM is taken by a release of the other lane";
       if (reason != "") return CERT_NO;
-      maybe = (hi_entry >= 1) || (hi_fill >= SLOTS) || (recent == CERT_MAYBE) || (conflict == CERT_MAYBE);
+      maybe = (hi_entry >= 1) || (hi_fill >= SLOTS) || (recent == CERT_MAYBE);
       return maybe ? CERT_MAYBE : CERT_SURE;
     endfunction
 
@@ -887,6 +977,7 @@ package pra_ref_pkg;
 
     function void check(request_record r);
       grant_t g = r.gnt;
+      count_hold(r);
       if (g.tag != r.req.tag || g.addr_index != r.req.addr_index || g.protocol != r.req.protocol) begin
         error($sformatf("%s: grant %s does not match request %s", where(r), grant_text(g), request_text(r.req)));
         return;
@@ -925,16 +1016,14 @@ package pra_ref_pkg;
     endfunction
 
     function void check_allocation(request_record r);
-      grant_t g = r.gnt;
-      bit     half_known = r.exact && parity_known;
-      bit     expected_half = lane0_half(r.del) ^ r.lane[0];
-      string  reason;
-      int     conflict;
+      grant_t   g = r.gnt;
+      bit       half_sure;
+      bit [1:0] halves = allowed_halves(r, half_sure);
+      string    reason;
       if (g.status == ST_GRANTED) begin
         int     b = int'(g.port[2:0]);
         bit     q = g.port[3];
         place_t c = r.cand[q][b];
-        int     state;
         grants++;
         if (!pra_hash::port_in_range(g.port, r.base, r.blocks)) begin
           error($sformatf("%s: granted port %0d outside blocks %0d..%0d", where(r), g.port,
@@ -946,77 +1035,48 @@ package pra_ref_pkg;
                           where(r), g.port, b, q, c.port));
           return;
         end
-        if (half_known && q != expected_half) begin
-          error($sformatf("%s: granted port %0d has half %0d, the issue cycle gives half %0d",
-                          where(r), g.port, q, expected_half));
+        if (!halves[q]) begin
+          error($sformatf("%s: granted port %0d has half %0d, its issue cycle gives half %0d (own hash bit %0d)",
+                          where(r), g.port, q, !q, r.own_half));
           return;
         end
-        if (r.exact && !parity_known) begin
-          parity = q ^ r.lane[0] ^ r.del[0];
-          parity_known = 1'b1;
-        end
-        state = availability(r, c, reason, conflict);
-        if (state == CERT_NO) begin
+        if (availability(r, c, reason) == CERT_NO) begin
           error($sformatf("%s: granted port %0d although %s", where(r), g.port, reason));
           return;
         end
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           if (r.rank[bank] >= r.rank[b]) continue;
-          if (availability(r, r.cand[q][bank], reason, conflict) == CERT_SURE) begin
+          if (availability(r, r.cand[q][bank], reason) == CERT_SURE) begin
             error($sformatf("%s: granted port %0d (rank %0d) while port %0d of bank %0d (rank %0d) was free",
                             where(r), g.port, r.rank[b], r.cand[q][bank].port, bank, r.rank[bank]));
             return;
           end
         end
-        count_drops(r, q, 1'b1);
         if (r.exact) exact_checks++;
         apply_effect(r, EFFECT_CLAIM, c);
       end else if (g.status == ST_REFUSED) begin
         bit legal = 1'b0;
-        int lo_drop = 1 << 30, hi_drop = 0;
         refusals++;
         if (g.port != 16'd0) error($sformatf("%s: refusal carries port %0d", where(r), g.port));
         for (int q = 0; q < 2; q++) begin
           bit all_unavailable = 1'b1;
-          if (half_known && q != expected_half) continue;
+          if (!halves[q]) continue;
           for (int bank = 0; bank < NUM_BANKS; bank++)
-            if (availability(r, r.cand[q][bank], reason, conflict) == CERT_SURE) all_unavailable = 1'b0;
+            if (availability(r, r.cand[q][bank], reason) == CERT_SURE) all_unavailable = 1'b0;
           if (all_unavailable) legal = 1'b1;
-          count_drops(r, q, 1'b0);
-          if (r.drop_lo < lo_drop) lo_drop = r.drop_lo;
-          if (r.drop_hi > hi_drop) hi_drop = r.drop_hi;
         end
-        dropped_lo += lo_drop;
-        dropped_hi += hi_drop;
         if (!legal) begin
           for (int q = 0; q < 2; q++)
             for (int bank = 0; bank < NUM_BANKS; bank++)
-              if ((!half_known || q == expected_half) &&
-                  availability(r, r.cand[q][bank], reason, conflict) == CERT_SURE) begin
+              if (halves[q] && availability(r, r.cand[q][bank], reason) == CERT_SURE) begin
                 error($sformatf("%s: refused while port %0d of bank %0d half %0d was free",
                                 where(r), r.cand[q][bank].port, bank, q));
                 return;
               end
         end
-        if (r.exact && half_known) exact_refusals++;
+        if (half_sure) exact_refusals++;
       end else begin
         error($sformatf("%s: allocation answered %s", where(r), status_name(g.status)));
-      end
-    endfunction
-
-    function void count_drops(request_record r, bit q, bit add);
-      string reason;
-      int    conflict;
-      r.drop_lo = 0;
-      r.drop_hi = 0;
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        void'(availability(r, r.cand[q][bank], reason, conflict));
-        if (conflict == CERT_SURE) r.drop_lo++;
-        if (conflict != CERT_NO) r.drop_hi++;
-      end
-      if (add) begin
-        dropped_lo += r.drop_lo;
-        dropped_hi += r.drop_hi;
       end
     endfunction
 

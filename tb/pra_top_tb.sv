@@ -240,6 +240,7 @@ module pra_top_tb;
   request_record by_tag [int];
   int            workload_release_pct = 12;
   int            hot_bank = 3;
+  int            lane_parity [2] = '{-1, -1};
 
   function automatic void send_at(int lane, request_t r, longint not_before);
     lane_item_t item;
@@ -262,7 +263,7 @@ module pra_top_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_busy[lane] && lane_took[lane]) lane_busy[lane] = 1'b0;
       lane_took[lane] = 1'b0;
-      if (!lane_busy[lane]) begin
+      if (!lane_busy[lane] && (lane_parity[lane] < 0 || (cycle + 1) % 2 == lane_parity[lane])) begin
         if (lane_queue[lane].size() > 0 && lane_queue[lane][0].not_before <= cycle + 1) begin
           lane_item_t item = lane_queue[lane].pop_front();
           lane_req[lane] = item.req;
@@ -368,6 +369,8 @@ module pra_top_tb;
   longint      clear_until = 0;
   longint      ready_return_edge = 0;
   bit          enable_wait = 1'b0;
+  bit          enable_clear = 1'b0;
+  bit          enable_abort = 1'b0;
   longint      enable_access_edge = 0;
   longint      last_delivery_edge = 0;
   bit          prev_valid [2];
@@ -377,6 +380,8 @@ module pra_top_tb;
   longint      core_resets = 0;
   longint      accepted_total = 0;
   longint      delivered_granted_alloc = 0;
+  bit          count_halves = 1'b0;
+  int          half_grants [NUM_BANKS][2];
 
   function automatic void reset_flush();
     sb.core_reset();
@@ -397,6 +402,7 @@ module pra_top_tb;
     if (r.gnt.status == ST_GRANTED) begin
       pool_add(c);
       delivered_granted_alloc++;
+      if (count_halves) half_grants[r.gnt.port[2:0]][r.gnt.port[3]]++;
     end else if (r.gnt.status == ST_RELEASED) begin
       pool_remove(c);
     end
@@ -451,18 +457,23 @@ module pra_top_tb;
       end
 
       // lanes held not ready by the enable sequence
-      if (enable_wait) begin
+      if (enable_wait && at_edge > enable_access_edge + 12) begin
         if (req_ready !== 2'b00) begin
           longint start = (last_delivery_edge > enable_access_edge) ? last_delivery_edge : enable_access_edge;
           if (sb.outstanding_total() != 0)
             fail("lanes ready during the enable sequence while grants are outstanding");
-          if (at_edge < start + CLEAR_CYCLES)
+          if (enable_clear && at_edge < start + CLEAR_CYCLES)
             fail($sformatf("lanes ready %0d cycles after the last grant of the enable sequence, before a clear",
                            at_edge - start));
           enable_wait = 1'b0;
-          sb.clear_claims();
-          sb.reject_mode_now = 0;
-          regs.enable = 1'b1;
+          if (enable_clear) begin
+            sb.clear_claims();
+            regs.config_changed = 1'b0;
+          end
+          if (!enable_abort) begin
+            sb.reject_mode_now = 0;
+            regs.enable = 1'b1;
+          end
         end
       end
 
@@ -497,7 +508,8 @@ module pra_top_tb;
       // acceptances
       for (int lane = 0; lane < 2; lane++) begin
         if (!take[lane]) continue;
-        if (clear_wait || enable_wait) fail($sformatf("lane %0d accepted a request while held", lane));
+        if (clear_wait || (enable_wait && at_edge > enable_access_edge + 12))
+          fail($sformatf("lane %0d accepted a request while held", lane));
         begin
           request_record r = sb.accept(lane, lane_req[lane], at_edge);
           if (lane_keep[lane]) by_tag[int'(lane_req[lane].tag)] = r;
@@ -678,13 +690,22 @@ module pra_top_tb;
 
     // model of the input and output registers at this edge
     if (rst_active) begin
+      // The node samples its input in reset too: an idle symbol in the last
+      // reset cycle lets a header in the first cycle after it be parsed.
       node_in = ring.idle(8'h00);
       node_out = ring.idle(8'h00);
       node_out_response = 1'b0;
       node_out_loose = 1'b0;
-      node_in_loose = 1'b0;
-      node_synced = 1'b0;
+      node_in_loose = 1'b1;
+      node_synced = !ring_driven.frame;
       node_known = 1'b1;
+      if (ring_driven.id >= 0) begin
+        ring_frame f = ring.frames[ring_driven.id];
+        if (!f.done) begin
+          f.aborted = 1'b1;
+          f.done = 1'b1;
+        end
+      end
     end else if (node_known) begin
       node_out = node_in;
       node_out_loose = node_in_loose;
@@ -825,9 +846,10 @@ module pra_top_tb;
     wait_record(req.tag, r);
   endtask
 
-  // Half of an allocation accepted at edge at_edge on an idle slice
-  function automatic bit predicted_half(int lane, longint at_edge);
-    return sb.lane0_half(at_edge + sb.idle_latency) ^ lane[0];
+  // Half of an allocation issued with no probe of the other lane beside it
+  function automatic bit own_half(request_t req);
+    bit [63:0] v = pra_hash::tuple_vector(sb.key, req.addr_index, req.dst_addr, req.dst_port);
+    return pra_hash::own_half({v, req.seed});
   endfunction
 
   // ==========================================================================
@@ -879,12 +901,22 @@ module pra_top_tb;
     ring_access(1'b1, addr, value, status, rdata, id);
     if (status != expected)
       fail($sformatf("write of %08h to register %02h gave status %02h, expected %02h", value, addr, status, expected));
-    if (status == RING_DONE) begin
+    if (status == RING_DONE && addr == REG_CTRL) begin
+      if (value[2]) regs.reset_seen = 1'b0;
+    end else if (status == RING_DONE) begin
       regs.apply_write(addr, value);
       sb.base = regs.base;
       sb.blocks = regs.blocks;
       sb.key = regs.key;
     end
+  endtask
+
+  function automatic bit slice_busy();
+    return clear_wait || enable_wait;
+  endfunction
+
+  task automatic expect_ctrl(bit busy);
+    expect_read(REG_CTRL, regs.ctrl(busy));
   endtask
 
 
@@ -899,31 +931,57 @@ module pra_top_tb;
     sb.reject_mode_now = 1;
   endtask
 
-  // Starts the enable sequence; the monitor ends it when the lanes return
+  // Starts the enable sequence; the monitor ends it when the lanes return.
+  // The sequence is opened when the access starts, because without a clear
+  // it can end before the answer is back.
   task automatic start_enable();
     bit [7:0]  status;
-    bit [31:0] rdata;
+    bit [7:0]  expected = regs.write_status(REG_CTRL, 32'd1, slice_busy());
+    bit        starts = expected == RING_DONE && !regs.enable && !slice_busy();
     int        id;
-    bit [7:0]  expected = regs.write_status(REG_CTRL, 32'd1);
     id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd1);
     while (!ring.frames[id].captured[5]) @(posedge clk);
-    enable_access_edge = cycle;
-    ring_wait(id);
-    status = ring.frames[id].status;
-    if (status != expected) fail($sformatf("enable gave status %02h, expected %02h", status, expected));
-    if (status == RING_DONE) begin
+    if (starts) begin
+      enable_access_edge = cycle;
+      enable_clear = regs.config_changed;
+      enable_abort = 1'b0;
       enable_wait = 1'b1;
       sb.base = regs.base;
       sb.blocks = regs.blocks;
       sb.key = regs.key;
     end
+    ring_wait(id);
+    status = ring.frames[id].status;
+    if (status != expected) fail($sformatf("enable gave status %02h, expected %02h", status, expected));
+    if (ring.frames[id].rdata != 32'd0) fail("enable write returned read data");
   endtask
 
   task automatic enable_slice();
+    bit with_clear = regs.config_changed;
     start_enable();
-    expect_read(REG_CTRL, 32'h2);
+    if (with_clear) expect_ctrl(1'b1);
     wait_ready(4000);
-    expect_read(REG_CTRL, 32'h1);
+    expect_ctrl(1'b0);
+  endtask
+
+  // Write of ENABLE = 0 while the enable sequence runs; in_clear tells
+  // whether the test has placed it in the drain or in the clear
+  task automatic abort_enable(bit in_clear);
+    bit [7:0]  status;
+    bit [31:0] rdata;
+    int        id;
+    require(enable_wait, "abort written with no enable sequence running");
+    id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd0);
+    while (!ring.frames[id].captured[5]) @(posedge clk);
+    if (in_clear) begin
+      enable_abort = 1'b1;
+    end else begin
+      enable_wait = 1'b0;
+      enable_clear = 1'b0;
+    end
+    ring_wait(id);
+    status = ring.frames[id].status;
+    if (status != RING_DONE) fail($sformatf("ENABLE = 0 during the enable sequence gave status %02h, expected 01", status));
   endtask
 
   task automatic set_range(bit [11:0] base, bit [12:0] blocks);
@@ -959,9 +1017,9 @@ module pra_top_tb;
       if (!regs.exists(8'(addr))) continue;
       reg_read(8'(addr), status, rdata);
       if (status != RING_DONE) fail($sformatf("counter %02h read status %02h", addr, status));
-      if (addr == REG_DROPPED) begin
-        if (rdata < 32'(sb.dropped_lo) || rdata > 32'(sb.dropped_hi))
-          fail($sformatf("DROPPED_CANDIDATES reads %0d, model allows %0d..%0d", rdata, sb.dropped_lo, sb.dropped_hi));
+      if (addr == REG_HOLDS) begin
+        if (rdata < 32'(sb.holds_lo) || rdata > 32'(sb.holds_hi))
+          fail($sformatf("HOLDS reads %0d, model allows %0d..%0d", rdata, sb.holds_lo, sb.holds_hi));
       end else if (rdata != counter_value(8'(addr))) begin
         fail($sformatf("counter %02h reads %0d, model has %0d", addr, rdata, counter_value(8'(addr))));
       end
@@ -1007,12 +1065,12 @@ module pra_top_tb;
   task automatic power_up(int ring_delay_ns = 0);
     fork
       begin
-        repeat (16) @(negedge clk);
+        repeat (32) @(negedge clk);
         rst_n = 1'b1;
       end
       begin
         #(ring_delay_ns);
-        repeat (4) @(negedge ring_clk);
+        repeat (8) @(negedge ring_clk);
         ring_rst_n = 1'b1;
       end
     join
@@ -1030,10 +1088,25 @@ module pra_top_tb;
     int            granted, refused;
     int            ports [int];
 
-    note("worked example of the interface specification, reset configuration");
-    issue(0, make_allocate(8'h05, 32'hC633_6407, 16'd443, 16'h1234, 8'd6), r);
-    require(r.gnt.status == ST_GRANTED && (r.gnt.port == 16'd4897 || r.gnt.port == 16'd4905),
-            $sformatf("worked example granted %s, expected port 4897 or 4905", grant_text(r.gnt)));
+    note("reset status after power-up, and its clearing");
+    expect_ctrl(1'b0);
+    require(regs.reset_seen, "model lost the reset status");
+    expect_write(REG_CTRL, 32'h0000_0001, RING_DONE);
+    expect_read(REG_CTRL, 32'h5);
+    expect_write(REG_CTRL, 32'h0000_0005, RING_DONE);
+    expect_read(REG_CTRL, 32'h1);
+    expect_write(REG_CTRL, 32'h0000_0005, RING_DONE);
+    expect_read(REG_CTRL, 32'h1);
+
+    note("worked example, reset configuration");
+    req = make_allocate(8'h05, 32'hC633_6407, 16'd443, 16'h1234, 8'd6);
+    begin
+      int expected_port = sb.predict_port(req, own_half(req));
+      issue(0, req, r);
+      require(r.gnt.status == ST_GRANTED && int'(r.gnt.port) == expected_port,
+              $sformatf("worked example granted %s, expected port %0d", grant_text(r.gnt), expected_port));
+      $display("worked example: half %0d, port %0d", own_half(req), r.gnt.port);
+    end
     require(r.del - r.acc == 8, $sformatf("idle latency %0d cycles, the specification gives 8", r.del - r.acc));
     issue(1, make_release(8'h05, 32'hC633_6407, 16'd443, 16'd2637, 8'd6), r);
     require(r.gnt.status == ST_NOT_FOUND, "release of port 2637 of the worked example found");
@@ -1118,14 +1191,49 @@ module pra_top_tb;
     require(r.gnt.status == ST_RELEASED, "UDP release of a TCP claim not released");
     drain();
 
-    note("one tuple and seed until every candidate of both halves is claimed");
+    note("one tuple and seed alone on one lane claims only its own half");
     req = make_allocate(8'h5C, 32'h0B0B_0B0B, 16'd53, 16'h1234, 8'd17);
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < 10; i++) begin
       request_t copy = req;
       copy.tag = next_tag();
       send(0, copy);
     end
     drain();
+    granted = 0;
+    refused = 0;
+    for (int i = 1; i <= 10; i++) begin
+      r = by_tag[int'(req.tag) + i];
+      if (r.gnt.status == ST_GRANTED) begin
+        granted++;
+        require(r.gnt.port[3] == own_half(req), "lone allocation did not take its own hash half");
+      end else if (r.gnt.status == ST_REFUSED) refused++;
+    end
+    require(granted == 8 && refused == 2, $sformatf("one tuple on one lane gave %0d grants and %0d refusals",
+                                                    granted, refused));
+    for (int i = 1; i <= 10; i++) begin
+      r = by_tag[int'(req.tag) + i];
+      if (r.gnt.status != ST_GRANTED) continue;
+      claim.addr_index = req.addr_index;
+      claim.dst_addr = req.dst_addr;
+      claim.dst_port = req.dst_port;
+      claim.port = r.gnt.port;
+      claim.protocol = req.protocol;
+      send(1, release_of(claim));
+    end
+    drain();
+
+    note("one tuple and seed on both lanes in step until both halves are claimed");
+    req = make_allocate(8'h5C, 32'h0B0B_0B0B, 16'd53, 16'h1234, 8'd17);
+    begin
+      longint start = cycle + 3;
+      for (int i = 0; i < 18; i++) begin
+        request_t copy = req;
+        copy.tag = next_tag();
+        send_at(i % 2, copy, start);
+      end
+    end
+    drain();
+    ports.delete();
     granted = 0;
     refused = 0;
     for (int i = 1; i <= 18; i++) begin
@@ -1164,13 +1272,14 @@ module pra_top_tb;
       end
     end
 
-    note("grant link stalled: the queue takes at least 10 requests before intake stops");
+    note("grant link stalled: ten grant places before intake stops");
     link_mode[0] = LINK_STALLED;
     for (int i = 0; i < 14; i++) send(0, fresh_allocate());
     send(1, fresh_allocate());
     wait_cycles(40);
     require(gnt_valid[0] === 1'b1, "no grant waiting on a stalled link");
-    require(sb.outstanding(0) >= 10, $sformatf("stalled lane stopped after %0d requests", sb.outstanding(0)));
+    require(sb.outstanding(0) == 10, $sformatf("stalled lane stopped after %0d requests, it has 10 grant places",
+                                               sb.outstanding(0)));
     require(req_ready[0] === 1'b0, "stalled lane still ready with its grant queue taken");
     link_mode[0] = LINK_READY;
     drain();
@@ -1232,7 +1341,7 @@ module pra_top_tb;
           alloc = fresh_allocate();
           start = cycle + 3;
           send_at(0, alloc, start);
-          port = sb.predict_port(alloc, predicted_half(0, start));
+          port = sb.predict_port(alloc, own_half(alloc));
           require(port >= 0, "no free candidate for a fresh tuple");
           c.addr_index = alloc.addr_index;
           c.dst_addr = alloc.dst_addr;
@@ -1269,7 +1378,58 @@ module pra_top_tb;
     check_counters();
     run_release_pairs();
     check_counters();
+    run_release_beside_allocation();
+    check_counters();
     run_write_buffer_fill();
+  endtask
+
+  // A release and an allocation issued in one cycle.  The allocation's best
+  // candidate is in the release's bank and, in the release's half, would
+  // need the release's SRAM at another row; it must take the other half and
+  // get exactly that bank, with no hold counted.
+  task automatic run_release_beside_allocation();
+    int     checked = 0;
+    longint holds_before = sb.holds_hi;
+    note("release and allocation in one cycle: the allocation takes the other half");
+    for (int i = 0; i < 40; i++) send(i % 2, fresh_allocate());
+    drain();
+    require(pool.size() >= 32, "too few claims for the release and allocation pairs");
+    for (int i = 0; i < 32; i++) begin
+      claim_t        c = pool_take(1'b1);
+      request_t      rel = release_of(c);
+      request_record pr = sb.preview(rel);
+      int            bank = int'(c.port[2:0]);
+      bit            half = c.port[3];
+      int            rel_lane = i % 2;
+      request_t      alloc;
+      request_record pa;
+      request_record ra, rr;
+      bit            found = 1'b0;
+      longint        start;
+      for (int attempt = 0; attempt < 100000 && !found; attempt++) begin
+        alloc = fresh_allocate();
+        pa = sb.preview(alloc);
+        if (pa.rank[bank] != 0 || pa.own_half != half) continue;
+        found = pa.cand[half][bank].bucket[9:8] == pr.rel.bucket[9:8] &&
+                pa.cand[half][bank].bucket[7:0] != pr.rel.bucket[7:0];
+      end
+      if (!found) fail("no allocation found that shares an SRAM with the release");
+      start = cycle + 3;
+      send_at(rel_lane, rel, start);
+      send_at(1 - rel_lane, alloc, start);
+      wait_record(rel.tag, rr);
+      wait_record(alloc.tag, ra);
+      require(rr.gnt.status == ST_RELEASED, "release beside an allocation not released");
+      require(ra.del == rr.del, "release and allocation of one cycle not delivered together");
+      if (ra.gnt.status != ST_GRANTED || ra.gnt.port != pa.cand[!half][bank].port)
+        fail($sformatf("allocation beside a release of port %0d (lane %0d) got %s, expected port %0d of bank %0d in half %0d",
+                       c.port, rel_lane, grant_text(ra.gnt), pa.cand[!half][bank].port, bank, !half));
+      checked++;
+      drain();
+    end
+    require(sb.holds_hi == holds_before, "holds expected for release and allocation pairs");
+    expect_read(REG_HOLDS, 32'(sb.holds_lo));
+    $display("release and allocation pairs %0d", checked);
   endtask
 
   // Two tuples whose first-rank candidates share bank, bucket and half,
@@ -1281,8 +1441,8 @@ module pra_top_tb;
         int            lane_x = variant;
         int            lane_y = (gap % 2 == 1) ? 1 - variant : variant;
         longint        start = cycle + 4;
-        bit            half = predicted_half(lane_x, start);
         request_t      x = fresh_allocate();
+        bit            half = own_half(x);
         request_t      y;
         request_record px = sb.preview(x);
         request_record rx, ry, r;
@@ -1300,6 +1460,7 @@ module pra_top_tb;
           v = pra_hash::tuple_vector(sb.key, y.addr_index, y.dst_addr, y.dst_port);
           sv = {v, y.seed};
           if (pra_hash::bank_rank(bank, pra_hash::rotation(sv)) != 0) continue;
+          if (pra_hash::own_half(sv) != half) continue;
           p = pra_hash::place_of(v, sb.base, pra_hash::block_offset(sv, bank, sb.blocks), half, bank);
           found = (p.bucket == target.bucket) && (p.fp != target.fp);
         end
@@ -1436,11 +1597,45 @@ module pra_top_tb;
     stop_generators();
     drain();
     require(sb.refusals == 0, $sformatf("%0d refusals with empty banks", sb.refusals));
-    require(sb.dropped_hi == 0, "candidates could have been dropped without releases");
+    require(sb.holds_hi == 0, "release holds counted in allocation-only traffic");
     $display("FIGURE empty_allocs_per_cycle %0.3f", rate);
     check_counters();
-    expect_read(REG_DROPPED, 32'd0);
+    expect_read(REG_HOLDS, 32'd0);
     expect_read(REG_REFUSALS, 32'd0);
+    run_alternating_lanes();
+    check_counters();
+    expect_read(REG_HOLDS, 32'd0);
+  endtask
+
+  // Lane 0 accepts only at even edges and lane 1 only at odd ones, so no
+  // allocation has a probe beside it and every one takes its own hash half
+  task automatic run_alternating_lanes();
+    int total = 0;
+    note("alternating lanes, allocations only: both halves of every bank fill alike");
+    foreach (half_grants[b, q]) half_grants[b][q] = 0;
+    lane_parity[0] = 0;
+    lane_parity[1] = 1;
+    count_halves = 1'b1;
+    gen_kind[0] = GEN_FRESH;
+    gen_kind[1] = GEN_FRESH;
+    gen_idle_pct[0] = 0;
+    gen_idle_pct[1] = 0;
+    wait_cycles(4000);
+    stop_generators();
+    drain();
+    count_halves = 1'b0;
+    lane_parity[0] = -1;
+    lane_parity[1] = -1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      int  claims = half_grants[b][0] + half_grants[b][1];
+      real share = (claims == 0) ? 0.0 : real'(half_grants[b][1]) / real'(claims);
+      total += claims;
+      $display("bank %0d: %0d claims in half 0, %0d in half 1", b, half_grants[b][0], half_grants[b][1]);
+      if (claims < 200 || share < 0.40 || share > 0.60)
+        fail($sformatf("alternating lanes: bank %0d holds %0d claims in half 0 and %0d in half 1 (half 1 share %0.1f%%, limits 40%% to 60%%)",
+                       b, half_grants[b][0], half_grants[b][1], 100.0 * share));
+    end
+    require(total >= 3000, $sformatf("alternating lanes granted only %0d allocations", total));
   endtask
 
   // ==========================================================================
@@ -1493,7 +1688,7 @@ module pra_top_tb;
     other = slice_id ^ 4'h9;
 
     note("reset values");
-    expect_read(REG_CTRL, 32'h1);
+    expect_read(REG_CTRL, 32'h5);
     expect_read(REG_PORT_BASE, 32'd64);
     expect_read(REG_PORT_BLOCKS, 32'd4032);
     expect_read(REG_KEY_LO, 32'h0F1E_2D3C);
@@ -1517,6 +1712,8 @@ module pra_top_tb;
 
     note("enable written while enabled changes nothing");
     expect_write(REG_CTRL, 32'h0000_0003, RING_DONE);
+    expect_read(REG_CTRL, 32'h5);
+    expect_write(REG_CTRL, 32'h0000_0007, RING_DONE);
     expect_read(REG_CTRL, 32'h1);
     wait_cycles(4);
     require(req_ready === 2'b11, "lanes not ready after enable was written while enabled");
@@ -1575,7 +1772,7 @@ module pra_top_tb;
       require(ring.frames[a].status == RING_DONE && ring.frames[a].rdata == 32'h5A17_C3E9, "back-to-back read 1 wrong");
       require(ring.frames[c].status == RING_DONE && ring.frames[c].rdata == 32'd4032, "back-to-back read 2 wrong");
       require(ring.frames[d].status == RING_DONE && ring.frames[d].rdata == 32'd64, "back-to-back read 3 wrong");
-      require(ring.frames[f].status == RING_DONE && ring.frames[f].rdata == 32'd1, "back-to-back read 4 wrong");
+      require(ring.frames[f].status == RING_DONE && ring.frames[f].rdata == regs.ctrl(1'b0), "back-to-back read 4 wrong");
       require(ring.frames[b].done && ring.frames[e].done, "frames for another slice lost");
     end
 
@@ -1589,11 +1786,30 @@ module pra_top_tb;
     wait_cycles(20);
     stop_generators();
     drain();
+
+    note("enable with no key or range write keeps every claim");
+    earlier.delete();
+    foreach (pool[i]) earlier.push_back(pool[i]);
+    require(earlier.size() >= 10 && sb.claims.total() > 0, "too few claims before the enable without a clear");
+    require(!regs.config_changed, "configuration marked changed although only refused writes were made");
     enable_slice();
+    for (int b = 0; b < NUM_BANKS; b++) expect_read(8'(REG_OCCUPANCY + b), 32'(sb.claims.occupancy[b]));
+    held.delete();
+    foreach (earlier[i]) begin
+      request_t rel = release_of(earlier[i]);
+      if (i >= 10) break;
+      held.push_back(rel);
+      send(i % 2, rel);
+    end
+    drain();
+    foreach (held[i])
+      require(by_tag[int'(held[i].tag)].gnt.status == ST_RELEASED,
+              "claim lost by an enable that had no key or range write before it");
+    check_counters();
 
     note("disabled slice rejects requests");
     disable_slice();
-    expect_read(REG_CTRL, 32'h0);
+    expect_ctrl(1'b0);
     for (int i = 0; i < 6; i++) begin
       send(i % 2, fresh_allocate());
       send(i % 2, make_release(8'h01, 32'h0102_0304, 16'd99, 16'd2000 + 16'(i), 8'd6));
@@ -1613,11 +1829,11 @@ module pra_top_tb;
     note("invalid ranges refuse the enable");
     expect_write(REG_PORT_BLOCKS, 32'd0, RING_DONE);
     expect_write(REG_CTRL, 32'd1, RING_REFUSED);
-    expect_read(REG_CTRL, 32'h0);
+    expect_ctrl(1'b0);
     expect_write(REG_PORT_BASE, 32'd100, RING_DONE);
     expect_write(REG_PORT_BLOCKS, 32'd3997, RING_DONE);
     expect_write(REG_CTRL, 32'd1, RING_REFUSED);
-    expect_read(REG_CTRL, 32'h0);
+    expect_ctrl(1'b0);
     expect_write(REG_PORT_BLOCKS, 32'd3996, RING_DONE);
     enable_slice();
     expect_read(REG_PORT_BLOCKS, 32'd3996);
@@ -1627,35 +1843,49 @@ module pra_top_tb;
     drain();
     earlier.delete();
     foreach (pool[i]) earlier.push_back(pool[i]);
+    // Lane 1 keeps free grant places, so it must be held by the sequence itself
     links(LINK_STALLED);
     gen_kind[0] = GEN_MIX;
-    gen_kind[1] = GEN_MIX;
     gen_idle_pct[0] = 0;
-    gen_idle_pct[1] = 0;
+    for (int i = 0; i < 3; i++) send(1, fresh_allocate());
     wait_cycles(60);
     stop_generators();
     wait_cycles(30);
-    require(sb.outstanding(0) > 0 && sb.outstanding(1) > 0, "no grants queued behind the stalled links");
+    require(sb.outstanding(0) > 0 && sb.outstanding(1) == 3, "grants not queued behind the stalled links as planned");
     disable_slice();
     expect_write(REG_KEY_LO, 32'h0BAD_F00D, RING_DONE);
     expect_write(REG_PORT_BASE, 32'd64, RING_DONE);
     expect_write(REG_PORT_BLOCKS, 32'd4032, RING_DONE);
     start_enable();
-    expect_read(REG_CTRL, 32'h2);
+    expect_ctrl(1'b1);
     expect_write(REG_KEY_HI, 32'h0000_0001, RING_REFUSED);
     expect_write(REG_PORT_BASE, 32'd1, RING_REFUSED);
-    expect_write(REG_CTRL, 32'd0, RING_REFUSED);
-    expect_write(REG_CTRL, 32'd1, RING_REFUSED);
+    expect_write(REG_CTRL, 32'd1, RING_DONE);
     wait_cycles(300);
-    expect_read(REG_CTRL, 32'h2);
+    expect_ctrl(1'b1);
     require(req_ready === 2'b00, "lanes ready while the enable sequence waits for grants");
+
+    note("ENABLE = 0 in the drain of the enable sequence stops it at once, with no clear");
+    abort_enable(1'b0);
+    expect_ctrl(1'b0);
     links(LINK_READY);
-    wait_ready(2000);
-    expect_read(REG_CTRL, 32'h1);
+    drain();
+    require(regs.config_changed, "model lost the key write before the aborted enable");
+    foreach (earlier[i]) begin
+      if (i >= 6) break;
+      send(i % 2, release_of(earlier[i]));
+    end
+    drain();
+    for (int b = 0; b < NUM_BANKS; b++) expect_read(8'(REG_OCCUPANCY + b), 32'(sb.claims.occupancy[b]));
+    require(sb.claims.total() > 0, "no claims left to show that the aborted enable kept them");
+
+    note("enable after a key write clears every claim");
+    enable_slice();
     expect_read(REG_KEY_LO, 32'h0BAD_F00D);
 
     note("every earlier claim is gone");
     drain();
+    held.delete();
     foreach (earlier[i]) begin
       request_t rel = release_of(earlier[i]);
       held.push_back(rel);
@@ -1665,8 +1895,67 @@ module pra_top_tb;
     drain();
     foreach (held[i])
       require(by_tag[int'(held[i].tag)].gnt.status == ST_NOT_FOUND, "claim from before the enable sequence still found");
-
     check_counters();
+
+    run_abort_in_clear();
+    check_counters();
+  endtask
+
+  // Enable, disable and enable again, back to back: the second and third
+  // writes land while the clear of the first runs
+  task automatic run_abort_in_clear();
+    claim_t    earlier [$];
+    request_t  held [$];
+    int        ids [3];
+    bit [31:0] values [3] = '{32'd1, 32'd0, 32'd1};
+    longint    access_edge [3];
+
+    note("ENABLE = 0 in the clear of the enable sequence: the clear finishes, the slice stays disabled");
+    for (int i = 0; i < 20; i++) send(i % 2, fresh_allocate());
+    drain();
+    foreach (pool[i]) earlier.push_back(pool[i]);
+    require(earlier.size() >= 10, "too few claims before the aborted clear");
+    disable_slice();
+    expect_write(REG_KEY_HI, regs.key[63:32], RING_DONE);
+    foreach (ids[i]) ids[i] = ring_enqueue(slice_id, 1'b1, REG_CTRL, values[i]);
+    for (int i = 0; i < 3; i++) begin
+      while (!ring.frames[ids[i]].captured[5]) @(posedge clk);
+      access_edge[i] = cycle;
+      if (i == 0) begin
+        enable_access_edge = cycle;
+        enable_clear = 1'b1;
+        enable_abort = 1'b0;
+        enable_wait = 1'b1;
+      end else if (i == 1) begin
+        enable_abort = 1'b1;
+      end
+    end
+    foreach (ids[i]) begin
+      ring_wait(ids[i]);
+      if (ring.frames[ids[i]].status != RING_DONE)
+        fail($sformatf("CTRL write %0d of %0h around the clear gave status %02h, expected 01", i, values[i],
+                       ring.frames[ids[i]].status));
+    end
+    require(access_edge[1] - access_edge[0] > 20 && access_edge[2] - access_edge[0] < CLEAR_CYCLES - 20,
+            $sformatf("writes not placed in the clear: %0d and %0d cycles after the enable",
+                      access_edge[1] - access_edge[0], access_edge[2] - access_edge[0]));
+    wait_ready(2000);
+    expect_ctrl(1'b0);
+    require(!regs.enable && !regs.config_changed, "model state after the aborted clear");
+    for (int b = 0; b < NUM_BANKS; b++) expect_read(8'(REG_OCCUPANCY + b), 32'd0);
+    for (int i = 0; i < 4; i++) send(i % 2, fresh_allocate());
+    drain();
+
+    note("enable after the aborted clear needs no clear, and the claims are gone");
+    enable_slice();
+    foreach (earlier[i]) begin
+      request_t rel = release_of(earlier[i]);
+      held.push_back(rel);
+      send(i % 2, rel);
+    end
+    drain();
+    foreach (held[i])
+      require(by_tag[int'(held[i].tag)].gnt.status == ST_NOT_FOUND, "claim kept across the aborted clear");
   endtask
 
   // ==========================================================================
@@ -1703,7 +1992,7 @@ module pra_top_tb;
         ring_traffic(3);
         begin
           wait_cycles(20 + phase);
-          core_reset_pulse(16);
+          core_reset_pulse(32);
         end
       join
       wait_ready(600);
@@ -1715,15 +2004,44 @@ module pra_top_tb;
       check_counters();
     end
 
-    note("during the clear after a core reset BUSY reads 1 and writes are refused");
-    core_reset_pulse(16);
-    wait_ring_cycles(6);
-    require(clear_wait && ring.tx.size() == 0, "clear after the core reset not running");
-    expect_read(REG_CTRL, 32'h3);
-    expect_write(REG_CTRL, 32'h1, RING_REFUSED);
-    require(clear_wait, "clear after the core reset ended during the checks");
-    wait_ready(600);
+    note("reset status after a core reset, kept by a refused enable, cleared by a write of bit 2");
+    expect_read(REG_CTRL, 32'h5);
+    disable_slice();
+    expect_write(REG_PORT_BLOCKS, 32'd0, RING_DONE);
+    expect_write(REG_CTRL, 32'h5, RING_REFUSED);
+    expect_read(REG_CTRL, 32'h4);
+    expect_write(REG_PORT_BLOCKS, 32'd4032, RING_DONE);
+    expect_write(REG_CTRL, 32'h4, RING_DONE);
+    expect_read(REG_CTRL, 32'h0);
+    enable_slice();
     expect_read(REG_CTRL, 32'h1);
+
+    note("during the clear after a core reset BUSY reads 1, and ENABLE = 0 disables");
+    core_reset_pulse(32);
+    require((clear_wait || core_in_reset) && ring.tx.size() == 0, "clear after the core reset not running");
+    begin
+      int read_id = ring_enqueue(slice_id, 1'b0, REG_CTRL, 32'd0);
+      sb.begin_disable();
+      id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd0);
+      while (!ring.frames[id].captured[5]) @(posedge clk);
+      repeat (12) @(posedge clk);
+      require(clear_wait, "ENABLE = 0 not placed in the clear after the core reset");
+      ring_wait(id);
+      require(ring.frames[read_id].status == RING_DONE && ring.frames[read_id].rdata == 32'h7,
+              $sformatf("CTRL read in the clear after a core reset gave status %02h data %08h, expected 01 and 7",
+                        ring.frames[read_id].status, ring.frames[read_id].rdata));
+      require(ring.frames[id].status == RING_DONE,
+              $sformatf("ENABLE = 0 in the clear after a core reset gave status %02h", ring.frames[id].status));
+      regs.enable = 1'b0;
+      sb.reject_mode_now = 1;
+    end
+    wait_ready(600);
+    expect_read(REG_CTRL, 32'h4);
+    for (int i = 0; i < 4; i++) send(i % 2, fresh_allocate());
+    drain();
+    require(sb.rejects >= 4, "requests served after ENABLE = 0 in the clear after a reset");
+    enable_slice();
+    expect_read(REG_CTRL, 32'h5);
 
     note("ring reset alone with the lanes running and a read cut short");
     gen_kind[0] = GEN_MIX;
@@ -1733,7 +2051,7 @@ module pra_top_tb;
     ring_noise = 1'b0;
     id = ring_enqueue(slice_id, 1'b0, REG_KEY_LO, 32'd0);
     while (!ring.frames[id].captured[8]) @(posedge ring_clk);
-    ring_reset_pulse(4);
+    ring_reset_pulse(8);
     require(ring.frames[id].aborted, "read cut by the ring reset not marked");
     while (ring.tx.size() > 0 || ring_in_reset) @(posedge ring_clk);
     wait_ring_cycles(2);
@@ -1744,22 +2062,36 @@ module pra_top_tb;
                       ring.frames[id].status, ring.frames[id].rdata));
     expect_read(REG_PORT_BASE, 32'd64);
 
-    note("a frame in the first cycle after a ring reset is dropped whole, undecoded");
+    note("a frame in the first cycle after a ring reset, input idle before it, is parsed");
     wait_ring_cycles(5);
-    ring_reset_pulse(4);
+    ring_reset_pulse(8);
     repeat (2) @(posedge ring_clk);
-    id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd0);
+    id = ring_enqueue(slice_id, 1'b0, REG_KEY_HI, 32'd0);
     ring_wait(id);
     require(ring.frames[id].capture_edge[0] == ring_reset_end_edge,
             $sformatf("frame after the ring reset started at edge %0d, reset ended at %0d",
                       ring.frames[id].capture_edge[0], ring_reset_end_edge));
-    require(ring.frames[id].aborted, "frame in the first cycle after a ring reset was not dropped");
+    require(!ring.frames[id].aborted && ring.frames[id].status == RING_DONE && ring.frames[id].rdata == 32'h5A17_C3E9,
+            $sformatf("read in the first cycle after a ring reset: status %02h data %08h",
+                      ring.frames[id].status, ring.frames[id].rdata));
+
+    note("a frame that starts during a ring reset is not parsed and leaves as idle symbols");
+    wait_ring_cycles(5);
+    fork
+      ring_reset_pulse(8);
+      begin
+        wait_ring_cycles(4);
+        id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd0);
+      end
+    join
+    ring_wait(id);
+    require(ring.frames[id].aborted, "frame that started during a ring reset was not dropped");
     id = ring_enqueue(slice_id, 1'b0, REG_KEY_HI, 32'd0);
     ring_wait(id);
     require(ring.frames[id].status == RING_DONE && ring.frames[id].rdata == 32'h5A17_C3E9,
             $sformatf("read after the first idle symbol following a ring reset: status %02h data %08h",
                       ring.frames[id].status, ring.frames[id].rdata));
-    expect_read(REG_CTRL, 32'h1);
+    expect_ctrl(1'b0);
     ring_noise = 1'b1;
     stop_generators();
     drain();
@@ -1772,8 +2104,8 @@ module pra_top_tb;
     gen_idle_pct[1] = 0;
     wait_cycles(30);
     fork
-      core_reset_pulse(16);
-      ring_reset_pulse(4);
+      core_reset_pulse(32);
+      ring_reset_pulse(8);
     join
     wait_ready(600);
     while (ring_in_reset) @(posedge ring_clk);
@@ -1790,7 +2122,7 @@ module pra_top_tb;
       while (!ring.frames[id].captured[0]) @(posedge clk);
       target = ring.frames[id].capture_time[0] + 5.0 * ring_period + offset * clk_period;
       while ($realtime + clk_period / 2.0 < target) @(posedge clk);
-      core_reset_pulse(16);
+      core_reset_pulse(32);
       ring_wait(id);
       status = ring.frames[id].status;
       rdata = ring.frames[id].rdata;
@@ -1799,6 +2131,9 @@ module pra_top_tb;
           fail($sformatf("read across a core reset (offset %0d) returned %08h with status 01", offset, rdata));
       end else if (status != RING_IN_RESET && status != RING_LATE) begin
         fail($sformatf("read across a core reset (offset %0d) gave status %02h", offset, status));
+      end else if (rdata != 32'd0) begin
+        fail($sformatf("read across a core reset (offset %0d) failed with status %02h but returned data %08h",
+                       offset, status, rdata));
       end
       counts[status]++;
     end
