@@ -12,7 +12,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+.PHONY: all ci model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
         cts-bank route-bank gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank FORCE
 .DELETE_ON_ERROR:
@@ -365,3 +365,8 @@ ci:
 	signoff run signoff/pra_top.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_top
 	$(MAKE) ci-flow
 	$(MAKE) early-top
+
+# ---- protocol models, outside CI ---------------------------------------------------------------
+# Needs the Debian package rumur.
+model:
+	$(MAKE) -C model
