@@ -1,0 +1,19 @@
+name,figure,value
+pra_bank,bench_allocs_per_cycle,1.737
+pra_bank,bench_cycles,23399
+pra_bank,bench_empty_allocs_per_cycle,2
+pra_bank,bench_idle_latency_cycles,8
+pra_bank,bench_window_end_ns,23414.2
+pra_bank,bench_window_start_ns,21282.2
+pra_bank,cell_area_um2,2296.64
+pra_bank,core_area_um2,14187.5
+pra_bank,die_area_um2,14726.9
+pra_bank,excepted_endpoints,0
+pra_bank,exceptions,2
+pra_bank,hold_slack_ns,0.013588
+pra_bank,period_ns,1.06667
+pra_bank,power_mw,39.0239
+pra_bank,setup_slack_ns,0.07296
+pra_bank,synth_cells,13648
+pra_bank,timed_endpoints,8486
+pra_bank,wire_length_um,247013
