@@ -12,16 +12,18 @@ The plan of Quzhou-PRA was reviewed before any design work by readers who had
 only the requirements and the plan, and who worked concrete cases through it.
 Each finding below was shown with a failing case, and the plan was fixed. Rows
 DR-1 to DR-13 are the findings of the review of the plan. Rows DR-14 to DR-16
-are later cases against the plan that led to its amendments A, B and C. Rows
-DR-17 to DR-27 are the findings of a review of those amendments, made in the
-same way by readers who had only the requirements, the plan and the
-amendments. The Quzhou-PRA specification includes all fixes.
+are the cases of a second review of the plan, which led to its amendments A,
+B and C. Rows DR-17 to DR-27 are the findings of a review of those amendments,
+made in the same way by readers who had only the requirements, the plan and
+the amendments. Rows F2 to F4 are findings of the protocol models, whose other
+findings confirmed DR-1 and DR-6 or showed that a case cannot arise. The
+Quzhou-PRA specification includes all fixes.
 
 The rows are given in the following table. The last column names the
-testbench run, Murphi model or layout run that covers each row. The testbench
-runs and models are described in the Quzhou-PRA specification, section 9. A
-row that names a layout run gives its result, and the other rows name what
-will cover them.
+testbench run, protocol model run, planted fault or layout run that covers
+each row, with its result. The runs, models and planted faults are described
+in the Quzhou-PRA specification, section 9. A row marked "passes" has run and
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +42,10 @@ will cover them.
      - Visibility is defined at the cycle-4 match, which also covers the
        commit input register. W = 4, plus 2 per pair of register stations,
        derived in the Quzhou-PRA specification, section 3.2.
-     - races run (same-tuple pairs 1 to 8 cycles apart on both lanes, no port
-       granted twice), ``model/pipeline.m``
+     - races run, same-tuple pairs 0 to 8 cycles apart on both lanes:
+       passes. Protocol and pipeline model runs: pass, and a winner table of
+       three cycles fails with a tuple granted twice. Planted fault
+       ``winner_table_short``: caught by races.
    * - DR-2
      - A release-pair hold or an almost-full stop held issue while ready still
        counted only grant places. A further request overwrote a held one, its
@@ -49,8 +53,9 @@ will cover them.
      - serious
      - Two-entry skid register per lane. Ready requires a free skid entry and
        a reserved grant place.
-     - races run (release pairs colliding in each cycle, tuples chosen to fill
-       one bank's write buffer, one grant per tag)
+     - races run, release pairs colliding in each cycle and one bank's
+       write buffer filled, one grant per tag: passes. Pipeline model buffer
+       run: passes.
    * - DR-3
      - After a key write in mid-traffic, a tuple claimed under the old key
        hashed to another bucket, was granted a second time, and its release
@@ -58,8 +63,8 @@ will cover them.
      - serious
      - Key and port range are writable only while the slice is disabled, and
        refused otherwise. Enabling reruns the SRAM clear.
-     - ring run (key write in mid-traffic, then repeats and releases of earlier
-       tuples)
+     - ring run, key write in mid-traffic, then repeats and releases of
+       earlier tuples: passes
    * - DR-4
      - With lane 1's release held, a stream of colliding lane 0 releases kept
        lane 1 waiting without bound, and a younger lane 0 allocation of the same
@@ -67,16 +72,17 @@ will cover them.
      - serious
      - On a release collision both lanes hold their next request for one
        cycle, so the lanes stay paired by age.
-     - races run (lane 0 release stream against a held lane 1 release, and a
-       same-tuple allocation behind a held release, with the wait bounded),
-       ``model/protocol.m``
+     - races run, lane 0 release stream against a held lane 1 release,
+       and a same-tuple allocation behind a held release, with the wait
+       bounded: passes. Pipeline model runs with the release hold: pass.
+       Planted fault ``release_hold_dropped``: caught by races.
    * - DR-5
      - The protocol was hashed, so a UDP allocation could be granted a public
        address, port and destination already granted to TCP.
      - serious
      - Bucket and fingerprint cover the public address index, the public port
        and the destination address and port. The protocol is carried only.
-     - directed run (TCP then UDP on one tuple and seed)
+     - directed run, TCP then UDP on one tuple and seed: passes
    * - DR-6
      - Two releases of one claim a cycle apart both read the slot as valid
        before the first free landed, both returned released, and the
@@ -85,8 +91,9 @@ will cover them.
      - The winner table records each decision with its opcode and slot, and
        its youngest matching entry overrides the probe, so a pending free turns
        a later release into not found.
-     - races run (double releases 0 to W + 1 cycles apart, same lane and
-       across lanes, after claims in flight and landed), ``model/pipeline.m``
+     - races run, double releases 0 to W + 1 cycles apart, same lane
+       and across lanes, after claims in flight and landed: passes. Pipeline
+       model runs: pass, and a free in the table that is ignored fails.
    * - DR-7
      - A core reset cleared the held read data while the acknowledge was still
        crossing, and the ring completed the read with value 0 and good status.
@@ -94,8 +101,9 @@ will cover them.
      - The held read data register is outside the core reset. The Quzhou-PRA
        interface specification, section 9.1, states what a read cut by a core
        reset returns.
-     - resets run (four-state ring read with ``rst_n`` asserted at every core
-       cycle from 2 before the acknowledge to 3 ring cycles after it)
+     - resets run, four-state ring read with ``rst_n`` asserted at every
+       core cycle from 2 before the acknowledge to 3 ring cycles after it:
+       passes. Planted fault ``answer_data_reset``: caught by resets.
    * - DR-8
      - The registered ready stayed high through the synchronizer cycles, and a
        request was taken into registers that were in reset.
@@ -103,8 +111,9 @@ will cover them.
      - ``req*_ready`` and ``gnt*_valid`` are forced low by the synchronized
        reset. Requests taken in the synchronizer cycles are dropped without a
        grant, as specified.
-     - resets run (``rst_n`` in mid-traffic at every phase with valid held
-       high, tags counted against grants)
+     - resets run, ``rst_n`` in mid-traffic at every phase with valid
+       held high, tags counted against grants: passes. Planted fault
+       ``ready_in_reset``: caught by resets.
    * - DR-9
      - At the spine edge the north corridor carried the probes and full commits
        of four banks, 452 wires against 583 tracks in 16 um, before the ring,
@@ -113,8 +122,9 @@ will cover them.
      - Commits enter the banks on the south edge and name their probe by a
        tag. Both corridors are 14 um. The Quzhou-PRA specification, section
        5.4, keeps the count of wires against tracks.
-     - trial global route of top_place_1 and top_place_6 with the bank
-       abstracts: overflow zero in every region, both corridors included
+     - global route of top_route_1 and trial routes of top_place_1 and
+       top_place_6, with the bank abstracts: no overflow in any region, both
+       corridors included
    * - DR-10
      - With the grant registers at the end of a 550 ps tree, the 430 ps output
        budget missed by about 57 ps, and the request inputs missed hold.
@@ -122,15 +132,20 @@ will cover them.
      - Request and grant registers sit next to their pins and are clocked
        within 30 ps of the mean arrival. The skew limit is split as 40 ps
        between banks, 40 ps inside a bank and 20 ps between spine and banks.
-     - flat timing across both levels at SS and FF with parasitics, setup and
-       hold on ``req*`` and ``gnt*``, with the per-instance clock table
+     - flat_timing_1 at SS and FF with parasitics: ``req*`` setup
+       +41.1 ps and hold +17.7 ps, ``gnt*`` setup +219.1 ps and hold
+       +46.6 ps, worst of the functional corners. Port registers -7.0 to
+       +12.1 ps off the mean arrival at SS (top_route_1). Skew across the
+       hierarchy 42.1 ps, with 22.0 ps between spine and bank flops against
+       the 20 ps share.
    * - DR-11
      - Counted from transfer to transfer, the plan had one spare cycle against
        the 10-cycle limit, not two, and a pair of register stations costs two.
      - minor
      - A grant bypasses the empty queue, which gives 8 cycles. The plan allows
        one station pair at most.
-     - directed run (single request on an idle slice, grant within 10 edges)
+     - directed run, single request on an idle slice: passes, grant at
+       8 cycles (bank_signoff_3)
    * - DR-12
      - A bank of 118 x 140 um gave 52.2% utilization, and eight banks overran a
        strip of 1,032 um.
@@ -138,8 +153,9 @@ will cover them.
      - The bank outline is solved from its synthesis, 105.192 x 140 um
        (bank_synth_1), and the strip is 1,009.26 x 168.21 um (6.00:1) with the
        spine taking the rest of the width (top_place_1).
-     - floorplan check on bank_place_1 (54.8% utilization, every target
-       passed), strip figures of top_place_1
+     - floorplan check on bank_place_1 (54.8% utilization, every
+       target passed), strip figures of top_place_1, routed bank at 56.2%
+       (bank_signoff_3)
    * - DR-13
      - With banks of 24,000 cells, choosing the bank count on cells alone gave
        six banks and 160,000 cells, leaving 24 SRAMs and 49,152 claims against
@@ -161,7 +177,10 @@ will cover them.
      - Amendment A, revised by DR-17 and DR-18. The half of a port selects the
        SRAM pair of its bank, and two allocations issued together take
        opposite halves, so allocations never collide with allocations.
-     - empty_banks run (no refusal and no dropped candidate)
+     - empty_banks run: passes, with no refusal, two allocations per
+       cycle (bank_signoff_3), both halves filled by alternating lanes, and no
+       dropped-candidate counter left in the design. Planted fault
+       ``half_beside_release``: caught by races.
    * - DR-15
      - Writing the enable reran the clear at once. Grants still queued behind
        a low ``gnt*_ready`` were delivered after the clear had erased their
@@ -171,8 +190,9 @@ will cover them.
      - Amendment B. The enable sequence holds the lanes and waits until the
        pipeline, all write buffers and commit registers and both grant queues
        are empty before it clears or sets ``ENABLE``.
-     - ring run (enable with grants queued and ``gnt*_ready`` low, all grants
-       of the old claims transferred before the lanes reopen)
+     - ring run, enable with grants queued and ``gnt*_ready`` low, all
+       grants of the old claims transferred before the lanes reopen: passes.
+       Planted fault ``enable_skips_grant_queue``: caught by ring.
    * - DR-16
      - An answer sent as a frame of its own met a frame forwarded from the
        previous slice in the same ring cycles, so the node had to buffer or
@@ -181,8 +201,8 @@ will cover them.
      - Amendment C. The addressed slice answers in place, in the status and
        read data symbols of the same frame, with a fixed forwarding delay of
        two ring cycles and eight wait symbols to cover the crossing.
-     - ring run (back-to-back frames to this slice and to others, one idle
-       symbol apart, forwarded unchanged and answered in place)
+     - ring run, back-to-back frames to this slice and to others, one
+       idle symbol apart, forwarded unchanged and answered in place: passes
    * - DR-17
      - The half came from a flop that toggled in each cycle. With lane 0
        issuing on even cycles and lane 1 on odd ones, every claim fell in
@@ -192,8 +212,9 @@ will cover them.
      - An allocation takes the half opposite to the other lane's probe of the
        same cycle, and its own hash bit ``par(S & QMASK)`` when the other lane
        issues no probe.
-     - empty_banks run (alternating lanes, both halves fill evenly), workload
-       run
+     - empty_banks run, alternating lanes filling both halves evenly:
+       passes. Workload run: passes, 1.737 allocations per cycle at 60%
+       occupancy (bank_signoff_3).
    * - DR-18
      - A release and an allocation candidate of the other lane in one SRAM
        still dropped the candidate, in about a quarter of such cycles, so the
@@ -202,8 +223,9 @@ will cover them.
      - An allocation takes the half opposite to a release of the other lane,
        so no candidate is ever dropped. ``DROPPED_CANDIDATES`` is replaced by
        ``HOLDS``, which counts release collisions.
-     - races run (a release and an allocation in one cycle in each bank, all
-       eight candidates probed)
+     - races run, a release and an allocation in one cycle in each
+       bank, all eight candidates probed: passes. Planted fault
+       ``half_beside_release``: caught by races.
    * - DR-19
      - A ring node leaving reset in the middle of a frame forwarded the rest of
        it, and the next slice parsed a data symbol (0x4D) as the header of a
@@ -214,7 +236,8 @@ will cover them.
        saturates, and answer symbols are overwritten only with the frame bit
        set. A check symbol was not added, and the specification lists its
        absence as a limit.
-     - ring run (ring reset in mid-frame, short and long frames)
+     - ring run, ring reset in mid-frame, short and long frames:
+       passes
    * - DR-20
      - A reset of either domain could repeat an access or misreport it. With a
        short core reset the in-reset flag reached the ring side at about
@@ -225,8 +248,8 @@ will cover them.
        it low after reset, and the ring side ends its access on the in-reset
        flag and starts no access while the acknowledge is high. ``rst_n`` lasts
        at least 32 core cycles and ``ring_rst_n`` at least 8 ring cycles.
-     - resets run (each reset at its minimum length in each cycle of a ring
-       crossing), ``model/protocol.m``
+     - resets run, each reset at its minimum length in each cycle of a
+       ring crossing: passes
    * - DR-21
      - Each enable cleared all claims, even without a change of the key or
        range, so live sessions were granted again and their stale releases
@@ -236,21 +259,22 @@ will cover them.
        table engine must drop the slice's sessions before such an enable. An
        epoch in the grants was not added, and the specification lists it as a
        limit.
-     - ring run (enable with and without a write of the key or range)
+     - ring run, enable with and without a write of the key or range:
+       passes
    * - DR-22
      - Writes of ``ENABLE`` during the enable sequence were undefined, and the
        ring master could not see the sequence.
      - minor
      - The write of 1 is answered when the sequence starts, ``BUSY`` shows it,
        a further 1 has no effect and a 0 aborts it.
-     - ring run (writes of ``CTRL`` while ``BUSY``)
+     - ring run, writes of ``CTRL`` while ``BUSY``: passes
    * - DR-23
      - A core reset alone silently restored the reset key and range and
        enabled the slice.
      - minor
      - Sticky ``RESET_SEEN`` bit in ``CTRL``. The reset range excludes port 0.
        The slice still comes up enabled, and the master must check the bit.
-     - resets run, ring run
+     - resets run and ring run: pass
    * - DR-24
      - The rule that ports stay inside the range was not enforced, and
        releases outside it were probed.
@@ -258,7 +282,7 @@ will cover them.
      - None needed. An invalid range is refused at enable, a release outside
        the range is not found without a probe, and the reset range excludes
        port 0.
-     - port_range run
+     - port_range run: passes
    * - DR-25
      - With six banks the range could not cover the port space (top port
        49,151) and could start only on multiples of 12 ports.
@@ -271,12 +295,44 @@ will cover them.
      - minor
      - A clear zeroes only the occupancy counters. The others are zeroed only
        by a core reset, and ``REJECTS`` counts rejected requests.
-     - ring run (counters across disable and enable)
+     - ring run, counters across disable and enable: passes
    * - DR-27
      - With a GF(2)-linear hash the key only added a constant, so the pairs of
        tuples that collide did not depend on the key.
      - minor
      - The tuple XOR the key passes through a chi layer before the linear
        hashes.
-     - directed run (worked example and check values of the interface
-       specification, section 4)
+     - directed run, worked example and check values of the interface
+       specification, section 4: passes
+   * - F2
+     - After a release hold or an almost-full stop, the issue stage pairs the
+       heads of the two lanes whatever their acceptance cycles. A lane 0
+       allocation accepted one cycle after a lane 1 release of the same tuple
+       issued with it and was decided first.
+     - minor
+     - Decisions are ordered by issue cycle, lane 0 first within a cycle, and
+       each lane in its own order. The relative order of two requests of
+       different lanes in flight together is stated to be free, and both
+       outcomes grant every tuple at most once (Quzhou-PRA specification,
+       section 2.3, and interface specification, section 6).
+     - pipeline model runs: pass, and a check by acceptance cycle fails as
+       expected
+   * - F3
+     - The almost-full margin of 14 has no slack by count. In the pipeline
+       model a buffer of 16 records fills exactly, and only the drain, which
+       the flag does not credit, keeps it from overflowing. Under a sustained
+       stop a request waited 35 cycles at issue.
+     - minor
+     - The buffer of 32 records and the threshold of 14 are kept. The 10-cycle
+       latency is stated to hold without contention (Quzhou-PRA specification,
+       sections 3.1 and 3.3).
+     - races run, tuples chosen to fill one bank's write buffer: passes.
+       Pipeline model buffer run: passes, and a margin of 13 overflows.
+   * - F4
+     - With four tags, a probe's tag table write landed on the edge at which
+       the commit of the probe four cycles older read the same entry.
+     - minor
+     - At least five tags are needed. Eight are built, which leaves three for
+       register stations.
+     - pipeline model runs with 8 tags: pass, and 4 tags fail with a commit
+       missing its entry

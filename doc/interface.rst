@@ -253,9 +253,11 @@ Every request that transfers gets exactly one grant, on the link of its own
 lane (lane 0 on ``gnt0``, lane 1 on ``gnt1``), in request order per lane. The
 only exception is a core reset, section 9.1. With an idle slice and
 ``gnt*_ready`` high, the grant transfers at the eighth rising edge after the
-request, and at the latest at the tenth. Outside resets, clears and enable
-sequences, a lane with ``gnt*_ready`` held high takes one request in each cycle
-in which no hold of section 5.1 applies. ``gnt*_ready`` low never stalls the
+request. Without contention it transfers at the latest at the tenth, and a
+release hold or an almost-full stop (section 5.1) can keep a request longer
+at issue. Outside resets, clears and enable sequences, a lane with
+``gnt*_ready`` held high takes one request in each cycle in which no hold of
+section 5.1 applies. ``gnt*_ready`` low never stalls the
 pipeline. It stops intake once the lane's ten grant places are taken. A place
 is taken when the request transfers and freed one cycle after its grant
 transfers.
@@ -693,6 +695,13 @@ after the last grant of a test has transferred sees all events of that test.
 
 Where requests meet
 ===================
+
+Requests are decided in the order of their issue cycles, lane 0 first within
+a cycle, and each lane in its own request order. A release hold or an
+almost-full stop can let a request of one lane catch up with an older request
+of the other lane, so the relative order of two requests of different lanes
+that are in flight together is free. Both orders grant every tuple at most
+once.
 
 Apart from candidates that are skipped, each outcome is that of the requests
 executed one at a time in decision order, lane 0 before lane 1 within a cycle.

@@ -124,7 +124,9 @@ is the half of a release's port or, for lane 1, the half of lane 0's
 allocation. When the other lane issues no probe, the allocation takes a hash
 bit of its own request. An allocation therefore never shares an SRAM with the
 other lane's probe, and both halves fill evenly whatever the timing of the two
-lanes. The only SRAM conflict left is between two releases.
+lanes. The only SRAM conflict left is between two releases. An allocation
+and a release of one tuple on the two lanes in one cycle never share a row,
+because the allocation takes the half opposite to the released port.
 
 For each candidate the spine computes a 10-bit bucket index (2 bits of SRAM
 select and 8 bits of row) and a 15-bit fingerprint. Both are GF(2)-linear
@@ -152,28 +154,39 @@ The bank keeps the bucket and fingerprint of each probe in flight in a tag
 table of eight entries per lane, indexed by the probe's 3-bit tag. The tag is the
 spine's issue cycle count modulo 8, the same for both lanes, and a commit
 arrives six cycles after its probe left the spine, so no entry is reused
-before its commit has been looked up. Every entry is written by its probe
-before a commit reads it, so the table is never cleared. A commit therefore carries only its lane, opcode, tag and
-slot. The bank turns it into a record of bucket, slot and entry, where the
+before its commit has been looked up. Every probe writes its entry before a
+commit reads it, so the table is never cleared. At least five tags are
+needed. With four, a probe's write would land on the edge at which the commit
+of the probe four cycles older reads the same entry. The eight tags leave three
+spare, and each register station between the tag table write and the commit
+lookup would take one. A commit therefore carries only its lane, opcode, tag
+and slot. The bank turns it into a record of bucket, slot and entry, where the
 entry is the valid bit and the fingerprint for a claim and zero for a free.
 
 A commit spends one cycle in the commit input register, where the tag table is
 read, and one in a staging register before it enters a write buffer of 32
 records. A record that enters with the bucket and slot of a record already
 held replaces it, so the buffer holds at most one record per slot and needs no
-age order. Each probe matches its bucket against all buffer records, the
-commit input register and the staging register in the cycle in which it
-addresses the SRAM, and the matching records are laid over the SRAM data in
-the next cycle.
+age order. When both lanes commit in one cycle, lane 0's record enters first
+and lane 1's second, so lane 1's would remain if both named one slot. Each
+probe matches its bucket against all buffer records, the commit input
+register and the staging register in the cycle in which it addresses the
+SRAM, and the matching records are laid over the SRAM data in the next cycle.
+The result is formed from the row read at edge 4 and the match registered at
+the same edge, and the buffer is not read again in cycle 5.
 
-Each SRAM has its own drain, which writes one record per read-merge-write. In
-a cycle in which the SRAM has no probe, which the bank knows one cycle ahead
-from its probe input register, the drain reads the row of the record for that
-SRAM in the lowest buffer position. In the next cycle, if the SRAM again has no
-probe, it writes the row back with that record's entry in its slot and removes
-the record. The entry is taken at the write, so a replacement that arrived
-after the read is the one written. If a probe takes the SRAM in the cycle
-after the read, the write is dropped and the record is picked again later.
+Each SRAM has its own drain, which writes one record per read-merge-write. A
+probe always takes the SRAM before the drain, and the drain's read and its
+write each need a cycle without a probe of that SRAM. In a cycle in which the
+SRAM has no probe, which the bank knows one cycle ahead from its probe input
+register, the drain reads the row of the record for that SRAM in the lowest
+buffer position. In the next cycle, if the SRAM again has no probe, it writes
+the row back with that record's entry in its slot and removes the record. The
+entry is taken at the write, so a replacement that arrived after the read is
+the one written. The record leaves the buffer at the edge that ends the write,
+and until then every probe of its row matches it. If a probe takes the SRAM in
+the cycle after the read, the write is dropped and the record is picked again
+later.
 
 After reset and on each ``clear_start`` pulse the bank writes zero to the same
 row of all four SRAMs in each cycle, rows 0 to 255, and empties the write
@@ -200,18 +213,22 @@ rows of it, lane 0's release issues, lane 1's release issues alone in the next
 cycle while lane 0 waits, and both lanes then go on together. The lanes stay
 paired by age, neither waits without bound, and the hold is counted in
 ``HOLDS``. While any bank's registered almost-full flag is set, neither lane
-issues.
+issues. A stop that falls in the cycle of a hold delays it, and lane 1's
+release still issues alone first when the stop ends.
 
-Results return to the decision stage, which decides both lanes in one cycle.
-A winner table holds the commits of the last four cycles (bank, bucket, slot,
+Results return to the decision stage, which decides both lanes in one cycle. A
+winner table holds the commits of the last four cycles (bank, bucket, slot,
 fingerprint and opcode). An allocation candidate is available when it was
-probed, its bucket has a free slot, no valid entry carries its fingerprint,
-and no table entry has its bank and bucket. The available candidate of lowest
-rank wins and is committed as a claim in the lowest free slot. For a release,
-the youngest table entry with the same bank, bucket and fingerprint overrides
-the probe result. A claim entry turns the release into a free of that entry's
-slot, and a free entry turns it into not found. Without such an entry, a
-claimed result is freed at its slot and anything else is not found.
+probed, its bucket has a free slot, no valid entry carries its fingerprint, and
+no table entry, claim or free, has its bank and bucket. The available candidate
+of lowest rank wins and is committed as a claim in the lowest free slot. For a
+release, the youngest table entry with the same bank, bucket and fingerprint
+overrides the probe result. Entries are ordered by decision cycle, with lane
+1's entry the younger of one cycle, and for lane 1 the decision of lane 0 in
+the same cycle is younger than every entry. A claim entry turns the release
+into a free of that entry's slot, and a free entry turns it into not found.
+Without such an entry, a claimed result is freed at its slot and anything else
+is not found.
 
 The two requests of one decision cycle were issued in the same cycle, so by
 the half rule they can share a bucket only when both are releases. Lane 1
@@ -220,6 +237,13 @@ releases of the same bank, bucket and fingerprint, for which lane 0 frees the
 entry and lane 1 is not found. The table compares are made one cycle ahead
 (section 3.2), so that the decision cycle holds only masks, a rotating
 first-available select and small priority selects.
+
+Requests are decided in the order of their issue cycles, lane 0 first within
+a cycle, and each lane in its own request order. A release hold or an
+almost-full stop can keep a request at issue while a request accepted one
+cycle later on the other lane catches up, and both then issue in one cycle.
+The relative order of two requests of different lanes that are in flight
+together is therefore free. Either order grants every tuple at most once.
 
 Ring, configuration and counters
 --------------------------------
@@ -312,9 +336,11 @@ the edge at which the request transfers.
 
 With an idle slice and ``gnt*_ready`` high, a grant transfers at the eighth
 edge after its request transferred, because an empty grant queue is bypassed.
-The limit is ten cycles. A pair of register stations on the bank buses (one on
-the way out, one on the way back) adds two cycles, so the design allows one
-such pair at most and is planned without one.
+The limit of ten cycles holds without contention. A release hold or an
+almost-full stop keeps requests at issue, and under a sustained stop a request
+waited 35 cycles there in the pipeline model. A pair of register stations on
+the bank buses (one on the way out, one on the way back) adds two cycles, so
+the design allows one such pair at most and is planned without one.
 
 Winner-table depth
 ------------------
@@ -350,10 +376,12 @@ edge ``x + 1`` and issues no probe at edge ``x + 2`` or later, so the last
 probes that can still commit were issued at edge ``x + 1``. A probe issued at
 edge ``i`` commits into the commit input register at edge ``i + 6``, so the
 commits captured at edges ``x`` to ``x + 7`` are not counted in the flag. That
-is 8 edges with up to two commits each, 16 records. The bank keeps 18 records
-in reserve and sets the flag when more than 32 - 18 = 14 records are used,
-which leaves two records of margin. The flag does not credit a drain in
-progress or a record that will replace another. At the workload a bank
+is 8 edges with up to two commits each, 16 records. The bank reserves 18
+records and sets the flag when more than 32 - 18 = 14 records are used. The
+flag does not credit a drain in progress or a record that will replace
+another. The pipeline model shows how thin the margin is. Its buffer of 16
+records with a margin of 14 fills exactly and is kept from overflowing only
+by the drain, and a margin of 13 overflows. At the workload a bank
 receives about 0.25 commits per cycle (two requests per cycle spread over
 eight banks), and each SRAM is free of probes in about half of all cycles, so
 the drain keeps the buffer well below the flag. The buffer never overflows,
@@ -465,50 +493,159 @@ Clock tree
 ----------
 
 The core clock enters at the middle of the north edge (x = 504.6 um, the
-middle of the spine). The mux and the root buffer sit in the spine next to the
-pin. The trunk is planned to run in the north corridor as a binary tree with
-branch points at x = 228.4 and 780.9 um, then at x = 113.2, 343.6, 665.7 and
-896.1 um, and to end at the bank ``clk`` pins at the middle of each bank's
-north edge. The strip is symmetric about the spine, so each bank pin is 449 um
-of wire from the root and the trunk is balanced by construction. The spine's
-own tree hangs off the root and is delayed to the mean arrival at the bank
-flops. No run has built the clock tree yet, so the figures below are budgets.
+middle of the spine). The mux and a BUFx16f root sit in the spine next to the
+pin. The banks' ``clk`` pins are taken off the core clock before clock tree
+synthesis and fed by a trunk of their own, one BUFx16f in the north corridor
+above each bank's pin, chained outwards from the root, and a tap buffer to
+each pin. The trunk runs on M6 and M7 at twice the width. Clock tree synthesis
+builds only the spine, ring and scan trees. The trunk is then balanced at SS
+with delay cells of about 24 ps, ahead of each bank's tap until the bank pins
+lie within 10 ps of each other, and ahead of the spine's root until the spine
+flops meet the mean arrival at the bank flops (top_cts_1). A tree built by
+clock tree synthesis over all sinks, the bank pins included, brought the bank
+flops to about 620 ps, over the insertion limit.
 
-The insertion and skew budgets are given in the following table. The
-insertion limit is 595 ps and the skew limit 100 ps.
+The insertion and skew budgets are given in the following table with the
+measured figures. The insertion limit is 595 ps and the skew limit 100 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 36
+   :widths: 36 14 26 24
 
    * - Share
      - Budget
-     - Measured between
+     - Measured
+     - Run
    * - Trunk insertion, ``clk`` pin to bank ``clk`` pin
      - about 300 ps
-     - port and each bank pin
+     - 270 to 290 ps at SS
+     - top_route_1
    * - Bank insertion, bank ``clk`` pin to flops and SRAMs
      - about 250 ps
-     - bank pin and its sinks
-   * - Margin to the 595 ps limit
-     - about 45 ps
-     -
+     - 246 ps mean, 282.7 ps late, at SS
+     - bank_signoff_3, bank_route_1
+   * - Insertion, ``clk`` to every sink
+     - at most 595 ps
+     - 574.7 ps late at SS (spine)
+     - flat_timing_1
    * - Skew between bank instances
      - 40 ps
-     - arrivals at the eight bank pins
+     - 16.5 ps at SS, 21.0 ps at FF
+     - flat_timing_1
    * - Skew inside a bank
      - 40 ps
-     - SRAM clock pins and flops of one bank
+     - 20.7 ps at SS
+     - flat_timing_1
    * - Skew between spine and banks
      - 20 ps
-     - spine flops and the banks' sinks
+     - 22.0 ps at SS
+     - flat_timing_1
+   * - Skew across the hierarchy
+     - at most 100 ps
+     - 42.1 ps at SS, 36.8 ps at FF
+     - flat_timing_1
 
-Bank sinks therefore lie within 80 ps of each other, and spine sinks within a
-further 20 ps of that range, which keeps every pair of sinks within 100 ps. The
-request and grant port registers sit next to their pins and are clocked within
-30 ps of the mean arrival, because their budgets count from that arrival. The
-per-instance clock table of the hand-off gives insertion, skew and worst hold
-slack for the spine and each bank.
+The split keeps the bank sinks within 80 ps of each other and the spine sinks
+within a further 20 ps of that range, so that every pair of sinks lies within
+100 ps. It misses its share between spine and bank flops by 2 ps at SS,
+because the routed trunk reaches the far banks earlier than the estimate at
+clock tree synthesis. The 100 ps limit is met with 58 ps to spare, so the
+miss is one of the split and not of the limit. At FF the trunk is not
+balanced on its own, because the delay cells speed up less than the trunk
+buffers, and the bank means lie from 7.1 ps before to 13.9 ps after the
+spine's. The request and grant port registers sit next to their pins and are
+clocked within 30 ps of the mean arrival (-7.0 to +12.1 ps at SS,
+top_route_1), because their budgets count from that arrival.
+
+The per-instance clock table of flat_timing_1 is given in the following
+table, in ps. Insertion is the earliest early arrival at FF and the latest
+late arrival at SS, and skew is the spread of the arrivals midway between
+early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 12 10 10 10 10
+
+   * - Instance
+     - Sinks
+     - Insertion FF
+     - Insertion SS
+     - Skew SS
+     - Skew FF
+     - Hold SS
+     - Hold FF
+   * - ``bank[0]``
+     - 1,813
+     - 281.9
+     - 554.2
+     - 20.6
+     - 15.9
+     - 39.3
+     - 11.7
+   * - ``bank[1]``
+     - 1,813
+     - 273.7
+     - 556.1
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[2]``
+     - 1,813
+     - 269.8
+     - 563.0
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[3]``
+     - 1,813
+     - 264.1
+     - 568.1
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[4]``
+     - 1,813
+     - 278.2
+     - 549.4
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[5]``
+     - 1,813
+     - 271.4
+     - 552.6
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[6]``
+     - 1,813
+     - 266.8
+     - 559.4
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[7]``
+     - 1,813
+     - 262.4
+     - 565.8
+     - 20.7
+     - 15.9
+     - 39.3
+     - 13.6
+   * - spine
+     - 6,466
+     - 269.8
+     - 574.7
+     - 19.9
+     - 19.8
+     - 25.0
+     - 12.7
 
 Resets
 ------
@@ -644,7 +781,8 @@ of 105.192 x 140.000 um. After placement (bank_place_1) the bank holds 15,141
 logic cells (2,100.4 um2) at 54.8% utilization, with an SLVT share of 6.4%, and
 meets the clock with +81.8 ps of setup slack and +30.1 ps of hold slack at SS
 with ideal clocks. The floorplan check passed every target on that placement.
-The outline is solved again at RTL freeze.
+The routed bank keeps this outline, at 56.2% utilization after clock tree
+synthesis, port buffers and hold repair (bank_signoff_3).
 
 The SRAMs stand upright as two mirrored pairs, oriented MY, R0, MY and R0 from
 west to east. The outer two sit on the core edges and the inner two back to
@@ -1152,6 +1290,9 @@ SRAMs, clock gates, clock muxes and synchronizers sit behind these wrappers and
 nowhere else. The hash masks are made by a constant function, so the RTL holds
 no table of constants.
 
+The RTL is frozen at the commit named in the README. After the freeze, an RTL
+change needs a reason from a run record, a review or a failing test.
+
 Verification and sign-off
 =========================
 
@@ -1171,10 +1312,11 @@ Testbench runs
 
 The self-checking top-level testbench ``tb/pra_top_tb.sv`` is written from this
 specification and the interface specification by someone other than the RTL's
-author. Each run keeps a scoreboard of one grant per request tag, in
-order per lane. The runs, selected by ``+test=``, are listed in the following
-table, whose last column names rows of the Quzhou-PRA design review. All runs
-together take less than 40 seconds.
+author. Each run keeps a scoreboard of one grant per request tag, in order per
+lane. The nine runs, selected by ``+test=``, are listed in the following table,
+whose last column names rows of the Quzhou-PRA design review. All nine pass
+the sign-off command's bench check, and the workload run also passes on the
+bank's synthesized and routed netlists (bank_signoff_3).
 
 .. list-table::
    :header-rows: 1
@@ -1194,13 +1336,14 @@ together take less than 40 seconds.
        and an allocation in one cycle in each bank with all eight candidates
        probed and ``HOLDS`` unchanged, tuples chosen to fill one bank's write
        buffer
-     - DR-1, DR-2, DR-4, DR-6, DR-18
+     - DR-1, DR-2, DR-4, DR-6, DR-18, F3
    * - empty_banks
      - both lanes allocate in each cycle into empty banks, then lane 0 on even
        and lane 1 on odd cycles, with both halves of each bank filling evenly
      - DR-14, DR-17
    * - random
-     - random mix with back-pressure on the grant links (seeds 1 and 2)
+     - random mix with back-pressure on the grant links (seeds 1 and 2, two
+       runs)
      -
    * - port_range
      - ranges of 1 and 4,096 blocks and the reset range, releases below and
@@ -1224,48 +1367,348 @@ together take less than 40 seconds.
        for power
      - DR-17
 
-Models
-------
-
-Two Murphi models check the claim protocol before its RTL, at the smallest size
-at which requests collide. ``model/protocol.m`` models the messages between two
-lanes, one bank and one bucket (probes, results, commits and grants), treats a
-message that a state does not expect as an error, and checks ownership (no port
-granted twice), data (the bucket equals the committed claims), order and
-deadlock. ``model/pipeline.m`` models the bank pipeline cycle by cycle with the
-tag table, the commit input register, the write buffer, the drain and the
-winner table, with only the stalls and bypasses stated here. ``make model`` runs
-both outside CI. Each counterexample becomes a test, and what a model leaves
-out is recorded with it.
-
-Sign-off and own scripts
-------------------------
-
-Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
-``pra_bank`` and ``pra_top``, and ``make signoff`` rebuilds both levels from a
-clean checkout and runs it. The project's own scripts cover what the command
-does not measure, as listed in the following table.
+The figures that the runs print are given in the following table
+(bank_signoff_3).
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 40 20 20 20
 
-   * - Script
-     - Checks
-   * - Scan shift simulation
-     - a pattern shifted through each chain in shift mode
-   * - Four-state reset simulation
-     - no control output unknown after each reset
-   * - Flat timing
-     - both levels together at SS and FF with parasitics, and the
-       per-instance clock table (insertion, skew, worst hold slack)
+   * - Figure
+     - Run
+     - Measured
+     - Limit
+   * - Allocations per cycle at 60% occupancy
+     - workload
+     - 1.737
+     - at least 1.5
+   * - Allocations per cycle into empty banks
+     - empty_banks
+     - 2
+     -
+   * - Latency on an idle slice
+     - directed
+     - 8 cycles
+     - at most 10
+
+Planted faults
+--------------
+
+The sign-off command's mutant check did not run on either level, because the
+mutated RTL that it writes through its own synthesis does not build in the
+simulator, while the RTL itself builds and passes every run. The check stays
+open for both levels as a fault of the command. Six faults planted in the RTL
+stand in for it. Each is a patch in ``tests/faults/`` that the sign-off
+command's fault check applies to a copy of the RTL, and the named run must
+fail on it. The fault check runs in CI. The faults are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Fault
+     - Change
+     - Must fail
+   * - ``winner_table_short``
+     - winner table of three cycles instead of four
+     - races (DR-1)
+   * - ``release_hold_dropped``
+     - lane 0 issues in the cycle in which lane 1's held release goes alone
+     - races (DR-4)
+   * - ``half_beside_release``
+     - an allocation beside a release takes the release's half
+     - races (DR-14, DR-18)
+   * - ``ready_in_reset``
+     - ``req*_ready`` not forced low by the synchronized reset
+     - resets (DR-8)
+   * - ``answer_data_reset``
+     - held ring read data cleared by the core reset
+     - resets (DR-7)
+   * - ``enable_skips_grant_queue``
+     - a lane counts as idle with grants still queued
+     - ring (DR-15)
+
+Coverage of the RTL passes the sign-off command's coverage check
+(bank_signoff_3).
+
+Protocol models
+---------------
+
+Two Murphi models check the claim protocol at the smallest size at which
+requests collide. ``model/protocol.m`` models the messages between two lanes,
+one bank and one bucket of two slots with two tuples (probes, results,
+commits and grants), and treats a message that a state does not expect as an
+error. ``model/pipeline.m`` models the bank pipeline cycle by cycle from the
+request transfer to the decision, with the skid registers, the release hold,
+the tag table, the commit input register, the write buffer, the drain, the
+almost-full flag and the winner table, and with only the stalls and bypasses
+stated here. Both check ownership (no tuple granted twice), data (the SRAM,
+the buffer and the commits in flight equal the granted claims), order and
+deadlock. ``make model`` runs them outside CI in about 9 minutes. The runs
+that must pass are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 10 8
+
+   * - Run
+     - Setting
+     - States
+     - Time
+     - Result
+   * - protocol
+     - 4 requests, one bucket of 2 slots, 2 tuples
+     - 19,161,473
+     - 187 s
+     - pass
+   * - pipeline_rows
+     - tuples in two rows of one SRAM, 3 requests
+     - 1,342,872
+     - 29 s
+     - pass
+   * - pipeline_bucket
+     - tuples in one row, 3 requests
+     - 1,116,540
+     - 22 s
+     - pass
+   * - pipeline_buffer
+     - paired filler allocations, 16 records, margin 14
+     - 105,872
+     - 3 s
+     - pass
+
+Thirteen planted variants must fail, and do. Among them are a winner table
+of three cycles (a tuple granted twice, the case of DR-1), a margin of 13 in
+the buffer run (overflow), four tags (a commit misses its tag table entry), a
+buffer of 13 records (a request waits too long), a free in the table that is
+ignored, a skid that hands on its newest entry, lane 1's record entering the
+buffer first, and order checked by acceptance cycle. The last is the finding
+F2 of the Quzhou-PRA design review, which section 2.3 settles. In the
+message model, a table of two decisions, a tag reused at its decision, a
+commit and a drain write that wait on each other (deadlock), a lane that
+takes its newest grant and an allocation that ignores the table fail as well.
+
+The decisions that the models needed are written into sections 2 and 3. The
+models leave out the hashes, the candidate ranks, the other banks and three
+of the four SRAMs (counted as records only), the grant queues, reset, the
+clear, the enable sequence, rejected opcodes, releases outside the range and
+fingerprint collisions. The message model has no timing, so it has no SRAM
+conflict, release hold or almost-full stop. The pipeline runs are limited to
+3 requests and the message run to 4, so the buffer fills only in the buffer
+run.
+
+Own checks
+----------
+
+The project's own scripts cover what the sign-off command does not measure.
+They are listed in the following table with their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Check
+     - Content
+     - Result
+   * - Four-state reset simulation (``make reset-xcheck``)
+     - no control output of the top and bank RTL unknown after each reset.
+       It fails on a clear sequencer without reset, as it must.
+     - passes
+   * - Scan shift simulation (``make scan-flush-bank``)
+     - every pattern shifted through the four chains of the placed bank (453,
+       453, 453 and 450 flops). It fails on two crossed chains, as it must.
+     - passes (bank_place_1)
    * - Floorplan check
-     - utilization, channel widths, keep-outs, pin sides, macro orientation,
-       chains and routing layers on the placed design
-   * - Cell mix
-     - SLVT share (35% at most) and hold-buffer area (under 8%)
-   * - Trial global route of the top
-     - overflow per corridor with the bank abstracts
+     - utilization, channels, keep-outs, pin sides, macro orientation, chains
+       and routing layers
+     - passes (bank_place_1)
+   * - Clock tree check
+     - bank insertion 282.7 ps late at SS against 295 ps, skew 21.9 ps against
+       40 ps
+     - passes (bank_route_1)
+   * - Hold-buffer area
+     - 2.34% of the bank's cell area and 4.76% of the top's, under 8%
+     - passes (bank_route_1, top_route_1)
+   * - SLVT share
+     - 9.8% of the bank's cells and 5.8% of the top's, at most 35%
+     - passes (bank_route_1, top_route_1)
+   * - Corridor overflow
+     - overflow per region of the top's global route, corridors included
+     - none (top_place_1, top_place_6, top_route_1)
+   * - Flat timing and clock table
+     - both levels as one design at SS and FF in both modes (section 9.7), and
+       the per-instance clock table (section 4.2)
+     - passes (flat_timing_1)
+
+Layout results
+--------------
+
+The bank is routed and has passed its whole sign-off except the mutant check
+(bank_route_1, bank_signoff_3). Its figures are given in the following table.
+Power and drop rest on the SRAM's abstract model at 6 mW per SRAM, so they
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - Setup slack, func, SS
+     - +73.0 ps
+     - 0
+     - bank_signoff_3
+   * - Hold slack, func, FF
+     - +13.6 ps
+     - 0
+     - bank_signoff_3
+   * - Clock insertion, mean at SS
+     - 246 ps
+     - about 250 ps (plan)
+     - bank_signoff_3
+   * - Clock insertion, late at SS
+     - 282.7 ps
+     - 295 ps
+     - bank_route_1
+   * - Clock skew
+     - 20.6 ps
+     - 40 ps
+     - bank_signoff_3
+   * - Utilization
+     - 56.2%
+     - sized at 54%
+     - bank_signoff_3
+   * - Static drop (estimate)
+     - 0.21%
+     - 1%
+     - bank_signoff_3
+   * - Power per bank, workload (estimate)
+     - 39.0 mW
+     -
+     - bank_signoff_3
+   * - Router violations, DRC
+     - 0, 0
+     - 0
+     - bank_signoff_3
+
+The top is routed with the bank views (top_cts_1, top_route_1). Its figures
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Measured
+     - Limit
+     - Run
+   * - Setup slack, SS, extracted
+     - +26.6 ps
+     - 0
+     - top_route_1
+   * - Hold slack, extracted
+     - +12.6 ps
+     - 0
+     - top_route_1
+   * - Bank ``clk`` pins at SS
+     - 270 to 290 ps
+     - about 300 ps (plan)
+     - top_route_1
+   * - Port registers off the mean arrival, SS
+     - -7.0 to +12.1 ps
+     - 30 ps
+     - top_route_1
+   * - Hold-buffer area
+     - 4.76%
+     - under 8%
+     - top_route_1
+   * - SLVT share
+     - 5.8%
+     - at most 35%
+     - top_route_1
+   * - Global route overflow
+     - 0
+     - 0
+     - top_route_1
+   * - Router violations
+     - 0
+     - 0
+     - top_route_1
+
+The top's whole sign-off is running. Its result will be in its run record,
+top_signoff_1, once recorded.
+
+Flat timing
+-----------
+
+Flat timing links the netlists and parasitics of the top and of the bank, the
+latter once for each of the eight instances, and times them as one design
+(flat_timing_1). The worst slacks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - Setup
+     - +41.1 ps
+     - +278.1 ps
+     - +5,188.5 ps
+     - +5,579.6 ps
+   * - Hold
+     - +25.0 ps
+     - +11.7 ps
+     - +39.9 ps
+     - +12.7 ps
+   * - ``req*`` to registers, setup
+     - +41.1 ps
+     - +278.1 ps
+     - +5,446.9 ps
+     - +5,688.5 ps
+   * - ``req*`` to registers, hold
+     - +25.0 ps
+     - +17.7 ps
+     - +73.4 ps
+     - +35.4 ps
+   * - Registers to ``gnt*``, setup
+     - +219.1 ps
+     - +423.0 ps
+     - +5,587.7 ps
+     - +5,788.1 ps
+   * - Registers to ``gnt*``, hold
+     - +126.1 ps
+     - +46.6 ps
+     - +175.9 ps
+     - +75.6 ps
+
+The worst hold path at FF lies inside ``bank[0].u_bank`` (+11.7 ps, against
++13.6 ps in the bank's own sign-off). In shift mode a clock gate whose test
+enable is held high passes no clock edge in flat timing, so only 485 of each
+bank's 1,813 sinks and 4,563 of the spine's 6,466 are timed there. The
+sign-off command times them all. The clock table is given in section 4.2.
+
+Not run
+-------
+
+The following are open:
+
+* the mutant check on both levels, a fault of the sign-off command, for which
+  the planted faults stand in,
+* the top's whole sign-off, which is running (top_signoff_1),
+* the scan flush of the top's chains,
+* the DRC deck on all windows of the bank (it ran on 36 of 154, as the
+  command does for a die of this size),
+* antennas, which the ASAP7 kit does not judge.
+
+Every figure on a path that touches an SRAM rests on the SRAM's typical-only
+view and is an estimate.
 
 Known properties and limits
 ===========================
@@ -1300,4 +1743,4 @@ comes up enabled with the reset key and range, so the ring master must watch
 ``RESET_SEEN`` and write its configuration again. Ring frames carry no check
 symbol, so a corrupted symbol is not detected. The counters can lag their
 events by a few cycles and wrap at 2^32. The SRAM timing and power rest on the
-abstract model's typical view and are estimates.model's typical view and are estimates.
+abstract model's typical view and are estimates.

@@ -39,7 +39,7 @@ Port registers to mean      10.3 ps         30 ps
 Utilisation                 56.2 %          (sized at 54 %)
 Power, workload (estimate)  39.0 mW         -
 Static drop (estimate)      0.21 %          1 %
-Testbench runs              12 of 12        all
+Bench check items           12 of 12        all (nine runs)
 allocs_per_cycle            1.737           1.5
 ==========================  ==============  =====================
 

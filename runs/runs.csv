@@ -14,3 +14,8 @@ bank_groute_1,2026-12-22,uncommitted,pra_bank,global route,27.0,0.0,15.1,4,,2296
 bank_route_1,2026-12-22,uncommitted,pra_bank,detailed route,55.3,0.0,14.6,,0,2296.6,17277
 bank_signoff_1,2026-12-22,uncommitted,pra_bank,sign-off (whole run),98.7,0.0,9.5,,0,2275.5,16981
 bank_signoff_2,2026-12-22,uncommitted,pra_bank,sign-off (layout and timing),73.0,0.0,13.6,,0,2296.6,17277
+top_cts_1,2026-12-23,uncommitted,pra_top,clock tree,31.8,0.0,15.0,,,4936.1,31152
+top_route_1,2026-12-23,uncommitted,pra_top,detailed route,26.6,0.0,12.6,0,0,5593.3,39115
+flat_timing_1,2026-12-23,uncommitted,pra_top,flat timing (both levels),41.1,0.0,11.7,,,,
+top_signoff_1,2026-12-23,uncommitted,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
+bank_signoff_3,2026-12-23,01aa9b6,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
