@@ -12,7 +12,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all ci model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+.PHONY: all signoff ci ci-parts ci-bank-function ci-top-function model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
         cts-bank route-bank gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank FORCE
 .DELETE_ON_ERROR:
@@ -356,15 +356,34 @@ ci-flow:
 	$(MAKE) early-bank
 
 # ---- the test command of the README ---------------------------------------------------------
-# Sign-off's function checks on both levels, the bank flow with its checks,
-# and the early sign-off of the top on its synthesized netlist.
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# Sign-off's function checks on both levels (the bank is tested where it
+# stands, by the top's testbench), the top's planted faults, the bank flow
+# with its checks, and the early sign-off of the top on its netlist. The
+# three parts before the early run are independent and run side by side.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+ci-bank-function:
+	signoff run signoff/pra_bank.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
+
+ci-top-function:
+	signoff run signoff/pra_top.toml -j 4 --only $(SIGNOFF_CI_CHECKS),faults --out build/signoff/ci_top
+
+ci-parts: ci-bank-function ci-top-function ci-flow
 
 ci:
-	signoff run signoff/pra_bank.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
-	signoff run signoff/pra_top.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_top
-	$(MAKE) ci-flow
+	$(MAKE) -j3 -O ci-parts
 	$(MAKE) early-top
+
+# ---- whole sign-off, outside CI ---------------------------------------------------------------
+# Every level from its RTL to GDS, the sign-off command on each, and the
+# project's own scripts for the targets that the command does not measure.
+signoff:
+	$(MAKE) gds-bank views-bank
+	$(MAKE) signoff-bank
+	$(MAKE) check-floorplan-bank check-bank scan-flush-bank reset-xcheck
+	$(MAKE) gds-top
+	$(MAKE) signoff-top
+	$(MAKE) corridors-top flat-timing clock-table
 
 # ---- protocol models, outside CI ---------------------------------------------------------------
 # Needs the Debian package rumur.

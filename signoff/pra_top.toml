@@ -4,6 +4,17 @@
 include = "signoff/pra_top.limits.toml"
 design  = "designs/pra_top.json"
 
+# The top's layout holds 1.4 million fill cells, which slow the layout and
+# deck checks well past the default time-outs.
+patience = 3
+
+# ---- files -----------------------------------------------------------------
+# The routed and filled top, and its GDS with the banks' own layout.
+[files]
+synth = "build/pra_top/1_synth.v"
+def   = "build/pra_top/8_route.def"
+gds   = "build/pra_top/pra_top.gds"
+
 # ---- modes -----------------------------------------------------------------
 [[mode]]
 name = "func"
@@ -76,6 +87,146 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# ---- power -------------------------------------------------------------------
+# Each rail is fed at its bumps, on the M9 strap of its own net 3 um either
+# side of a bump column (x = 29 + 50i um, y = 34, 84 and 134 um; VDD where
+# column and row numbers add up to an even number). A bump's 16 um pad
+# lies on 16 um of that strap, so each bump is nine feed points 2 um apart
+# along it; one point a bump would crowd its current into a single via.
+[power]
+sources.VDD = [
+    ["M9", 26.0, 26.0], ["M9", 26.0, 28.0], ["M9", 26.0, 30.0], ["M9", 26.0, 32.0], ["M9", 26.0,
+    34.0], ["M9", 26.0, 36.0], ["M9", 26.0, 38.0], ["M9", 26.0, 40.0], ["M9", 26.0, 42.0],
+    ["M9", 126.0, 26.0], ["M9", 126.0, 28.0], ["M9", 126.0, 30.0], ["M9", 126.0, 32.0], ["M9",
+    126.0, 34.0], ["M9", 126.0, 36.0], ["M9", 126.0, 38.0], ["M9", 126.0, 40.0], ["M9", 126.0,
+    42.0], ["M9", 226.0, 26.0], ["M9", 226.0, 28.0], ["M9", 226.0, 30.0], ["M9", 226.0, 32.0],
+    ["M9", 226.0, 34.0], ["M9", 226.0, 36.0], ["M9", 226.0, 38.0], ["M9", 226.0, 40.0], ["M9",
+    226.0, 42.0], ["M9", 326.0, 26.0], ["M9", 326.0, 28.0], ["M9", 326.0, 30.0], ["M9", 326.0,
+    32.0], ["M9", 326.0, 34.0], ["M9", 326.0, 36.0], ["M9", 326.0, 38.0], ["M9", 326.0, 40.0],
+    ["M9", 326.0, 42.0], ["M9", 426.0, 26.0], ["M9", 426.0, 28.0], ["M9", 426.0, 30.0], ["M9",
+    426.0, 32.0], ["M9", 426.0, 34.0], ["M9", 426.0, 36.0], ["M9", 426.0, 38.0], ["M9", 426.0,
+    40.0], ["M9", 426.0, 42.0], ["M9", 526.0, 26.0], ["M9", 526.0, 28.0], ["M9", 526.0, 30.0],
+    ["M9", 526.0, 32.0], ["M9", 526.0, 34.0], ["M9", 526.0, 36.0], ["M9", 526.0, 38.0], ["M9",
+    526.0, 40.0], ["M9", 526.0, 42.0], ["M9", 626.0, 26.0], ["M9", 626.0, 28.0], ["M9", 626.0,
+    30.0], ["M9", 626.0, 32.0], ["M9", 626.0, 34.0], ["M9", 626.0, 36.0], ["M9", 626.0, 38.0],
+    ["M9", 626.0, 40.0], ["M9", 626.0, 42.0], ["M9", 726.0, 26.0], ["M9", 726.0, 28.0], ["M9",
+    726.0, 30.0], ["M9", 726.0, 32.0], ["M9", 726.0, 34.0], ["M9", 726.0, 36.0], ["M9", 726.0,
+    38.0], ["M9", 726.0, 40.0], ["M9", 726.0, 42.0], ["M9", 826.0, 26.0], ["M9", 826.0, 28.0],
+    ["M9", 826.0, 30.0], ["M9", 826.0, 32.0], ["M9", 826.0, 34.0], ["M9", 826.0, 36.0], ["M9",
+    826.0, 38.0], ["M9", 826.0, 40.0], ["M9", 826.0, 42.0], ["M9", 926.0, 26.0], ["M9", 926.0,
+    28.0], ["M9", 926.0, 30.0], ["M9", 926.0, 32.0], ["M9", 926.0, 34.0], ["M9", 926.0, 36.0],
+    ["M9", 926.0, 38.0], ["M9", 926.0, 40.0], ["M9", 926.0, 42.0], ["M9", 76.0, 76.0], ["M9",
+    76.0, 78.0], ["M9", 76.0, 80.0], ["M9", 76.0, 82.0], ["M9", 76.0, 84.0], ["M9", 76.0, 86.0],
+    ["M9", 76.0, 88.0], ["M9", 76.0, 90.0], ["M9", 76.0, 92.0], ["M9", 176.0, 76.0], ["M9",
+    176.0, 78.0], ["M9", 176.0, 80.0], ["M9", 176.0, 82.0], ["M9", 176.0, 84.0], ["M9", 176.0,
+    86.0], ["M9", 176.0, 88.0], ["M9", 176.0, 90.0], ["M9", 176.0, 92.0], ["M9", 276.0, 76.0],
+    ["M9", 276.0, 78.0], ["M9", 276.0, 80.0], ["M9", 276.0, 82.0], ["M9", 276.0, 84.0], ["M9",
+    276.0, 86.0], ["M9", 276.0, 88.0], ["M9", 276.0, 90.0], ["M9", 276.0, 92.0], ["M9", 376.0,
+    76.0], ["M9", 376.0, 78.0], ["M9", 376.0, 80.0], ["M9", 376.0, 82.0], ["M9", 376.0, 84.0],
+    ["M9", 376.0, 86.0], ["M9", 376.0, 88.0], ["M9", 376.0, 90.0], ["M9", 376.0, 92.0], ["M9",
+    476.0, 76.0], ["M9", 476.0, 78.0], ["M9", 476.0, 80.0], ["M9", 476.0, 82.0], ["M9", 476.0,
+    84.0], ["M9", 476.0, 86.0], ["M9", 476.0, 88.0], ["M9", 476.0, 90.0], ["M9", 476.0, 92.0],
+    ["M9", 576.0, 76.0], ["M9", 576.0, 78.0], ["M9", 576.0, 80.0], ["M9", 576.0, 82.0], ["M9",
+    576.0, 84.0], ["M9", 576.0, 86.0], ["M9", 576.0, 88.0], ["M9", 576.0, 90.0], ["M9", 576.0,
+    92.0], ["M9", 676.0, 76.0], ["M9", 676.0, 78.0], ["M9", 676.0, 80.0], ["M9", 676.0, 82.0],
+    ["M9", 676.0, 84.0], ["M9", 676.0, 86.0], ["M9", 676.0, 88.0], ["M9", 676.0, 90.0], ["M9",
+    676.0, 92.0], ["M9", 776.0, 76.0], ["M9", 776.0, 78.0], ["M9", 776.0, 80.0], ["M9", 776.0,
+    82.0], ["M9", 776.0, 84.0], ["M9", 776.0, 86.0], ["M9", 776.0, 88.0], ["M9", 776.0, 90.0],
+    ["M9", 776.0, 92.0], ["M9", 876.0, 76.0], ["M9", 876.0, 78.0], ["M9", 876.0, 80.0], ["M9",
+    876.0, 82.0], ["M9", 876.0, 84.0], ["M9", 876.0, 86.0], ["M9", 876.0, 88.0], ["M9", 876.0,
+    90.0], ["M9", 876.0, 92.0], ["M9", 976.0, 76.0], ["M9", 976.0, 78.0], ["M9", 976.0, 80.0],
+    ["M9", 976.0, 82.0], ["M9", 976.0, 84.0], ["M9", 976.0, 86.0], ["M9", 976.0, 88.0], ["M9",
+    976.0, 90.0], ["M9", 976.0, 92.0], ["M9", 26.0, 126.0], ["M9", 26.0, 128.0], ["M9", 26.0,
+    130.0], ["M9", 26.0, 132.0], ["M9", 26.0, 134.0], ["M9", 26.0, 136.0], ["M9", 26.0, 138.0],
+    ["M9", 26.0, 140.0], ["M9", 26.0, 142.0], ["M9", 126.0, 126.0], ["M9", 126.0, 128.0], ["M9",
+    126.0, 130.0], ["M9", 126.0, 132.0], ["M9", 126.0, 134.0], ["M9", 126.0, 136.0], ["M9",
+    126.0, 138.0], ["M9", 126.0, 140.0], ["M9", 126.0, 142.0], ["M9", 226.0, 126.0], ["M9",
+    226.0, 128.0], ["M9", 226.0, 130.0], ["M9", 226.0, 132.0], ["M9", 226.0, 134.0], ["M9",
+    226.0, 136.0], ["M9", 226.0, 138.0], ["M9", 226.0, 140.0], ["M9", 226.0, 142.0], ["M9",
+    326.0, 126.0], ["M9", 326.0, 128.0], ["M9", 326.0, 130.0], ["M9", 326.0, 132.0], ["M9",
+    326.0, 134.0], ["M9", 326.0, 136.0], ["M9", 326.0, 138.0], ["M9", 326.0, 140.0], ["M9",
+    326.0, 142.0], ["M9", 426.0, 126.0], ["M9", 426.0, 128.0], ["M9", 426.0, 130.0], ["M9",
+    426.0, 132.0], ["M9", 426.0, 134.0], ["M9", 426.0, 136.0], ["M9", 426.0, 138.0], ["M9",
+    426.0, 140.0], ["M9", 426.0, 142.0], ["M9", 526.0, 126.0], ["M9", 526.0, 128.0], ["M9",
+    526.0, 130.0], ["M9", 526.0, 132.0], ["M9", 526.0, 134.0], ["M9", 526.0, 136.0], ["M9",
+    526.0, 138.0], ["M9", 526.0, 140.0], ["M9", 526.0, 142.0], ["M9", 626.0, 126.0], ["M9",
+    626.0, 128.0], ["M9", 626.0, 130.0], ["M9", 626.0, 132.0], ["M9", 626.0, 134.0], ["M9",
+    626.0, 136.0], ["M9", 626.0, 138.0], ["M9", 626.0, 140.0], ["M9", 626.0, 142.0], ["M9",
+    726.0, 126.0], ["M9", 726.0, 128.0], ["M9", 726.0, 130.0], ["M9", 726.0, 132.0], ["M9",
+    726.0, 134.0], ["M9", 726.0, 136.0], ["M9", 726.0, 138.0], ["M9", 726.0, 140.0], ["M9",
+    726.0, 142.0], ["M9", 826.0, 126.0], ["M9", 826.0, 128.0], ["M9", 826.0, 130.0], ["M9",
+    826.0, 132.0], ["M9", 826.0, 134.0], ["M9", 826.0, 136.0], ["M9", 826.0, 138.0], ["M9",
+    826.0, 140.0], ["M9", 826.0, 142.0], ["M9", 926.0, 126.0], ["M9", 926.0, 128.0], ["M9",
+    926.0, 130.0], ["M9", 926.0, 132.0], ["M9", 926.0, 134.0], ["M9", 926.0, 136.0], ["M9",
+    926.0, 138.0], ["M9", 926.0, 140.0], ["M9", 926.0, 142.0]
+]
+sources.VSS = [
+    ["M9", 82.0, 26.0], ["M9", 82.0, 28.0], ["M9", 82.0, 30.0], ["M9", 82.0, 32.0], ["M9", 82.0,
+    34.0], ["M9", 82.0, 36.0], ["M9", 82.0, 38.0], ["M9", 82.0, 40.0], ["M9", 82.0, 42.0],
+    ["M9", 182.0, 26.0], ["M9", 182.0, 28.0], ["M9", 182.0, 30.0], ["M9", 182.0, 32.0], ["M9",
+    182.0, 34.0], ["M9", 182.0, 36.0], ["M9", 182.0, 38.0], ["M9", 182.0, 40.0], ["M9", 182.0,
+    42.0], ["M9", 282.0, 26.0], ["M9", 282.0, 28.0], ["M9", 282.0, 30.0], ["M9", 282.0, 32.0],
+    ["M9", 282.0, 34.0], ["M9", 282.0, 36.0], ["M9", 282.0, 38.0], ["M9", 282.0, 40.0], ["M9",
+    282.0, 42.0], ["M9", 382.0, 26.0], ["M9", 382.0, 28.0], ["M9", 382.0, 30.0], ["M9", 382.0,
+    32.0], ["M9", 382.0, 34.0], ["M9", 382.0, 36.0], ["M9", 382.0, 38.0], ["M9", 382.0, 40.0],
+    ["M9", 382.0, 42.0], ["M9", 482.0, 26.0], ["M9", 482.0, 28.0], ["M9", 482.0, 30.0], ["M9",
+    482.0, 32.0], ["M9", 482.0, 34.0], ["M9", 482.0, 36.0], ["M9", 482.0, 38.0], ["M9", 482.0,
+    40.0], ["M9", 482.0, 42.0], ["M9", 582.0, 26.0], ["M9", 582.0, 28.0], ["M9", 582.0, 30.0],
+    ["M9", 582.0, 32.0], ["M9", 582.0, 34.0], ["M9", 582.0, 36.0], ["M9", 582.0, 38.0], ["M9",
+    582.0, 40.0], ["M9", 582.0, 42.0], ["M9", 682.0, 26.0], ["M9", 682.0, 28.0], ["M9", 682.0,
+    30.0], ["M9", 682.0, 32.0], ["M9", 682.0, 34.0], ["M9", 682.0, 36.0], ["M9", 682.0, 38.0],
+    ["M9", 682.0, 40.0], ["M9", 682.0, 42.0], ["M9", 782.0, 26.0], ["M9", 782.0, 28.0], ["M9",
+    782.0, 30.0], ["M9", 782.0, 32.0], ["M9", 782.0, 34.0], ["M9", 782.0, 36.0], ["M9", 782.0,
+    38.0], ["M9", 782.0, 40.0], ["M9", 782.0, 42.0], ["M9", 882.0, 26.0], ["M9", 882.0, 28.0],
+    ["M9", 882.0, 30.0], ["M9", 882.0, 32.0], ["M9", 882.0, 34.0], ["M9", 882.0, 36.0], ["M9",
+    882.0, 38.0], ["M9", 882.0, 40.0], ["M9", 882.0, 42.0], ["M9", 982.0, 26.0], ["M9", 982.0,
+    28.0], ["M9", 982.0, 30.0], ["M9", 982.0, 32.0], ["M9", 982.0, 34.0], ["M9", 982.0, 36.0],
+    ["M9", 982.0, 38.0], ["M9", 982.0, 40.0], ["M9", 982.0, 42.0], ["M9", 32.0, 76.0], ["M9",
+    32.0, 78.0], ["M9", 32.0, 80.0], ["M9", 32.0, 82.0], ["M9", 32.0, 84.0], ["M9", 32.0, 86.0],
+    ["M9", 32.0, 88.0], ["M9", 32.0, 90.0], ["M9", 32.0, 92.0], ["M9", 132.0, 76.0], ["M9",
+    132.0, 78.0], ["M9", 132.0, 80.0], ["M9", 132.0, 82.0], ["M9", 132.0, 84.0], ["M9", 132.0,
+    86.0], ["M9", 132.0, 88.0], ["M9", 132.0, 90.0], ["M9", 132.0, 92.0], ["M9", 232.0, 76.0],
+    ["M9", 232.0, 78.0], ["M9", 232.0, 80.0], ["M9", 232.0, 82.0], ["M9", 232.0, 84.0], ["M9",
+    232.0, 86.0], ["M9", 232.0, 88.0], ["M9", 232.0, 90.0], ["M9", 232.0, 92.0], ["M9", 332.0,
+    76.0], ["M9", 332.0, 78.0], ["M9", 332.0, 80.0], ["M9", 332.0, 82.0], ["M9", 332.0, 84.0],
+    ["M9", 332.0, 86.0], ["M9", 332.0, 88.0], ["M9", 332.0, 90.0], ["M9", 332.0, 92.0], ["M9",
+    432.0, 76.0], ["M9", 432.0, 78.0], ["M9", 432.0, 80.0], ["M9", 432.0, 82.0], ["M9", 432.0,
+    84.0], ["M9", 432.0, 86.0], ["M9", 432.0, 88.0], ["M9", 432.0, 90.0], ["M9", 432.0, 92.0],
+    ["M9", 532.0, 76.0], ["M9", 532.0, 78.0], ["M9", 532.0, 80.0], ["M9", 532.0, 82.0], ["M9",
+    532.0, 84.0], ["M9", 532.0, 86.0], ["M9", 532.0, 88.0], ["M9", 532.0, 90.0], ["M9", 532.0,
+    92.0], ["M9", 632.0, 76.0], ["M9", 632.0, 78.0], ["M9", 632.0, 80.0], ["M9", 632.0, 82.0],
+    ["M9", 632.0, 84.0], ["M9", 632.0, 86.0], ["M9", 632.0, 88.0], ["M9", 632.0, 90.0], ["M9",
+    632.0, 92.0], ["M9", 732.0, 76.0], ["M9", 732.0, 78.0], ["M9", 732.0, 80.0], ["M9", 732.0,
+    82.0], ["M9", 732.0, 84.0], ["M9", 732.0, 86.0], ["M9", 732.0, 88.0], ["M9", 732.0, 90.0],
+    ["M9", 732.0, 92.0], ["M9", 832.0, 76.0], ["M9", 832.0, 78.0], ["M9", 832.0, 80.0], ["M9",
+    832.0, 82.0], ["M9", 832.0, 84.0], ["M9", 832.0, 86.0], ["M9", 832.0, 88.0], ["M9", 832.0,
+    90.0], ["M9", 832.0, 92.0], ["M9", 932.0, 76.0], ["M9", 932.0, 78.0], ["M9", 932.0, 80.0],
+    ["M9", 932.0, 82.0], ["M9", 932.0, 84.0], ["M9", 932.0, 86.0], ["M9", 932.0, 88.0], ["M9",
+    932.0, 90.0], ["M9", 932.0, 92.0], ["M9", 82.0, 126.0], ["M9", 82.0, 128.0], ["M9", 82.0,
+    130.0], ["M9", 82.0, 132.0], ["M9", 82.0, 134.0], ["M9", 82.0, 136.0], ["M9", 82.0, 138.0],
+    ["M9", 82.0, 140.0], ["M9", 82.0, 142.0], ["M9", 182.0, 126.0], ["M9", 182.0, 128.0], ["M9",
+    182.0, 130.0], ["M9", 182.0, 132.0], ["M9", 182.0, 134.0], ["M9", 182.0, 136.0], ["M9",
+    182.0, 138.0], ["M9", 182.0, 140.0], ["M9", 182.0, 142.0], ["M9", 282.0, 126.0], ["M9",
+    282.0, 128.0], ["M9", 282.0, 130.0], ["M9", 282.0, 132.0], ["M9", 282.0, 134.0], ["M9",
+    282.0, 136.0], ["M9", 282.0, 138.0], ["M9", 282.0, 140.0], ["M9", 282.0, 142.0], ["M9",
+    382.0, 126.0], ["M9", 382.0, 128.0], ["M9", 382.0, 130.0], ["M9", 382.0, 132.0], ["M9",
+    382.0, 134.0], ["M9", 382.0, 136.0], ["M9", 382.0, 138.0], ["M9", 382.0, 140.0], ["M9",
+    382.0, 142.0], ["M9", 482.0, 126.0], ["M9", 482.0, 128.0], ["M9", 482.0, 130.0], ["M9",
+    482.0, 132.0], ["M9", 482.0, 134.0], ["M9", 482.0, 136.0], ["M9", 482.0, 138.0], ["M9",
+    482.0, 140.0], ["M9", 482.0, 142.0], ["M9", 582.0, 126.0], ["M9", 582.0, 128.0], ["M9",
+    582.0, 130.0], ["M9", 582.0, 132.0], ["M9", 582.0, 134.0], ["M9", 582.0, 136.0], ["M9",
+    582.0, 138.0], ["M9", 582.0, 140.0], ["M9", 582.0, 142.0], ["M9", 682.0, 126.0], ["M9",
+    682.0, 128.0], ["M9", 682.0, 130.0], ["M9", 682.0, 132.0], ["M9", 682.0, 134.0], ["M9",
+    682.0, 136.0], ["M9", 682.0, 138.0], ["M9", 682.0, 140.0], ["M9", 682.0, 142.0], ["M9",
+    782.0, 126.0], ["M9", 782.0, 128.0], ["M9", 782.0, 130.0], ["M9", 782.0, 132.0], ["M9",
+    782.0, 134.0], ["M9", 782.0, 136.0], ["M9", 782.0, 138.0], ["M9", 782.0, 140.0], ["M9",
+    782.0, 142.0], ["M9", 882.0, 126.0], ["M9", 882.0, 128.0], ["M9", 882.0, 130.0], ["M9",
+    882.0, 132.0], ["M9", 882.0, 134.0], ["M9", 882.0, 136.0], ["M9", 882.0, 138.0], ["M9",
+    882.0, 140.0], ["M9", 882.0, 142.0], ["M9", 982.0, 126.0], ["M9", 982.0, 128.0], ["M9",
+    982.0, 130.0], ["M9", 982.0, 132.0], ["M9", 982.0, 134.0], ["M9", 982.0, 136.0], ["M9",
+    982.0, 138.0], ["M9", 982.0, 140.0], ["M9", 982.0, 142.0]
+]
+
 # ---- macros ----------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
@@ -86,3 +237,103 @@ name = "pra_bank"
 lef  = "build/pra_bank/views/pra_bank.lef"
 gds  = "build/pra_bank/views/pra_bank.gds"
 lib  = { slow = "build/pra_bank/views/pra_bank_SS.lib", fast = "build/pra_bank/views/pra_bank_FF.lib", typical = "build/pra_bank/views/pra_bank_TT.lib" }
+
+# ---- scan ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the spine's flops are swapped for scan flops after the floorplan and chains 4 and 5 stitched by location after global placement; the RTL ties scan_out[4] and scan_out[5] low"
+
+# ---- faults ------------------------------------------------------------------
+# Design faults of the review, each planted in a copy of the RTL and caught by
+# the run that covers its row. Every fault rebuilds the bench in its own copy,
+# so two of them are planted only at a release to keep CI within 8 minutes.
+[[fault]]
+patch = "tests/faults/winner_table_short.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/faults/release_hold_dropped.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch   = "tests/faults/half_beside_release.patch"
+fails   = "bench:run/test=races"
+release = true
+
+[[fault]]
+patch   = "tests/faults/ready_in_reset.patch"
+fails   = "bench:run/test=resets"
+release = true
+
+[[fault]]
+patch = "tests/faults/answer_data_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/enable_skips_grant_queue.patch"
+fails = "bench:run/test=ring"
+
+# ---- structure ---------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+    "req0_data[2]", "req0_data[3]", "req0_data[4]", "req0_data[5]", "req0_data[6]",
+    "req0_data[7]", "req0_data[8]", "req0_data[9]", "req0_data[10]", "req0_data[11]",
+    "req0_data[12]", "req0_data[13]", "req0_data[14]", "req0_data[15]", "req1_data[2]",
+    "req1_data[3]", "req1_data[4]", "req1_data[5]", "req1_data[6]", "req1_data[7]",
+    "req1_data[8]", "req1_data[9]", "req1_data[10]", "req1_data[11]", "req1_data[12]",
+    "req1_data[13]", "req1_data[14]", "req1_data[15]"
+]
+reason = "bits 15 to 2 of a request are reserved and ignored by the slice (Quzhou-PRA interface specification, Request format)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "gnt0_data[3]", "gnt0_data[4]", "gnt0_data[5]", "gnt0_data[6]", "gnt0_data[7]",
+    "gnt0_data[8]", "gnt0_data[9]", "gnt0_data[10]", "gnt0_data[11]", "gnt0_data[12]",
+    "gnt0_data[13]", "gnt0_data[14]", "gnt0_data[15]", "gnt1_data[3]", "gnt1_data[4]",
+    "gnt1_data[5]", "gnt1_data[6]", "gnt1_data[7]", "gnt1_data[8]", "gnt1_data[9]",
+    "gnt1_data[10]", "gnt1_data[11]", "gnt1_data[12]", "gnt1_data[13]", "gnt1_data[14]",
+    "gnt1_data[15]"
+]
+reason = "bits 15 to 3 of a grant are zero by the grant format (Quzhou-PRA interface specification, Grant format and status)"
+
+# ---- crossings ----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage_1"]
+reason = "core reset, asserted asynchronously from outside and taken only by the two-flop reset synchroniser on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage_1"]
+reason = "ring reset, asserted asynchronously from outside and taken only by the two-flop reset synchroniser on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_config.in_reset"]
+reason = "the core's registered in-reset flag, taken by a two-flop synchroniser on ring_clk (Quzhou-PRA interface specification, Answer timing and status)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.ring_ack", "u_ring_node.core_req"]
+reason = "the four-phase handshake levels between the ring node and the configuration unit, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_addr", "u_ring_node.core_wdata", "u_ring_node.core_write"]
+reason = "address, data and write bit are held while the request level is high, and read on clk only after its synchroniser has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.ring_status", "u_config.ring_rdata"]
+reason = "status and read data are held while the acknowledge is high, and captured on ring_clk only after its synchroniser has seen it"
+
+[[crossing]]
+scheme = "static"
+from   = ["slice_id"]
+reason = "a strap that never changes while the slice runs"

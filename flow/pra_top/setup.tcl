@@ -72,3 +72,31 @@ set max_layer        M7
 # global placement.
 set place_density    0.45
 set corridor_density 10
+
+# ---- clock tree ---------------------------------------------------------------
+# The trunk runs along the north corridor on M4 and M6 and the spine's
+# leaves on M5; M5's values stand for all three in the estimate.
+set clock_layer        M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     25
+set clock_max_slew     50
+
+# The bank trunk and its taps take the root buffer. Delay chains use the
+# plain two-drive buffer, about 20 ps a stage at SS; the balance stops
+# within half a stage.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_layers M6-M7
+set delay_cell         BUFx2_ASAP7_75t_R
+set delay_step         25.0
+set bank_balance       10.0
+
+# ---- hold repair --------------------------------------------------------------
+# Flat timing reads hold inside a bank a few ps worse than the bank alone,
+# and the near banks take spine paths with the least wire.
+set hold_margin        15
+set shift_hold_margin  10
+
+# ---- routing capacity -----------------------------------------------------------
+set clock_min_layer    M4
+set route_adjustments  {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20}

@@ -4,7 +4,8 @@
 # Included by the Makefile after tools/tools.mk. Stages rerun only when the
 # content of an input changes, as for the bank.
 
-.PHONY: synth-top floorplan-top place-top groute-top corridors-top corridors-bad early-top clean-top
+.PHONY: synth-top floorplan-top place-top groute-top corridors-top corridors-bad early-top clean-top \
+        cts-top route-top gds-top signoff-top flat-timing flat-timing-bad clock-table clock-table-bad
 
 TOP          := pra_top
 TOP_BUILD    := build/$(TOP)
@@ -137,6 +138,122 @@ corridors-bad:
 	    --congestion tests/cases/corridor_overflow/congestion.rpt; \
 	then echo "corridor_overflow passed a report with overflow"; exit 1; \
 	else echo "corridor_overflow failed on the planted overflow, as it must"; fi
+
+# ============================================================================
+# Clock tree, global and detailed route
+# ============================================================================
+# Each stage is timed at SS and FF and ends with the clock arrivals at the
+# bank pins, the spine and the port registers (reports/STAGE.clock.rpt).
+TOP_CLOCK    := flow/$(TOP)/clock_arrival.tcl flow/$(TOP)/clock_balance.tcl flow/$(TOP)/checks.tcl \
+                flow/$(TOP)/ports.tcl flow/lib/checks.tcl tools/net_layers.tcl
+TOP_CTS_IN   := $(TOP_BUILD)/5_place.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_CLOCK) flow/$(TOP)/clock_tree.tcl
+TOP_GRT_IN   := $(TOP_BUILD)/6_cts.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_CLOCK) flow/$(TOP)/global_route.tcl
+TOP_ROUTE_IN := $(TOP_BUILD)/7_global_route.odb $(TOP_SDC) $(TOP_COMMON) $(TOP_CLOCK) flow/$(TOP)/route.tcl
+
+$(TOP_BUILD)/6_cts.stamp: $(TOP_CTS_IN) FORCE
+	$(call stamp,$(TOP_CTS_IN))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
+	@echo "clock tree: $(TOP)"
+	@$(call top_layout,flow/$(TOP)/clock_tree.tcl,$(TOP_BUILD)/logs/6_cts.log)
+	@grep -h 'CTS-0901\|^clock tree: .*spine\|^clock tree: shift' $(TOP_BUILD)/logs/6_cts.log | sed 's/^/  /'
+	@head -n 5 $(TOP_BUILD)/reports/6_cts.timing.rpt | sed 's/^/  /'
+
+$(TOP_BUILD)/7_global_route.stamp: $(TOP_GRT_IN) FORCE
+	$(call stamp,$(TOP_GRT_IN))
+
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/7_global_route.stamp
+	@echo "global route: $(TOP)"
+	@$(call top_layout,flow/$(TOP)/global_route.tcl,$(TOP_BUILD)/logs/7_global_route.log)
+	@grep -h 'GRT-9010\|GRT-9011' $(TOP_BUILD)/logs/7_global_route.log | sed 's/^/  /'
+	@head -n 5 $(TOP_BUILD)/reports/7_global_route.timing.rpt | sed 's/^/  /'
+
+$(TOP_BUILD)/8_route.stamp: $(TOP_ROUTE_IN) FORCE
+	$(call stamp,$(TOP_ROUTE_IN))
+
+$(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.def $(TOP_BUILD)/8_route.spef &: $(TOP_BUILD)/8_route.stamp
+	@echo "detailed route and fill: $(TOP)"
+	@$(call top_layout,flow/$(TOP)/route.tcl,$(TOP_BUILD)/logs/8_route.log)
+	@grep -h 'DRT-0199' $(TOP_BUILD)/logs/8_route.log | tail -n 1 | sed 's/^/  /'
+	@head -n 5 $(TOP_BUILD)/reports/8_route.timing.rpt | sed 's/^/  /'
+
+cts-top: $(TOP_BUILD)/6_cts.odb
+route-top: $(TOP_BUILD)/8_route.odb
+
+# ============================================================================
+# GDS and picture
+# ============================================================================
+# The banks are streamed from their own GDS, not drawn from their abstract.
+TOP_GDS    := $(TOP_BUILD)/$(TOP).gds
+TOP_GDS_IN := $(TOP_BUILD)/8_route.def $(BANK_VIEWS)/pra_bank.gds flow/$(TOP)/gds.py flow/lib/kit_files.tcl \
+              flow/lib/platform.tcl
+
+$(TOP_BUILD)/gds.stamp: $(TOP_GDS_IN) FORCE
+	$(call stamp,$(TOP_GDS_IN))
+
+$(TOP_GDS): $(TOP_BUILD)/gds.stamp
+	@echo "GDS: $(TOP) from 8_route"
+	@klayout -zz -r flow/$(TOP)/gds.py -rd top=$(TOP) -rd def_file=$(TOP_BUILD)/8_route.def \
+	    -rd lyt="$$(tclsh flow/lib/kit_files.tcl lyt)" \
+	    -rd lefs="$$(tclsh flow/lib/kit_files.tcl lefs) $(BANK_LEF)" \
+	    -rd cells="$$(tclsh flow/lib/kit_files.tcl cell_gds)" -rd blocks=$(BANK_VIEWS)/pra_bank.gds \
+	    -rd black_boxes="$$(tclsh flow/lib/kit_files.tcl black_boxes)" -rd out_file=$(@:.gds=.new.gds) \
+	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+	@grep '^gds:' $(TOP_BUILD)/logs/gds.log | sed 's/^/  /'
+	@BUILD=$(TOP_BUILD) STAGE=8_route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(TOP)/picture.tcl \
+	    > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	@echo "  picture: $(TOP_BUILD)/final.png"
+
+gds-top: $(TOP_GDS)
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# One whole run at a time on the machine; it takes half an hour or more.
+signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/8_route.def $(TOP_GDS)
+	signoff run signoff/$(TOP).toml -j 6
+
+# ============================================================================
+# Flat timing across both levels and the clock table
+# ============================================================================
+# Both levels' final netlists and extracted parasitics as sign-off wrote
+# them, in sta, one mode and corner per session.
+TOP_SIGNOFF  ?= build/signoff/$(TOP)
+BANK_SIGNOFF ?= build/signoff/pra_bank
+FLAT_BUILD   := build/flat_timing
+FLAT_SCENES  := func:slow func:fast shift:slow shift:fast
+
+# $(call flat_timing,TOP_OUT,BANK_OUT,FOLDER): one shell command; the four
+# scenes run side by side, each on one core.
+flat_timing = mkdir -p $(3) && rm -f $(3)/*.failed $(3)/summary.*.txt $(3)/clocks.*.tsv && \
+	for scene in $(FLAT_SCENES); do \
+	    ( MODE=$${scene%%:*} CORNER=$${scene\#*:} TOP_OUT=$(1) BANK_OUT=$(2) OUT=$(3) \
+	      taskset -c 9-14 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	      > $(3)/$${scene/:/_}.log 2>&1 || touch $(3)/$${scene/:/_}.failed ) & \
+	done; wait; status=0; \
+	for scene in $(FLAT_SCENES); do \
+	    if [ -e $(3)/$${scene/:/_}.failed ]; then grep -h 'Error' $(3)/$${scene/:/_}.log | tail -n 2; status=1; fi; \
+	done; exit $$status
+
+flat-timing:
+	@$(call flat_timing,$(TOP_SIGNOFF),$(BANK_SIGNOFF),$(FLAT_BUILD))
+	@cat $(FLAT_BUILD)/summary.*.txt
+
+clock-table:
+	@python3 scripts/clock_table.py $(FLAT_BUILD) --out $(FLAT_BUILD)/clock_table.txt
+
+# The flat run on a bank netlist that misses one instance's parasitics, and
+# the clock table on a set of reports with one scene gone, must each fail.
+flat-timing-bad:
+	@if ( $(call flat_timing,$(TOP_SIGNOFF),tests/cases/flat_timing/bank_without_parasitics,$(FLAT_BUILD)/bad) ); \
+	then echo "flat_timing passed a bank without parasitics"; exit 1; \
+	else echo "flat_timing failed on the bank without parasitics, as it must"; fi
+
+clock-table-bad:
+	@if python3 scripts/clock_table.py tests/cases/clock_table --out $(FLAT_BUILD)/bad_clock_table.txt; \
+	then echo "clock_table passed reports with a scene missing"; exit 1; \
+	else echo "clock_table failed on the reports with a scene missing, as it must"; fi
 
 # ---- early sign-off on the synthesized netlist ------------------------------------------------
 # CI does not place the top, so the early check reads its netlist.
