@@ -114,9 +114,22 @@ follows the bank's own verdict, which is OPEN on its mutants row.
 4. After the run
 ----------------
 
-The restreamed GDS and the new feed points were checked with ``--only
-drc,lvs,power,ir`` in a folder of its own; the outcome is given in the
-list of open items.
+The restreamed GDS and the new feed points were checked with the sign-off
+command's ``--only drc,lvs,power,ir`` in folders of their own. DRC and LVS
+then passed (0 cells differ between the GDS and the database), and the
+drop came to 1.57 % on VDD and 1.57 % on VSS (11 mV each) against 2 %, at
+336.7 mW on the workload (estimates, on the SRAM's abstract model):
+
+::
+
+  PASS  drc          gds/cells: 0 cells differ between the GDS and the database
+  PASS  lvs          gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+  pass  drop/VDD: 1.5687 % (at most 2), 11 mV at bank[4].u_bank (953.7, 83.568)
+  pass  drop/VSS: 1.5743 % (at most 2), 11 mV at bank[0].u_bank (55.62, 83.184)
+
+Structure and crossings passed alone after their lists were added (7 of 7
+and 9 of 9). The pending rows of these items were then removed, leaving the
+mutant rows of both levels.
 
 5. Not checked
 --------------
