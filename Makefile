@@ -12,7 +12,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all signoff ci ci-parts ci-bank-function ci-top-function model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+.PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
         cts-bank route-bank gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank FORCE
 .DELETE_ON_ERROR:
@@ -374,6 +374,15 @@ ci:
 	$(MAKE) -j3 -O ci-parts
 	$(MAKE) early-top
 
+# ---- own checks of the routed top --------------------------------------------------------------
+# The SLVT share and the hold-buffer area of the top's own cells, with the
+# bank's abstract for its blocks; each figure is kept in runs/checks.tsv.
+check-top: build/pra_top/8_route.def
+	python3 scripts/check_vt_mix.py --design pra_top --record $(BANK_CHECKS) build/pra_top/8_route.def \
+	    $(BANK_KIT_LEFS) build/pra_bank/views/pra_bank.lef
+	python3 scripts/check_hold_buffers.py --design pra_top --record $(BANK_CHECKS) build/pra_top/8_route.def \
+	    $(BANK_KIT_LEFS) build/pra_bank/views/pra_bank.lef
+
 # ---- whole sign-off, outside CI ---------------------------------------------------------------
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own scripts for the targets that the command does not measure.
@@ -383,7 +392,7 @@ signoff:
 	$(MAKE) check-floorplan-bank check-bank scan-flush-bank reset-xcheck
 	$(MAKE) gds-top
 	$(MAKE) signoff-top
-	$(MAKE) corridors-top flat-timing clock-table
+	$(MAKE) corridors-top check-top flat-timing clock-table
 
 # ---- protocol models, outside CI ---------------------------------------------------------------
 # Needs the Debian package rumur.
