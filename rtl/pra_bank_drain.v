@@ -22,7 +22,7 @@ module pra_bank_drain #(
     output [DEPTH-1:0]     remove
 );
 
-    function [DEPTH-1:0] lowest_set;
+    function automatic [DEPTH-1:0] lowest_set;
         input [DEPTH-1:0] bits;
         reg   [DEPTH-1:0] below;
         integer i;

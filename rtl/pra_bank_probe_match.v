@@ -26,7 +26,7 @@ module pra_bank_probe_match #(
     output reg [7:0]          overlay_claim
 );
 
-    function [7:0] slot_decode;
+    function automatic [7:0] slot_decode;
         input [2:0] slot;
         begin
             slot_decode = 8'd1 << slot;

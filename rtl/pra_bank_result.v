@@ -19,7 +19,7 @@ module pra_bank_result (
     output reg [2:0]   result_free_slot
 );
 
-    function [2:0] lowest_index;
+    function automatic [2:0] lowest_index;
         input [7:0] bits;
         integer i;
         begin

@@ -28,7 +28,7 @@ module pra_bank_write_buffer #(
     // Helpers
     // ------------------------------------------------------------------------
 
-    function [DEPTH-1:0] lowest_set;
+    function automatic [DEPTH-1:0] lowest_set;
         input [DEPTH-1:0] bits;
         reg   [DEPTH-1:0] below;
         integer i;
@@ -41,7 +41,7 @@ module pra_bank_write_buffer #(
         end
     endfunction
 
-    function [DEPTH-1:0] highest_set;
+    function automatic [DEPTH-1:0] highest_set;
         input [DEPTH-1:0] bits;
         reg   [DEPTH-1:0] above;
         integer i;
@@ -54,7 +54,7 @@ module pra_bank_write_buffer #(
         end
     endfunction
 
-    function [7:0] count_ones;
+    function automatic [7:0] count_ones;
         input [DEPTH-1:0] bits;
         integer i;
         begin

@@ -63,7 +63,7 @@ localparam [2:0] RELEASED  = 3'd2;
 localparam [2:0] NOT_FOUND = 3'd3;
 localparam [2:0] REJECTED  = 3'd4;
 
-function [2:0] pick_3;
+function automatic [2:0] pick_3;
     input [NUM_BANKS*3-1:0] values;
     input [NUM_BANKS-1:0]   hot;
     integer                 bank;
@@ -75,7 +75,7 @@ function [2:0] pick_3;
     end
 endfunction
 
-function [9:0] pick_10;
+function automatic [9:0] pick_10;
     input [NUM_BANKS*10-1:0] values;
     input [NUM_BANKS-1:0]    hot;
     integer                  bank;
@@ -87,7 +87,7 @@ function [9:0] pick_10;
     end
 endfunction
 
-function [14:0] pick_15;
+function automatic [14:0] pick_15;
     input [NUM_BANKS*15-1:0] values;
     input [NUM_BANKS-1:0]    hot;
     integer                  bank;
@@ -99,7 +99,7 @@ function [14:0] pick_15;
     end
 endfunction
 
-function [BLOCK_W-1:0] pick_block;
+function automatic [BLOCK_W-1:0] pick_block;
     input [NUM_BANKS*BLOCK_W-1:0] values;
     input [NUM_BANKS-1:0]         hot;
     integer                       bank;
@@ -111,7 +111,7 @@ function [BLOCK_W-1:0] pick_block;
     end
 endfunction
 
-function [2:0] bank_index;
+function automatic [2:0] bank_index;
     input [NUM_BANKS-1:0] hot;
     integer               bank;
     reg   [2:0]           number;

@@ -40,7 +40,7 @@ module pra_hash #(
 // eight banks whatever NUM_BANKS is: GMASK (192 draws), RMASK (6), BMASK (9),
 // FMASK (15), PBMASK (9), PFMASK (15), QMASK (2). The reference model draws
 // the same.
-function [63:0] draw;
+function automatic [63:0] draw;
     input integer count;
     reg   [63:0]  state;
     integer       step;
@@ -57,14 +57,14 @@ endfunction
 
 // A seed mask is 80 bits wide: the low 16 bits of the first draw of a pair
 // and all 64 bits of the second. Callers use bits 79:0 of a pair.
-function [127:0] draw_pair;
+function automatic [127:0] draw_pair;
     input integer first;
     begin
         draw_pair = {draw(first), draw(first + 1)};
     end
 endfunction
 
-function [127:0] gmask;
+function automatic [127:0] gmask;
     input integer bank;
     input integer index;
     begin
@@ -72,28 +72,28 @@ function [127:0] gmask;
     end
 endfunction
 
-function [127:0] rmask;
+function automatic [127:0] rmask;
     input integer index;
     begin
         rmask = draw_pair(193 + 2 * index);
     end
 endfunction
 
-function [63:0] bmask;
+function automatic [63:0] bmask;
     input integer index;
     begin
         bmask = draw(199 + index);
     end
 endfunction
 
-function [63:0] fmask;
+function automatic [63:0] fmask;
     input integer index;
     begin
         fmask = draw(208 + index);
     end
 endfunction
 
-function [127:0] qmask;
+function automatic [127:0] qmask;
     input integer index;
     begin
         qmask = draw_pair(247 + 2 * index);
@@ -101,14 +101,14 @@ function [127:0] qmask;
 endfunction
 
 // Port masks use bits 15:0 of their draws.
-function [63:0] pbmask;
+function automatic [63:0] pbmask;
     input integer index;
     begin
         pbmask = draw(223 + index);
     end
 endfunction
 
-function [63:0] pfmask;
+function automatic [63:0] pfmask;
     input integer index;
     begin
         pfmask = draw(232 + index);

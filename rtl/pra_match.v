@@ -28,7 +28,7 @@ module pra_match #(
     output reg [OTHERS-1:0]               other_fp_same
 );
 
-function [14:0] pick_fp;
+function automatic [14:0] pick_fp;
     input [NUM_BANKS*15-1:0] values;
     input [NUM_BANKS-1:0]    hot;
     integer                  bank;
