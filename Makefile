@@ -14,7 +14,8 @@ include tools/tools.mk
 
 .PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
         cts-bank route-bank gds-bank signoff-bank check-bank check-bank-bad \
-        check-floorplan-bank check-floorplan-bad clean-bank FORCE
+        check-floorplan-bank check-floorplan-bad clean-bank \
+        scan-flush-bank scan-flush-bad scan-flush-top scan-flush-top-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place-bank
@@ -341,6 +342,47 @@ scan-flush-bad: $(SCAN_BANK_NETLIST)
 	    then echo "scan flush failed on the crossed chains, as it must"; \
 	    else echo "scan flush passed crossed chains"; exit 1; fi
 
+# ---- scan shift through the routed top and its banks ------------------------------------------
+# Chains 0 to 3 run through chain 0 to 3 of every bank copy, so the routed
+# bank's netlist stands in for each copy, with its stitch report.
+SCAN_TOP_STAGE        := 8_route
+SCAN_TOP_NETLIST      := $(SCAN_BUILD)/$(TOP)/$(SCAN_TOP_STAGE).v
+SCAN_TOP_CHAINS       := $(TOP_BUILD)/logs/4_global_place.log
+SCAN_BANK_FINAL       := $(SCAN_BUILD)/$(BANK)/$(BANK_FINAL).v
+SCAN_TOP_BANK_COPIES   = $(shell sed -n 's/^ *parameter *NUM_BANKS *= *\([0-9]*\).*/\1/p' rtl/pra_top.v)
+
+$(SCAN_BANK_FINAL): $(BANK_BUILD)/$(BANK_FINAL).odb
+	@mkdir -p $(dir $@)
+	@STAGE=$(BANK_FINAL) NETLIST_OUT=$@ \
+	    $(call bank_layout,scripts/write_netlist.tcl,$(SCAN_BUILD)/$(BANK)/write_final_netlist.log)
+
+$(SCAN_TOP_NETLIST): $(TOP_BUILD)/$(SCAN_TOP_STAGE).odb
+	@mkdir -p $(dir $@)
+	@STAGE=$(SCAN_TOP_STAGE) NETLIST_OUT=$@ \
+	    $(call top_layout,scripts/write_netlist.tcl,$(SCAN_BUILD)/$(TOP)/write_netlist.log)
+
+# $(call scan_flush_top,TOP_NETLIST,FOLDER)
+scan_flush_top = mkdir -p $(2) && rm -f $(2)/scan_flush.log && python3 scripts/scan_chains.py --netlist $(1) \
+	--report $(SCAN_TOP_CHAINS) --chains 6 --block $(SCAN_BANK_FINAL) $(SCAN_BANK_CHAINS) 4 $(SCAN_TOP_BANK_COPIES) \
+	--netlist-out $(2)/netlist.v --args-out $(2)/chains.args \
+	&& $(call simulate_netlist,$(SCAN_CELL_MODELS) $(SCAN_BENCH) $(2)/netlist.v,scan_flush_tb,$(2)/scan_flush.log,$(2)/chains.args,DESIGN=\"$(TOP)\")
+
+scan-flush-top: $(SCAN_TOP_NETLIST) $(SCAN_BANK_FINAL)
+	@$(call scan_flush_top,$(SCAN_TOP_NETLIST),$(SCAN_BUILD)/$(TOP)); \
+	    status=$$?; grep 'scan_flush:' $(SCAN_BUILD)/$(TOP)/scan_flush.log || tail -n 20 $(SCAN_BUILD)/$(TOP)/scan_flush.log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^scan_flush: PASS' $(SCAN_BUILD)/$(TOP)/scan_flush.log; \
+	    then echo "scan flush of $(TOP) failed, see $(SCAN_BUILD)/$(TOP)/scan_flush.log"; exit 1; fi
+
+# The top netlist with the spine's chains 4 and 5 crossed halfway must fail.
+scan-flush-top-bad: $(SCAN_TOP_NETLIST) $(SCAN_BANK_FINAL)
+	@mkdir -p $(SCAN_BUILD)/top_bad
+	@python3 tests/cases/scan_flush/cross_chains.py $(SCAN_TOP_NETLIST) $(SCAN_BUILD)/top_bad/crossed.v 4 5
+	@$(call scan_flush_top,$(SCAN_BUILD)/top_bad/crossed.v,$(SCAN_BUILD)/top_bad); \
+	    status=$$?; grep 'scan_flush:' $(SCAN_BUILD)/top_bad/scan_flush.log || tail -n 20 $(SCAN_BUILD)/top_bad/scan_flush.log; \
+	    if [ $$status -ne 0 ] && grep -q 'scan_flush: FAIL' $(SCAN_BUILD)/top_bad/scan_flush.log; \
+	    then echo "scan flush of $(TOP) failed on the crossed chains, as it must"; \
+	    else echo "scan flush of $(TOP) passed crossed chains"; exit 1; fi
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -386,13 +428,19 @@ check-top: build/pra_top/8_route.def
 # ---- whole sign-off, outside CI ---------------------------------------------------------------
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own scripts for the targets that the command does not measure.
+# A failed sign-off run of one level is noted and the rest goes on, so that
+# every figure is made; the target then fails.
+SIGNOFF_FAILED := build/signoff.failed
+
 signoff:
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-bank views-bank
-	$(MAKE) signoff-bank
+	$(MAKE) signoff-bank || echo $(BANK) >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan-bank check-bank scan-flush-bank reset-xcheck
 	$(MAKE) gds-top
-	$(MAKE) signoff-top
-	$(MAKE) corridors-top check-top flat-timing clock-table
+	$(MAKE) signoff-top || echo $(TOP) >> $(SIGNOFF_FAILED)
+	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # ---- protocol models, outside CI ---------------------------------------------------------------
 # Needs the Debian package rumur.

@@ -6,7 +6,7 @@ import argparse
 import re
 import sys
 
-STITCH_LINE = re.compile(r"^scan stitch: chain (\d+) holds (\d+) flops$")
+STITCH_LINE = re.compile(r"^scan stitch: chain (\d+)(?: \(\w+\))? holds (\d+) flops$")
 INSTANCE    = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 FLOP_CELL   = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL)$")
 
@@ -20,15 +20,15 @@ def fail(message):
     sys.exit(1)
 
 
-def chain_lengths(report, chains):
-    lengths = {}
+def chain_lengths(report, chains, given=None):
+    lengths = dict(given or {})
     with open(report) as lines:
         for line in lines:
             match = STITCH_LINE.match(line.strip())
             if match:
                 chain, length = int(match.group(1)), int(match.group(2))
                 if chain in lengths:
-                    fail(f"{report} reports chain {chain} twice")
+                    fail(f"{report} reports chain {chain} twice, or a block holds it")
                 lengths[chain] = length
     missing = [chain for chain in range(chains) if chain not in lengths]
     if missing or len(lengths) != chains:
@@ -36,9 +36,9 @@ def chain_lengths(report, chains):
     return [lengths[chain] for chain in range(chains)]
 
 
-def count_flops(netlist, netlist_out):
+def count_flops(netlist, netlist_out, mode="w"):
     flops = 0
-    with open(netlist) as source, open(netlist_out, "w") as copy:
+    with open(netlist) as source, open(netlist_out, mode) as copy:
         for line in source:
             match = INSTANCE.match(line)
             if match and FLOP_CELL.match(match.group(1)):
@@ -54,10 +54,24 @@ def main():
     parser.add_argument("--chains", required=True, type=int)
     parser.add_argument("--netlist-out", required=True)
     parser.add_argument("--args-out", required=True)
+    parser.add_argument("--block", nargs=4, metavar=("NETLIST", "REPORT", "CHAINS", "COPIES"),
+                        help="hardened block whose chains run through every copy in turn")
     options = parser.parse_args()
 
-    lengths = chain_lengths(options.report, options.chains)
-    flops = count_flops(options.netlist, options.netlist_out)
+    # a block's chain c runs through each copy, as chain c of the design
+    block_lengths, block_flops = {}, 0
+    if options.block:
+        block_netlist, block_report, block_chains, copies = options.block
+        block_chains, copies = int(block_chains), int(copies)
+        if copies < 1:
+            fail("a block needs at least one copy")
+        each = chain_lengths(block_report, block_chains)
+        block_lengths = {chain: copies * length for chain, length in enumerate(each)}
+        block_flops = copies * count_flops(block_netlist, options.netlist_out)
+        print(f"scan_chains: block of {block_flops // copies} flops in {copies} copies")
+
+    lengths = chain_lengths(options.report, options.chains, block_lengths)
+    flops = block_flops + count_flops(options.netlist, options.netlist_out, "a" if options.block else "w")
 
     for chain, length in enumerate(lengths):
         print(f"scan_chains: chain {chain}  {length:6d} flops")

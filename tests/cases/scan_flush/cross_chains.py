@@ -2,9 +2,9 @@
 # ----------------------------------------------------------------------------
 # cross_chains.py  Netlist with two scan chains crossed
 # ----------------------------------------------------------------------------
-# The flops halfway along chains 0 and 1 swap their scan inputs. Both
-# chains keep their lengths, so only the patterns that differ from chain
-# to chain can show the fault.
+# The flops halfway along two chains (0 and 1 unless named) swap their scan
+# inputs. Both chains keep their lengths, so only the patterns that differ
+# from chain to chain can show the fault.
 
 import re
 import sys
@@ -40,6 +40,7 @@ def trace(loads, pins, start, stop):
 
 def main():
     netlist_in, netlist_out = sys.argv[1], sys.argv[2]
+    crossed = tuple(int(chain) for chain in sys.argv[3:5]) or (0, 1)
     text = open(netlist_in).read()
 
     pins, loads = {}, {}
@@ -51,7 +52,7 @@ def main():
             loads.setdefault(net, []).append((name, pin))
 
     outputs = dict(re.findall(r"^\s*assign\s+(scan_out\[\d\])\s*=\s*(\S+)\s*;", text, re.MULTILINE))
-    chains = [trace(loads, pins, f"scan_in[{k}]", outputs[f"scan_out[{k}]"]) for k in (0, 1)]
+    chains = [trace(loads, pins, f"scan_in[{k}]", outputs[f"scan_out[{k}]"]) for k in crossed]
     position = min(len(chains[0]), len(chains[1])) // 2
     flops = [chains[0][position], chains[1][position]]
     nets = [pins[flop][1]["SI"] for flop in flops]
