@@ -230,7 +230,7 @@ early-bank: $(BANK_BUILD)/5_place.odb
 
 # ---- whole sign-off on the routed bank ---------------------------------------------------------
 signoff-bank: $(BANK_BUILD)/1_synth.v $(BANK_BUILD)/$(BANK_FINAL).def $(BANK_GDS)
-	signoff run signoff/$(BANK).toml -j $(PNR_THREADS)
+	signoff run signoff/$(BANK).toml -j $(PNR_THREADS) $(SIGNOFF_ARGS)
 
 # ---- targets that sign-off does not measure ------------------------------------------------------
 # Insertion and skew with the SRAM clock pins, the SLVT share and the hold
@@ -429,16 +429,18 @@ check-top: build/pra_top/8_route.def
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own scripts for the targets that the command does not measure.
 # A failed sign-off run of one level is noted and the rest goes on, so that
-# every figure is made; the target then fails.
+# every figure is made; the target then fails. Each whole run writes its
+# figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_ARGS   ?=
 
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-bank views-bank
-	$(MAKE) signoff-bank || echo $(BANK) >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-bank SIGNOFF_ARGS=--record || echo $(BANK) >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan-bank check-bank scan-flush-bank reset-xcheck
 	$(MAKE) gds-top
-	$(MAKE) signoff-top || echo $(TOP) >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-top SIGNOFF_ARGS=--record || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 

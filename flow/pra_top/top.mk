@@ -212,7 +212,7 @@ gds-top: $(TOP_GDS)
 # ============================================================================
 # One whole run at a time on the machine; it takes half an hour or more.
 signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/8_route.def $(TOP_GDS)
-	signoff run signoff/$(TOP).toml -j 6
+	signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Flat timing across both levels and the clock table
