@@ -1519,6 +1519,12 @@ They are listed in the following table with their results.
      - every pattern shifted through the four chains of the placed bank (453,
        453, 453 and 450 flops). It fails on two crossed chains, as it must.
      - passes (bank_place_1)
+   * - Scan shift simulation of the top (``make scan-flush-top``)
+     - every pattern shifted through the six chains of the routed top, with
+       the routed bank's netlist in each of the eight copies (3,624, 3,624,
+       3,624, 3,600, 6,466 and 112 flops). It fails on the spine's two chains
+       crossed, as it must.
+     - passes (scan_flush_top_1)
    * - Floorplan check
      - utilization, channels, keep-outs, pin sides, macro orientation, chains
        and routing layers
@@ -1638,8 +1644,11 @@ are given in the following table.
      - 0
      - top_route_1
 
-The top's whole sign-off is running. Its result will be in its run record,
-top_signoff_1, once recorded.
+The top's whole sign-off passes every check on the layout (top_signoff_2).
+Its slack, timed by the bank's Liberty views, is +31.2 ps for setup at SS and
++7.9 ps for hold at FF, with a clock latency of 577.6 ps, a skew of 19.9 ps
+and a static drop of 1.57% (an estimate). The checks that stand open are
+listed in section 9.8.
 
 Flat timing
 -----------
