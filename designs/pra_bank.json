@@ -51,7 +51,8 @@
       "+test=ring",
       "+test=resets",
       "+test=workload",
-      "+test=port_range"
+      "+test=port_range",
+      "+test=commit_gaps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1313,10 +1313,10 @@ Testbench runs
 The self-checking top-level testbench ``tb/pra_top_tb.sv`` is written from this
 specification and the interface specification by someone other than the RTL's
 author. Each run keeps a scoreboard of one grant per request tag, in order per
-lane. The nine runs, selected by ``+test=``, are listed in the following table,
-whose last column names rows of the Quzhou-PRA design review. All nine pass
-the sign-off command's bench check, and the workload run also passes on the
-bank's synthesized and routed netlists (bank_signoff_3).
+lane. The ten runs, selected by ``+test=``, are listed in the following
+table, whose last column names rows of the Quzhou-PRA design review. All ten
+pass the sign-off command's bench check, and the workload run also passes on
+the bank's synthesized and routed netlists (bank_signoff_3).
 
 .. list-table::
    :header-rows: 1
@@ -1366,6 +1366,13 @@ bank's synthesized and routed netlists (bank_signoff_3).
        that prints ``FIGURE allocs_per_cycle`` (at least 1.5), and the activity
        for power
      - DR-17
+   * - commit_gaps
+     - in each bank, one bucket filled to eight claims by lane 0 allocations
+       six cycles apart after a free from lane 1, with the sixth claim
+       released on lane 1 while it sits in the staging register, then a
+       release on either lane 1 to 12 cycles behind the allocation it frees,
+       followed by a repeat of the allocation
+     - DR-1, DR-6
 
 The figures that the runs print are given in the following table
 (bank_signoff_3).

@@ -2223,6 +2223,165 @@ module pra_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: commit gaps
+  // ==========================================================================
+  // An allocation whose lowest rank is the given bank. Tuples that are
+  // passed over give their tag back, so that tags do not wrap within a run.
+  function automatic request_t ranked_allocate(int bank);
+    bit [15:0] mark = tag_next;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      request_t  r;
+      bit [63:0] v;
+      tag_next = mark;
+      r = fresh_allocate();
+      v = pra_hash::tuple_vector(sb.key, r.addr_index, r.dst_addr, r.dst_port);
+      if (pra_hash::bank_rank(bank, pra_hash::rotation({v, r.seed})) == 0) return r;
+    end
+    fail($sformatf("no allocation found with bank %0d first", bank));
+    return fresh_allocate();
+  endfunction
+
+  task automatic release_pool();
+    foreach (pool[i]) send(i % 2, release_of(pool[i]));
+    drain();
+    require(pool.size() == 0, "claims not all released");
+  endtask
+
+  // An allocation that ranks the bank first and, issued alone, lands in the
+  // given bucket with a fingerprint of its own
+  function automatic request_t bucket_mate(int bank, bit [9:0] bucket, bit [14:0] taken [$]);
+    bit [15:0] mark = tag_next;
+    for (int attempt = 0; attempt < 400000; attempt++) begin
+      request_t  r;
+      bit [63:0] v;
+      bit [79:0] sv;
+      place_t    p;
+      bit        clash = 1'b0;
+      tag_next = mark;
+      r = fresh_allocate();
+      v = pra_hash::tuple_vector(sb.key, r.addr_index, r.dst_addr, r.dst_port);
+      sv = {v, r.seed};
+      if (pra_hash::own_half(sv) != bucket[8]) continue;
+      if (pra_hash::bank_rank(bank, pra_hash::rotation(sv)) != 0) continue;
+      p = pra_hash::place_of(v, sb.base, pra_hash::block_offset(sv, bank, sb.blocks), bucket[8], bank);
+      if (p.bucket != bucket) continue;
+      foreach (taken[i]) clash |= (taken[i] == p.fp);
+      if (!clash) return r;
+    end
+    fail($sformatf("no allocation found for bucket %03h of bank %0d", bucket, bank));
+    return fresh_allocate();
+  endfunction
+
+  // One bucket filled by lane 0 allocations six cycles apart, so that each
+  // probe finds the previous claim in the staging register. Lane 1's last
+  // commit to the bank is a free. The sixth claim is released on lane 1 as
+  // it passes the staging register, and the bucket ends full.
+  task automatic run_bucket_fill(int bank);
+    request_t      mates [$];
+    bit [14:0]     fps [$];
+    request_t      first = ranked_allocate(bank);
+    request_record pf = sb.preview(first);
+    bit            half = own_half(first);
+    bit [9:0]      bucket = pf.cand[half][bank].bucket;
+    request_record r, a;
+    request_t      rel;
+    claim_t        c;
+    longint        start;
+
+    issue(0, ranked_allocate(bank), a);
+    require(a.gnt.status == ST_GRANTED && a.gnt.port % NUM_BANKS == bank, "set-up claim not in its bank");
+    c.addr_index = a.req.addr_index;
+    c.dst_addr = a.req.dst_addr;
+    c.dst_port = a.req.dst_port;
+    c.port = a.gnt.port;
+    c.protocol = a.req.protocol;
+    issue(1, release_of(c), r);
+    require(r.gnt.status == ST_RELEASED, "set-up claim not released");
+
+    mates.push_back(first);
+    fps.push_back(pf.cand[half][bank].fp);
+    while (mates.size() < 10) begin
+      request_t      m = bucket_mate(bank, bucket, fps);
+      request_record pm = sb.preview(m);
+      mates.push_back(m);
+      fps.push_back(pm.cand[half][bank].fp);
+    end
+
+    start = cycle + 3;
+    for (int i = 0; i < 6; i++) send_at(0, mates[i], start + 6 * i);
+    c.addr_index = mates[5].addr_index;
+    c.dst_addr = mates[5].dst_addr;
+    c.dst_port = mates[5].dst_port;
+    c.port = sb.preview(mates[5]).cand[half][bank].port;
+    c.protocol = mates[5].protocol;
+    rel = release_of(c);
+    send_at(1, rel, start + 36);
+    for (int i = 6; i < 10; i++) send_at(0, mates[i], start + 41 + 6 * (i - 6));
+    drain();
+
+    for (int i = 0; i < 10; i++) begin
+      r = by_tag[int'(mates[i].tag)];
+      require(r.gnt.status == ST_GRANTED, $sformatf("bucket mate %0d in bank %0d not granted", i, bank));
+      if ((r.gnt.port % NUM_BANKS == bank) != (i < 9))
+        fail($sformatf("bucket mate %0d got port %0d, its bucket in bank %0d holds %0d claims", i, r.gnt.port,
+                       bank, (i < 6) ? i : i - 1));
+    end
+    r = by_tag[int'(rel.tag)];
+    require(r.gnt.status == ST_RELEASED, $sformatf("claim in slot 5 not found by a release behind it in bank %0d", bank));
+  endtask
+
+  // In each bank a bucket fill, then a release on either lane at every gap
+  // behind the allocation it frees and a repeat of the allocation, so that
+  // the probes meet the commits in the winner table, the commit input and
+  // staging registers, the write buffer and the SRAM
+  task automatic run_commit_gaps();
+    int checked = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      run_bucket_fill(bank);
+      release_pool();
+      for (int combo = 0; combo < 4; combo++) begin
+        for (int gap = 1; gap <= 12; gap++) begin
+          int            lane_a = combo[1];
+          int            lane_b = combo[0];
+          int            later = 1 + (3 * gap + combo) % 8;
+          request_t      alloc = ranked_allocate(bank);
+          request_t      rel, again;
+          request_record a, r, x;
+          int            port = sb.predict_port(alloc, own_half(alloc));
+          longint        start = cycle + 3;
+          claim_t        c;
+          require(port >= 0 && port % NUM_BANKS == bank, "no free candidate in the first-ranked bank");
+          c.addr_index = alloc.addr_index;
+          c.dst_addr = alloc.dst_addr;
+          c.dst_port = alloc.dst_port;
+          c.port = 16'(port);
+          c.protocol = alloc.protocol;
+          c.seed = alloc.seed;
+          rel = release_of(c);
+          again = repeat_of(c);
+          send_at(lane_a, alloc, start);
+          send_at(lane_b, rel, start + gap);
+          send_at(lane_a, again, start + gap + later);
+          wait_record(alloc.tag, a);
+          wait_record(rel.tag, r);
+          wait_record(again.tag, x);
+          require(a.gnt.status == ST_GRANTED && int'(a.gnt.port) == port,
+                  $sformatf("allocation in bank %0d got %s, port %0d was predicted", bank, grant_text(a.gnt), port));
+          require(r.gnt.status == ST_RELEASED,
+                  $sformatf("release %0d cycles behind its allocation (lanes %0d,%0d, bank %0d) answered %s", gap,
+                            lane_a, lane_b, bank, status_name(r.gnt.status)));
+          require(x.gnt.status == ST_GRANTED,
+                  $sformatf("repeat %0d cycles behind a release not granted", later));
+          checked++;
+        end
+      end
+      release_pool();
+    end
+    check_counters();
+    $display("release gaps checked %0d", checked);
+  endtask
+
+  // ==========================================================================
   // Run: port ranges
   // ==========================================================================
   task automatic run_port_range();
@@ -2313,6 +2472,7 @@ module pra_top_tb;
       "resets":      run_resets();
       "workload":    run_workload();
       "port_range":  run_port_range();
+      "commit_gaps": run_commit_gaps();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
