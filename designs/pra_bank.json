@@ -52,7 +52,8 @@
       "+test=resets",
       "+test=workload",
       "+test=port_range",
-      "+test=commit_gaps"
+      "+test=commit_gaps",
+      "+test=write_buffer"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1313,8 +1313,8 @@ Testbench runs
 The self-checking top-level testbench ``tb/pra_top_tb.sv`` is written from this
 specification and the interface specification by someone other than the RTL's
 author. Each run keeps a scoreboard of one grant per request tag, in order per
-lane. The ten runs, selected by ``+test=``, are listed in the following
-table, whose last column names rows of the Quzhou-PRA design review. All ten
+lane. The eleven runs, selected by ``+test=``, are listed in the following
+table, whose last column names rows of the Quzhou-PRA design review. All eleven
 pass the sign-off command's bench check, and the workload run also passes on
 the bank's synthesized and routed netlists (bank_signoff_3).
 
@@ -1373,6 +1373,16 @@ the bank's synthesized and routed netlists (bank_signoff_3).
        release on either lane 1 to 12 cycles behind the allocation it frees,
        followed by a repeat of the allocation
      - DR-1, DR-6
+   * - write_buffer
+     - in each bank, releases of one SRAM in every fourth cycle and one slot
+       claimed and freed over and over, beside allocations that probe the
+       bank in every cycle, with no almost-full stop allowed, then the write
+       buffer filled to the almost-full flag from both ends and from the
+       bottom alone while the newest claims are released, released again and
+       allocated again. The enable sequence must find every buffer empty,
+       after which every claim is released and every released port is not
+       found.
+     - DR-2, F3
 
 The figures that the runs print are given in the following table
 (bank_signoff_3).

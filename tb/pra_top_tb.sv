@@ -217,6 +217,8 @@ module pra_top_tb;
   localparam int GEN_WORKLOAD  = 3;
   localparam int GEN_HOT_BANK  = 4;
   localparam int GEN_NARROW    = 5;
+  localparam int GEN_CHURN     = 6;
+  localparam int GEN_HOT_PROBE = 7;
 
   localparam int LINK_READY    = 0;
   localparam int LINK_RANDOM   = 1;
@@ -240,6 +242,8 @@ module pra_top_tb;
   request_record by_tag [int];
   int            workload_release_pct = 12;
   int            hot_bank = 3;
+  bit            hot_high = 1'b1;
+  int            hot_half = -1;
   int            lane_parity [2] = '{-1, -1};
 
   function automatic void send_at(int lane, request_t r, longint not_before);
@@ -322,36 +326,73 @@ module pra_top_tb;
     return fresh_allocate();
   endfunction
 
-  // An allocation whose lowest rank is the hot bank and whose hot bank
-  // candidates sit in SRAMs 2 and 3 for both halves
-  function automatic request_t hot_bank_request();
+  // An allocation whose hot bank candidates sit in SRAMs 2 and 3 for both
+  // halves, or in SRAMs 0 and 1 with hot_high clear. It ranks the hot bank
+  // first, in its own half hot_half unless that is negative, or, as a probe
+  // that commits elsewhere, lower.
+  function automatic request_t hot_bank_request(bit first = 1'b1);
     for (int attempt = 0; attempt < 4096; attempt++) begin
       request_t  r = fresh_allocate();
       bit [63:0] v = pra_hash::tuple_vector(sb.key, r.addr_index, r.dst_addr, r.dst_port);
       bit [79:0] s = {v, r.seed};
       bit [11:0] m;
       place_t    low, high;
-      if (pra_hash::bank_rank(hot_bank, pra_hash::rotation(s)) != 0) continue;
+      if ((pra_hash::bank_rank(hot_bank, pra_hash::rotation(s)) == 0) != first) continue;
+      if (first && hot_half >= 0 && pra_hash::own_half(s) != hot_half[0]) continue;
       m = pra_hash::block_offset(s, hot_bank, sb.blocks);
       low = pra_hash::place_of(v, sb.base, m, 1'b0, hot_bank);
       high = pra_hash::place_of(v, sb.base, m, 1'b1, hot_bank);
-      if (low.bucket[9] && high.bucket[9]) return r;
+      if (low.bucket[9] == hot_high && high.bucket[9] == hot_high) return r;
     end
     fail("no allocation found for the hot bank");
     return fresh_allocate();
   endfunction
 
+  // Claims granted and released while the hot bank churns, newest last
+  bit     churn_on = 1'b0;
+  claim_t churn_claims [$];
+  claim_t churn_released [$];
+  claim_t churn_freed [$];
+
+  // Releases of recent claims, mostly the newest, second releases and
+  // repeats of released tuples, so that probes keep meeting records still
+  // held in the hot bank's write buffer
+  function automatic request_t churn_request();
+    int pick = rng.below(100);
+    if (pick < 30) begin
+      while (churn_claims.size() > 0) begin
+        int     newest = (churn_claims.size() < 6 || pick < 12) ? churn_claims.size() : 6;
+        int     i = churn_claims.size() - 1 - rng.below(newest);
+        claim_t c = churn_claims[i];
+        churn_claims.delete(i);
+        if (!pool_index.exists(claim_key(c))) continue;
+        pool_remove(c);
+        churn_released.push_back(c);
+        if (churn_released.size() > 12) void'(churn_released.pop_front());
+        churn_freed.push_back(c);
+        return release_of(c);
+      end
+    end
+    if (pick < 42 && churn_released.size() > 0)
+      return release_of(churn_released[rng.below(churn_released.size())]);
+    if (pick < 55 && churn_released.size() > 0)
+      return repeat_of(churn_released[rng.below(churn_released.size())]);
+    return hot_bank_request();
+  endfunction
+
   function automatic request_t generate_request(int lane);
     case (gen_kind[lane])
-      GEN_FRESH:    return fresh_allocate();
-      GEN_MIX:      return mix_request(1'b0);
-      GEN_NARROW:   return mix_request(1'b1);
-      GEN_HOT_BANK: return hot_bank_request();
+      GEN_FRESH:     return fresh_allocate();
+      GEN_MIX:       return mix_request(1'b0);
+      GEN_NARROW:    return mix_request(1'b1);
+      GEN_HOT_BANK:  return hot_bank_request();
+      GEN_CHURN:     return churn_request();
+      GEN_HOT_PROBE: return hot_bank_request(1'b0);
       GEN_WORKLOAD: begin
         if (pool.size() > 0 && rng.chance(workload_release_pct)) return release_of(pool_take(1'b1));
         return fresh_allocate();
       end
-      default:      return fresh_allocate();
+      default:       return fresh_allocate();
     endcase
   endfunction
 
@@ -401,6 +442,10 @@ module pra_top_tb;
     c.protocol = r.req.protocol;
     if (r.gnt.status == ST_GRANTED) begin
       pool_add(c);
+      if (churn_on) begin
+        churn_claims.push_back(c);
+        if (churn_claims.size() > 32) void'(churn_claims.pop_front());
+      end
       delivered_granted_alloc++;
       if (count_halves) half_grants[r.gnt.port[2:0]][r.gnt.port[3]]++;
     end else if (r.gnt.status == ST_RELEASED) begin
@@ -2382,6 +2427,213 @@ module pra_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: write buffer
+  // ==========================================================================
+  // An allocation with the given own half whose lowest rank is the bank
+  // (first) or another bank, and whose candidate in the bank for that half
+  // lies in the given SRAM (any SRAM for a negative number)
+  function automatic request_t shaped_allocate(int bank, bit first, bit half, int sram);
+    bit [15:0] mark = tag_next;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      request_t  r;
+      bit [63:0] v;
+      bit [79:0] sv;
+      place_t    p;
+      tag_next = mark;
+      r = fresh_allocate();
+      v = pra_hash::tuple_vector(sb.key, r.addr_index, r.dst_addr, r.dst_port);
+      sv = {v, r.seed};
+      if (pra_hash::own_half(sv) != half) continue;
+      if ((pra_hash::bank_rank(bank, pra_hash::rotation(sv)) == 0) != first) continue;
+      p = pra_hash::place_of(v, sb.base, pra_hash::block_offset(sv, bank, sb.blocks), half, bank);
+      if (sram < 0 || int'(p.bucket[9:8]) == sram) return r;
+    end
+    fail($sformatf("no allocation found for SRAM %0d of bank %0d", sram, bank));
+    return fresh_allocate();
+  endfunction
+
+  // Requests that must be granted within the latency limit, with the lanes
+  // kept ready throughout
+  task automatic expect_no_stop(request_t sent [$], longint stalled_before, string what);
+    require(not_ready_cycles[0] + not_ready_cycles[1] == stalled_before,
+            $sformatf("%s: lanes not ready although no write buffer can fill", what));
+    foreach (sent[i]) begin
+      request_record r = by_tag[int'(sent[i].tag)];
+      if (r.del - r.acc > IDLE_LATENCY_LIMIT)
+        fail($sformatf("%s: tag %04h took %0d cycles although no write buffer can fill", what, sent[i].tag,
+                       r.del - r.acc));
+    end
+  endtask
+
+  // Lane 0 releases claims of one SRAM every fourth cycle while lane 1
+  // allocates in every cycle, probing the bank in the other half only. The
+  // SRAM is free of probes in three cycles of four, so its drain keeps up
+  // and no almost-full stop may occur.
+  task automatic run_drain_between_probes(int bank, int sram);
+    bit            half = sram[0];
+    request_t      claims [$];
+    request_t      sent [$];
+    request_record r;
+    longint        stalled_before;
+    longint        start;
+    int            released = 0;
+
+    for (int i = 0; i < 20; i++) begin
+      request_t a = shaped_allocate(bank, 1'b1, half, sram);
+      claims.push_back(a);
+      send(0, a);
+    end
+    drain();
+
+    stalled_before = not_ready_cycles[0] + not_ready_cycles[1];
+    start = cycle + 4;
+    foreach (claims[i]) begin
+      claim_t c;
+      r = by_tag[int'(claims[i].tag)];
+      if (r.gnt.status != ST_GRANTED || r.gnt.port % NUM_BANKS != bank) continue;
+      c.addr_index = claims[i].addr_index;
+      c.dst_addr = claims[i].dst_addr;
+      c.dst_port = claims[i].dst_port;
+      c.port = r.gnt.port;
+      c.protocol = claims[i].protocol;
+      sent.push_back(release_of(c));
+      send_at(0, sent[sent.size() - 1], start + 4 * released);
+      released++;
+    end
+    require(released >= 16, $sformatf("only %0d claims placed in SRAM %0d of bank %0d", released, sram, bank));
+    for (int i = 0; i < 4 * released; i++) begin
+      sent.push_back(shaped_allocate(bank, 1'b0, !half, -1));
+      send_at(1, sent[sent.size() - 1], start + i);
+    end
+    drain();
+    expect_no_stop(sent, stalled_before, $sformatf("releases in SRAM %0d of bank %0d", sram, bank));
+  endtask
+
+  // Lane 0 claims and frees one slot over and over, each claim five cycles
+  // after the free before it, while lane 1 probes the slot's SRAM in the
+  // cycles between. The slot's record cannot drain and is replaced in
+  // place, so the bank holds one record and no almost-full stop may occur.
+  task automatic run_replace_in_place(int bank);
+    request_t      first = ranked_allocate(bank);
+    bit            half = own_half(first);
+    place_t        place = sb.preview(first).cand[half][bank];
+    request_t      slot_requests [$];
+    request_t      sent [$];
+    longint        stalled_before = not_ready_cycles[0] + not_ready_cycles[1];
+    longint        start = cycle + 4;
+    claim_t        c;
+
+    c.addr_index = first.addr_index;
+    c.dst_addr = first.dst_addr;
+    c.dst_port = first.dst_port;
+    c.port = place.port;
+    c.protocol = first.protocol;
+    c.seed = first.seed;
+    for (int i = 0; i < 16; i++) begin
+      slot_requests.push_back((i == 0) ? first : repeat_of(c));
+      slot_requests.push_back(release_of(c));
+      send_at(0, slot_requests[2 * i], start + 6 * i);
+      send_at(0, slot_requests[2 * i + 1], start + 6 * i + 1);
+    end
+    sent = slot_requests;
+    for (int i = 0; i < 6 * 16; i++) begin
+      sent.push_back(shaped_allocate(bank, 1'b0, half, int'(place.bucket[9:8])));
+      send_at(1, sent[sent.size() - 1], start + i);
+    end
+    drain();
+    expect_no_stop(sent, stalled_before, $sformatf("one slot claimed and freed in bank %0d", bank));
+    foreach (slot_requests[i]) begin
+      request_record r = by_tag[int'(slot_requests[i].tag)];
+      require(r.gnt.status == (i[0] ? ST_RELEASED : ST_GRANTED) && r.gnt.port == place.port,
+              $sformatf("slot claimed and freed in bank %0d answered %s", bank, grant_text(r.gnt)));
+    end
+  endtask
+
+  // After the drain and replacement checks, each bank in turn is the hot
+  // bank, with both of its probed SRAMs taken in every cycle, so that its
+  // write buffer fills to the almost-full flag and drains only while issue
+  // stops. Both lanes churn first, so the buffer fills from both ends. Then
+  // lane 1 only probes and commits elsewhere, and lane 0's records climb
+  // from the bottom over those that the stops leave behind, once with every
+  // allocation in one SRAM and once in the other. Every claim and release
+  // is checked once the buffer has emptied.
+  task automatic run_write_buffer();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      note($sformatf("drains and replacements in bank %0d", bank));
+      run_drain_between_probes(bank, bank % 4);
+      run_replace_in_place(bank);
+      release_pool();
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      longint        stalled_before = not_ready_cycles[0] + not_ready_cycles[1];
+      claim_t        held [$];
+      request_t      sent [$];
+      request_record r;
+
+      note($sformatf("churn in bank %0d, SRAMs %0d and %0d", bank, 2 * bank[0], 2 * bank[0] + 1));
+      hot_bank = bank;
+      hot_high = bank[0];
+      churn_claims.delete();
+      churn_released.delete();
+      churn_freed.delete();
+      churn_on = 1'b1;
+      gen_kind[0] = GEN_CHURN;
+      gen_kind[1] = GEN_CHURN;
+      gen_idle_pct[0] = 0;
+      gen_idle_pct[1] = 0;
+      wait_cycles(150);
+      for (int half = 0; half < 2; half++) begin
+        stop_generators();
+        drain();
+        wait_cycles(40);
+        hot_half = half;
+        gen_kind[0] = GEN_CHURN;
+        gen_kind[1] = GEN_HOT_PROBE;
+        wait_cycles(150);
+      end
+      stop_generators();
+      drain();
+      hot_half = -1;
+      churn_on = 1'b0;
+      require(not_ready_cycles[0] + not_ready_cycles[1] > stalled_before,
+              $sformatf("bank %0d never stopped issue while its write buffer could not drain", bank));
+
+      // The enable sequence waits for every write buffer to empty
+      disable_slice();
+      enable_slice();
+
+      note("release every claim");
+      foreach (pool[i]) held.push_back(pool[i]);
+      foreach (held[i]) begin
+        request_t rel = release_of(held[i]);
+        sent.push_back(rel);
+        send(i % 2, rel);
+      end
+      drain();
+      foreach (sent[i]) begin
+        r = by_tag[int'(sent[i].tag)];
+        require(r.gnt.status == ST_RELEASED,
+                $sformatf("claim of port %0d lost after the churn in bank %0d", sent[i].port, bank));
+      end
+
+      note("release every released tuple again");
+      sent.delete();
+      foreach (churn_freed[i]) begin
+        request_t rel = release_of(churn_freed[i]);
+        sent.push_back(rel);
+        send(i % 2, rel);
+      end
+      drain();
+      foreach (sent[i]) begin
+        r = by_tag[int'(sent[i].tag)];
+        require(r.gnt.status == ST_NOT_FOUND,
+                $sformatf("port %0d found again after its release in bank %0d", sent[i].port, bank));
+      end
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: port ranges
   // ==========================================================================
   task automatic run_port_range();
@@ -2464,16 +2716,17 @@ module pra_top_tb;
     else power_up(0);
 
     case (test_name)
-      "directed":    run_directed();
-      "races":       run_races();
-      "empty_banks": run_empty_banks();
-      "random":      run_random();
-      "ring":        run_ring();
-      "resets":      run_resets();
-      "workload":    run_workload();
-      "port_range":  run_port_range();
-      "commit_gaps": run_commit_gaps();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "directed":     run_directed();
+      "races":        run_races();
+      "empty_banks":  run_empty_banks();
+      "random":       run_random();
+      "ring":         run_ring();
+      "resets":       run_resets();
+      "workload":     run_workload();
+      "port_range":   run_port_range();
+      "commit_gaps":  run_commit_gaps();
+      "write_buffer": run_write_buffer();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     drain();
