@@ -845,7 +845,9 @@ package pra_ref_pkg;
             if (dx == dy && ps == CERT_SURE && y.reject_mode == 0 && y.gnt.status != ST_REJECTED)
               error($sformatf("%s: lane 1 release of port %0d issued beside lane 0 release of port %0d in one SRAM",
                               where(y), y.req.port, x.req.port));
-            if (dx == dy - 1) begin
+            // An almost-full stop after the hold keeps lane 1's release
+            // waiting for more than the one cycle.
+            if (dx < dy) begin
               int ready = present_at(y, dx);
               if (ready != CERT_NO) possible = 1'b1;
               if (ready == CERT_SURE && ps == CERT_SURE && y.reject_mode == 0) certain = 1'b1;
