@@ -1358,8 +1358,8 @@ the bank's synthesized and routed netlists (bank_signoff_3).
      - DR-3, DR-15, DR-16, DR-19, DR-21, DR-22, DR-23, DR-26
    * - resets
      - each reset alone and both, at the minimum lengths, in mid-traffic, in
-       each cycle of a ring crossing, and an access in the first cycle after
-       each reset
+       each cycle of a ring crossing, where a failed access must not return
+       the previous answer, and an access in the first cycle after each reset
      - DR-7, DR-8, DR-20, DR-23
    * - workload
      - preload to 60% occupancy through the lanes, then sustained allocation

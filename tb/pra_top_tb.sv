@@ -2159,11 +2159,15 @@ module pra_top_tb;
     drain();
     check_counters();
 
+    // A failed access must not leave the previous answer in place. The reads
+    // alternate between the two key registers, and a failure is followed by
+    // a read of another register, so that a stale answer cannot pass.
     note("core reset at every core cycle across a ring read");
     foreach (counts[i]) counts[i] = 0;
     for (int offset = -8; offset < 60; offset++) begin
-      realtime target;
-      id = ring_enqueue(slice_id, 1'b0, REG_KEY_HI, 32'd0);
+      realtime   target;
+      bit [31:0] expected = offset[0] ? RESET_KEY[31:0] : RESET_KEY[63:32];
+      id = ring_enqueue(slice_id, 1'b0, offset[0] ? REG_KEY_LO : REG_KEY_HI, 32'd0);
       while (!ring.frames[id].captured[0]) @(posedge clk);
       target = ring.frames[id].capture_time[0] + 5.0 * ring_period + offset * clk_period;
       while ($realtime + clk_period / 2.0 < target) @(posedge clk);
@@ -2172,8 +2176,9 @@ module pra_top_tb;
       status = ring.frames[id].status;
       rdata = ring.frames[id].rdata;
       if (status == RING_DONE) begin
-        if (rdata != 32'h5A17_C3E9)
-          fail($sformatf("read across a core reset (offset %0d) returned %08h with status 01", offset, rdata));
+        if (rdata != expected)
+          fail($sformatf("read across a core reset (offset %0d) returned %08h with status 01, expected %08h", offset,
+                         rdata, expected));
       end else if (status != RING_IN_RESET && status != RING_LATE) begin
         fail($sformatf("read across a core reset (offset %0d) gave status %02h", offset, status));
       end else if (rdata != 32'd0) begin
@@ -2181,6 +2186,10 @@ module pra_top_tb;
                        offset, status, rdata));
       end
       counts[status]++;
+      if (status != RING_DONE) begin
+        wait_ring_cycles(4);
+        expect_read(REG_PORT_BLOCKS, 32'(RESET_PORT_BLOCKS));
+      end
     end
     require(counts[RING_DONE] > 0 && counts[RING_IN_RESET] > 0,
             $sformatf("reset sweep gave %0d done, %0d in reset, %0d late", counts[RING_DONE], counts[RING_IN_RESET],
