@@ -23,3 +23,4 @@ mutants_1,2026-12-23,316d599,pra_bank and pra_top,mutant check,,,,,,,
 scan_flush_top_1,2026-12-23,316d599,pra_top,scan flush (six chains),,,,,,,
 top_signoff_2,2026-12-23,316d599,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
 mutants_2,2026-12-23,c1f95d9,pra_bank and pra_top,mutant check,,,,,,,
+bank_signoff_4,2026-12-23,90b32e0,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
