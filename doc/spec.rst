@@ -1316,7 +1316,7 @@ author. Each run keeps a scoreboard of one grant per request tag, in order per
 lane. The eleven runs, selected by ``+test=``, are listed in the following
 table, whose last column names rows of the Quzhou-PRA design review. All eleven
 pass the sign-off command's bench check, and the workload run also passes on
-the bank's synthesized and routed netlists (bank_signoff_3).
+the bank's synthesized and routed netlists (bank_signoff_4).
 
 .. list-table::
    :header-rows: 1
@@ -1385,7 +1385,7 @@ the bank's synthesized and routed netlists (bank_signoff_3).
      - DR-2, F3
 
 The figures that the runs print are given in the following table
-(bank_signoff_3).
+(bank_signoff_4).
 
 .. list-table::
    :header-rows: 1
@@ -1411,14 +1411,11 @@ The figures that the runs print are given in the following table
 Planted faults
 --------------
 
-The sign-off command's mutant check did not run on either level, because the
-mutated RTL that it writes through its own synthesis does not build in the
-simulator, while the RTL itself builds and passes every run. The check stays
-open for both levels as a fault of the command. Six faults planted in the RTL
-stand in for it. Each is a patch in ``tests/faults/`` that the sign-off
-command's fault check applies to a copy of the RTL, and the named run must
-fail on it. The fault check runs in CI. The faults are listed in the following
-table.
+Six faults are planted in the RTL beside the sign-off command's own mutant
+check, which runs on both levels (mutants_2, bank_signoff_4). Each is a patch
+in ``tests/faults/`` that the sign-off command's fault check applies to a copy
+of the RTL, and the named run must fail on it. The fault check runs in CI. The
+faults are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1447,7 +1444,7 @@ table.
      - ring (DR-15)
 
 Coverage of the RTL passes the sign-off command's coverage check
-(bank_signoff_3).
+(bank_signoff_4).
 
 Protocol models
 ---------------
@@ -1567,8 +1564,8 @@ They are listed in the following table with their results.
 Layout results
 --------------
 
-The bank is routed and has passed its whole sign-off except the mutant check
-(bank_route_1, bank_signoff_3). Its figures are given in the following table.
+The bank is routed and its whole sign-off passes (bank_route_1,
+bank_signoff_4). Its figures are given in the following table.
 Power and drop rest on the SRAM's abstract model at 6 mW per SRAM, so they
 are estimates.
 
@@ -1583,15 +1580,15 @@ are estimates.
    * - Setup slack, func, SS
      - +73.0 ps
      - 0
-     - bank_signoff_3
+     - bank_signoff_4
    * - Hold slack, func, FF
      - +13.6 ps
      - 0
-     - bank_signoff_3
+     - bank_signoff_4
    * - Clock insertion, mean at SS
      - 246 ps
      - about 250 ps (plan)
-     - bank_signoff_3
+     - bank_signoff_4
    * - Clock insertion, late at SS
      - 282.7 ps
      - 295 ps
@@ -1599,23 +1596,23 @@ are estimates.
    * - Clock skew
      - 20.6 ps
      - 40 ps
-     - bank_signoff_3
+     - bank_signoff_4
    * - Utilization
      - 56.2%
      - sized at 54%
-     - bank_signoff_3
+     - bank_signoff_4
    * - Static drop (estimate)
      - 0.21%
      - 1%
-     - bank_signoff_3
+     - bank_signoff_4
    * - Power per bank, workload (estimate)
      - 39.0 mW
      -
-     - bank_signoff_3
+     - bank_signoff_4
    * - Router violations, DRC
      - 0, 0
      - 0
-     - bank_signoff_3
+     - bank_signoff_4
 
 The top is routed with the bank views (top_cts_1, top_route_1). Its figures
 are given in the following table.
@@ -1661,10 +1658,10 @@ are given in the following table.
      - 0
      - top_route_1
 
-The top's whole sign-off passes every check on the layout (top_signoff_2).
+The top's whole sign-off passes (top_signoff_3).
 Its slack, timed by the bank's Liberty views, is +31.2 ps for setup at SS and
 +7.9 ps for hold at FF, with a clock latency of 577.6 ps, a skew of 19.9 ps
-and a static drop of 1.57% (an estimate). The checks that stand open are
+and a static drop of 1.57% (an estimate). What is not run or not judged is
 listed in section 9.8.
 
 Flat timing
@@ -1723,15 +1720,13 @@ sign-off command times them all. The clock table is given in section 4.2.
 Not run
 -------
 
-The following are open:
+The following are not run or not judged:
 
-* the mutant check on both levels, a fault of the sign-off command, for which
-  the planted faults stand in,
-* the top's whole sign-off, which is running (top_signoff_1),
-* the scan flush of the top's chains,
-* the DRC deck on all windows of the bank (it ran on 36 of 154, as the
-  command does for a die of this size),
-* antennas, which the ASAP7 kit does not judge.
+* the DRC deck on all windows of either level (it ran on 36 of the bank's
+  154 windows and on 344 of the top's 1,717, as the command does for dies of
+  these sizes),
+* antennas, which the ASAP7 kit does not judge,
+* capture through the functional logic in the scan flushes, which only shift.
 
 Every figure on a path that touches an SRAM rests on the SRAM's typical-only
 view and is an estimate.

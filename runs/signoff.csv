@@ -17,3 +17,22 @@ pra_bank,setup_slack_ns,0.07296
 pra_bank,synth_cells,13648
 pra_bank,timed_endpoints,8486
 pra_bank,wire_length_um,247013
+pra_top,bench_allocs_per_cycle,1.737
+pra_top,bench_cycles,23399
+pra_top,bench_empty_allocs_per_cycle,2
+pra_top,bench_idle_latency_cycles,8
+pra_top,bench_window_end_ns,23414.2
+pra_top,bench_window_start_ns,21282.2
+pra_top,cell_area_um2,5593.3
+pra_top,core_area_um2,168497
+pra_top,die_area_um2,169768
+pra_top,excepted_endpoints,370
+pra_top,exceptions,16
+pra_top,hold_slack_ns,0.007924
+pra_top,max_delays_ns,16.0667
+pra_top,period_ns,1.06667
+pra_top,power_mw,336.696
+pra_top,setup_slack_ns,0.031218
+pra_top,synth_cells,23876
+pra_top,timed_endpoints,27880
+pra_top,wire_length_um,433732
