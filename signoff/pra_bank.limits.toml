@@ -30,3 +30,9 @@ uncertainty_ns = [0.010, 0.032]
 name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
+
+# outline at RTL freeze: the core that 54% utilization gives after the
+# first synthesis, 103.032 x 137.700 um, with its 1.080 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 14750

@@ -60,3 +60,9 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_allocs_per_cycle"
 min = 1.5
+
+# outline at RTL freeze: the 6:1 strip of eight bank outlines, channels of
+# at most 12 um, the spine and the two corridors
+[[goal]]
+figure = "die_area_um2"
+max = 170000
