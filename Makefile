@@ -13,7 +13,7 @@ export FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
-        cts-bank route-bank gds-bank signoff-bank check-bank check-bank-bad \
+        cts-bank route-bank eco-bank eco-bad gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank \
         scan-flush-bank scan-flush-bad scan-flush-top scan-flush-top-bad FORCE
 .DELETE_ON_ERROR:
@@ -118,9 +118,8 @@ place-bank: $(BANK_BUILD)/reports/5_place.func.rpt
 # ---- clock tree, global and detailed route ---------------------------------------------
 # Each stage is timed at the slow and fast corners; the route stage ends
 # with fill, the saved layout and its extracted parasitics.
-BANK_FINAL   := 8_route
-BANK_CTS_IN  := $(BANK_BUILD)/5_place.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/clock_tree.tcl \
-                flow/lib/checks.tcl $(FLOW_COMMON)
+BANK_FINAL   := 9_eco
+BANK_CTS_IN  := $(BANK_BUILD)/5_place.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/checks.tcl $(FLOW_COMMON)
 BANK_GRT_IN  := $(BANK_BUILD)/6_cts.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/global_route.tcl \
                 flow/lib/checks.tcl $(FLOW_COMMON)
 BANK_ROUTE_IN := $(BANK_BUILD)/7_global_route.odb $(BANK_SDC) $(BANK_SETUP) flow/lib/route.tcl \
@@ -131,7 +130,7 @@ $(BANK_BUILD)/6_cts.stamp: $(BANK_CTS_IN) FORCE
 
 $(BANK_BUILD)/6_cts.odb: $(BANK_BUILD)/6_cts.stamp
 	@echo "clock tree: $(BANK)"
-	@$(call bank_layout,flow/lib/clock_tree.tcl,$(BANK_BUILD)/logs/6_cts.log)
+	@$(call bank_layout,flow/$(BANK)/clock_tree.tcl,$(BANK_BUILD)/logs/6_cts.log)
 	@grep -h 'CTS-0901\|^clock tree:' $(BANK_BUILD)/logs/6_cts.log | sed 's/^/  /'
 	@head -n 3 $(BANK_BUILD)/reports/6_cts.timing.rpt | sed 's/^/  /'
 
@@ -155,6 +154,45 @@ $(BANK_BUILD)/8_route.odb $(BANK_BUILD)/8_route.def $(BANK_BUILD)/8_route.spef &
 
 cts-bank: $(BANK_BUILD)/6_cts.odb
 route-bank: $(BANK_BUILD)/8_route.odb
+
+# ---- ECO on the routed layout ----------------------------------------------------------------
+# Both modes are timed at SS and FF before and after; the stage repairs
+# what is left and applies the change list eco/pra_bank.changes if there
+# is one, or writes the routed layout again unchanged.
+BANK_ECO_IN := $(BANK_BUILD)/8_route.odb $(BANK_BUILD)/8_route.spef $(BANK_SDC) $(BANK_SETUP) \
+               flow/lib/eco.tcl flow/lib/eco_modes.tcl flow/lib/checks.tcl $(FLOW_COMMON) \
+               $(wildcard eco/$(BANK).changes)
+
+# $(call eco_modes,DESIGN,BUILD,STAGE): each mode of one stage into reports/9_eco.modes.rpt
+eco_modes = for mode in func shift; do \
+	    STAGE=$(3) MODE=$$mode $(call layout,$(1),$(2),flow/lib/eco_modes.tcl,$(2)/logs/9_eco.$(3)_$$mode.log) || exit 1; \
+	done
+
+$(BANK_BUILD)/9_eco.stamp: $(BANK_ECO_IN) FORCE
+	$(call stamp,$(BANK_ECO_IN))
+
+$(BANK_BUILD)/9_eco.odb $(BANK_BUILD)/9_eco.def $(BANK_BUILD)/9_eco.spef &: $(BANK_BUILD)/9_eco.stamp
+	@echo "ECO: $(BANK)"
+	@rm -f $(BANK_BUILD)/reports/9_eco.modes.rpt
+	@$(call eco_modes,$(BANK),$(BANK_BUILD),8_route)
+	@$(call bank_layout,flow/$(BANK)/eco.tcl,$(BANK_BUILD)/logs/9_eco.log)
+	@$(call eco_modes,$(BANK),$(BANK_BUILD),9_eco)
+	@grep -h '^eco:' $(BANK_BUILD)/logs/9_eco.log | sed 's/^/  /'
+	@sed 's/^/  /' $(BANK_BUILD)/reports/9_eco.figures.rpt $(BANK_BUILD)/reports/9_eco.modes.rpt
+
+eco-bank: $(BANK_BUILD)/9_eco.odb
+
+# A change list with a line that is no change must stop the stage; it runs
+# on a copy of the routed layout.
+eco-bad: $(BANK_BUILD)/8_route.odb
+	@rm -rf $(BANK_BUILD)/eco_bad && mkdir -p $(BANK_BUILD)/eco_bad/logs
+	@cp $(BANK_BUILD)/8_route.odb $(BANK_BUILD)/8_route.spef $(BANK_BUILD)/eco_bad/
+	@$(call eco_modes,$(BANK),$(BANK_BUILD)/eco_bad,8_route)
+	@if ECO_CHANGES=tests/cases/eco/bad.changes \
+	    $(call layout_status,$(BANK),$(BANK_BUILD)/eco_bad,flow/$(BANK)/eco.tcl,$(BANK_BUILD)/eco_bad/logs/9_eco.log); \
+	then echo "the ECO stage took a bad change list"; exit 1; \
+	else grep -h 'not a change' $(BANK_BUILD)/eco_bad/logs/9_eco.log | head -n 1; \
+	     echo "the ECO stage refused the bad change list, as it must"; fi
 
 # ---- GDS ------------------------------------------------------------------------------------
 # Streamed from the final DEF with the kit's layer map; the SRAMs have no
@@ -345,7 +383,7 @@ scan-flush-bad: $(SCAN_BANK_NETLIST)
 # ---- scan shift through the routed top and its banks ------------------------------------------
 # Chains 0 to 3 run through chain 0 to 3 of every bank copy, so the routed
 # bank's netlist stands in for each copy, with its stitch report.
-SCAN_TOP_STAGE        := 8_route
+SCAN_TOP_STAGE        := $(TOP_FINAL)
 SCAN_TOP_NETLIST      := $(SCAN_BUILD)/$(TOP)/$(SCAN_TOP_STAGE).v
 SCAN_TOP_CHAINS       := $(TOP_BUILD)/logs/4_global_place.log
 SCAN_BANK_FINAL       := $(SCAN_BUILD)/$(BANK)/$(BANK_FINAL).v
@@ -419,10 +457,10 @@ ci:
 # ---- own checks of the routed top --------------------------------------------------------------
 # The SLVT share and the hold-buffer area of the top's own cells, with the
 # bank's abstract for its blocks; each figure is kept in runs/checks.tsv.
-check-top: build/pra_top/8_route.def
-	python3 scripts/check_vt_mix.py --design pra_top --record $(BANK_CHECKS) build/pra_top/8_route.def \
+check-top: build/pra_top/$(TOP_FINAL).def
+	python3 scripts/check_vt_mix.py --design pra_top --record $(BANK_CHECKS) build/pra_top/$(TOP_FINAL).def \
 	    $(BANK_KIT_LEFS) build/pra_bank/views/pra_bank.lef
-	python3 scripts/check_hold_buffers.py --design pra_top --record $(BANK_CHECKS) build/pra_top/8_route.def \
+	python3 scripts/check_hold_buffers.py --design pra_top --record $(BANK_CHECKS) build/pra_top/$(TOP_FINAL).def \
 	    $(BANK_KIT_LEFS) build/pra_bank/views/pra_bank.lef
 
 # ---- whole sign-off, outside CI ---------------------------------------------------------------
@@ -431,16 +469,19 @@ check-top: build/pra_top/8_route.def
 # A failed sign-off run of one level is noted and the rest goes on, so that
 # every figure is made; the target then fails. Each whole run writes its
 # figures to runs/signoff.csv, which later runs are held to.
+# RELEASE=1 holds both runs to the release bars, with the release-only
+# faults planted.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_ARGS   ?=
+SIGNOFF_WHOLE  := --record $(if $(RELEASE),--release)
 
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-bank views-bank
-	$(MAKE) signoff-bank SIGNOFF_ARGS=--record || echo $(BANK) >> $(SIGNOFF_FAILED)
-	$(MAKE) check-floorplan-bank check-bank scan-flush-bank reset-xcheck
+	$(MAKE) signoff-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(BANK) >> $(SIGNOFF_FAILED)
+	$(MAKE) check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck
 	$(MAKE) gds-top
-	$(MAKE) signoff-top SIGNOFF_ARGS=--record || echo $(TOP) >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 

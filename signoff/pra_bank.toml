@@ -8,7 +8,7 @@ design  = "designs/pra_bank.json"
 # The routed and filled bank, and the GDS that the top merges as well.
 [files]
 synth = "build/pra_bank/1_synth.v"
-def   = "build/pra_bank/8_route.def"
+def   = "build/pra_bank/9_eco.def"
 gds   = "build/pra_bank/views/pra_bank.gds"
 
 # ---- modes -----------------------------------------------------------------

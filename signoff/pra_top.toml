@@ -12,7 +12,7 @@ patience = 3
 # The routed and filled top, and its GDS with the banks' own layout.
 [files]
 synth = "build/pra_top/1_synth.v"
-def   = "build/pra_top/8_route.def"
+def   = "build/pra_top/9_eco.def"
 gds   = "build/pra_top/pra_top.gds"
 
 # ---- modes -----------------------------------------------------------------

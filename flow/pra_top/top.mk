@@ -5,7 +5,7 @@
 # content of an input changes, as for the bank.
 
 .PHONY: synth-top floorplan-top place-top groute-top corridors-top corridors-bad early-top clean-top \
-        cts-top route-top gds-top signoff-top flat-timing flat-timing-bad clock-table clock-table-bad
+        cts-top route-top eco-top gds-top signoff-top flat-timing flat-timing-bad clock-table clock-table-bad
 
 TOP          := pra_top
 TOP_BUILD    := build/$(TOP)
@@ -181,19 +181,41 @@ cts-top: $(TOP_BUILD)/6_cts.odb
 route-top: $(TOP_BUILD)/8_route.odb
 
 # ============================================================================
+# ECO on the routed layout
+# ============================================================================
+# As for the bank, with the change list eco/pra_top.changes if there is one.
+TOP_FINAL  := 9_eco
+TOP_ECO_IN := $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_SDC) $(TOP_COMMON) $(TOP_CLOCK) \
+              flow/$(TOP)/eco.tcl flow/lib/eco.tcl flow/lib/eco_modes.tcl $(wildcard eco/$(TOP).changes)
+
+$(TOP_BUILD)/9_eco.stamp: $(TOP_ECO_IN) FORCE
+	$(call stamp,$(TOP_ECO_IN))
+
+$(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.def $(TOP_BUILD)/9_eco.spef &: $(TOP_BUILD)/9_eco.stamp
+	@echo "ECO: $(TOP)"
+	@rm -f $(TOP_BUILD)/reports/9_eco.modes.rpt
+	@$(call eco_modes,$(TOP),$(TOP_BUILD),8_route)
+	@$(call top_layout,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/logs/9_eco.log)
+	@$(call eco_modes,$(TOP),$(TOP_BUILD),9_eco)
+	@grep -h '^eco:' $(TOP_BUILD)/logs/9_eco.log | sed 's/^/  /'
+	@sed 's/^/  /' $(TOP_BUILD)/reports/9_eco.figures.rpt $(TOP_BUILD)/reports/9_eco.modes.rpt
+
+eco-top: $(TOP_BUILD)/9_eco.odb
+
+# ============================================================================
 # GDS and picture
 # ============================================================================
 # The banks are streamed from their own GDS, not drawn from their abstract.
 TOP_GDS    := $(TOP_BUILD)/$(TOP).gds
-TOP_GDS_IN := $(TOP_BUILD)/8_route.def $(BANK_VIEWS)/pra_bank.gds flow/$(TOP)/gds.py flow/lib/kit_files.tcl \
+TOP_GDS_IN := $(TOP_BUILD)/$(TOP_FINAL).def $(BANK_VIEWS)/pra_bank.gds flow/$(TOP)/gds.py flow/lib/kit_files.tcl \
               flow/lib/platform.tcl
 
 $(TOP_BUILD)/gds.stamp: $(TOP_GDS_IN) FORCE
 	$(call stamp,$(TOP_GDS_IN))
 
 $(TOP_GDS): $(TOP_BUILD)/gds.stamp
-	@echo "GDS: $(TOP) from 8_route"
-	@klayout -zz -r flow/$(TOP)/gds.py -rd top=$(TOP) -rd def_file=$(TOP_BUILD)/8_route.def \
+	@echo "GDS: $(TOP) from $(TOP_FINAL)"
+	@klayout -zz -r flow/$(TOP)/gds.py -rd top=$(TOP) -rd def_file=$(TOP_BUILD)/$(TOP_FINAL).def \
 	    -rd lyt="$$(tclsh flow/lib/kit_files.tcl lyt)" \
 	    -rd lefs="$$(tclsh flow/lib/kit_files.tcl lefs) $(BANK_LEF)" \
 	    -rd cells="$$(tclsh flow/lib/kit_files.tcl cell_gds)" -rd blocks=$(BANK_VIEWS)/pra_bank.gds \
@@ -201,7 +223,7 @@ $(TOP_GDS): $(TOP_BUILD)/gds.stamp
 	    > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 	@mv $(@:.gds=.new.gds) $@
 	@grep '^gds:' $(TOP_BUILD)/logs/gds.log | sed 's/^/  /'
-	@BUILD=$(TOP_BUILD) STAGE=8_route QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(TOP)/picture.tcl \
+	@BUILD=$(TOP_BUILD) STAGE=$(TOP_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/$(TOP)/picture.tcl \
 	    > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 	@echo "  picture: $(TOP_BUILD)/final.png"
 
@@ -210,9 +232,10 @@ gds-top: $(TOP_GDS)
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# One whole run at a time on the machine; it takes half an hour or more.
-signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/8_route.def $(TOP_GDS)
-	signoff run signoff/$(TOP).toml -j 6 $(SIGNOFF_ARGS)
+# One whole run at a time on the machine; it takes over an hour, most of
+# it the sampled DRC windows and the mutants.
+signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/$(TOP_FINAL).def $(TOP_GDS)
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Flat timing across both levels and the clock table

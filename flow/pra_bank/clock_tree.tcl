@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_tree.tcl  Clock tree, SRAM clock pins and repair
+# clock_tree.tcl  pra_bank clock tree, SRAM clock pins and repair
 # ----------------------------------------------------------------------------
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
