@@ -426,33 +426,32 @@ scan-flush-top-bad: $(SCAN_TOP_NETLIST) $(SCAN_BANK_FINAL)
 # ============================================================================
 # The bank flow through placement, which stops on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an open supply;
-# the floorplan check and its planted faults; then the placed netlist
-# against the RTL, then the early sign-off.
+# then, side by side, the floorplan check and its planted faults, the
+# placed netlist against the RTL, and the early sign-off.
 ci-flow:
 	$(MAKE) place-bank
-	$(MAKE) check-floorplan-bank
-	$(MAKE) check-floorplan-bad
-	$(MAKE) equivalence-bank
-	$(MAKE) early-bank
+	$(MAKE) -j4 -O check-floorplan-bank check-floorplan-bad equivalence-bank early-bank
 
 # ---- the test command of the README ---------------------------------------------------------
 # Sign-off's function checks on both levels (the bank is tested where it
 # stands, by the top's testbench), the top's planted faults, the bank flow
-# with its checks, and the early sign-off of the top on its netlist. The
-# three parts before the early run are independent and run side by side.
+# with its checks, and the early sign-off of the top on its netlist, all
+# four side by side. The function runs take six jobs each, which with the
+# flow's eight threads in its first minutes fills a machine of 16 cores.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_JOBS   ?= 6
 
 ci-bank-function:
-	signoff run signoff/pra_bank.toml -j 4 --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
+	signoff run signoff/pra_bank.toml -j $(SIGNOFF_CI_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
 
 ci-top-function:
-	signoff run signoff/pra_top.toml -j 4 --only $(SIGNOFF_CI_CHECKS),faults --out build/signoff/ci_top
+	signoff run signoff/pra_top.toml -j $(SIGNOFF_CI_JOBS) --only $(SIGNOFF_CI_CHECKS),faults --out build/signoff/ci_top
 
-ci-parts: ci-bank-function ci-top-function ci-flow
+ci-parts: ci-bank-function ci-top-function ci-flow early-top
 
 ci:
-	$(MAKE) -j3 -O ci-parts
-	$(MAKE) early-top
+	@start=$$(date +%s); $(MAKE) -j4 -O ci-parts; status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s on $$(nproc) cores, exit $$status"; exit $$status
 
 # ---- own checks of the routed top --------------------------------------------------------------
 # The SLVT share and the hold-buffer area of the top's own cells, with the
