@@ -27,3 +27,4 @@ bank_signoff_4,2026-12-23,90b32e0,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0
 top_signoff_3,2026-12-23,360b2e8,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
 make_signoff_1,2026-12-23,360b2e8,pra_bank and pra_top,make signoff (all levels),31.2,0.0,7.9,0,0,,
 flat_timing_2,2026-12-23,360b2e8,pra_top,flat timing (both levels),41.1,0.0,11.7,,,,
+eco_trial_1,2026-12-23,bbddca5,pra_bank,ECO stage trial lists,55.3,0.0,14.6,,0,,

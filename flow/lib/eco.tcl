@@ -143,6 +143,10 @@ proc eco_round {changes repair} {
     global_route -start_incremental
 
     set nets [eco_apply_changes $changes]
+    if {!$repair && [llength $changes]} {
+        set repair [eco_violated [eco_figures]]
+        puts "eco: after the listed changes, repair [expr {$repair ? "needed" : "not needed"}]"
+    }
     if {$repair} {
         repair_design
         repair_timing -setup -setup_margin 0
