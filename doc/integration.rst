@@ -1,0 +1,1069 @@
+==============================
+Quzhou-PRA integration notes
+==============================
+
+.. sectnum::
+   :suffix: .
+
+Slice
+=====
+
+Quzhou-PRA is the port-reuse allocator slice of a carrier-grade NAT chip,
+built in ASAP7 for a core clock of 937.5 MHz. The chip carries sixteen
+slices on one register ring. Each slice takes allocate and release requests
+from the flow classifier on two 128-bit lanes and returns one 64-bit grant
+per request to the session table engine. The slice is delivered as the
+hardened top ``pra_top``, a strip with a central spine and eight copies of
+the hardened partition ``pra_bank``, each of which holds four
+``fakeram_256x128`` SRAMs. Formats and behaviour at the ports are given in
+the Quzhou-PRA interface specification, and the design behind them in the
+Quzhou-PRA specification.
+
+Both levels are signed off (bank_signoff_4, top_signoff_3), and both were
+timed as one design with extracted parasitics (flat_timing_2). Every figure
+that rests on the SRAM's abstract model is marked as an estimate.
+
+.. image:: pra_top_layout.png
+   :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
+
+The picture shows the routed top without its supply straps, as written by
+``flow/pra_top/picture.tcl``.
+
+Outline
+-------
+
+The outline of both levels is given in the following table. The origin is
+the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Item
+     - Value
+     - Run
+   * - ``pra_top`` die
+     - 1,009.260 x 168.210 um (6.00:1), 169,767.6 um2
+     - top_signoff_3
+   * - ``pra_top`` core
+     - 1,008.180 x 167.130 um, 0.540 um inside the die
+     - top_signoff_3
+   * - ``pra_bank`` outline
+     - 105.192 x 140.000 um, 14,726.9 um2
+     - bank_signoff_4
+   * - ``pra_bank`` core
+     - 103.032 x 137.700 um
+     - bank_signoff_4
+   * - Bank row
+     - y = 14.064 to 154.064 um
+     - top_signoff_3
+   * - Corridors
+     - 14.064 um south, 14.146 um north of the bank row
+     - top_signoff_3
+   * - Spine
+     - x = 453.768 to 555.504 um (101.736 um)
+     - top_signoff_3
+   * - Channels between banks
+     - 9.960 to 10.008 um
+     - top_signoff_3
+   * - Placed cells
+     - 39,115 in the spine and 17,277 in each bank, 177,331 in all
+     - top_signoff_3, bank_signoff_4
+   * - Routing layers
+     - ``pra_top`` M1 to M7 for signals, M8 and M9 for power. ``pra_bank``
+       M1 to M6.
+     - ``signoff/*.limits.toml``
+
+Bank placement
+--------------
+
+The banks stand in the columns given in the following table, as placed in
+the signed-off layout (top_signoff_3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Column
+     - x from (um)
+     - x to (um)
+     - Orientation
+   * - ``bank[0].u_bank``
+     - 3.024
+     - 108.216
+     - R0
+   * - ``bank[1].u_bank``
+     - 118.224
+     - 223.416
+     - R0
+   * - ``bank[2].u_bank``
+     - 233.424
+     - 338.616
+     - R0
+   * - ``bank[3].u_bank``
+     - 348.576
+     - 453.768
+     - R0
+   * - Spine
+     - 453.768
+     - 555.504
+     -
+   * - ``bank[7].u_bank``
+     - 555.504
+     - 660.696
+     - MY
+   * - ``bank[6].u_bank``
+     - 670.704
+     - 775.896
+     - MY
+   * - ``bank[5].u_bank``
+     - 785.904
+     - 891.096
+     - MY
+   * - ``bank[4].u_bank``
+     - 901.104
+     - 1,006.296
+     - MY
+
+Banks 0 to 3 stand west of the spine from the west end inwards, and banks 4
+to 7 east of it from the east end inwards, mirrored about the vertical
+axis. Scan chains 0 to 3 therefore cross the strip only once, and lane 0 is
+the outer probe lane of every bank. The channels and the end margins hold
+only repeaters, clock buffers and hold buffers.
+
+Pins and port budgets
+=====================
+
+Pin sides
+---------
+
+The top's pins are grouped by interface on the north, south and west
+edges, as the following table gives. The east edge carries no pin.
+Positions are pin centres in the signed-off layout (top_signoff_3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 8 46
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``rst_n``, ``clk``, ``scan_clk``
+     - north
+     - M5
+     - x = 504.108, 504.636 and 505.116 um
+   * - ``req0_*`` (130 pins)
+     - north
+     - M5
+     - x = 478.764 to 503.532 um
+   * - ``req1_*`` (130 pins)
+     - north
+     - M5
+     - x = 505.740 to 530.508 um
+   * - ``gnt0_*`` (66 pins)
+     - south
+     - M5
+     - x = 478.812 to 503.436 um
+   * - ``gnt1_*`` (66 pins)
+     - south
+     - M5
+     - x = 505.836 to 530.460 um
+   * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``,
+       ``slice_id`` (24 pins)
+     - west
+     - M4
+     - y = 1.260 to 12.732 um, facing the south corridor
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (14 pins)
+     - west
+     - M4
+     - y = 155.628 to 166.764 um, facing the north corridor
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - 20 straps of each net over the full height, ``VDD`` at
+       x = 26 + 50i um and ``VSS`` at x = 32 + 50i um (i = 0 to 19)
+
+The request and grant pins lie over the spine, within 26 um of the clock
+pin, so that their wires stay out of the corridors. The chip should bring
+the request links to the middle of the north edge and the grant links to
+the middle of the south edge.
+
+Port table
+----------
+
+The ports are listed in the following table with their clock, mode and
+budget. A budget is the external delay, maximum and minimum, counted from
+the mean clock arrival at the slice's port registers (section 3.2). The
+budgets are those of the constraints (``constraints/pra_top_func.sdc`` and
+``constraints/pra_top_shift.sdc``) and of the sign-off configuration
+(``signoff/pra_top.toml`` and its limits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 8 14 8 32
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Mode
+     - Budget, max / min
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - clock
+     - func
+     - period 1,066.67 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - both
+     - bounded at one period of its clock into the synchronizer, no hold
+   * - ``scan_clk``
+     - in
+     - 1
+     - north
+     - clock
+     - shift
+     - period 10,000 ps
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - 1
+     - north
+     - ``clk``
+     - func
+     - 480 / 0 ps
+   * - ``req0_data``, ``req1_data``
+     - in
+     - 128
+     - north
+     - ``clk``
+     - func
+     - 480 / 0 ps
+   * - ``req0_ready``, ``req1_ready``
+     - out
+     - 1
+     - north
+     - ``clk``
+     - func
+     - 480 / 0 ps
+   * - ``gnt0_valid``, ``gnt1_valid``
+     - out
+     - 1
+     - south
+     - ``clk``
+     - func
+     - 430 / 0 ps
+   * - ``gnt0_data``, ``gnt1_data``
+     - out
+     - 64
+     - south
+     - ``clk``
+     - func
+     - 430 / 0 ps
+   * - ``gnt0_ready``, ``gnt1_ready``
+     - in
+     - 1
+     - south
+     - ``clk``
+     - func
+     - 430 / 0 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - clock
+     - func
+     - period 5,000 ps
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - both
+     - bounded at one period of its clock into the synchronizer, no hold
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - west
+     - ``ring_clk``
+     - func
+     - 2,500 / 0 ps
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - west
+     - ``ring_clk``
+     - func
+     - 2,500 / 0 ps
+   * - ``slice_id``
+     - in
+     - 4
+     - west
+     - static
+     - both
+     - bounded at one period of ``ring_clk`` (func) or ``scan_clk``
+       (shift), no hold
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - static
+     - both
+     - none, held at 0 in func and at 1 in shift
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - func
+     - 0 / 0 ps in func, held at 1 in shift
+   * - ``scan_in[4:0]``
+     - in
+     - 5
+     - west
+     - ``clk``, ``scan_clk``
+     - both
+     - 480 / 0 ps in func, 4,000 / 0 ps in shift
+   * - ``scan_in[5]``
+     - in
+     - 1
+     - west
+     - ``ring_clk``, ``scan_clk``
+     - both
+     - 2,500 / 0 ps in func, 4,000 / 0 ps in shift
+   * - ``scan_out[4:0]``
+     - out
+     - 5
+     - west
+     - ``clk``, ``scan_clk``
+     - both
+     - 200 / 0 ps in func, 4,000 / 0 ps in shift
+   * - ``scan_out[5]``
+     - out
+     - 1
+     - west
+     - ``ring_clk``, ``scan_clk``
+     - both
+     - 2,500 / 0 ps in func, 4,000 / 0 ps in shift
+
+In shift mode every register runs on ``scan_clk``, so the request, grant
+and ring ports are timed against it as well, with 4,000 / 0 ps. Every input
+is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded
+with 4 fF, in both modes.
+
+Each ready line takes the budget of the link whose data it answers, the
+request link's 480 ps for ``req*_ready`` and the grant link's 430 ps for
+``gnt*_ready``. ``gnt*_ready`` is not registered. It reaches the load enable
+of the grant output registers through one gate, so the engine's ready must
+meet its budget at every edge. The bounds on the two resets are given in
+section 4.1, counted from the pin to the first synchronizer stage without
+clock latency. The scan outputs carry nothing in func mode, so their 200 ps
+there only keeps the paths timed. The zero delay on ``scan_en`` in func mode
+lets the layout time its buffer tree against a whole core period.
+
+Margins at the ports
+--------------------
+
+The measured margins at the top's ports are given in the following table,
+with setup at SS and hold at FF in func mode. Flat timing links both levels'
+netlists and parasitics, with the bank's once for each of the eight copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 22 26
+
+   * - Ports
+     - Setup, SS
+     - Hold, FF
+     - Run
+   * - ``req*`` inputs to registers
+     - +41.1 ps
+     - +17.7 ps
+     - flat_timing_2
+   * - Registers to ``gnt*`` outputs
+     - +219.1 ps
+     - +46.6 ps
+     - flat_timing_2
+   * - ``req*_ready`` outputs
+     - +227.8 ps
+     - not reported by port
+     - top_signoff_3
+   * - ``ring_out_*`` outputs
+     - +1,688.7 ps
+     - not reported by port
+     - flat_timing_2
+
+The request setup figure is the worst path of the slice. It runs from
+``req1_valid`` through its port buffer and the adder of the intake's free
+count into the lane's ready register. The other ports have no figure of
+their own in the records. Each meets its budget, because the top's
+sign-off has no failing path in either mode (top_signoff_3).
+
+Clocks
+======
+
+Clock ports
+-----------
+
+The clocks are listed in the following table. The SDC clock names equal
+their port names, and every clock takes an uncertainty of 32 ps for setup
+and 10 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 10 46
+
+   * - Clock
+     - Frequency
+     - Period
+     - Mode
+     - Reaches
+   * - ``clk``
+     - 937.5 MHz
+     - 1,066.67 ps
+     - func
+     - spine, all banks, all SRAMs
+   * - ``ring_clk``
+     - 200 MHz
+     - 5,000 ps
+     - func
+     - ring domain, 112 flops
+   * - ``scan_clk``
+     - 100 MHz
+     - 10,000 ps
+     - shift
+     - every flop and SRAM, through the clock muxes
+
+The three clocks are asynchronous to each other. ``clk`` and ``ring_clk``
+meet only in the ring crossing, whose paths are bounded by one period of
+the destination clock without clock latency and have no hold check. A clock
+mux at the root of the core tree and one at the root of the ring tree
+select ``scan_clk`` while ``test_mode`` is high. Setup is signed off at SS
+(0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+
+Insertion and tree balance
+--------------------------
+
+The chip's clock tree sees the slice as one sink on each clock pin. The
+insertion from each pin to the slice's flops and SRAM clock pins is given
+in the following table, as the earliest early arrival at FF and the latest
+late arrival at SS, for balancing the slice against the chip's other sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 22 22 18
+
+   * - Clock
+     - Sinks
+     - Early, FF
+     - Late, SS
+     - Run
+   * - ``clk``, spine
+     - 6,466
+     - 269.8 ps
+     - 574.7 ps
+     - flat_timing_2
+   * - ``clk``, bank copies
+     - 8 x 1,813
+     - 262.4 ps (``bank[7]``)
+     - 568.1 ps (``bank[3]``)
+     - flat_timing_2
+   * - ``clk``, whole slice
+     - 20,970
+     - 262.4 ps
+     - 574.7 ps
+     - flat_timing_2
+   * - ``scan_clk``, shift
+     - 8 x 485 and 4,563 timed
+     - 277.0 ps (``bank[7]``)
+     - 586.7 ps (spine)
+     - flat_timing_2
+   * - ``ring_clk``
+     - 112
+     - 344.7 to 346.2 ps, midway
+     - 560.3 to 562.8 ps, midway
+     - top_route_1
+
+The insertion of ``clk`` is held under 595 ps from the pin to every sink,
+and is 574.7 ps late at SS. Its skew across the hierarchy is 42.1 ps at SS
+and 36.8 ps at FF against 100 ps (flat_timing_2). In shift mode flat timing
+passes no clock edge through a clock gate whose test enable is held high,
+so only the sinks listed for ``scan_clk`` are timed there. The sign-off
+times them all. No early or late arrival is recorded for ``ring_clk``, so
+its figures are the arrivals midway between early and late from the routed
+top's clock report.
+
+The port budgets of section 2.2 count from the mean clock arrival at the
+slice's port registers. The sign-off measures it at 518.6 ps at SS and
+298.8 ps at FF for ``clk``, at 577.6 ps and 356.7 ps for ``ring_clk``, and
+at 534.9 ps and 307.8 ps for ``scan_clk`` in shift mode (top_signoff_3).
+The chip's registers at the far end of each link must be timed against
+these arrivals. The ``clk`` port registers lie within 12.0 ps of the mean,
+against a limit of 30 ps (top_signoff_3).
+
+Clock table by instance
+-----------------------
+
+Insertion, skew and hold slack of each bank copy and of the spine are given
+in the per-instance clock table of the Quzhou-PRA specification, section
+Clock tree, together with the slack at each copy's boundary. That table is
+kept there and is not repeated here.
+
+Resets
+======
+
+Lengths and timing
+------------------
+
+Each clock domain has its own reset, given in the following table. Both
+resets are active low and asserted asynchronously at the pin. Each passes
+through two flops on its domain clock and is then used as a synchronous
+reset, because the ASAP7 scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 44
+
+   * - Reset
+     - Domain
+     - Minimum pulse
+     - Bound at the pin
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles (34.1 ns)
+     - 1,066.67 ps in func and 10,000 ps in shift, no hold
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 8 ``ring_clk`` cycles (40 ns)
+     - 5,000 ps in func and 10,000 ps in shift, no hold
+
+A pin pulse of ``n`` cycles holds the internal reset for at least ``n - 1``
+cycles, and the clock of the domain must run while its reset is held. The
+banks enter and leave reset two core cycles after the spine. The resets may
+be asserted alone or together, in any order. The minimum lengths are
+derived in the Quzhou-PRA specification, section Resets. A core reset must
+last until the ring side has seen the core in reset and its lowered request
+has reached the core, which takes at most 26.4 ns.
+
+Each reset alone
+----------------
+
+What each reset alone does at the ports is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Until the synchronized reset is asserted, two or three core edges
+       after the pin falls, the lanes and links still transfer, and
+       requests taken then are dropped without a grant. From then on
+       ``req*_ready`` and ``gnt*_valid`` are low, every request in flight is
+       dropped without a grant, the configuration takes its reset values
+       with ``ENABLE`` = 1 and ``RESET_SEEN`` = 1, and every counter is 0.
+       After the reset each bank clears its SRAMs, and ``req*_ready`` stays
+       low and ``CTRL`` reads 0x7 until all banks have finished, 256 cycles
+       and a few. A pending ring access ends with status 0x04 or with its
+       normal answer, and the ring keeps forwarding frames.
+   * - ``ring_rst_n``
+     - While the synchronized ring reset is active the slice drives idle
+       symbols and cuts any frame passing through. A core access that has
+       already been made stays made, and its answer is lost. After the
+       reset the slice parses nothing until it has sampled an idle symbol at
+       its input, so the rest of a cut frame is dropped whole. The
+       configuration, the claims and the lanes are not affected.
+
+A core reset erases every claim, and the slice comes up enabled with the
+reset key and port range (ports 1,024 to 65,535). The session table engine
+must therefore treat every grant received before a core reset as void, and
+the ring master must watch ``RESET_SEEN`` and write the configuration
+again.
+
+Register ring
+=============
+
+Chaining and slice address
+--------------------------
+
+The sixteen slices of the chip form one register ring. ``ring_out_data``
+and ``ring_out_frame`` of each slice drive ``ring_in_data`` and
+``ring_in_frame`` of the next, and the ring master closes the loop.
+``ring_clk`` and ``ring_rst_n`` reach every slice. A slice answers only the
+frames whose header carries its own address, which it takes from its
+``slice_id`` strap, so the sixteen straps must be tied to the distinct
+values 0 to 15. The strap is bounded only by one ring period from the pin
+and has no hold check, so it must not change while the slice runs.
+
+The ring budgets are 2,500 / 0 ps at the inputs and at the outputs, and
+together they split one ring period between two neighbouring slices. The
+wire between the slices and the skew of ``ring_clk`` between them are paid
+from the margin, which is +1,688.7 ps at SS on the outputs
+(flat_timing_2).
+
+Frame timing
+------------
+
+The ring carries one 9-bit symbol per ``ring_clk`` cycle, and a frame is 19
+symbols with the frame bit set. The timing of a frame is given in the
+following table, at 200 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Item
+     - Ring cycles
+     - Time
+   * - Symbol
+     - 1
+     - 5 ns
+   * - Frame
+     - 19
+     - 95 ns
+   * - Gap between frames
+     - at least 1 idle symbol
+     - at least 5 ns
+   * - Delay through one slice, ``ring_in_*`` to ``ring_out_*``
+     - 2
+     - 10 ns
+   * - Delay through sixteen slices
+     - 32
+     - 160 ns
+   * - Answer window in the addressed slice, symbol 5 to symbol 14
+     - 9
+     - 45 ns
+   * - Core access in the addressed slice, from symbol 5
+     - about 5
+     - about 25 ns
+
+The addressed slice writes its status into symbol 14 and the read data into
+symbols 15 to 18 as they pass. It refuses an access with status 0x05 when
+the previous acknowledge is still high at symbol 5, and with 0x04 when it
+sees the core in reset. A frame that returns short has an unknown outcome.
+The symbols, statuses and registers are given in the Quzhou-PRA interface
+specification, section Register ring.
+
+Power
+=====
+
+Straps
+------
+
+The top's grid is given in the following table, from
+``flow/pra_top/pdn.tcl``. The straps of each layer run in pairs of
+``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 58
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - every row
+     - rails of the spine and corridor rows
+   * - M5
+     - 0.120 um
+     - 4.320 um
+     - straps of the spine and corridors
+   * - M6
+     - 0.288 um
+     - 8.640 um
+     - straps of the spine and corridors
+   * - M7
+     - 0.544 um
+     - 5.400 um
+     - straps across the whole strip, dropped onto the banks' M6 supply
+       pins
+   * - M8
+     - 1.600 um
+     - 10.000 um
+     - east and west, tying the M9 columns together
+   * - M9
+     - 1.600 um
+     - 50.000 um
+     - north and south, one pair on each bump column, ``VDD`` centred
+       3 um west of the column and ``VSS`` 3 um east of it. These are the
+       top's supply pins.
+
+Bumps
+-----
+
+The drop figures assume the bump pattern of the sign-off configuration
+(``power.sources`` in ``signoff/pra_top.toml``). Bumps lie on a 50 um grid,
+at x = 29 + 50i um (i = 0 to 19) and y = 34 + 50j um (j = 0 to 2). A bump
+carries ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd, which
+gives 30 bumps of each net. Each bump feeds its own net's M9 strap of its
+column, and its 16 um pad is taken as nine feed points 2 um apart along
+that strap, 270 points for each net. A bump map that differs from this
+pattern needs a new drop analysis.
+
+Drop and power
+--------------
+
+The static drop and the power are given in the following table. Drops are
+in percent of the 0.70 V typical supply, with ideal supplies at the feed
+points. Power is that of the workload run at TT. All these figures rest on
+the SRAM's abstract model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 14 22
+
+   * - Figure (estimate)
+     - Value
+     - Limit
+     - Run
+   * - Drop at the top, ``VDD``
+     - 1.57 % (11 mV) at ``bank[4]``
+     - 2 %
+     - top_signoff_3
+   * - Drop at the top, ``VSS``
+     - 1.57 % (11 mV) at ``bank[0]``
+     - 2 %
+     - top_signoff_3
+   * - Drop in a bank, ``VDD``
+     - 0.19 % (1.3 mV) at SRAM 2
+     - 1 %
+     - bank_signoff_4
+   * - Drop in a bank, ``VSS``
+     - 0.21 % (1.46 mV)
+     - 1 %
+     - bank_signoff_4
+   * - Power of a bank
+     - 39.0 mW, 35.1 mW of it in the four SRAMs
+     -
+     - bank_signoff_4
+   * - Power of the slice
+     - 336.7 mW, 312.2 mW of it in the eight banks
+     -
+     - top_signoff_3
+
+The drops of the two levels add, to at most 1.78 % against 3 % per rail.
+A bank is analysed fed at its M6 supply pins and the top at its bumps, with
+each bank drawing the power of its own run. The SRAMs count 6 mW each by
+the specification's limits, and the abstract's typical Liberty view adds
+11.1 mW for the four of a bank. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+Bank partition
+==============
+
+.. image:: pra_bank_layout.png
+   :alt: Routed pra_bank, 105.2 x 140 um, four SRAMs standing upright as two mirrored pairs
+
+Abstract
+--------
+
+The partition is delivered as an abstract, Liberty views at SS, TT and FF,
+and a GDS, all written from the routed bank. The abstract is a block of
+105.192 x 140.000 um with obstructions on M1 to M6. Its supply pins are 32
+``VDD`` and 32 ``VSS`` straps on M6, 0.288 um wide, across the whole width
+at a pitch of 4.32 um, which the top's M7 straps take by vias. The signal
+pins are placed as in the following table, in the bank's own frame
+(bank_signoff_4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``clk``
+     - north
+     - M5
+     - x = 52.620 um
+   * - ``rst``, ``clear_start``
+     - north
+     - M5
+     - x = 58.668 and 53.676 um
+   * - ``probe_*_0`` (29 pins)
+     - north
+     - M5
+     - x = 41.484 to 44.172 um
+   * - ``probe_*_1`` (29 pins)
+     - north
+     - M5
+     - x = 76.716 to 79.404 um
+   * - ``commit_*_0``, ``result_*_0`` (17 pins)
+     - south
+     - M5
+     - x = 42.636 to 44.172 um
+   * - ``commit_*_1``, ``result_*_1`` (17 pins)
+     - south
+     - M5
+     - x = 73.452 to 74.988 um
+   * - ``almost_full``, ``idle``, ``clear_busy``
+     - south
+     - M5
+     - x = 46.284 to 51.852 um
+   * - ``scan_in[3:0]``, ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - y = 117.084 to 118.044 um
+   * - ``scan_out[3:0]``
+     - east
+     - M4
+     - y = 117.084 to 117.660 um, level with ``scan_in``
+
+In the mirrored copies (banks 4 to 7) east and west are exchanged and the
+x positions mirrored. The top drives both probe tag pins of a bank from one
+net and both commit tag pins from another. The bank's clock tree adds 246 ps
+on average at SS and at most 282.7 ps late, with a skew of 20.6 ps
+(bank_signoff_4, bank_route_1). The port registers lie within 10.3 ps of
+the mean arrival (bank_signoff_4).
+
+Port budgets
+------------
+
+One set of budgets holds in every placement of the bank and in both modes,
+because each input is registered next to its pin, each output leaves a
+register next to its pin, and the spine drives and captures the bank buses
+from and into registers with a whole cycle for the wire. The budgets are
+given in the following table, counted from the mean arrival of the core
+clock at the bank's registers (``constraints/pra_bank_ports.sdc``,
+``signoff/pra_bank.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Ports
+     - Max
+     - Min
+     - Reason
+   * - Inputs
+     - 600 ps
+     - 40 ps
+     - The top has 600 ps for its launch and the corridor wire. The 40 ps
+       minimum is the earliest change that the top's launching register and
+       at least one corridor repeater give.
+   * - Outputs
+     - 600 ps
+     - 0 ps
+     - The bank has the rest of the cycle for its output register, and the
+       top 600 ps for the wire to its capturing register.
+
+Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded
+with 4 fF. The Liberty views are written from constraints without a driving
+cell, because a driver on the clock pin would be counted into every arc. In
+shift mode the bank's ``clk`` pin carries ``scan_clk`` at 10,000 ps with
+the same budgets.
+
+Margins by port group
+---------------------
+
+The margins measured at the bank's port groups are given in the following
+table. The bank's own sign-off times one copy against the budgets above,
+the top's sign-off times the bank pins through the bank's Liberty views, and
+flat timing times all eight copies with both levels' parasitics. A record
+gives only the worst path of each check, so a group has a figure of its own
+only where that path falls in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 25 23 23
+
+   * - Group
+     - Pins
+     - One copy against the budgets (bank_signoff_4)
+     - Top, Liberty views (top_signoff_3)
+     - Eight copies, flat (flat_timing_2)
+   * - Probes, ``rst``, ``clear_start`` (north inputs)
+     - 60
+     - hold +15.1 ps at SS (``probe_bucket_0[9]``)
+     - not recorded
+     - not recorded
+   * - Commits (south inputs)
+     - 16
+     - not recorded
+     - not recorded
+     - not recorded
+   * - Results and flags (south outputs)
+     - 21
+     - setup +103.7 ps at SS (``clear_busy``), hold +109.9 ps at SS
+       (``result_free_slot_0[1]``)
+     - not recorded
+     - not recorded
+   * - Scan inputs (west)
+     - 6
+     - not recorded
+     - hold +7.9 ps at FF in shift (``scan_in[0]`` of ``bank[0]``)
+     - hold +11.7 ps at FF (``scan_in[2]`` of ``bank[0]``)
+   * - Scan outputs (east)
+     - 4
+     - hold +44.8 ps at FF (``scan_out[1]``)
+     - not recorded
+     - not recorded
+
+Every group meets timing in every copy. In flat timing no bank endpoint has
+less than +73.0 ps of setup at SS, no endpoint of the slice less than
++41.1 ps, and none less than +11.7 ps of hold at FF (flat_timing_2). The
+worst margin of each group over the eight copies will be recorded with the
+boundary slack of each copy in the per-instance clock table (Quzhou-PRA
+specification, section Clock tree), from the flat timing run that adds it.
+Paths through the SRAMs rest on their typical-only view and are estimates.
+
+Scan and test
+=============
+
+Chains
+------
+
+Every flop is on one of six chains, all of which start and end at the west
+pins. The chains are listed in the following table (scan_flush_top_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 44 12 12
+
+   * - Chain
+     - Ports
+     - Contents
+     - Flops
+     - Clock in func
+   * - 0 to 2
+     - ``scan_in[k]``, ``scan_out[k]``
+     - chain k of bank 0, then of bank 1, and so on to bank 7
+     - 3,624 each
+     - ``clk``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - chain 3 of bank 0 to bank 7
+     - 3,600
+     - ``clk``
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - spine flops of the core domain
+     - 6,466
+     - ``clk``
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - flops of the ring domain
+     - 112
+     - ``ring_clk``
+
+The chains hold 21,050 flops in all. A bank's four chains hold 453, 453,
+453 and 450 flops (bank_place_1). At 100 MHz the longest chain, chain 4,
+takes 64.7 us to load. Every chain was flushed through the routed top with
+the routed bank in each copy, without a mismatch (scan_flush_top_1).
+
+Modes
+-----
+
+The slice is constrained in the two modes given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` on the core tree and ``ring_clk`` on the ring tree
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on both trees, with every clock gate held open
+
+``test_mode`` selects the clock at both clock muxes and is static in each
+mode. ``scan_en`` is the shift enable of every scan flop and the test
+enable of every clock gate. In shift mode the ring tree is balanced against
+the core tree at SS (top_cts_1), so that the core and ring chains share
+``scan_clk``. Hold in shift mode is met with +12.7 ps at FF in flat timing
+(flat_timing_2). No capture mode is defined. A capture cycle, with
+``scan_en`` low while ``test_mode`` is high, is neither timed nor
+simulated.
+
+What the sign-off left out
+==========================
+
+Both levels pass the whole sign-off. The checks that it sampled, left out
+or based on estimates are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Item
+     - What was run
+     - Run
+   * - DRC
+     - The deck ran on a sample of windows, 36 of the bank's 154 and 344 of
+       the top's 1,717. The other windows were not checked. Markers in the
+       rules that the kit's stock blocks break too are not judged (17,074 in
+       the bank, 364,705 at the top).
+     - bank_signoff_4, top_signoff_3
+   * - Antennas
+     - Not judged, because the ASAP7 kit has no antenna rules.
+     - bank_signoff_4, top_signoff_3
+   * - LVS
+     - The kit has no LVS deck. The metal and vias of the GDS were traced
+       to the cell pins, and no device was extracted. The SRAMs are black
+       boxes taken as their LEF pins, and at the top the banks were traced
+       to their pins only.
+     - bank_signoff_4, top_signoff_3
+   * - SRAM timing
+     - The SRAM model has a typical view only. The bank's constraints
+       derate its delays and checks by 10 % at every corner, and every path
+       through an SRAM is an estimate.
+     - bank_signoff_4, flat_timing_2
+   * - SRAM power and drop
+     - Rest on the abstract model with 6 mW per SRAM added, and are
+       estimates.
+     - bank_signoff_4, top_signoff_3
+   * - Power activity
+     - Taken from a simulation without cell delays, so glitch power is left
+       out.
+     - bank_signoff_4, top_signoff_3
+   * - Parasitics
+     - One set of RC rules serves the slow and the fast corner.
+     - bank_signoff_4, top_signoff_3
+   * - Equivalence
+     - Compared with ``scan_en`` at 0 only, and ``scan_out`` is not
+       compared. Against the RTL, one compare point of the bank (the write
+       buffer's ``almost_full``) and 198 of the top's 20,539 (among them the
+       hash's block offsets) rest on 64 random runs of 20,000 cycles instead
+       of a proof.
+     - bank_signoff_4, top_signoff_3
+   * - Crossings
+     - Searched in func mode only. ``slice_id`` is listed as a static strap
+       and not verified.
+     - top_signoff_3
+   * - Banks at the top
+     - The top's sign-off times the banks through their Liberty views. Flat
+       timing covers the paths through them.
+     - top_signoff_3, flat_timing_2
+   * - Shift timing, flat
+     - Gated flops get no shift clock in flat timing, so 485 of a bank's
+       1,813 sinks and 4,563 of the spine's 6,466 are timed there. The
+       sign-off times them all.
+     - flat_timing_2
+   * - Scan capture
+     - Not timed and not simulated. The scan flush only shifts, on netlists
+       without cell delays.
+     - scan_flush_top_1
+
+Hand-off views
+==============
+
+The views handed to the chip team are listed below.
+
+.. include:: integration_views.rst
