@@ -311,6 +311,7 @@ clean-bank:
 # pra_top
 # ============================================================================
 -include flow/pra_top/top.mk
+-include flow/handoff/handoff.mk
 
 # ============================================================================
 # Reset and scan simulations

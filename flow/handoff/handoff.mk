@@ -1,0 +1,265 @@
+# ----------------------------------------------------------------------------
+# handoff.mk  Hand-off views of both levels and their checks
+# ----------------------------------------------------------------------------
+# Included by the Makefile after flow/pra_top/top.mk. Everything is made from
+# the final stage of each level and from the sign-off runs' parasitics; no
+# layout stage is run here.
+
+.PHONY: handoff handoff-check handoff-bad
+
+TOP_FINAL        ?= 8_route
+HANDOFF          := build/handoff
+HANDOFF_WORK     := build/handoff_work
+HANDOFF_BAD      := build/handoff_bad
+HANDOFF_CORNERS  := SS:slow TT:typical FF:fast
+HANDOFF_TAGS     := SS TT FF
+HANDOFF_MODES    := func shift
+HANDOFF_BLACK    := $(shell tclsh flow/lib/kit_files.tcl black_boxes)
+
+# A view's slack at every port group must lie within this many ps of its
+# level's own timing; doc/integration_views.rst derives it.
+LIBERTY_TOLERANCE_PS := 10
+
+# The resets and the strap are bounded by set_max_delay -ignore_clock_latency,
+# which no setup arc of a view can carry: the view counts the clock latency
+# and reads these ports 0.3 to 0.5 ns better than the top does.
+TOP_VIEW_UNMODELLED := rst_n,ring_rst_n,slice_id
+TOP_VIEW_REASON     := set_max_delay -ignore_clock_latency has no Liberty arc; the chip keeps that exception
+
+$(HANDOFF)/%: private PNR_THREADS := 4
+$(HANDOFF_WORK)/%: private PNR_THREADS := 4
+handoff-check handoff-bad: private PNR_THREADS := 4
+
+# ---- sign-off runs that cover the views -------------------------------------------------------
+# The latest whole sign-off run of each level in runs/runs.csv.
+latest_signoff    = $(shell awk -F, '$$4 == "$(1)" && $$5 == "sign-off (whole run)" { run = $$1 } END { print run }' runs/runs.csv)
+BANK_SIGNOFF_RUN ?= $(call latest_signoff,$(BANK))
+TOP_SIGNOFF_RUN  ?= $(call latest_signoff,$(TOP))
+
+corner_of = $(word 2,$(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
+
+HANDOFF_BANK := $(HANDOFF)/$(BANK)
+HANDOFF_TOP  := $(HANDOFF)/$(TOP)
+
+# ============================================================================
+# pra_bank
+# ============================================================================
+$(HANDOFF_BANK)/$(BANK).gds: $(BANK_GDS)
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_BANK)/$(BANK).lef: $(BANK_BUILD)/views/$(BANK).lef
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_BANK)/$(BANK)_%.lib: $(BANK_BUILD)/views/$(BANK)_%.lib
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_BANK)/$(BANK)_%.spef: $(BANK_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_BANK)/$(BANK).v: $(BANK_BUILD)/$(BANK_FINAL).odb flow/handoff/netlist.tcl
+	@echo "hand-off netlist: $(BANK) from $(BANK_FINAL)"
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
+	@STAGE=$(BANK_FINAL) NETLIST_OUT=$@ \
+	    $(call bank_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(BANK).log)
+
+$(HANDOFF_BANK)/$(BANK)_%.sdc: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_SIGNOFF)/parasitics/SS.spef $(BANK_SDC) \
+                               flow/handoff/sdc.tcl
+	@echo "hand-off constraints: $(BANK), $*"
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
+	@STAGE=$(BANK_FINAL) MODE=$* SPEF=$(BANK_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
+	    $(call bank_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(BANK)_$*.log)
+
+HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef .v) \
+                      $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BANK)/$(BANK)_$(tag).lib $(HANDOFF_BANK)/$(BANK)_$(tag).spef) \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/$(BANK)_$(mode).sdc)
+
+# ============================================================================
+# pra_top
+# ============================================================================
+# The top's GDS is already merged with the bank's own GDS.
+$(HANDOFF_TOP)/$(TOP).gds: $(TOP_GDS)
+	@mkdir -p $(dir $@) && cp $< $@
+
+$(HANDOFF_TOP)/$(TOP).lef: $(TOP_BUILD)/$(TOP_FINAL).odb $(BANK_LEF) flow/handoff/abstract_top.tcl
+	@echo "hand-off abstract: $(TOP) from $(TOP_FINAL)"
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
+	@STAGE=$(TOP_FINAL) LEF_OUT=$@ \
+	    $(call top_layout,flow/handoff/abstract_top.tcl,$(HANDOFF_WORK)/logs/abstract_$(TOP).log)
+	@grep '^abstract_top:' $(HANDOFF_WORK)/logs/abstract_$(TOP).log | sed 's/^/  /'
+
+$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(dir $@) && cp $< $@
+
+# The hierarchical netlist: the bank's module ahead of the top's.
+$(HANDOFF_WORK)/$(TOP)_only.v: $(TOP_BUILD)/$(TOP_FINAL).odb flow/handoff/netlist.tcl
+	@echo "hand-off netlist: $(TOP) from $(TOP_FINAL)"
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
+	@STAGE=$(TOP_FINAL) NETLIST_OUT=$@ \
+	    $(call top_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(TOP).log)
+
+$(HANDOFF_TOP)/$(TOP).v: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_WORK)/$(TOP)_only.v
+	@mkdir -p $(dir $@) && cat $^ > $@
+
+$(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_BUILD)/$(TOP_FINAL).odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SDC) \
+                             flow/handoff/sdc.tcl
+	@echo "hand-off constraints: $(TOP), $*"
+	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
+	@STAGE=$(TOP_FINAL) MODE=$* SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
+	    $(call top_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(TOP)_$*.log)
+
+# ---- timing views ----------------------------------------------------------------------------
+# Written from the functional constraints without the driving cell, one
+# corner per session, with each bank copy timed on the bank's netlist and
+# parasitics.
+TOP_VIEW_SDC := $(HANDOFF_WORK)/view_sdc/$(TOP)_func.sdc
+
+$(TOP_VIEW_SDC): $(TOP_SDC) scripts/view_sdc.py
+	@python3 scripts/view_sdc.py constraints/$(TOP)_func.sdc $(dir $@) > /dev/null
+
+$(HANDOFF_TOP)/$(TOP)_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                             $(TOP_VIEW_SDC) flow/handoff/timing_model.tcl
+	@echo "hand-off timing view: $(TOP), $*"
+	@CORNER=$(call corner_of,$*) NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef \
+	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) LIB_OUT=$@ \
+	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_$*.log)
+
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef .v) \
+                     $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP)/$(TOP)_$(tag).lib $(HANDOFF_TOP)/$(TOP)_$(tag).spef) \
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/$(TOP)_$(mode).sdc)
+
+HANDOFF_FILES := $(HANDOFF_BANK_FILES) $(HANDOFF_TOP_FILES)
+
+# ============================================================================
+# Picture of the routed bank
+# ============================================================================
+# Kept out of flow/pra_bank/, whose every script is an input of each bank
+# stage.
+doc/$(BANK)_layout.png: $(BANK_BUILD)/$(BANK_FINAL).def flow/handoff/picture_bank.tcl
+	@echo "picture: $(BANK) from $(BANK_FINAL)"
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/handoff/picture_bank.tcl \
+	    > $(HANDOFF_WORK)/logs/picture_$(BANK).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/picture_$(BANK).log; exit 1; }
+
+# ============================================================================
+# Checks
+# ============================================================================
+HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+PORT_SLACK     := $(HANDOFF_WORK)/ports
+
+# ---- port slack of each level and of its view ----------------------------------------------
+# $(call port_slack,SIDE,TOP,NETLIST,VIEW_SDC,OUT,LOG) with CORNER and the
+# side's files before it
+port_slack = SIDE=$(1) TOP=$(2) NETLIST=$(3) VIEW_SDC=$(4) OUT=$(5) \
+	$(call layout,$(TOP),$(HANDOFF_WORK),flow/handoff/port_slack.tcl,$(6))
+
+$(HANDOFF_WORK)/$(BANK)_view.v: $(HANDOFF_BANK)/$(BANK).v scripts/view_wrapper.py
+	@python3 scripts/view_wrapper.py $< $(BANK) $@ > /dev/null
+
+$(HANDOFF_WORK)/$(TOP)_view.v: $(HANDOFF_TOP)/$(TOP).v scripts/view_wrapper.py
+	@python3 scripts/view_wrapper.py $< $(TOP) $@ > /dev/null
+
+$(PORT_SLACK)/$(BANK)_design_%.tsv: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_BANK)/$(BANK)_%.spef flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef \
+	    $(call port_slack,design,$(BANK),$<,constraints/$(BANK)_func.sdc,$@,$(PORT_SLACK)/$(BANK)_design_$*.log)
+
+$(PORT_SLACK)/$(BANK)_view_%.tsv: $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_%.lib flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_BANK)/$(BANK)_$*.lib \
+	    $(call port_slack,view,$(BANK)_view,$<,constraints/$(BANK)_func.sdc,$@,$(PORT_SLACK)/$(BANK)_view_$*.log)
+
+$(PORT_SLACK)/$(TOP)_design_%.tsv: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                   $(TOP_VIEW_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef BLOCK_SPEF="$(BANK) $(HANDOFF_BANK)/$(BANK)_$*.spef" \
+	    $(call port_slack,design,$(TOP),$<,$(TOP_VIEW_SDC),$@,$(PORT_SLACK)/$(TOP)_design_$*.log)
+
+$(PORT_SLACK)/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_%.lib $(TOP_VIEW_SDC) \
+                                 flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_$*.lib \
+	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_VIEW_SDC),$@,$(PORT_SLACK)/$(TOP)_view_$*.log)
+
+PORT_SLACK_FILES := $(foreach level,$(BANK) $(TOP),$(foreach side,design view,$(foreach tag,$(HANDOFF_TAGS),\
+                    $(PORT_SLACK)/$(level)_$(side)_$(tag).tsv)))
+
+# ---- every check once on the views ---------------------------------------------------------------
+# Each check prints its own verdict line; the target fails if any fails.
+# $(call netlist_check,TOP,NETLIST,LEF,BLOCK,COPIES,BLOCK_AS,VIEW_LIBS,NAME)
+netlist_check = TOP=$(1) NETLIST=$(2) LEF=$(3) BLOCK=$(4) BLOCK_COPIES=$(5) BLOCK_AS=$(6) VIEW_LIBS="$(7)" \
+	REPORT=$(HANDOFF_CHECKS)/$(8).link.log \
+	$(call layout_status,$(1),$(HANDOFF_WORK),flow/handoff/check_netlist.tcl,$(HANDOFF_CHECKS)/$(8).log); \
+	check=$$?; grep '^check_netlist' $(HANDOFF_CHECKS)/$(8).log || tail -n 5 $(HANDOFF_CHECKS)/$(8).log
+
+handoff-check: $(HANDOFF_FILES) $(PORT_SLACK_FILES)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	python3 scripts/check_lef_def.py $(HANDOFF_BANK)/$(BANK).lef $(BANK_BUILD)/$(BANK_FINAL).def \
+	    --macro $(BANK) --obstruct M1-M6 --supply M6-M6 | tail -n 20 || status=1; \
+	python3 scripts/check_lef_def.py $(HANDOFF_TOP)/$(TOP).lef $(TOP_BUILD)/$(TOP_FINAL).def \
+	    --macro $(TOP) --obstruct M1-M7 --supply M8-M9 | tail -n 20 || status=1; \
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_BANK)/$(BANK).gds --top $(BANK) \
+	    --def $(BANK_BUILD)/$(BANK_FINAL).def --black-boxes '$(HANDOFF_BLACK)' || status=1; \
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_TOP)/$(TOP).gds --top $(TOP) \
+	    --def $(TOP_BUILD)/$(TOP_FINAL).def --black-boxes '$(HANDOFF_BLACK)' \
+	    --block $(BANK)=$(HANDOFF_BANK)/$(BANK).gds || status=1; \
+	$(call netlist_check,$(BANK),$(HANDOFF_BANK)/$(BANK).v,$(HANDOFF_BANK)/$(BANK).lef,fakeram_256x128,4,view,,netlist_$(BANK)); \
+	[ $$check -eq 0 ] || status=1; \
+	$(call netlist_check,$(TOP),$(HANDOFF_WORK)/$(TOP)_only.v,$(HANDOFF_TOP)/$(TOP).lef,$(BANK),8,view,$(HANDOFF_BANK)/$(BANK)_SS.lib,netlist_$(TOP)_view); \
+	[ $$check -eq 0 ] || status=1; \
+	$(call netlist_check,$(TOP),$(HANDOFF_TOP)/$(TOP).v,$(HANDOFF_TOP)/$(TOP).lef,$(BANK),8,netlist,,netlist_$(TOP)); \
+	[ $$check -eq 0 ] || status=1; \
+	for tag in $(HANDOFF_TAGS); do \
+	    python3 scripts/check_liberty.py $(PORT_SLACK)/$(BANK)_design_$$tag.tsv $(PORT_SLACK)/$(BANK)_view_$$tag.tsv \
+	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(BANK)_$$tag | tail -n 20 || status=1; \
+	    python3 scripts/check_liberty.py $(PORT_SLACK)/$(TOP)_design_$$tag.tsv $(PORT_SLACK)/$(TOP)_view_$$tag.tsv \
+	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_$$tag \
+	        --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 20 || status=1; \
+	done; \
+	exit $$status
+
+# ---- the hand-off -------------------------------------------------------------------------------
+HANDOFF_ENTRIES := $(foreach file,$(HANDOFF_FILES),$(patsubst $(HANDOFF)/%,%,$(file)))
+handoff_source   = $(strip \
+	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_GDS),$(TOP_GDS)), \
+	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_SIGNOFF),$(TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
+	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(1)),$(BANK_BUILD)/views/$(notdir $(1)), \
+	$(if $(filter $(BANK)/%,$(1)),$(BANK_BUILD)/$(BANK_FINAL).odb,$(TOP_BUILD)/$(TOP_FINAL).odb)))))
+
+handoff: handoff-check doc/$(BANK)_layout.png
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
+	    --level $(BANK)=$(BANK_SIGNOFF_RUN):$(BANK_SIGNOFF)/report.json \
+	    --level $(TOP)=$(TOP_SIGNOFF_RUN):$(TOP_SIGNOFF)/report.json \
+	    $(foreach entry,$(HANDOFF_ENTRIES),--entry $(entry)=$(call handoff_source,$(entry)))
+
+# ============================================================================
+# Each check on its bad input
+# ============================================================================
+# An abstract that disagrees with its DEF, a GDS with an empty, a missing and
+# a changed cell, a netlist that does not link, a fast bank view with the
+# slow clock-to-output, and a sign-off report whose DEF has changed since.
+handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib
+	@mkdir -p $(HANDOFF_BAD)
+	@status=0; \
+	if python3 scripts/check_lef_def.py tests/cases/handoff/block_bad.lef tests/cases/handoff/block.def \
+	    --macro block --obstruct M1-M1 --supply M8-M9; \
+	then echo "check_lef_def passed a bad abstract"; status=1; fi; \
+	$(PYTHON_EXE) tests/cases/handoff/bad_gds.py $(HANDOFF_BAD) > /dev/null || status=1; \
+	if $(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_BAD)/block.gds --top block --def tests/cases/handoff/block.def \
+	    --black-boxes '$(HANDOFF_BLACK)' --block sub=$(HANDOFF_BAD)/sub.gds; \
+	then echo "check_gds passed a bad GDS"; status=1; fi; \
+	$(call netlist_check,$(TOP),tests/cases/handoff/bad_netlist.v,$(HANDOFF_TOP)/$(TOP).lef,$(BANK),8,view,$(HANDOFF_BANK)/$(BANK)_SS.lib,bad_netlist); \
+	if [ $$check -eq 0 ]; then echo "check_netlist passed a netlist that does not link"; status=1; fi; \
+	python3 tests/cases/handoff/slow_clock_to_output.py $(BANK_BUILD)/views/$(BANK)_FF.lib \
+	    $(BANK_BUILD)/views/$(BANK)_SS.lib $(HANDOFF_BAD)/$(BANK)_FF.lib || status=1; \
+	SDC_VIEWS=1 CORNER=fast VIEW_LIB=$(HANDOFF_BAD)/$(BANK)_FF.lib \
+	    $(call port_slack,view,$(BANK)_view,$(HANDOFF_WORK)/$(BANK)_view.v,constraints/$(BANK)_func.sdc,$(HANDOFF_BAD)/$(BANK)_view_FF.tsv,$(HANDOFF_BAD)/port_slack.log) || status=1; \
+	if python3 scripts/check_liberty.py $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_BAD)/$(BANK)_view_FF.tsv \
+	    --tolerance $(LIBERTY_TOLERANCE_PS) --label $(BANK)_FF_slow_outputs | tail -n 4; \
+	then echo "check_liberty passed a fast view with the slow clock-to-output"; status=1; fi; \
+	if python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
+	    --level $(BANK)=$(BANK_SIGNOFF_RUN):tests/cases/handoff/signoff_changed/report.json \
+	    --entry $(BANK)/$(BANK).lef=$(BANK_BUILD)/views/$(BANK).lef; \
+	then echo "handoff_manifest passed a sign-off run that no longer covers the build"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "every hand-off check failed on its bad input, as it must"; fi; \
+	exit $$status
