@@ -16,4 +16,4 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] { odb::dbSWire_destroy $swire }
 }
 
-save_image -width 1200 $::env(PICTURE)
+save_image -width 800 $::env(PICTURE)
