@@ -28,3 +28,4 @@ top_signoff_3,2026-12-23,360b2e8,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,55
 make_signoff_1,2026-12-23,360b2e8,pra_bank and pra_top,make signoff (all levels),31.2,0.0,7.9,0,0,,
 flat_timing_2,2026-12-23,360b2e8,pra_top,flat timing (both levels),41.1,0.0,11.7,,,,
 eco_trial_1,2026-12-23,bbddca5,pra_bank,ECO stage trial lists,55.3,0.0,14.6,,0,,
+handoff_1,2026-12-23,d7faed0,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
