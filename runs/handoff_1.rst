@@ -11,11 +11,14 @@ four threads. No layout stage ran: every content stamp of both levels still
 matched its inputs, and the log shows only the hand-off's own steps. It wrote
 22 files (661 MB) and the manifest, and every check passed. ``make
 handoff-bad`` then took 3 seconds and every check failed on its bad input.
+The lines below are from a second run at commit 5630444, after the abstract
+check's count of supply pins was mended; it remade nothing but the picture
+and took 24 seconds.
 
 ::
 
-  check_lef_def: PASS pra_bank, 108 signal and 2 supply pins, 0 findings
-  check_lef_def: PASS pra_top, 433 signal and 2 supply pins, 0 findings
+  check_lef_def: PASS pra_bank, 108 signal and 2 supply pins compared, 0 findings
+  check_lef_def: PASS pra_top, 433 signal and 2 supply pins compared, 0 findings
   check_gds: PASS pra_bank, 212 cells, 0 empty, 0 findings
   check_gds: PASS pra_top, 254 cells, 0 empty, 0 findings
   check_netlist: PASS pra_bank, 17281 leaf cells, 4 fakeram_256x128 as view, 0 findings
@@ -76,7 +79,7 @@ The bad inputs failed as follows.
 
 ::
 
-  check_lef_def: FAIL block, 2 signal and 2 supply pins, 6 findings
+  check_lef_def: FAIL block, 2 signal and 1 supply pins compared, 6 findings
   check_gds: FAIL block, 4 cells, 1 empty, 5 findings
   check_netlist: FAIL pra_top, 2 leaf cells, 1 pra_bank as view, 436 findings
   check_liberty: FAIL pra_bank_FF_slow_outputs 66 slacks, largest difference -313.53 ps at scan_out (output) setup, tolerance 10.0 ps, 28 findings

@@ -174,7 +174,8 @@ def main():
     for finding in findings:
         print(f"check_lef_def: {finding}")
     verdict = "FAIL" if findings else "PASS"
-    print(f"check_lef_def: {verdict} {args.macro}, {signals} signal and {len(lef_pins) - signals} supply pins, "
+    supplies = sum(pin["use"] in ("POWER", "GROUND") for pin in lef_pins.values())
+    print(f"check_lef_def: {verdict} {args.macro}, {signals} signal and {supplies} supply pins compared, "
           f"{len(findings)} findings")
     sys.exit(1 if findings else 0)
 
