@@ -12,7 +12,7 @@ matched its inputs, and the log shows only the hand-off's own steps. It wrote
 22 files (661 MB) and the manifest, and every check passed. ``make
 handoff-bad`` then took 3 seconds and every check failed on its bad input.
 The lines below are from a second run at commit 5630444, after the abstract
-check's count of supply pins was mended; it remade nothing but the picture
+check's count of supply pins was mended; it remade no view
 and took 24 seconds.
 
 ::
