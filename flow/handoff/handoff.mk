@@ -14,7 +14,7 @@ HANDOFF_BAD      := build/handoff_bad
 HANDOFF_CORNERS  := SS:slow TT:typical FF:fast
 HANDOFF_TAGS     := SS TT FF
 HANDOFF_MODES    := func shift
-HANDOFF_BLACK    := $(shell tclsh flow/lib/kit_files.tcl black_boxes)
+HANDOFF_BLACK     = $(shell tclsh flow/lib/kit_files.tcl black_boxes)
 
 # A view's slack at every port group must lie within this many ps of its
 # level's own timing; doc/integration_views.rst derives it.
