@@ -99,10 +99,15 @@ proc report_flavours {file} {
     close $channel
 }
 
-# Worst slack of one corner, for stages that load two.
+# Worst slack of one corner, for stages that load two: the least over the
+# path groups that the report lists.
 proc corner_slack {corner side} {
     with_output_to_variable text { report_checks -path_delay $side -scenes $corner -format slack_only }
-    if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} { return "none" }
+    set slack "none"
+    foreach line [split $text "\n"] {
+        if {![regexp {^\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line -> value]} continue
+        if {$slack eq "none" || $value < $slack} { set slack $value }
+    }
     return $slack
 }
 
