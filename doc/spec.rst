@@ -1560,6 +1560,9 @@ They are listed in the following table with their results.
      - both levels as one design at SS and FF in both modes (section 9.7), and
        the per-instance clock table (section 4.2)
      - passes (flat_timing_1)
+   * - ECO change list (``make eco-bad``)
+     - the ECO stage refuses a change list with a line that is no change
+     - passes (eco_trial_1)
 
 Layout results
 --------------
@@ -1657,6 +1660,49 @@ are given in the following table.
      - 0
      - 0
      - top_route_1
+
+Both levels end in an ECO stage (``9_eco``) on the routed and extracted
+layout. It times the functional and shift modes at SS and FF, repairs any
+setup, hold, slew, capacitance or fanout violation that is left, applies the
+level's change list if there is one (``eco/README.rst``), and routes the
+touched nets again incrementally, with every cell that was placed before held
+in place. On the present layouts it finds nothing to repair and writes the
+routed layout again unchanged, which the sign-off runs then read. Its own
+worst figures are given in the following table (ps, from the stage's reports
+in make_signoff_2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - pra_bank, func
+     - +61.7
+     - +17.1
+     - +238.6
+     - +14.6
+   * - pra_bank, shift
+     - +8,995.0
+     - +17.1
+     - +9,171.9
+     - +14.6
+   * - pra_top, func
+     - +26.6
+     - +37.7
+     - +278.4
+     - +12.6
+   * - pra_top, shift
+     - +5,082.2
+     - +34.8
+     - +5,524.0
+     - +12.6
+
+The top's stage times the bank copies through their Liberty views, and the
+flat timing in section 9.7 covers the boundary paths with parasitics.
 
 The top's whole sign-off passes (top_signoff_3).
 Its slack, timed by the bank's Liberty views, is +31.2 ps for setup at SS and
