@@ -437,16 +437,18 @@ ci-flow:
 # Sign-off's function checks on both levels (the bank is tested where it
 # stands, by the top's testbench), the top's planted faults, the bank flow
 # with its checks, and the early sign-off of the top on its netlist, all
-# four side by side. The function runs take six jobs each, which with the
-# flow's eight threads in its first minutes fills a machine of 16 cores.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-SIGNOFF_CI_JOBS   ?= 6
+# four side by side. The top's mutants are the longest part, so its run
+# takes nine jobs and the bank's five, which with the flow's eight threads
+# in its first minutes fills a machine of 16 cores.
+SIGNOFF_CI_CHECKS   ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_BANK_JOBS ?= 5
+SIGNOFF_CI_TOP_JOBS  ?= 9
 
 ci-bank-function:
-	signoff run signoff/pra_bank.toml -j $(SIGNOFF_CI_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
+	signoff run signoff/pra_bank.toml -j $(SIGNOFF_CI_BANK_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
 
 ci-top-function:
-	signoff run signoff/pra_top.toml -j $(SIGNOFF_CI_JOBS) --only $(SIGNOFF_CI_CHECKS),faults --out build/signoff/ci_top
+	signoff run signoff/pra_top.toml -j $(SIGNOFF_CI_TOP_JOBS) --only $(SIGNOFF_CI_CHECKS),faults --out build/signoff/ci_top
 
 ci-parts: ci-bank-function ci-top-function ci-flow early-top
 
