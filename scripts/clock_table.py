@@ -1,54 +1,139 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# clock_table.py  Clock insertion, skew and hold by instance
+# clock_table.py  Clock insertion, skew and boundary slack by instance
 # ----------------------------------------------------------------------------
 """Builds the per-instance clock table from the flat timing runs and holds
 it to the specification's insertion and skew limits."""
 
 import argparse
 import csv
+import math
 import pathlib
+import re
 import sys
 
 SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
 COLUMNS = ("instance", "sinks", "early_min_ps", "late_max_ps", "middle_min_ps",
            "middle_mean_ps", "middle_max_ps", "hold_ps")
+BOUNDARY_COLUMNS = ("instance", "group", "check", "slack_ps", "startpoint", "endpoint",
+                    "launch_ps", "capture_ps")
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
+HOLD_WATCH_PS = 10.0
+
+# Port groups of the bank and the way their paths cross its edge
+GROUPS = {
+    "probe": "in", "commit": "in", "control": "in", "scan_in": "in",
+    "result": "out", "status": "out", "scan_out": "out",
+}
+DIRECTIONS = (("in", ("probe", "commit", "control"), "spine to bank"),
+              ("out", ("result", "status"), "bank to spine"))
+CHECKS = ("setup", "hold")
+
+
+def fail(message):
+    sys.exit(f"clock_table: FAIL {message}")
 
 
 def read_scene(folder, scene):
     path = folder / f"clocks.{scene}.tsv"
     if not path.is_file():
-        sys.exit(f"clock_table: FAIL no {path}")
+        fail(f"no {path}")
     with path.open() as handle:
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows or tuple(rows[0].keys()) != COLUMNS:
-        sys.exit(f"clock_table: FAIL {path} lacks the columns {', '.join(COLUMNS)}")
+        fail(f"{path} lacks the columns {', '.join(COLUMNS)}")
     table = {row["instance"]: row for row in rows}
     banks = [name for name in table if name != "spine"]
     if "spine" not in table or len(banks) != 8:
-        sys.exit(f"clock_table: FAIL {path} holds {len(banks)} banks and "
-                 f"{'a' if 'spine' in table else 'no'} spine row, not 8 banks and the spine")
+        fail(f"{path} holds {len(banks)} banks and "
+             f"{'a' if 'spine' in table else 'no'} spine row, not 8 banks and the spine")
     return table
+
+
+# A group without a path is written as "none". Every group must have paths
+# in func; in shift the gated flops get no clock edge, so a group can be
+# left without one and is shown as such.
+def read_boundary(folder, scene, banks):
+    path = folder / f"boundary.{scene}.tsv"
+    if not path.is_file():
+        fail(f"no {path}")
+    with path.open() as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or tuple(rows[0].keys()) != BOUNDARY_COLUMNS:
+        fail(f"{path} lacks the columns {', '.join(BOUNDARY_COLUMNS)}")
+    found = {}
+    for row in rows:
+        key = (row["instance"], row["group"], row["check"])
+        if key in found or row["group"] not in GROUPS or row["check"] not in CHECKS:
+            fail(f"{path} has an unexpected or repeated row {' '.join(key)}")
+        if row["slack_ps"] == "none":
+            if scene.startswith("func"):
+                fail(f"{path} has no {row['check']} path through the {row['group']} pins of {row['instance']}")
+            found[key] = None
+            continue
+        try:
+            row["slack"] = float(row["slack_ps"])
+            row["launch"] = float(row["launch_ps"]) if row["launch_ps"] != "-" else math.nan
+            row["capture"] = float(row["capture_ps"])
+        except ValueError:
+            fail(f"{path} has an unreadable row {' '.join(key)}")
+        found[key] = row
+    for bank in banks:
+        for group in GROUPS:
+            for check in CHECKS:
+                if (bank, group, check) not in found:
+                    fail(f"{path} has no {check} row for the {group} pins of {bank}")
+    return found
+
+
+# Distance of each bank's middle from the middle of the die, where the
+# spine and the clock root are.
+def read_distances(def_path, lef_path, banks):
+    for path in (def_path, lef_path):
+        if not path.is_file():
+            fail(f"no {path}")
+    size = re.search(r"MACRO\s+pra_bank\b.*?SIZE\s+([\d.]+)\s+BY", lef_path.read_text(), re.S)
+    text = def_path.read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+-?\d+\s*\)\s*\(\s*(-?\d+)\s+-?\d+\s*\)", text)
+    if not size or not units or not die:
+        fail(f"no bank size in {lef_path} or no units or die area in {def_path}")
+    scale = float(units.group(1))
+    middle = (int(die.group(1)) + int(die.group(2))) / 2.0 / scale
+    width = float(size.group(1))
+    placed = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+pra_bank\s+\+\s+(?:FIXED|PLACED)\s*\(\s*(-?\d+)\s+-?\d+\s*\)",
+                             text, re.M):
+        name = match.group(1).replace("\\", "")
+        placed[name] = int(match.group(2)) / scale + width / 2.0 - middle
+    missing = [bank for bank in banks if bank not in placed]
+    if missing:
+        fail(f"{def_path} places no {', '.join(missing)}")
+    return placed
 
 
 def number(value):
     return float("nan") if value == "none" else float(value)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", type=pathlib.Path)
-    parser.add_argument("--out", type=pathlib.Path, required=True)
-    args = parser.parse_args()
+def register(name):
+    return name.rsplit("/", 1)[0] if "/" in name else name
 
-    scenes = {scene: read_scene(args.folder, scene) for scene in SCENES}
-    names = sorted(scenes["func_slow"], key=lambda name: (name == "spine", name))
-    for scene, table in scenes.items():
-        if sorted(table) != sorted(names):
-            sys.exit(f"clock_table: FAIL {scene} names other instances than func_slow")
 
+def slack_text(row):
+    return "none" if row is None else f"{row['slack']:.1f}"
+
+
+def worst(boundary, bank, groups, check):
+    rows = [boundary[(bank, group, check)] for group in groups]
+    rows = [row for row in rows if row is not None]
+    if not rows:
+        return None
+    return min(rows, key=lambda row: row["slack"])
+
+
+def clock_lines(scenes, names):
     slow, fast = scenes["func_slow"], scenes["func_fast"]
     lines = ["Core clock by instance, functional mode, flat timing with both levels' parasitics (ps)", ""]
     header = ("instance", "flops", "insertion min FF", "insertion max SS", "skew SS", "skew FF",
@@ -61,9 +146,81 @@ def main():
             number(slow[name]["middle_max_ps"]) - number(slow[name]["middle_min_ps"]),
             number(fast[name]["middle_max_ps"]) - number(fast[name]["middle_min_ps"]),
             number(slow[name]["hold_ps"]), number(fast[name]["hold_ps"]), hold_shift))
+    return lines
+
+
+def boundary_lines(boundaries, scenes, banks, distance):
+    lines = []
+    for mode in ("func", "shift"):
+        lines += ["", f"Worst boundary slack by instance, {mode} mode, near to far on each side (ps)", ""]
+        header = ["instance", "um"]
+        for _, _, title in DIRECTIONS:
+            tag = "in" if title.startswith("spine") else "out"
+            header += [f"{tag} su SS", f"{tag} su FF", f"{tag} ho SS", f"{tag} ho FF"]
+        lines.append("{:<16} {:>6}".format(*header[:2]) + "".join(f" {item:>10}" for item in header[2:]))
+        for bank in banks:
+            cells = []
+            for _, groups, _ in DIRECTIONS:
+                for check in CHECKS:
+                    for corner in ("slow", "fast"):
+                        cells.append(slack_text(worst(boundaries[f"{mode}_{corner}"], bank, groups, check)))
+            lines.append(f"{bank:<16} {distance[bank]:>6.1f}" + "".join(f" {cell:>10}" for cell in cells))
+
+    lines += ["", "Worst boundary paths; launch and capture are the clock arrivals that the check used (ps)", ""]
+    lines.append("{:<6} {:<6} {:<16} {:<5} {:<6} {:>7} {:<8} {:>7} {:>7}  {}".format(
+        "mode", "corner", "instance", "dir", "check", "slack", "group", "launch", "capture", "startpoint -> endpoint"))
+    for scene in SCENES:
+        mode, corner = scene.split("_")
+        for bank in banks:
+            for direction, groups, _ in DIRECTIONS:
+                for check in CHECKS:
+                    row = worst(boundaries[scene], bank, groups, check)
+                    if row is None:
+                        lines.append(f"{mode:<6} {corner:<6} {bank:<16} {direction:<5} {check:<6} {'none':>7}")
+                        continue
+                    lines.append("{:<6} {:<6} {:<16} {:<5} {:<6} {:>7.1f} {:<8} {:>7.1f} {:>7.1f}  {} -> {}".format(
+                        mode, corner, bank, direction, check, row["slack"], row["group"], row["launch"],
+                        row["capture"], register(row["startpoint"]), register(row["endpoint"])))
+
+    lines += ["", "Scan chain pins of each bank, worst slack (ps)", ""]
+    lines.append("{:<16} {:<9} {:>10} {:>10} {:>10} {:>10}".format(
+        "instance", "pins", "func su SS", "func ho FF", "shift su SS", "shift ho FF"))
+    for bank in banks:
+        for group in ("scan_in", "scan_out"):
+            cells = [slack_text(boundaries[scene][(bank, group, check)])
+                     for scene, check in (("func_slow", "setup"), ("func_fast", "hold"),
+                                          ("shift_slow", "setup"), ("shift_fast", "hold"))]
+            lines.append(f"{bank:<16} {group:<9}" + "".join(f" {cell:>10}" for cell in cells))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
+    parser.add_argument("--lef", type=pathlib.Path, required=True)
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+
+    scenes = {scene: read_scene(args.folder, scene) for scene in SCENES}
+    names = sorted(scenes["func_slow"], key=lambda name: (name == "spine", name))
+    for scene, table in scenes.items():
+        if sorted(table) != sorted(names):
+            fail(f"{scene} names other instances than func_slow")
+    plain = [name for name in names if name != "spine"]
+    offset = read_distances(args.def_file, args.lef, plain)
+    distance = {bank: abs(value) for bank, value in offset.items()}
+    boundaries = {scene: read_boundary(args.folder, scene, plain) for scene in SCENES}
+
+    # West side first, each side from the spine outwards
+    banks = sorted(plain, key=lambda bank: (offset[bank] > 0, distance[bank]))
+
+    lines = clock_lines(scenes, names)
+    lines += boundary_lines(boundaries, scenes, banks, distance)
 
     # ---- limits ------------------------------------------------------------------------
     failed = False
+    slow = scenes["func_slow"]
     lines.append("")
     insertion = max(number(row["late_max_ps"]) for row in slow.values())
     verdict = "PASS" if insertion <= INSERTION_LIMIT_PS else "FAIL"
@@ -73,13 +230,29 @@ def main():
         table = scenes[scene]
         skew = (max(number(row["middle_max_ps"]) for row in table.values())
                 - min(number(row["middle_min_ps"]) for row in table.values()))
-        banks = [number(row["middle_mean_ps"]) for name, row in table.items() if name != "spine"]
+        means = [number(row["middle_mean_ps"]) for name, row in table.items() if name != "spine"]
         spine = number(table["spine"]["middle_mean_ps"])
         verdict = "PASS" if skew <= SKEW_LIMIT_PS else "FAIL"
         failed |= verdict == "FAIL"
         lines.append(f"clock_table: {verdict} skew across the hierarchy {skew:.1f} ps at {scene} "
-                     f"(limit {SKEW_LIMIT_PS:.0f}); bank means apart {max(banks) - min(banks):.1f} ps, "
-                     f"bank means {min(banks) - spine:+.1f} to {max(banks) - spine:+.1f} ps off the spine")
+                     f"(limit {SKEW_LIMIT_PS:.0f}); bank means apart {max(means) - min(means):.1f} ps, "
+                     f"bank means {min(means) - spine:+.1f} to {max(means) - spine:+.1f} ps off the spine")
+
+    # A boundary path with negative slack fails; hold under 10 ps is listed.
+    for scene in SCENES:
+        for direction, groups, title in DIRECTIONS + (("scan", ("scan_in", "scan_out"), "scan chain"),):
+            for check in CHECKS:
+                rows = [(bank, worst(boundaries[scene], bank, groups, check)) for bank in banks]
+                rows = [(bank, row) for bank, row in rows if row is not None]
+                if not rows:
+                    lines.append(f"clock_table: NOTE no {title} {check} path timed at {scene}")
+                    continue
+                bank, row = min(rows, key=lambda item: item[1]["slack"])
+                verdict = "PASS" if row["slack"] >= 0 else "FAIL"
+                failed |= verdict == "FAIL"
+                watch = " (under 10 ps)" if check == "hold" and 0 <= row["slack"] < HOLD_WATCH_PS else ""
+                lines.append(f"clock_table: {verdict} {title} {check} at {scene} worst {row['slack']:+.1f} ps{watch} "
+                             f"at {bank} ({row['group']})")
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")

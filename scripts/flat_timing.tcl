@@ -182,6 +182,68 @@ foreach group [concat $banks spine] {
 }
 close $table
 
+# ---- boundary paths by instance ----------------------------------------------------------
+# The worst setup and hold path through each group of a bank's pins, with
+# the clock arrivals at its launching and capturing register as the check
+# used them. Probes, commits and control come from spine registers, results
+# and flags go to them, and the scan pins chain the banks to each other.
+set port_groups {
+    probe    {probe_*}
+    commit   {commit_*}
+    control  {rst clear_start}
+    scan_in  {scan_in*}
+    result   {result_*}
+    status   {almost_full idle clear_busy}
+    scan_out {scan_out*}
+}
+set crossings {}
+foreach bank $banks {
+    dict for {group patterns} $port_groups {
+        set pins {}
+        foreach pattern $patterns { lappend pins {*}[get_pins -quiet [literal $bank]/$pattern] }
+        if {![llength $pins]} { error "flat_timing: no $group pins on $bank" }
+        foreach {side check} {max setup min hold} {
+            set worst ""
+            foreach path [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1] {
+                set slack [sta::time_sta_ui [$path slack]]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                        [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path target_clk_delay]]]
+                }
+            }
+            lappend crossings [list $bank $group $check $side {*}$worst]
+        }
+    }
+    puts "flat_timing: boundary paths of $bank"
+}
+
+# Launch arrivals are read once every path is found. A top port launches
+# at its input delay and has no clock pin.
+proc launch_arrival {start side} {
+    set slash [string last / $start]
+    if {$slash < 0} { return "-" }
+    set cell [string range $start 0 [expr {$slash - 1}]]
+    foreach name {CLK clk} {
+        set pin [get_pins -quiet [literal $cell/$name]]
+        if {$pin ne ""} {
+            return [format %.1f [get_property $pin [expr {$side eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]]
+        }
+    }
+    error "flat_timing: no clock pin on $cell"
+}
+set table [open $out/boundary.$scene.tsv w]
+puts $table "instance\tgroup\tcheck\tslack_ps\tstartpoint\tendpoint\tlaunch_ps\tcapture_ps"
+foreach crossing $crossings {
+    lassign $crossing bank group check side slack start end capture
+    if {$slack eq ""} {
+        puts $table [join [list $bank $group $check none - - - -] \t]
+        continue
+    }
+    puts $table [join [list $bank $group $check [format %.1f $slack] $start $end \
+        [launch_arrival $start $side] [format %.1f $capture]] \t]
+}
+close $table
+
 set channel [open $out/summary.$scene.txt w]
 dict for {key value} $summary { puts $channel [format "%-8s %-6s %-18s %s" $mode $corner $key $value] }
 close $channel

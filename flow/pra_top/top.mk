@@ -249,10 +249,10 @@ FLAT_SCENES  := func:slow func:fast shift:slow shift:fast
 
 # $(call flat_timing,TOP_OUT,BANK_OUT,FOLDER): one shell command; the four
 # scenes run side by side, each on one core.
-flat_timing = mkdir -p $(3) && rm -f $(3)/*.failed $(3)/summary.*.txt $(3)/clocks.*.tsv && \
+flat_timing = mkdir -p $(3) && rm -f $(3)/*.failed $(3)/summary.*.txt $(3)/clocks.*.tsv $(3)/boundary.*.tsv && \
 	for scene in $(FLAT_SCENES); do \
 	    ( MODE=$${scene%%:*} CORNER=$${scene\#*:} TOP_OUT=$(1) BANK_OUT=$(2) OUT=$(3) \
-	      taskset -c 9-14 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	      taskset -c 11-14 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(3)/$${scene/:/_}.log 2>&1 || touch $(3)/$${scene/:/_}.failed ) & \
 	done; wait; status=0; \
 	for scene in $(FLAT_SCENES); do \
@@ -264,19 +264,35 @@ flat-timing:
 	@cat $(FLAT_BUILD)/summary.*.txt
 
 clock-table:
-	@python3 scripts/clock_table.py $(FLAT_BUILD) --out $(FLAT_BUILD)/clock_table.txt
+	@python3 scripts/clock_table.py $(FLAT_BUILD) --def $(TOP_SIGNOFF)/layout/final.def --lef $(BANK_LEF) \
+	    --out $(FLAT_BUILD)/clock_table.txt
 
-# The flat run on a bank netlist that misses one instance's parasitics, and
-# the clock table on a set of reports with one scene gone, must each fail.
+# The flat run on a bank netlist that misses one instance's parasitics must
+# fail. So must the clock table on each case: a scene's arrivals gone, a
+# bank's commit paths gone from the boundary report, and a bank gone from
+# the placement.
 flat-timing-bad:
 	@if ( $(call flat_timing,$(TOP_SIGNOFF),tests/cases/flat_timing/bank_without_parasitics,$(FLAT_BUILD)/bad) ); \
 	then echo "flat_timing passed a bank without parasitics"; exit 1; \
 	else echo "flat_timing failed on the bank without parasitics, as it must"; fi
 
+CLOCK_CASES := tests/cases/clock_table
+CLOCK_BAD   := scene_missing:strip.def:'no .*clocks.shift_fast.tsv' \
+               boundary_missing:strip.def:'.*no hold row for the commit pins of bank.5.' \
+               complete:strip_seven_banks.def:'.*places no bank.6.'
+
 clock-table-bad:
-	@if python3 scripts/clock_table.py tests/cases/clock_table --out $(FLAT_BUILD)/bad_clock_table.txt; \
-	then echo "clock_table passed reports with a scene missing"; exit 1; \
-	else echo "clock_table failed on the reports with a scene missing, as it must"; fi
+	@mkdir -p $(FLAT_BUILD)/bad
+	@status=0; for case in $(CLOCK_BAD); do \
+	    IFS=: read -r name placement expected <<< "$$case"; \
+	    if python3 scripts/clock_table.py $(CLOCK_CASES)/$$name --def $(CLOCK_CASES)/$$placement \
+	        --lef tests/cases/corridor_overflow/pra_bank.lef \
+	        --out $(FLAT_BUILD)/bad/clock_table.$$name.txt > $(FLAT_BUILD)/bad/clock_table.$$name.log 2>&1; \
+	    then echo "clock_table passed the case $$name"; status=1; \
+	    elif ! grep -q "clock_table: FAIL $$expected" $(FLAT_BUILD)/bad/clock_table.$$name.log; \
+	    then echo "clock_table failed on the case $$name for another reason:"; tail -n 2 $(FLAT_BUILD)/bad/clock_table.$$name.log; status=1; \
+	    else echo "clock_table failed on the case $$name, as it must: $$(tail -n 1 $(FLAT_BUILD)/bad/clock_table.$$name.log)"; fi; \
+	done; exit $$status
 
 # ---- early sign-off on the synthesized netlist ------------------------------------------------
 # CI does not place the top, so the early check reads its netlist.
