@@ -527,46 +527,57 @@ measured figures. The insertion limit is 595 ps and the skew limit 100 ps.
    * - Insertion, ``clk`` to every sink
      - at most 595 ps
      - 574.7 ps late at SS (spine)
-     - flat_timing_1
+     - flat_timing_3
    * - Skew between bank instances
-     - 40 ps
+     - 30 ps
      - 16.5 ps at SS, 21.0 ps at FF
-     - flat_timing_1
+     - flat_timing_3
    * - Skew inside a bank
      - 40 ps
      - 20.7 ps at SS
-     - flat_timing_1
+     - flat_timing_3
    * - Skew between spine and banks
-     - 20 ps
-     - 22.0 ps at SS
-     - flat_timing_1
+     - 30 ps
+     - 22.0 ps at SS, 13.9 ps at FF
+     - flat_timing_3
    * - Skew across the hierarchy
      - at most 100 ps
      - 42.1 ps at SS, 36.8 ps at FF
-     - flat_timing_1
+     - flat_timing_3
 
-The split keeps the bank sinks within 80 ps of each other and the spine sinks
-within a further 20 ps of that range, so that every pair of sinks lies within
-100 ps. It misses its share between spine and bank flops by 2 ps at SS,
-because the routed trunk reaches the far banks earlier than the estimate at
-clock tree synthesis. The 100 ps limit is met with 58 ps to spare, so the
-miss is one of the split and not of the limit. At FF the trunk is not
-balanced on its own, because the delay cells speed up less than the trunk
-buffers, and the bank means lie from 7.1 ps before to 13.9 ps after the
-spine's. The request and grant port registers sit next to their pins and are
-clocked within 30 ps of the mean arrival (-7.0 to +12.1 ps at SS,
-top_route_1), because their budgets count from that arrival.
+The split keeps the bank sinks within 70 ps of each other and the spine
+sinks within a further 30 ps of that range, so that every pair of sinks lies
+within 100 ps. It was first drawn as 40 ps between bank instances and 20 ps
+between spine and banks. The routed trunk reaches the far banks earlier than
+the estimate at clock tree synthesis, and at SS the spine's mean lies 22.0 ps
+after that of ``bank[4]`` (flat_timing_3). Of this, 16.5 ps is the spread of
+the trunk taps and 5.5 ps the spine's lag behind the latest bank. The trunk
+to a far bank is mostly wire, which does not speed up at FF, while the path
+to a near bank is mostly delay cells, which take 22.8 ps at SS and 11.5 ps at
+FF. The near banks therefore lag at SS and lead at FF, and the bank means lie
+from 7.1 ps before to 13.9 ps after the spine's at FF. With whole delay cells
+ahead of the taps and the spine no balance brings the spine-to-bank offset
+below 21.4 ps at both corners. The split therefore moves 10 ps from the
+share between bank instances, which uses 21.0 ps of 40 ps, to the share
+between spine and banks. Both shares then keep at least 8 ps in hand, and
+the 100 ps limit stands with 58 ps to spare. The request and grant port
+registers sit next to their pins and are clocked within 30 ps of the mean
+arrival (-7.0 to +12.1 ps at SS, top_route_1), because their budgets count
+from that arrival.
 
-The per-instance clock table of flat_timing_1 is given in the following
-table, in ps. Insertion is the earliest early arrival at FF and the latest
-late arrival at SS, and skew is the spread of the arrivals midway between
-early and late.
+The per-instance clock table of flat_timing_3 is given in the following
+table, in ps, with the banks from the spine outwards on each side. Distance
+is that of the bank's middle from the middle of the spine. Insertion is the
+earliest early arrival at FF and the latest late arrival at SS, skew is the
+spread of the arrivals midway between early and late, and hold is the worst
+hold slack at the instance's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 12 12 10 10 10 10
+   :widths: 14 10 10 12 12 10 10 10 10
 
    * - Instance
+     - Distance (um)
      - Sinks
      - Insertion FF
      - Insertion SS
@@ -574,31 +585,8 @@ early and late.
      - Skew FF
      - Hold SS
      - Hold FF
-   * - ``bank[0]``
-     - 1,813
-     - 281.9
-     - 554.2
-     - 20.6
-     - 15.9
-     - 39.3
-     - 11.7
-   * - ``bank[1]``
-     - 1,813
-     - 273.7
-     - 556.1
-     - 20.6
-     - 15.9
-     - 39.3
-     - 13.6
-   * - ``bank[2]``
-     - 1,813
-     - 269.8
-     - 563.0
-     - 20.6
-     - 15.9
-     - 39.3
-     - 13.6
    * - ``bank[3]``
+     - 103.5
      - 1,813
      - 264.1
      - 568.1
@@ -606,31 +594,35 @@ early and late.
      - 15.9
      - 39.3
      - 13.6
-   * - ``bank[4]``
+   * - ``bank[2]``
+     - 218.6
      - 1,813
-     - 278.2
-     - 549.4
+     - 269.8
+     - 563.0
      - 20.6
      - 15.9
      - 39.3
      - 13.6
-   * - ``bank[5]``
+   * - ``bank[1]``
+     - 333.8
      - 1,813
-     - 271.4
-     - 552.6
+     - 273.7
+     - 556.1
      - 20.6
      - 15.9
      - 39.3
      - 13.6
-   * - ``bank[6]``
+   * - ``bank[0]``
+     - 449.0
      - 1,813
-     - 266.8
-     - 559.4
+     - 281.9
+     - 554.2
      - 20.6
      - 15.9
      - 39.3
-     - 13.6
+     - 11.7
    * - ``bank[7]``
+     - 103.5
      - 1,813
      - 262.4
      - 565.8
@@ -638,7 +630,35 @@ early and late.
      - 15.9
      - 39.3
      - 13.6
+   * - ``bank[6]``
+     - 218.7
+     - 1,813
+     - 266.8
+     - 559.4
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[5]``
+     - 333.9
+     - 1,813
+     - 271.4
+     - 552.6
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+   * - ``bank[4]``
+     - 449.1
+     - 1,813
+     - 278.2
+     - 549.4
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
    * - spine
+     - 0
      - 6,466
      - 269.8
      - 574.7
@@ -646,6 +666,142 @@ early and late.
      - 19.8
      - 25.0
      - 12.7
+
+The worst slack of the paths that cross each bank's edge is given in the
+following table, in ps, from the same run. Inputs are the paths from spine
+registers into the bank's probe, commit and control (``rst``,
+``clear_start``) registers, and outputs those from its result and status
+registers into the spine. The group of each worst path is given in
+parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 11 11 11 11 11 11 11 11
+
+   * - Instance
+     - Inputs, setup SS
+     - Inputs, setup FF
+     - Inputs, hold SS
+     - Inputs, hold FF
+     - Outputs, setup SS
+     - Outputs, setup FF
+     - Outputs, hold SS
+     - Outputs, hold FF
+   * - ``bank[3]``
+     - +470.5 (commit)
+     - +745.5 (commit)
+     - +85.9 (control)
+     - +32.6 (control)
+     - +471.9 (status)
+     - +757.1 (status)
+     - +115.6 (result)
+     - +50.2 (result)
+   * - ``bank[2]``
+     - +274.3 (probe)
+     - +660.5 (commit)
+     - +94.5 (control)
+     - +21.1 (control)
+     - +333.7 (status)
+     - +670.0 (status)
+     - +117.4 (result)
+     - +59.9 (result)
+   * - ``bank[1]``
+     - +226.2 (probe)
+     - +636.4 (probe)
+     - +101.9 (control)
+     - +17.5 (control)
+     - +276.8 (status)
+     - +618.7 (status)
+     - +129.3 (result)
+     - +63.7 (result)
+   * - ``bank[0]``
+     - +212.9 (probe)
+     - +632.9 (probe)
+     - +208.1 (probe)
+     - +58.3 (control)
+     - +194.7 (status)
+     - +567.8 (status)
+     - +196.3 (result)
+     - +119.4 (result)
+   * - ``bank[7]``
+     - +433.1 (probe)
+     - +746.8 (probe)
+     - +84.3 (control)
+     - +30.4 (control)
+     - +477.7 (status)
+     - +763.2 (status)
+     - +125.5 (result)
+     - +43.0 (result)
+   * - ``bank[6]``
+     - +309.7 (probe)
+     - +679.8 (probe)
+     - +99.8 (probe)
+     - +34.1 (probe)
+     - +309.5 (status)
+     - +672.7 (status)
+     - +143.9 (result)
+     - +68.6 (result)
+   * - ``bank[5]``
+     - +210.0 (probe)
+     - +634.5 (probe)
+     - +131.8 (control)
+     - +42.3 (control)
+     - +227.4 (status)
+     - +617.7 (status)
+     - +272.7 (result)
+     - +140.9 (status)
+   * - ``bank[4]``
+     - +215.0 (probe)
+     - +623.4 (probe)
+     - +202.9 (probe)
+     - +72.4 (probe)
+     - +246.1 (result)
+     - +613.5 (status)
+     - +329.0 (result)
+     - +180.9 (result)
+
+In shift mode every hold figure equals that of func, and setup is at least
++9,128 ps against the 10,000 ps period. Setup at SS falls from near to far
+on both sides as the wire grows, to +212.9 ps on the inputs and +194.7 ps
+on the outputs of ``bank[0]``. Hold at FF does not follow the distance. It
+is worst at ``bank[1]`` and ``bank[2]`` (+17.5 and +21.1 ps), because the
+trunk brings their clock later than that of the near banks and their wire is
+shorter than that of the far banks. The registers at the two ends of each
+group's worst paths, over all copies and both corners, are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Group
+     - Launching registers
+     - Capturing registers
+   * - probe
+     - ``u_issue.probe_valid_L``, ``probe_bucket_L``, ``probe_fp_L``,
+       ``probe_tag``
+     - ``probe_valid_q``, ``probe_bucket_q``, ``probe_fp_q``,
+       ``probe_tag_q``
+   * - commit
+     - ``u_decide.commit_valid_L``, ``commit_op_L``, ``commit_slot_L``,
+       ``commit_tag``
+     - ``commit_valid_q``, ``commit_op_q``, ``commit_slot_q``,
+       ``commit_tag_q``
+   * - control
+     - ``u_status.bank_rst``, ``bank_clear_start``
+     - ``rst_q``, ``clear_start_q``
+   * - result
+     - ``g_lane[L].u_result.result_*``
+     - ``u_decide.found_*_L``
+   * - status
+     - ``u_write_buffer.almost_full``, ``u_write_buffer.idle``,
+       ``u_clear.busy``
+     - ``u_status.full_seen``, ``idle_seen``, ``clear_busy_seen``
+
+No boundary hold at FF is under 10 ps. The scan path from the top port
+``scan_in[2]`` into ``bank[0]`` holds by +11.7 ps at FF in func mode, the
+design's worst hold, because ``bank[0]`` is the latest copy at FF.
+
 
 Resets
 ------
@@ -1557,9 +1713,12 @@ They are listed in the following table with their results.
      - overflow per region of the top's global route, corridors included
      - none (top_place_1, top_place_6, top_route_1)
    * - Flat timing and clock table
-     - both levels as one design at SS and FF in both modes (section 9.7), and
-       the per-instance clock table (section 4.2)
-     - passes (flat_timing_1)
+     - both levels as one design at SS and FF in both modes (section 9.7),
+       and the per-instance clock table with the worst paths across each
+       bank's edge (section 4.2). The table fails on a scene missing, on a
+       boundary path missing and on a bank missing from the placement, as it
+       must.
+     - passes (flat_timing_3)
    * - ECO change list (``make eco-bad``)
      - the ECO stage refuses a change list with a line that is no change
      - passes (eco_trial_1)
@@ -1761,7 +1920,10 @@ The worst hold path at FF lies inside ``bank[0].u_bank`` (+11.7 ps, against
 +13.6 ps in the bank's own sign-off). In shift mode a clock gate whose test
 enable is held high passes no clock edge in flat timing, so only 485 of each
 bank's 1,813 sinks and 4,563 of the spine's 6,466 are timed there. The
-sign-off command times them all. The clock table is given in section 4.2.
+sign-off command times them all. The clock table and the worst paths
+across each bank's edge are given in section 4.2 (flat_timing_3). In shift
+mode the scan pins of every bank but the ``scan_out`` of ``bank[7]`` have no
+timed path, for the same reason.
 
 Not run
 -------
