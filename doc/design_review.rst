@@ -130,14 +130,15 @@ passed.
        budget missed by about 57 ps, and the request inputs missed hold.
      - serious
      - Request and grant registers sit next to their pins and are clocked
-       within 30 ps of the mean arrival. The skew limit is split as 40 ps
-       between banks, 40 ps inside a bank and 20 ps between spine and banks.
+       within 30 ps of the mean arrival. The skew limit is split as 30 ps
+       between banks, 40 ps inside a bank and 30 ps between spine and banks
+       (first 40, 40 and 20 ps, re-derived from flat_timing_3).
      - flat_timing_1 at SS and FF with parasitics: ``req*`` setup
        +41.1 ps and hold +17.7 ps, ``gnt*`` setup +219.1 ps and hold
        +46.6 ps, worst of the functional corners. Port registers -7.0 to
        +12.1 ps off the mean arrival at SS (top_route_1). Skew across the
        hierarchy 42.1 ps, with 22.0 ps between spine and bank flops against
-       the 20 ps share.
+       the 30 ps share (flat_timing_3).
    * - DR-11
      - Counted from transfer to transfer, the plan had one spare cycle against
        the 10-cycle limit, not two, and a pair of register stations costs two.
