@@ -21,11 +21,7 @@ INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
 HOLD_WATCH_PS = 10.0
 
-# Port groups of the bank and the way their paths cross its edge
-GROUPS = {
-    "probe": "in", "commit": "in", "control": "in", "scan_in": "in",
-    "result": "out", "status": "out", "scan_out": "out",
-}
+GROUPS = ("probe", "commit", "control", "scan_in", "result", "status", "scan_out")
 DIRECTIONS = (("in", ("probe", "commit", "control"), "spine to bank"),
               ("out", ("result", "status"), "bank to spine"))
 CHECKS = ("setup", "hold")
