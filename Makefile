@@ -484,7 +484,7 @@ signoff:
 	$(MAKE) check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck
 	$(MAKE) gds-top
 	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
-	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table
+	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # ---- protocol models, outside CI ---------------------------------------------------------------
