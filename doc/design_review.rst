@@ -15,7 +15,10 @@ DR-1 to DR-13 are the findings of the review of the plan. Rows DR-14 to DR-16
 are the cases of a second review of the plan, which led to its amendments A,
 B and C. Rows DR-17 to DR-27 are the findings of a review of those amendments,
 made in the same way by readers who had only the requirements, the plan and
-the amendments. Rows F2 to F4 are findings of the protocol models, whose other
+the amendments. Rows DR-28 to DR-32 are the findings of a review of a
+proposed change to the split of the skew limit, made by a reader who had only
+the requirements and the changed clocking sections; the change was withdrawn
+and the split restated. Rows F2 to F4 are findings of the protocol models, whose other
 findings confirmed DR-1 and DR-6 or showed that a case cannot arise. The
 Quzhou-PRA specification includes all fixes.
 
@@ -130,15 +133,16 @@ passed.
        budget missed by about 57 ps, and the request inputs missed hold.
      - serious
      - Request and grant registers sit next to their pins and are clocked
-       within 30 ps of the mean arrival. The skew limit is split as 30 ps
-       between banks, 40 ps inside a bank and 30 ps between spine and banks
-       (first 40, 40 and 20 ps, re-derived from flat_timing_3).
+       within 30 ps of the mean arrival. The skew limit is split as 40 ps
+       between banks, 40 ps inside a bank and 20 ps between spine and banks,
+       each read on the arrivals midway between early and late.
      - flat_timing_1 at SS and FF with parasitics: ``req*`` setup
        +41.1 ps and hold +17.7 ps, ``gnt*`` setup +219.1 ps and hold
        +46.6 ps, worst of the functional corners. Port registers -7.0 to
        +12.1 ps off the mean arrival at SS (top_route_1). Skew across the
-       hierarchy 42.1 ps, with 22.0 ps between spine and bank flops against
-       the 30 ps share (flat_timing_3).
+       hierarchy 42.1 ps; the spine's sinks reach 4.9 ps beyond the bank
+       sinks' range at SS and none at FF, against the 20 ps share
+       (flat_timing_3).
    * - DR-11
      - Counted from transfer to transfer, the plan had one spare cycle against
        the 10-cycle limit, not two, and a pair of register stations costs two.
@@ -305,6 +309,50 @@ passed.
        hashes.
      - directed run, worked example and check values of the interface
        specification, section 4: passes
+   * - DR-28
+     - A split of 30 ps between bank instances, 40 ps inside a bank and 30 ps
+       between spine and banks was proposed from a spine-to-bank figure of
+       22.0 ps. With 30 ps allowed, the latest copy at FF (``bank[0]``, 11.7 ps
+       of hold on a spine-to-bank path at 13.9 ps of offset) could reach
+       -4.4 ps of hold.
+     - major
+     - The split stays 40, 40 and 20 ps. The spine's share guards hold on the
+       spine-to-bank paths at FF (Quzhou-PRA specification, section 4.2).
+     - flat_timing_3, boundary hold at FF: worst +17.5 ps on the spine-to-bank
+       paths and +11.7 ps on ``scan_in`` into ``bank[0]``: passes
+   * - DR-29
+     - The 22.0 ps figure took the spine's mean against the earliest bank
+       mean, which counts the spread of the trunk taps a second time. Read as
+       the plan states the share, the spine's sinks lie 4.9 ps beyond the
+       range of the bank sinks at SS.
+     - major
+     - Every share is read on the arrivals midway between early and late:
+       the spread of the bank means, the spread inside one bank, and the
+       spine's reach beyond the bank sinks' range.
+     - flat_timing_3: 16.5 and 21.0 ps, 20.6 ps, 4.9 ps and none, at SS and
+       FF: passes
+   * - DR-30
+     - A spine 30 ps beyond the latest bank sink (568.1 ps at SS) would lie at
+       598 ps, over the 595 ps insertion limit.
+     - minor
+     - Removed with DR-28. At 20 ps the spine may reach 588 ps.
+     - flat_timing_3, latest spine sink 574.7 ps: passes
+   * - DR-31
+     - The plan did not say whether the 100 ps limit compares midway arrivals
+       or early against late arrivals, which at SS differ by the 5% derate.
+     - minor
+     - The skew budget is read on midway arrivals. The derate is applied to
+       every timed path, so variation is covered by the slack of each path.
+     - flat_timing_3 and top_signoff_3 setup and hold with the derate: passes
+   * - DR-32
+     - The plan gave the trunk balance as 10 ps between bank pins, while the
+       routed trunk spreads 16.5 ps at SS and 21.0 ps at FF.
+     - minor
+     - The 10 ps is stated as the target at clock tree synthesis on placement
+       estimates, with the routed spread given beside it. A stronger buffer
+       ahead of the spine's root would bring the spine about 5 ps earlier; it
+       was not needed and was not built.
+     - flat_timing_3: 21.0 ps within the 40 ps share: passes
    * - F2
      - After a release hold or an almost-full stop, the issue stage pairs the
        heads of the two lanes whatever their acceptance cycles. A lane 0

@@ -528,39 +528,45 @@ measured figures. The insertion limit is 595 ps and the skew limit 100 ps.
      - at most 595 ps
      - 574.7 ps late at SS (spine)
      - flat_timing_3
-   * - Skew between bank instances
-     - 30 ps
+   * - Skew between bank instances, spread of the bank means
+     - 40 ps
      - 16.5 ps at SS, 21.0 ps at FF
      - flat_timing_3
-   * - Skew inside a bank
+   * - Skew inside a bank, spread of one bank's sinks
      - 40 ps
-     - 20.7 ps at SS
+     - 20.6 ps at SS
      - flat_timing_3
-   * - Skew between spine and banks
-     - 30 ps
-     - 22.0 ps at SS, 13.9 ps at FF
+   * - Skew between spine and banks, spine sinks beyond the bank sinks' range
+     - 20 ps
+     - 4.9 ps at SS, 0 at FF
      - flat_timing_3
    * - Skew across the hierarchy
      - at most 100 ps
      - 42.1 ps at SS, 36.8 ps at FF
      - flat_timing_3
 
-The split keeps the bank sinks within 70 ps of each other and the spine
-sinks within a further 30 ps of that range, so that every pair of sinks lies
-within 100 ps. It was first drawn as 40 ps between bank instances and 20 ps
-between spine and banks. The routed trunk reaches the far banks earlier than
-the estimate at clock tree synthesis, and at SS the spine's mean lies 22.0 ps
-after that of ``bank[4]`` (flat_timing_3). Of this, 16.5 ps is the spread of
-the trunk taps and 5.5 ps the spine's lag behind the latest bank. The trunk
-to a far bank is mostly wire, which does not speed up at FF, while the path
-to a near bank is mostly delay cells, which take 22.8 ps at SS and 11.5 ps at
-FF. The near banks therefore lag at SS and lead at FF, and the bank means lie
-from 7.1 ps before to 13.9 ps after the spine's at FF. With whole delay cells
-ahead of the taps and the spine no balance brings the spine-to-bank offset
-below 21.4 ps at both corners. The split therefore moves 10 ps from the
-share between bank instances, which uses 21.0 ps of 40 ps, to the share
-between spine and banks. Both shares then keep at least 8 ps in hand, and
-the 100 ps limit stands with 58 ps to spare. The request and grant port
+Every share is read on one set of arrivals, midway between early and late
+at each sink, as in the clock table below. The split keeps the bank sinks
+within 80 ps of each other and the spine sinks within a further 20 ps of
+that range, so that every pair of sinks lies within 100 ps. The on-chip
+variation between early and late arrivals is not part of the skew budget,
+because the 5% derate is applied to every timed path. The spine-to-bank
+share is the distance by which the spine's sinks reach beyond the range of
+all bank sinks: 4.9 ps at SS and none at FF (flat_timing_3). An earlier
+reading took the spine's mean against the earliest bank mean (22.0 ps at
+SS, against ``bank[4]``), which counts the 16.5 ps spread of the trunk taps
+a second time, since that spread is already the share between bank
+instances. The trunk is balanced at clock tree synthesis to 10 ps between
+bank pins on placement estimates; routed, the far banks are reached
+earlier, and the taps spread 16.5 ps at SS and 21.0 ps at FF. The trunk to
+a far bank is mostly wire, which does not speed up at FF, while the path to
+a near bank is mostly delay cells (22.8 ps at SS, 11.5 ps at FF), so the
+near banks lag at SS and lead at FF. The spine's share is kept at 20 ps
+because hold on the spine-to-bank paths at FF depends on it: at the latest
+copy (``bank[0]``, 13.9 ps after the spine's mean at FF) the worst such path
+keeps 11.7 ps, and a further 6 ps of offset would leave it near zero. The
+spine's latest sink, 574.7 ps at SS, lies within the 595 ps insertion limit,
+and a spine 20 ps beyond the latest bank sink would lie at 588 ps. The request and grant port
 registers sit next to their pins and are clocked within 30 ps of the mean
 arrival (-7.0 to +12.1 ps at SS, top_route_1), because their budgets count
 from that arrival.

@@ -164,7 +164,19 @@ target taken from the bank's Liberty. No count of whole delay cells
 ahead of the taps or the spine brings the worst offset below 21.4 ps at
 both corners.
 
-The fix, which was not run, lies in the clock structure.
+Read as the specification states the spine-to-bank share, the spread of
+the spine's sinks beyond the range of all bank sinks (arrivals midway
+between early and late), the spine reaches 4.9 ps beyond the bank sinks at
+SS and stays inside their range at FF, against the 20 ps share. The
+22.0 ps above measures the spine's mean against the earliest bank mean, and
+so counts the 16.5 ps spread of the taps, which is the share between bank
+instances, a second time. A split of 30, 40 and 30 ps was proposed from the
+22.0 ps and withdrawn after review (design review, DR-28 to DR-32), because
+a wider spine share would allow spine-to-bank hold at ``bank[0]`` at FF to
+fall below zero. The split stays 40, 40 and 20 ps.
+
+A fix that would bring the taps closer at both corners, which was not run
+and is not needed for the share, lies in the clock structure.
 
 * Each side's trunk is built as a balanced tree in place of a chain: the
   root drives one BUFx16f in the north corridor at the middle of the
