@@ -329,7 +329,7 @@ passed.
      - Every share is read on the arrivals midway between early and late:
        the spread of the bank means, the spread inside one bank, and the
        spine's reach beyond the bank sinks' range.
-     - flat_timing_3: 16.5 and 21.0 ps, 20.6 ps, 4.9 ps and none, at SS and
+     - flat_timing_3: 16.5 and 21.0 ps, 20.7 ps, 4.9 ps and none, at SS and
        FF: passes
    * - DR-30
      - A spine 30 ps beyond the latest bank sink (568.1 ps at SS) would lie at

@@ -534,7 +534,7 @@ measured figures. The insertion limit is 595 ps and the skew limit 100 ps.
      - flat_timing_3
    * - Skew inside a bank, spread of one bank's sinks
      - 40 ps
-     - 20.6 ps at SS
+     - 20.7 ps at SS
      - flat_timing_3
    * - Skew between spine and banks, spine sinks beyond the bank sinks' range
      - 20 ps

@@ -228,11 +228,18 @@ def main():
                 - min(number(row["middle_min_ps"]) for row in table.values()))
         means = [number(row["middle_mean_ps"]) for name, row in table.items() if name != "spine"]
         spine = number(table["spine"]["middle_mean_ps"])
+        bank_rows = [row for name, row in table.items() if name != "spine"]
+        inside = max(number(row["middle_max_ps"]) - number(row["middle_min_ps"]) for row in bank_rows)
+        beyond = max(0.0,
+                     number(table["spine"]["middle_max_ps"]) - max(number(row["middle_max_ps"]) for row in bank_rows),
+                     min(number(row["middle_min_ps"]) for row in bank_rows) - number(table["spine"]["middle_min_ps"]))
         verdict = "PASS" if skew <= SKEW_LIMIT_PS else "FAIL"
         failed |= verdict == "FAIL"
         lines.append(f"clock_table: {verdict} skew across the hierarchy {skew:.1f} ps at {scene} "
                      f"(limit {SKEW_LIMIT_PS:.0f}); bank means apart {max(means) - min(means):.1f} ps, "
-                     f"bank means {min(means) - spine:+.1f} to {max(means) - spine:+.1f} ps off the spine")
+                     f"inside a bank {inside:.1f} ps, spine beyond the bank sinks {beyond:.1f} ps "
+                     f"(shares 40, 40, 20); bank means {min(means) - spine:+.1f} to {max(means) - spine:+.1f} ps "
+                     f"off the spine")
 
     # A boundary path with negative slack fails; hold under 10 ps is listed.
     for scene in SCENES:
