@@ -48,11 +48,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=workload",
       "+test=port_range",
       "+test=commit_gaps",
-      "+test=write_buffer"
+      "+test=write_buffer",
+      "+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -17,6 +17,8 @@ module pra_top_tb;
   real       ring_phase = 0.37;
   real       core_skew = 0.1;
   real       ring_skew = 0.2;
+  bit        ring_hold = 1'b0;
+  bit        core_hold = 1'b0;
   longint    watchdog_cycles = 400000;
   bit        trace = 1'b0;
   int        slice_option = 0;
@@ -413,6 +415,7 @@ module pra_top_tb;
   bit          enable_clear = 1'b0;
   bit          enable_abort = 1'b0;
   longint      enable_access_edge = 0;
+  longint      enable_done_edge = 0;
   longint      last_delivery_edge = 0;
   bit          prev_valid [2];
   bit          prev_given [2];
@@ -511,6 +514,7 @@ module pra_top_tb;
             fail($sformatf("lanes ready %0d cycles after the last grant of the enable sequence, before a clear",
                            at_edge - start));
           enable_wait = 1'b0;
+          enable_done_edge = at_edge;
           if (enable_clear) begin
             sb.clear_claims();
             regs.config_changed = 1'b0;
@@ -1120,6 +1124,17 @@ module pra_top_tb;
       end
     join
     wait_ready(600);
+    while (ring_in_reset) @(posedge ring_clk);
+  endtask
+
+  // Each reset alone at its minimum length: the core domain is reset while
+  // the ring domain runs from its start state, then the ring domain while
+  // the core clears its SRAMs
+  task automatic power_up_apart();
+    repeat (32) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready(600);
+    ring_reset_pulse(8);
     while (ring_in_reset) @(posedge ring_clk);
   endtask
 
@@ -2206,6 +2221,166 @@ module pra_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset cycles
+  // ==========================================================================
+  // The run starts from a random state of every flop and SRAM row, which
+  // the simulator's random reset fills in, and powers up with each reset
+  // alone at its minimum length.
+
+  // A read that a reset may fail: a done answer must carry the value, a
+  // failure must carry zero
+  function automatic void judge_read(int id, bit [31:0] expected, bit [7:0] allowed, string what);
+    bit [7:0]  status = ring.frames[id].status;
+    bit [31:0] rdata = ring.frames[id].rdata;
+    if (status == RING_DONE) begin
+      if (rdata != expected)
+        fail($sformatf("%s returned %08h with status 01, expected %08h", what, rdata, expected));
+    end else if (status != allowed) begin
+      fail($sformatf("%s gave status %02h", what, status));
+    end else if (rdata != 32'd0) begin
+      fail($sformatf("%s failed with status %02h but returned data %08h", what, status, rdata));
+    end
+  endfunction
+
+  // A ring reset that lets the monitor follow the frame in flight until the
+  // synchronised reset takes it, so that answer symbols already on their
+  // way out are still checked
+  task automatic ring_reset_cut(int id, int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    while (ring_in_reset) @(posedge ring_clk);
+    if (!ring.frames[id].done) begin
+      ring.frames[id].aborted = 1'b1;
+      ring.frames[id].done = 1'b1;
+    end
+  endtask
+
+  task automatic run_reset_cycles();
+    int        counts [8];
+    bit [7:0]  status;
+    bit [31:0] rdata;
+    int        id;
+    real       earliest = 1.0e9;
+    real       latest = -1.0e9;
+
+    note("claims and counters after the power-up from a random state");
+    expect_read(REG_CTRL, 32'h5);
+    for (int b = 0; b < NUM_BANKS; b++) expect_read(8'(REG_OCCUPANCY + b), 32'd0);
+    gen_kind[0] = GEN_MIX;
+    gen_kind[1] = GEN_MIX;
+    gen_idle_pct[0] = 0;
+    gen_idle_pct[1] = 10;
+    wait_cycles(300);
+    stop_generators();
+    drain();
+    release_pool();
+    check_counters();
+
+    // The core answers the ring only after it has seen the request low, so
+    // a request raised before a core reset that the ring side never sees
+    // must time out and leave no effect, here a write clearing RESET_SEEN.
+    note("core reset while the ring clock is held, with a request raised");
+    for (int pass = 0; pass < 2; pass++) begin
+      bit      write = pass[0];
+      realtime raise_at;
+      expect_read(REG_KEY_LO, RESET_KEY[31:0]);
+      id = ring_enqueue(slice_id, write, write ? REG_CTRL : REG_KEY_HI, 32'h5);
+      while (!ring.frames[id].captured[5]) @(posedge clk);
+      raise_at = ring.frames[id].capture_time[5] + ring_period;
+      while ($realtime < raise_at - clk_period) @(negedge clk);
+      rst_n = 1'b0;
+      @(posedge ring_clk);
+      ring_hold = 1'b1;
+      repeat (32) @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(16);
+      ring_hold = 1'b0;
+      ring_wait(id);
+      if (ring.frames[id].status != RING_LATE || ring.frames[id].rdata != 32'd0)
+        fail($sformatf("%s raised before a core reset unseen by the ring gave status %02h data %08h, expected 05",
+                       write ? "write" : "read", ring.frames[id].status, ring.frames[id].rdata));
+      wait_ready(600);
+      expect_read(REG_CTRL, 32'h5);
+    end
+
+    note("ring read at each core cycle around the end of a core reset");
+    foreach (counts[i]) counts[i] = 0;
+    for (int offset = -6; offset < 26; offset++) begin
+      bit [31:0] expected = offset[0] ? RESET_KEY[31:0] : RESET_KEY[63:32];
+      realtime   fall_at;
+      realtime   rise_at;
+      real       measured;
+      @(posedge ring_clk);
+      fall_at = $realtime + 12.0 * ring_period - (offset + 33) * clk_period;
+      fork
+        begin
+          repeat (5) @(posedge ring_clk);
+          id = ring_enqueue(slice_id, 1'b0, offset[0] ? REG_KEY_LO : REG_KEY_HI, 32'd0);
+        end
+        begin
+          while ($realtime < fall_at) @(negedge clk);
+          core_reset_pulse(32);
+          rise_at = $realtime;
+        end
+      join
+      ring_wait(id);
+      measured = (ring.frames[id].capture_time[5] + ring_period - rise_at) / clk_period;
+      if (measured < earliest) earliest = measured;
+      if (measured > latest) latest = measured;
+      judge_read(id, expected, RING_IN_RESET, $sformatf("read %0.1f core cycles after a core reset", measured));
+      counts[ring.frames[id].status]++;
+    end
+    require(counts[RING_DONE] > 0 && counts[RING_IN_RESET] > 0,
+            $sformatf("reads after a core reset gave %0d done, %0d in reset", counts[RING_DONE], counts[RING_IN_RESET]));
+    $display("reads %0.1f to %0.1f core cycles after a core reset: %0d done, %0d in reset", earliest, latest,
+             counts[RING_DONE], counts[RING_IN_RESET]);
+    wait_ready(600);
+
+    note("ring reset at each ring cycle of a read");
+    for (int symbol = 3; symbol < FRAME_SYMBOLS; symbol++) begin
+      id = ring_enqueue(slice_id, 1'b0, symbol[0] ? REG_KEY_LO : REG_KEY_HI, 32'd0);
+      while (!ring.frames[id].captured[symbol]) @(posedge ring_clk);
+      ring_reset_cut(id, 8);
+      expect_read(symbol[0] ? REG_KEY_HI : REG_KEY_LO, symbol[0] ? RESET_KEY[63:32] : RESET_KEY[31:0]);
+    end
+
+    note("both resets together at each ring cycle of a read, with the lanes running");
+    gen_kind[0] = GEN_MIX;
+    gen_kind[1] = GEN_FRESH;
+    gen_idle_pct[0] = 20;
+    gen_idle_pct[1] = 20;
+    foreach (counts[i]) counts[i] = 0;
+    for (int symbol = 3; symbol < FRAME_SYMBOLS; symbol++) begin
+      bit [7:0] addr = symbol[0] ? REG_KEY_LO : REG_KEY_HI;
+      int       tries = 0;
+      id = ring_enqueue(slice_id, 1'b0, symbol[0] ? REG_PORT_BASE : REG_PORT_BLOCKS, 32'd0);
+      while (!ring.frames[id].captured[symbol]) @(posedge ring_clk);
+      fork
+        core_reset_pulse(32);
+        ring_reset_cut(id, 8);
+      join
+      do begin
+        id = ring_enqueue(slice_id, 1'b0, addr, 32'd0);
+        ring_wait(id);
+        judge_read(id, symbol[0] ? RESET_KEY[31:0] : RESET_KEY[63:32], RING_IN_RESET,
+                   "read after both resets");
+        counts[ring.frames[id].status]++;
+        if (++tries > 3) fail("ring side still sees the core in reset four reads after both resets");
+      end while (ring.frames[id].status != RING_DONE);
+    end
+    $display("reads after both resets: %0d done, %0d in reset", counts[RING_DONE], counts[RING_IN_RESET]);
+    wait_ready(600);
+    wait_cycles(60);
+    stop_generators();
+    drain();
+    release_pool();
+    check_counters();
+    $display("core resets %0d", core_resets);
+  endtask
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
   task automatic run_workload();
@@ -2384,6 +2559,111 @@ module pra_top_tb;
     require(r.gnt.status == ST_RELEASED, $sformatf("claim in slot 5 not found by a release behind it in bank %0d", bank));
   endtask
 
+  // An allocation whose candidate in the bank for the given half lies in
+  // the given SRAM, outside the buckets listed, ranking the bank first or
+  // not, with the given own half unless that is negative
+  function automatic request_t placed_allocate(int bank, bit first, bit half, int sram, int own,
+                                               bit [9:0] avoid [$]);
+    bit [15:0] mark = tag_next;
+    for (int attempt = 0; attempt < 8192; attempt++) begin
+      request_t  r;
+      bit [63:0] v;
+      bit [79:0] sv;
+      place_t    p;
+      bit        clash = 1'b0;
+      tag_next = mark;
+      r = fresh_allocate();
+      v = pra_hash::tuple_vector(sb.key, r.addr_index, r.dst_addr, r.dst_port);
+      sv = {v, r.seed};
+      if (own >= 0 && pra_hash::own_half(sv) != own[0]) continue;
+      if ((pra_hash::bank_rank(bank, pra_hash::rotation(sv)) == 0) != first) continue;
+      p = pra_hash::place_of(v, sb.base, pra_hash::block_offset(sv, bank, sb.blocks), half, bank);
+      if (int'(p.bucket[9:8]) != sram) continue;
+      foreach (avoid[i]) clash |= (avoid[i] == p.bucket);
+      if (!clash) return r;
+    end
+    fail($sformatf("no allocation found for SRAM %0d of bank %0d", sram, bank));
+    return fresh_allocate();
+  endfunction
+
+  // Lane 1 fills the bank's write buffer from the top with records that
+  // cannot drain, because lane 0 keeps the bucket's SRAM and lane 1 the
+  // other SRAM probed in every cycle. The fifteenth record, a claim in a
+  // bucket whose slot 7 was freed by the first, lands in position 17, and
+  // lane 1 then probes that bucket. Slot 7 is its only free slot.
+  task automatic run_high_record(int bank);
+    request_t      first = ranked_allocate(bank);
+    bit            half = own_half(first);
+    place_t        place = sb.preview(first).cand[half][bank];
+    bit [9:0]      bucket = place.bucket;
+    int            other = {bucket[9], !half};
+    bit [9:0]      used [$];
+    bit [14:0]     fps [$];
+    request_t      mates [$];
+    request_t      filler, mate, last;
+    request_record r;
+    claim_t        c [8];
+    longint        start;
+
+    // slots 0 to 5 and 7 claimed and drained to the SRAM
+    mates.push_back(first);
+    fps.push_back(place.fp);
+    while (mates.size() < 10) begin
+      request_t m = bucket_mate(bank, bucket, fps);
+      mates.push_back(m);
+      fps.push_back(sb.preview(m).cand[half][bank].fp);
+    end
+    for (int i = 0; i < 8; i++) begin
+      issue(0, mates[i], r);
+      require(r.gnt.status == ST_GRANTED && r.gnt.port == sb.preview(mates[i]).cand[half][bank].port,
+              $sformatf("bucket mate %0d of bank %0d answered %s", i, bank, grant_text(r.gnt)));
+      c[i].addr_index = mates[i].addr_index;
+      c[i].dst_addr = mates[i].dst_addr;
+      c[i].dst_port = mates[i].dst_port;
+      c[i].port = r.gnt.port;
+      c[i].protocol = mates[i].protocol;
+      c[i].seed = mates[i].seed;
+    end
+    issue(0, release_of(c[6]), r);
+    require(r.gnt.status == ST_RELEASED, "slot 6 not released");
+    wait_cycles(40);
+
+    used.push_back(bucket);
+    start = cycle + 4;
+    for (int i = 0; i <= 22; i++) begin
+      bit side = (i == 1 || i == 14 || i == 22);
+      if (side) begin
+        filler = placed_allocate(bank, 1'b0, !half, other, (i == 1) ? -1 : int'(!half), used);
+      end else begin
+        filler = placed_allocate(bank, 1'b0, half, int'(bucket[9:8]), half, used);
+      end
+      send_at(0, filler, start + i);
+      if (i == 1) begin
+        send_at(1, release_of(c[7]), start + i);
+      end else if (i == 14) begin
+        mate = mates[8];
+        send_at(1, mate, start + i);
+      end else if (i == 22) begin
+        last = mates[9];
+        send_at(1, last, start + i);
+      end else begin
+        request_t a = placed_allocate(bank, 1'b1, !half, other, -1, used);
+        used.push_back(sb.preview(a).cand[!half][bank].bucket);
+        send_at(1, a, start + i);
+      end
+    end
+    drain();
+
+    r = by_tag[int'(mate.tag)];
+    require(r.gnt.status == ST_GRANTED && r.gnt.port == sb.preview(mate).cand[half][bank].port,
+            $sformatf("claim of slot 6 in bank %0d answered %s", bank, grant_text(r.gnt)));
+    r = by_tag[int'(last.tag)];
+    require(r.gnt.status == ST_GRANTED && r.gnt.port == sb.preview(last).cand[half][bank].port,
+            $sformatf("allocation into slot 7, freed and still buffered in bank %0d, answered %s, expected port %0d",
+                      bank, grant_text(r.gnt), sb.preview(last).cand[half][bank].port));
+    release_pool();
+  endtask
+
   // In each bank a bucket fill, then a release on either lane at every gap
   // behind the allocation it frees and a repeat of the allocation, so that
   // the probes meet the commits in the winner table, the commit input and
@@ -2431,6 +2711,8 @@ module pra_top_tb;
       end
       release_pool();
     end
+    note("slot 7 freed in the write buffer beside a claim in position 17");
+    run_high_record(0);
     check_counters();
     $display("release gaps checked %0d", checked);
   endtask
@@ -2558,6 +2840,75 @@ module pra_top_tb;
     end
   endtask
 
+  // The slice is disabled and enabled again while one SRAM of the bank holds
+  // records that its last probes left behind. The core clock stops between
+  // the accesses, so that the enable arrives a few core cycles after the
+  // disable, and the lanes must stay closed until those records have
+  // drained, two cycles each.
+  task automatic run_enable_beside_records(int bank);
+    request_t      first = ranked_allocate(bank);
+    bit            half = own_half(first);
+    int            sram = {1'b1, half};
+    bit [9:0]      used [$];
+    request_t      sent [$];
+    request_record r;
+    longint        last_issue = 0;
+    int            buffered = 0;
+    realtime       raise_at;
+    int            off_id, on_id;
+
+    sb.begin_disable();
+    off_id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd0);
+    on_id = ring_enqueue(slice_id, 1'b1, REG_CTRL, 32'd1);
+    while (!ring.frames[off_id].captured[0]) @(posedge clk);
+    raise_at = ring.frames[off_id].capture_time[0] + 6.0 * ring_period;
+    // fourteen records, one short of the almost-full flag, the last issued
+    // just before the disable
+    for (int i = 0; i < 14; i++) begin
+      request_t a = placed_allocate(bank, 1'b1, half, sram, half, used);
+      used.push_back(sb.preview(a).cand[half][bank].bucket);
+      sent.push_back(a);
+      send_at(1, a, cycle + 14 + i);
+    end
+
+    // disable performed three core edges after its request rises
+    while ($realtime < raise_at + 4.5 * clk_period) @(posedge clk);
+    core_hold = 1'b1;
+    #(5.0 * ring_period);
+    core_hold = 1'b0;
+    wait_cycles(6);
+    core_hold = 1'b1;
+    while (!ring.frames[on_id].captured[5]) @(posedge ring_clk);
+    @(posedge ring_clk);
+    core_hold = 1'b0;
+    require(ring.frames[off_id].status == RING_DONE, "disable beside buffered records not done");
+    regs.enable = 1'b0;
+    sb.reject_mode_now = 1;
+    enable_access_edge = cycle;
+    enable_clear = regs.config_changed;
+    enable_abort = 1'b0;
+    enable_wait = 1'b1;
+    ring_wait(on_id);
+    require(ring.frames[on_id].status == RING_DONE, "enable beside buffered records not done");
+    while (enable_wait) @(posedge clk);
+
+    foreach (sent[i]) begin
+      r = by_tag[int'(sent[i].tag)];
+      if (r.gnt.status == ST_GRANTED && r.gnt.port % NUM_BANKS == bank) begin
+        buffered++;
+        if (r.acc + 2 > last_issue) last_issue = r.acc + 2;
+      end
+    end
+    require(buffered >= 8, $sformatf("only %0d records placed before the disable", buffered));
+    if (enable_done_edge < last_issue + 2 * buffered)
+      fail($sformatf("lanes ready at %0d, %0d cycles after the last probe, before %0d buffered records could drain",
+                     enable_done_edge, enable_done_edge - last_issue, buffered));
+    $display("enable beside %0d buffered records: lanes ready %0d cycles after the last probe", buffered,
+             enable_done_edge - last_issue);
+    drain();
+    release_pool();
+  endtask
+
   // After the drain and replacement checks, each bank in turn is the hot
   // bank, with both of its probed SRAMs taken in every cycle, so that its
   // write buffer fills to the almost-full flag and drains only while issue
@@ -2573,6 +2924,8 @@ module pra_top_tb;
       run_replace_in_place(bank);
       release_pool();
     end
+    note("enable a few core cycles after a disable, beside buffered records");
+    run_enable_beside_records(2);
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       longint        stalled_before = not_ready_cycles[0] + not_ready_cycles[1];
       claim_t        held [$];
@@ -2702,16 +3055,23 @@ module pra_top_tb;
       prev_given[lane] = 1'b0;
       prev_data[lane] = '0;
     end
+    if (test_name == "reset_cycles") ring_rst_n = 1'b1;
     ring = new();
     ring_driven = ring.idle(8'h00);
     node_in = ring.idle(8'h00);
     node_out = ring.idle(8'h00);
     $display("run %s seed %0d slice %0d clk %0.5f ns", test_name, seed, slice_id, clk_period);
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period / 2.0);
+        if (clk || !core_hold) clk = ~clk;
+      end
       begin
         #(ring_phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period / 2.0);
+          if (ring_clk || !ring_hold) ring_clk = ~ring_clk;
+        end
       end
       begin
         #(ring_phase + 1.1);
@@ -2722,6 +3082,7 @@ module pra_top_tb;
     join_none
 
     if (test_name == "resets") power_up(rng.below(40));
+    else if (test_name == "reset_cycles") power_up_apart();
     else power_up(0);
 
     case (test_name)
@@ -2735,6 +3096,7 @@ module pra_top_tb;
       "port_range":   run_port_range();
       "commit_gaps":  run_commit_gaps();
       "write_buffer": run_write_buffer();
+      "reset_cycles": run_reset_cycles();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
