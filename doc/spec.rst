@@ -1475,10 +1475,14 @@ Testbench runs
 The self-checking top-level testbench ``tb/pra_top_tb.sv`` is written from this
 specification and the interface specification by someone other than the RTL's
 author. Each run keeps a scoreboard of one grant per request tag, in order per
-lane. The eleven runs, selected by ``+test=``, are listed in the following
-table, whose last column names rows of the Quzhou-PRA design review. All eleven
-pass the sign-off command's bench check, and the workload run also passes on
-the bank's synthesized and routed netlists (bank_signoff_4).
+lane. The twelve runs, selected by ``+test=``, are listed in the following
+table, whose last column names rows of the Quzhou-PRA design review. The
+resets and reset_cycles runs start from a random value in every flop and SRAM
+row, which the simulator's random reset (``+verilator+rand+reset+2`` with a
+fixed seed) fills in. The eleven earlier runs pass the sign-off command's
+bench check, and the workload run also passes on the bank's synthesized and
+routed netlists (bank_signoff_4). Run mutants_3 gives the results of the
+twelve.
 
 .. list-table::
    :header-rows: 1
@@ -1519,10 +1523,21 @@ the bank's synthesized and routed netlists (bank_signoff_4).
        frames, a ring reset in mid-frame
      - DR-3, DR-15, DR-16, DR-19, DR-21, DR-22, DR-23, DR-26
    * - resets
-     - each reset alone and both, at the minimum lengths, in mid-traffic, in
-       each cycle of a ring crossing, where a failed access must not return
-       the previous answer, and an access in the first cycle after each reset
+     - both resets together at the minimum lengths from a random start, each
+       reset alone and both, at the minimum lengths, in mid-traffic, a core
+       reset in each core cycle of a ring crossing, where a failed access must
+       not return the previous answer, and an access in the first cycle after
+       each reset
      - DR-7, DR-8, DR-20, DR-23
+   * - reset_cycles
+     - from a random start, the core reset alone at its minimum length with
+       the ring domain running, then the ring reset alone, with claims and
+       counters checked after both. A ring read in each core cycle from 6
+       before to 24 after the end of a core reset, a ring reset at its
+       minimum length and both resets together in each ring cycle of a read,
+       and a core reset while the ring clock is held with a request raised,
+       which must end with status 0x05 and no effect
+     - DR-7, DR-20
    * - workload
      - preload to 60% occupancy through the lanes, then sustained allocation
        that prints ``FIGURE allocs_per_cycle`` (at least 1.5), and the activity
@@ -1533,7 +1548,10 @@ the bank's synthesized and routed netlists (bank_signoff_4).
        six cycles apart after a free from lane 1, with the sixth claim
        released on lane 1 while it sits in the staging register, then a
        release on either lane 1 to 12 cycles behind the allocation it frees,
-       followed by a repeat of the allocation
+       followed by a repeat of the allocation. In bank 0, lane 1 then fills
+       the write buffer from the top with records that cannot drain, so that
+       a claim lands in position 17 beside a buffered free of slot 7, and
+       allocates into that bucket, whose only free slot is 7
      - DR-1, DR-6
    * - write_buffer
      - in each bank, releases of one SRAM in every fourth cycle and one slot
@@ -1543,7 +1561,9 @@ the bank's synthesized and routed netlists (bank_signoff_4).
        bottom alone while the newest claims are released, released again and
        allocated again. The enable sequence must find every buffer empty,
        after which every claim is released and every released port is not
-       found.
+       found. A disable and an enable a few core cycles apart, with the core
+       clock stopped between them, beside 14 records of one SRAM, must keep
+       the lanes closed until those records have drained.
      - DR-2, F3
 
 The figures that the runs print are given in the following table
