@@ -264,12 +264,12 @@ release = true
 
 [[fault]]
 patch   = "tests/faults/ready_in_reset.patch"
-fails   = "bench:run/test=resets"
+fails   = "bench:run/test=resets,verilator+rand+reset+2,verilator+seed+2"
 release = true
 
 [[fault]]
 patch = "tests/faults/answer_data_reset.patch"
-fails = "bench:run/test=resets"
+fails = "bench:run/test=resets,verilator+rand+reset+2,verilator+seed+2"
 
 [[fault]]
 patch = "tests/faults/enable_skips_grant_queue.patch"
