@@ -881,40 +881,43 @@ only where that path falls in it.
      - Pins
      - One copy against the budgets (bank_signoff_4)
      - Top, Liberty views (top_signoff_3)
-     - Eight copies, flat (flat_timing_2)
+     - Worst of eight copies, flat (flat_timing_3)
    * - Probes, ``rst``, ``clear_start`` (north inputs)
      - 60
      - hold +15.1 ps at SS (``probe_bucket_0[9]``)
      - not recorded
-     - not recorded
+     - setup +210.0 ps at SS (probes, ``bank[5]``), hold +17.5 ps at FF
+       (``clear_start``, ``bank[1]``)
    * - Commits (south inputs)
      - 16
      - not recorded
      - not recorded
-     - not recorded
+     - setup +233.1 ps at SS (``bank[1]``), hold +36.9 ps at FF (``bank[2]``)
    * - Results and flags (south outputs)
      - 21
      - setup +103.7 ps at SS (``clear_busy``), hold +109.9 ps at SS
        (``result_free_slot_0[1]``)
      - not recorded
-     - not recorded
+     - setup +194.7 ps at SS (``clear_busy``, ``bank[0]``), hold +43.0 ps at
+       FF (results, ``bank[7]``)
    * - Scan inputs (west)
      - 6
      - not recorded
      - hold +7.9 ps at FF in shift (``scan_in[0]`` of ``bank[0]``)
-     - hold +11.7 ps at FF (``scan_in[2]`` of ``bank[0]``)
+     - setup +232.5 ps at SS, hold +11.7 ps at FF (``bank[0]``)
    * - Scan outputs (east)
      - 4
      - hold +44.8 ps at FF (``scan_out[1]``)
      - not recorded
-     - not recorded
+     - setup +249.1 ps at SS (``bank[7]``), hold +28.5 ps at FF (``bank[6]``)
 
-Every group meets timing in every copy. In flat timing no bank endpoint has
-less than +73.0 ps of setup at SS, no endpoint of the slice less than
-+41.1 ps, and none less than +11.7 ps of hold at FF (flat_timing_2). The
-worst margin of each group over the eight copies will be recorded with the
-boundary slack of each copy in the per-instance clock table (Quzhou-PRA
-specification, section Clock tree), from the flat timing run that adds it.
+Every group meets timing in every copy, in both modes. The flat figures are
+the worst over the eight copies of the functional mode, where each group's
+worst lies, and are listed copy by copy with their start and end registers
+in the per-instance clock table (Quzhou-PRA specification, section Clock
+tree). Setup falls with a copy's distance from the spine, while hold at FF
+is lowest in the middle copies of the west side, where the clock reaches
+the bank a few ps after the spine's launching registers.
 Paths through the SRAMs rest on their typical-only view and are estimates.
 
 Scan and test
