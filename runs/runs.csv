@@ -31,3 +31,4 @@ eco_trial_1,2026-12-23,bbddca5,pra_bank,ECO stage trial lists,55.3,0.0,14.6,,0,,
 handoff_1,2026-12-23,d7faed0,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
 flat_timing_3,2026-12-23,f815e06,pra_top,flat timing (both levels) with boundary paths,41.1,0.0,11.7,,,,
 mutants_3,2026-12-23,4a7326b,pra_bank and pra_top,mutant check,,,,,,,
+ci_1,2026-12-23,0c63020,pra_bank and pra_top,CI command (make ci),,,,,,,
