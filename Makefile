@@ -472,10 +472,11 @@ check-top: build/pra_top/$(TOP_FINAL).def
 # every figure is made; the target then fails. Each whole run writes its
 # figures to runs/signoff.csv, which later runs are held to.
 # RELEASE=1 holds both runs to the release bars, with the release-only
-# faults planted.
+# faults planted. A release compares its figures with the record, so it
+# writes none.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_ARGS   ?=
-SIGNOFF_WHOLE  := --record $(if $(RELEASE),--release)
+SIGNOFF_WHOLE  := $(if $(RELEASE),--release,--record)
 
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
