@@ -1753,7 +1753,9 @@ Layout results
 --------------
 
 The bank is routed and its whole sign-off passes (bank_route_1,
-bank_signoff_4). Its figures are given in the following table.
+bank_signoff_4), and again at the release bars from an empty build folder
+with the same figures (bank_signoff_5, release 1.0). Its figures are given
+in the following table.
 Power and drop rest on the SRAM's abstract model at 6 mW per SRAM, so they
 are estimates.
 
