@@ -1891,7 +1891,9 @@ in make_signoff_2).
 The top's stage times the bank copies through their Liberty views, and the
 flat timing in section 9.7 covers the boundary paths with parasitics.
 
-The top's whole sign-off passes (top_signoff_3).
+The top's whole sign-off passes (top_signoff_3), and again at the release
+bars from an empty build folder, with the release-only planted faults and
+the same figures (top_signoff_4, release 1.0).
 Its slack, timed by the bank's Liberty views, is +31.2 ps for setup at SS and
 +7.9 ps for hold at FF, with a clock latency of 577.6 ps, a skew of 19.9 ps
 and a static drop of 1.57% (an estimate). What is not run or not judged is
