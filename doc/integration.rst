@@ -20,8 +20,12 @@ the Quzhou-PRA interface specification, and the design behind them in the
 Quzhou-PRA specification.
 
 Both levels are signed off (bank_signoff_4, top_signoff_3), and both were
-timed as one design with extracted parasitics (flat_timing_2). Every figure
-that rests on the SRAM's abstract model is marked as an estimate.
+timed as one design with extracted parasitics (flat_timing_2). Release 1.0
+(commit 33719a2) rebuilt both levels from an empty build folder and signed
+them off again at the release bars with the same layouts and figures
+(bank_signoff_5, top_signoff_4, flat_timing_4), so the figures below hold
+for the hand-off views of that release (handoff_2). Every figure that rests
+on the SRAM's abstract model is marked as an estimate.
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine

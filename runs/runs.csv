@@ -34,3 +34,6 @@ mutants_3,2026-12-23,4a7326b,pra_bank and pra_top,mutant check,,,,,,,
 ci_1,2026-12-23,0c63020,pra_bank and pra_top,CI command (make ci),,,,,,,
 bank_signoff_5,2026-12-23,33719a2,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
 top_signoff_4,2026-12-23,33719a2,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
+release_1,2026-12-23,33719a2,pra_bank and pra_top,make signoff RELEASE=1 (all levels),31.2,0.0,7.9,0,0,,
+flat_timing_4,2026-12-23,33719a2,pra_top,flat timing (both levels) with boundary paths,41.1,0.0,11.7,,,,
+handoff_2,2026-12-23,33719a2,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
