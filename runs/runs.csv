@@ -31,7 +31,7 @@ eco_trial_1,2026-12-23,bbddca5,pra_bank,ECO stage trial lists,55.3,0.0,14.6,,0,,
 handoff_1,2026-12-23,d7faed0,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
 flat_timing_3,2026-12-23,f815e06,pra_top,flat timing (both levels) with boundary paths,41.1,0.0,11.7,,,,
 mutants_3,2026-12-23,4a7326b,pra_bank and pra_top,mutant check,,,,,,,
-ci_1,2026-12-23,0c63020,pra_bank and pra_top,CI command (make ci),,,,,,,
+ci_1,2026-12-23,6e8b977,pra_bank and pra_top,CI command (make ci),,,,,,,
 bank_signoff_5,2026-12-23,33719a2,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
 top_signoff_4,2026-12-23,33719a2,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
 release_1,2026-12-23,33719a2,pra_bank and pra_top,make signoff RELEASE=1 (all levels),31.2,0.0,7.9,0,0,,
