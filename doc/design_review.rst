@@ -18,7 +18,10 @@ made in the same way by readers who had only the requirements, the plan and
 the amendments. Rows DR-28 to DR-32 are the findings of a review of a
 proposed change to the split of the skew limit, made by a reader who had only
 the requirements and the changed clocking sections; the change was withdrawn
-and the split restated. Rows F2 to F4 are findings of the protocol models, whose other
+and the split restated. Rows DR-33 to DR-38 are the findings of a review of
+the release 1.1 change that clears the event counters by a ring write, made
+by a reader who had only the requirements, the specification and the change
+request. Rows F2 to F4 are findings of the protocol models, whose other
 findings confirmed DR-1 and DR-6 or showed that a case cannot arise. The
 Quzhou-PRA specification includes all fixes.
 
@@ -353,6 +356,72 @@ passed.
        ahead of the spine's root would bring the spine about 5 ps earlier; it
        was not needed and was not built.
      - flat_timing_3: 21.0 ps within the 40 ps share: passes
+   * - DR-33
+     - The change request answered a counter clear with status 0x00, which
+       the status table reserves for a frame that no slice answered. A clear
+       of ``GRANTS`` returns symbols 14 to 18 exactly as the master sent
+       them, as does a frame that no node parses, so the master could never
+       confirm a clear.
+     - major
+     - A performed counter clear answers 0x01 (done) with data 0, as every
+       other performed write (interface specification, Counters and
+       Register map).
+     - counter_clear run, every clear expects 0x01 and data 0: see
+       counter_clear_bench_1
+   * - DR-34
+     - "The core cycle in which the clear takes effect" was not placed
+       against the frame, and counters lag their events, so two grants at
+       one edge could read 0 or 2 after a clear at the next.
+     - minor
+     - The clear takes effect at one core edge between symbol 5 and symbol
+       14 of its frame. The counter then holds the increment counted at that
+       edge, and the events of one core cycle are counted together, on one
+       side of it.
+     - counter_clear run, values after a clear within the bounds of the
+       scoreboard and never splitting one cycle's pair: see
+       counter_clear_bench_1
+   * - DR-35
+     - A clear answered 0x05 with the core clock stopped can still take
+       effect after its answer, and the request did not say what the master
+       concludes.
+     - minor
+     - After a short frame or 0x05 the outcome is unknown, and the master
+       repeats the clear until it is answered 0x01. No new status code is
+       added, so the answers of release 1.0 keep their meaning.
+     - counter_clear run, a repeated clear after a lost answer: see
+       counter_clear_bench_1
+   * - DR-36
+     - Events between a read of a counter and its clear are in neither
+       value: with both lanes granting in every cycle, up to 186 grants fall
+       between two frames.
+     - minor
+     - Stated in the specification. A clear answers data 0, as requested,
+       and a master that needs exact totals reads without clearing and takes
+       differences modulo 2^32. A read-and-clear was not adopted, because it
+       changes the answer data of a write.
+     - counter_clear run, the values read before each clear and the last
+       value add up to the scoreboard's count: see counter_clear_bench_1
+   * - DR-37
+     - "Clear" already names the SRAM clear of an enable sequence and of a
+       core reset. The sentence that the other counters keep counting across
+       a clear became wrong, and "enabled or not" left ``BUSY`` = 1 open.
+     - minor
+     - The operation is named a counter clear and is performed in every
+       state, ``BUSY`` included. It changes no other register, claim,
+       ``OCCUPANCY_b``, ``CTRL`` bit, ``req*_ready`` or grant.
+     - counter_clear run, clears during an enable sequence and the clear
+       after a core reset with ``req*_ready`` watched: see
+       counter_clear_bench_1
+   * - DR-38
+     - The request named no test. The ring run expects 0x02 on a counter
+       write and fails on the patched RTL, and without a new run no mutant
+       of the clear logic could be caught.
+     - minor
+     - The testbench change is a patch in eco/ with the counter_clear run,
+       and the ECO's sign-off configuration plants two faults of the clear
+       (increment dropped, lane 1 dropped). Release 1.0 keeps its own tests.
+     - faults counter_clear_drops_increment and counter_clear_lane_0_only
+       in the ECO's sign-off run
    * - F2
      - After a release hold or an almost-full stop, the issue stage pairs the
        heads of the two lanes whatever their acceptance cycles. A lane 0

@@ -666,8 +666,9 @@ Counters
 
 The counters count the events given in the following table. The status
 counters count per lane, so they can rise by 2 in a cycle. A core reset
-zeroes every counter. A clear zeroes the ``OCCUPANCY_b`` counters only, and
-the others keep counting across disable and enable.
+zeroes every counter. The SRAM clear of an enable sequence zeroes the
+``OCCUPANCY_b`` counters only, and the others keep counting across disable
+and enable.
 
 .. list-table::
    :header-rows: 1
@@ -692,6 +693,35 @@ the others keep counting across disable and enable.
 
 Counters can lag their events by a few core cycles. A ring read that starts
 after the last grant of a test has transferred sees all events of that test.
+
+Counter clear
+~~~~~~~~~~~~~
+
+From release 1.1, a ring write of any data to ``GRANTS``, ``REFUSALS``,
+``RELEASES``, ``RELEASES_NOT_FOUND``, ``HOLDS`` or ``REJECTS`` (0x08 to 0x0D)
+clears that counter and answers 0x01 with data 0. In release 1.0 such a write
+answers 0x02 and changes nothing. A counter clear is performed in every state
+of the slice: enabled, disabled, with ``BUSY`` = 1 during an enable sequence
+and during the clear after a core reset. It changes no other register or
+counter, no claim, no ``CTRL`` bit, and neither ``req*_ready`` nor a grant.
+``OCCUPANCY_b`` stays read only.
+
+The clear takes effect at one core edge A, after symbol 5 of its frame is in
+the slice's input register and before symbol 14 is. After edge A the counter
+holds the increment counted at that edge (0, 1 or 2, and 0 or 1 for
+``HOLDS``). The events of one core cycle, on both lanes, are counted at one
+edge, so they fall on the same side of A. As for a read, an event whose grant
+transferred before symbol 5 reached the input register is counted before A,
+and an event of a request that transferred after symbol 14 reached it is
+counted after A.
+
+Events counted between a read of a counter and its clear are in neither
+value. A master that needs exact totals reads without clearing and takes
+differences modulo 2^32. After a frame that returns short, or status 0x05,
+the outcome of a clear is unknown, and it can still take effect until a later
+access of the slice is answered with another status. The master repeats the
+clear until it is answered 0x01. A core reset zeroes every counter, so a
+clear answered 0x04 leaves the counter at 0 as well.
 
 Where requests meet
 ===================
@@ -983,8 +1013,8 @@ table. A failed access (0x04 or 0x05) returns read data 0.
    * - 0x01
      - done
    * - 0x02
-     - write refused: locked register, read-only register, or an invalid
-       enable
+     - write refused: locked register, read-only register (``OCCUPANCY_b``,
+       and in release 1.0 the event counters), or an invalid enable
    * - 0x03
      - no such register, for a read or a write
    * - 0x04
@@ -1038,32 +1068,32 @@ wrap.
      - key bits 63:32
    * - 0x08
      - ``GRANTS``
-     - read only
+     - read, write clears
      - 0
      - count
    * - 0x09
      - ``REFUSALS``
-     - read only
+     - read, write clears
      - 0
      - count
    * - 0x0A
      - ``RELEASES``
-     - read only
+     - read, write clears
      - 0
      - count
    * - 0x0B
      - ``RELEASES_NOT_FOUND``
-     - read only
+     - read, write clears
      - 0
      - count
    * - 0x0C
      - ``HOLDS``
-     - read only
+     - read, write clears
      - 0
      - count
    * - 0x0D
      - ``REJECTS``
-     - read only
+     - read, write clears
      - 0
      - count
    * - 0x10 + b
@@ -1076,6 +1106,8 @@ wrap.
 enable sequence and during the clear after a core reset, so ``CTRL`` reads 0x7
 after a core reset until the clear ends and 0x5 after it. A write to a read-only
 register returns 0x02, and a read or write of any other address returns 0x03.
+"Write clears" is the counter clear of release 1.1 (section Counters). In
+release 1.0 the six event counters are read only, and a write returns 0x02.
 
 Resets
 ======
