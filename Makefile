@@ -492,3 +492,8 @@ signoff:
 # Needs the Debian package rumur.
 model:
 	$(MAKE) -C model
+
+# ============================================================================
+# Release 1.1 functional ECO
+# ============================================================================
+-include flow/pra_top/counter_clear.mk
