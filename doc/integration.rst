@@ -19,13 +19,13 @@ the hardened partition ``pra_bank``, each of which holds four
 the Quzhou-PRA interface specification, and the design behind them in the
 Quzhou-PRA specification.
 
-Both levels are signed off (bank_signoff_4, top_signoff_3), and both were
-timed as one design with extracted parasitics (flat_timing_2). Release 1.0
-(commit 33719a2) rebuilt both levels from an empty build folder and signed
-them off again at the release bars with the same layouts and figures
-(bank_signoff_5, top_signoff_4, flat_timing_4), so the figures below hold
-for the hand-off views of that release (handoff_2). Every figure that rests
-on the SRAM's abstract model is marked as an estimate.
+Release 1.0 (commit 33719a2) rebuilt both levels from an empty build
+folder (release_1), signed them off at the release bars (bank_signoff_5,
+top_signoff_4) and timed them as one design with extracted parasitics
+(flat_timing_4). The figures below come from these runs and hold for the
+hand-off views of that release (handoff_2). A figure that only an older run
+gives is marked with that run's name. Every figure that rests on the SRAM's
+abstract model is marked as an estimate.
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
@@ -48,31 +48,31 @@ the south-west corner of the die.
      - Run
    * - ``pra_top`` die
      - 1,009.260 x 168.210 um (6.00:1), 169,767.6 um2
-     - top_signoff_3
+     - top_signoff_4
    * - ``pra_top`` core
      - 1,008.180 x 167.130 um, 0.540 um inside the die
-     - top_signoff_3
+     - top_signoff_4
    * - ``pra_bank`` outline
      - 105.192 x 140.000 um, 14,726.9 um2
-     - bank_signoff_4
+     - bank_signoff_5
    * - ``pra_bank`` core
      - 103.032 x 137.700 um
-     - bank_signoff_4
+     - bank_signoff_5
    * - Bank row
      - y = 14.064 to 154.064 um
-     - top_signoff_3
+     - top_signoff_4
    * - Corridors
      - 14.064 um south, 14.146 um north of the bank row
-     - top_signoff_3
+     - top_signoff_4
    * - Spine
      - x = 453.768 to 555.504 um (101.736 um)
-     - top_signoff_3
+     - top_signoff_4
    * - Channels between banks
      - 9.960 to 10.008 um
-     - top_signoff_3
+     - top_signoff_4
    * - Placed cells
      - 39,115 in the spine and 17,277 in each bank, 177,331 in all
-     - top_signoff_3, bank_signoff_4
+     - top_signoff_4, bank_signoff_5
    * - Routing layers
      - ``pra_top`` M1 to M7 for signals, M8 and M9 for power. ``pra_bank``
        M1 to M6.
@@ -82,7 +82,7 @@ Bank placement
 --------------
 
 The banks stand in the columns given in the following table, as placed in
-the signed-off layout (top_signoff_3).
+the signed-off layout (top_signoff_4).
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ Pin sides
 
 The top's pins are grouped by interface on the north, south and west
 edges, as the following table gives. The east edge carries no pin.
-Positions are pin centres in the signed-off layout (top_signoff_3).
+Positions are pin centres in the signed-off layout (top_signoff_4).
 
 .. list-table::
    :header-rows: 1
@@ -389,25 +389,25 @@ netlists and parasitics, with the bank's once for each of the eight copies.
    * - ``req*`` inputs to registers
      - +41.1 ps
      - +17.7 ps
-     - flat_timing_2
+     - flat_timing_4
    * - Registers to ``gnt*`` outputs
      - +219.1 ps
      - +46.6 ps
-     - flat_timing_2
+     - flat_timing_4
    * - ``req*_ready`` outputs
      - +227.8 ps
      - not reported by port
-     - top_signoff_3
+     - top_signoff_4
    * - ``ring_out_*`` outputs
      - +1,688.7 ps
      - not reported by port
-     - flat_timing_2
+     - flat_timing_4
 
 The request setup figure is the worst path of the slice. It runs from
 ``req1_valid`` through its port buffer and the adder of the intake's free
 count into the lane's ready register. The other ports have no figure of
 their own in the records. Each meets its budget, because the top's
-sign-off has no failing path in either mode (top_signoff_3).
+sign-off has no failing path in either mode (top_signoff_4).
 
 Clocks
 ======
@@ -472,31 +472,31 @@ late arrival at SS, for balancing the slice against the chip's other sinks.
      - 6,466
      - 269.8 ps
      - 574.7 ps
-     - flat_timing_2
+     - flat_timing_4
    * - ``clk``, bank copies
      - 8 x 1,813
      - 262.4 ps (``bank[7]``)
      - 568.1 ps (``bank[3]``)
-     - flat_timing_2
+     - flat_timing_4
    * - ``clk``, whole slice
      - 20,970
      - 262.4 ps
      - 574.7 ps
-     - flat_timing_2
+     - flat_timing_4
    * - ``scan_clk``, shift
      - 8 x 485 and 4,563 timed
      - 277.0 ps (``bank[7]``)
      - 586.7 ps (spine)
-     - flat_timing_2
+     - flat_timing_4
    * - ``ring_clk``
      - 112
      - 344.7 to 346.2 ps, midway
      - 560.3 to 562.8 ps, midway
-     - top_route_1
+     - release_1
 
 The insertion of ``clk`` is held under 595 ps from the pin to every sink,
 and is 574.7 ps late at SS. Its skew across the hierarchy is 42.1 ps at SS
-and 36.8 ps at FF against 100 ps (flat_timing_2). In shift mode flat timing
+and 36.8 ps at FF against 100 ps (flat_timing_4). In shift mode flat timing
 passes no clock edge through a clock gate whose test enable is held high,
 so only the sinks listed for ``scan_clk`` are timed there. The sign-off
 times them all. No early or late arrival is recorded for ``ring_clk``, so
@@ -506,10 +506,10 @@ top's clock report.
 The port budgets of section 2.2 count from the mean clock arrival at the
 slice's port registers. The sign-off measures it at 518.6 ps at SS and
 298.8 ps at FF for ``clk``, at 577.6 ps and 356.7 ps for ``ring_clk``, and
-at 534.9 ps and 307.8 ps for ``scan_clk`` in shift mode (top_signoff_3).
+at 534.9 ps and 307.8 ps for ``scan_clk`` in shift mode (top_signoff_4).
 The chip's registers at the far end of each link must be timed against
 these arrivals. The ``clk`` port registers lie within 12.0 ps of the mean,
-against a limit of 30 ps (top_signoff_3).
+against a limit of 30 ps (top_signoff_4).
 
 Clock table by instance
 -----------------------
@@ -610,7 +610,7 @@ The ring budgets are 2,500 / 0 ps at the inputs and at the outputs, and
 together they split one ring period between two neighbouring slices. The
 wire between the slices and the skew of ``ring_clk`` between them are paid
 from the margin, which is +1,688.7 ps at SS on the outputs
-(flat_timing_2).
+(flat_timing_4).
 
 Frame timing
 ------------
@@ -732,27 +732,27 @@ the SRAM's abstract model and are estimates.
    * - Drop at the top, ``VDD``
      - 1.57 % (11 mV) at ``bank[4]``
      - 2 %
-     - top_signoff_3
+     - top_signoff_4
    * - Drop at the top, ``VSS``
      - 1.57 % (11 mV) at ``bank[0]``
      - 2 %
-     - top_signoff_3
+     - top_signoff_4
    * - Drop in a bank, ``VDD``
      - 0.19 % (1.3 mV) at SRAM 2
      - 1 %
-     - bank_signoff_4
+     - bank_signoff_5
    * - Drop in a bank, ``VSS``
      - 0.21 % (1.46 mV)
      - 1 %
-     - bank_signoff_4
+     - bank_signoff_5
    * - Power of a bank
      - 39.0 mW, 35.1 mW of it in the four SRAMs
      -
-     - bank_signoff_4
+     - bank_signoff_5
    * - Power of the slice
      - 336.7 mW, 312.2 mW of it in the eight banks
      -
-     - top_signoff_3
+     - top_signoff_4
 
 The drops of the two levels add, to at most 1.78 % against 3 % per rail.
 A bank is analysed fed at its M6 supply pins and the top at its bumps, with
@@ -776,7 +776,7 @@ and a GDS, all written from the routed bank. The abstract is a block of
 ``VDD`` and 32 ``VSS`` straps on M6, 0.288 um wide, across the whole width
 at a pitch of 4.32 um, which the top's M7 straps take by vias. The signal
 pins are placed as in the following table, in the bank's own frame
-(bank_signoff_4).
+(bank_signoff_5).
 
 .. list-table::
    :header-rows: 1
@@ -827,8 +827,8 @@ In the mirrored copies (banks 4 to 7) east and west are exchanged and the
 x positions mirrored. The top drives both probe tag pins of a bank from one
 net and both commit tag pins from another. The bank's clock tree adds 246 ps
 on average at SS and at most 282.7 ps late, with a skew of 20.6 ps
-(bank_signoff_4, bank_route_1). The port registers lie within 10.3 ps of
-the mean arrival (bank_signoff_4).
+(bank_signoff_5, release_1). The port registers lie within 10.3 ps of
+the mean arrival (bank_signoff_5).
 
 Port budgets
 ------------
@@ -883,9 +883,9 @@ only where that path falls in it.
 
    * - Group
      - Pins
-     - One copy against the budgets (bank_signoff_4)
-     - Top, Liberty views (top_signoff_3)
-     - Worst of eight copies, flat (flat_timing_3)
+     - One copy against the budgets (bank_signoff_5)
+     - Top, Liberty views (top_signoff_4)
+     - Worst of eight copies, flat (flat_timing_4)
    * - Probes, ``rst``, ``clear_start`` (north inputs)
      - 60
      - hold +15.1 ps at SS (``probe_bucket_0[9]``)
@@ -931,7 +931,7 @@ Chains
 ------
 
 Every flop is on one of six chains, all of which start and end at the west
-pins. The chains are listed in the following table (scan_flush_top_1).
+pins. The chains are listed in the following table (release_1).
 
 .. list-table::
    :header-rows: 1
@@ -964,9 +964,9 @@ pins. The chains are listed in the following table (scan_flush_top_1).
      - ``ring_clk``
 
 The chains hold 21,050 flops in all. A bank's four chains hold 453, 453,
-453 and 450 flops (bank_place_1). At 100 MHz the longest chain, chain 4,
+453 and 450 flops (release_1). At 100 MHz the longest chain, chain 4,
 takes 64.7 us to load. Every chain was flushed through the routed top with
-the routed bank in each copy, without a mismatch (scan_flush_top_1).
+the routed bank in each copy, without a mismatch (release_1).
 
 Modes
 -----
@@ -995,7 +995,7 @@ mode. ``scan_en`` is the shift enable of every scan flop and the test
 enable of every clock gate. In shift mode the ring tree is balanced against
 the core tree at SS (top_cts_1), so that the core and ring chains share
 ``scan_clk``. Hold in shift mode is met with +12.7 ps at FF in flat timing
-(flat_timing_2). No capture mode is defined. A capture cycle, with
+(flat_timing_4). No capture mode is defined. A capture cycle, with
 ``scan_en`` low while ``test_mode`` is high, is neither timed nor
 simulated.
 
@@ -1017,60 +1017,67 @@ or based on estimates are listed in the following table.
        the top's 1,717. The other windows were not checked. Markers in the
        rules that the kit's stock blocks break too are not judged (17,074 in
        the bank, 364,705 at the top).
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - Antennas
      - Not judged, because the ASAP7 kit has no antenna rules.
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - LVS
      - The kit has no LVS deck. The metal and vias of the GDS were traced
        to the cell pins, and no device was extracted. The SRAMs are black
        boxes taken as their LEF pins, and at the top the banks were traced
        to their pins only.
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - SRAM timing
      - The SRAM model has a typical view only. The bank's constraints
        derate its delays and checks by 10 % at every corner, and every path
        through an SRAM is an estimate.
-     - bank_signoff_4, flat_timing_2
+     - bank_signoff_5, flat_timing_4
    * - SRAM power and drop
      - Rest on the abstract model with 6 mW per SRAM added, and are
        estimates.
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - Power activity
      - Taken from a simulation without cell delays, so glitch power is left
        out.
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner.
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - Equivalence
      - Compared with ``scan_en`` at 0 only, and ``scan_out`` is not
        compared. Against the RTL, one compare point of the bank (the write
        buffer's ``almost_full``) and 198 of the top's 20,539 (among them the
        hash's block offsets) rest on 64 random runs of 20,000 cycles instead
        of a proof.
-     - bank_signoff_4, top_signoff_3
+     - bank_signoff_5, top_signoff_4
    * - Crossings
      - Searched in func mode only. ``slice_id`` is listed as a static strap
        and not verified.
-     - top_signoff_3
+     - top_signoff_4
    * - Banks at the top
      - The top's sign-off times the banks through their Liberty views. Flat
        timing covers the paths through them.
-     - top_signoff_3, flat_timing_2
+     - top_signoff_4, flat_timing_4
    * - Shift timing, flat
      - Gated flops get no shift clock in flat timing, so 485 of a bank's
        1,813 sinks and 4,563 of the spine's 6,466 are timed there. The
        sign-off times them all.
-     - flat_timing_2
+     - flat_timing_4
    * - Scan capture
      - Not timed and not simulated. The scan flush only shifts, on netlists
        without cell delays.
-     - scan_flush_top_1
+     - release_1
 
 Hand-off views
 ==============
 
-The views handed to the chip team are listed below.
+The views handed to the chip team are listed below. For release 1.0,
+handoff_2 wrote them from the ECO stage (``9_eco``) of both levels, on the
+build that bank_signoff_5 and top_signoff_4 signed off. The text below was
+written for handoff_1, on the routed stage of an older tree. Its Liberty
+differences are also those of the release views (handoff_2). The three
+groups that are not compared read 276 to 512 ps better in the release views
+than in the top's own timing (``rst_n`` at FF is the 276 ps), not 324 to
+512 ps as given below.
 
 .. include:: integration_views.rst
