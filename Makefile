@@ -12,7 +12,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+.PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function ci-counter-clear model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
         cts-bank route-bank eco-bank eco-bad gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank \
         scan-flush-bank scan-flush-bad scan-flush-top scan-flush-top-bad FORCE
@@ -435,14 +435,16 @@ ci-flow:
 
 # ---- the test command of the README ---------------------------------------------------------
 # Sign-off's function checks on both levels (the bank is tested where it
-# stands, by the top's testbench), the top's planted faults, the bank flow
-# with its checks, and the early sign-off of the top on its netlist, all
-# four side by side. The top's mutants are the longest part, so its run
-# takes nine jobs and the bank's five, which with the flow's eight threads
-# in its first minutes fills a machine of 16 cores.
-SIGNOFF_CI_CHECKS   ?= lock,design,bench,coverage,mutants
-SIGNOFF_CI_BANK_JOBS ?= 5
-SIGNOFF_CI_TOP_JOBS  ?= 9
+# stands, by the top's testbench), the top's planted faults, the lock,
+# design and bench checks of the release 1.1 ECO on its patched sources,
+# the bank flow with its checks, and the early sign-off of the top on its
+# netlist, all side by side. The two mutant runs are the longest parts;
+# their jobs are split by the work each had in ci_1 (bank 6,040 and top
+# 7,640 job-seconds), and the ECO's bench takes two.
+SIGNOFF_CI_CHECKS    ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_BANK_JOBS ?= 6
+SIGNOFF_CI_TOP_JOBS  ?= 8
+SIGNOFF_CI_ECO_JOBS  ?= 2
 
 ci-bank-function:
 	signoff run signoff/pra_bank.toml -j $(SIGNOFF_CI_BANK_JOBS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci_bank
@@ -450,10 +452,14 @@ ci-bank-function:
 ci-top-function:
 	signoff run signoff/pra_top.toml -j $(SIGNOFF_CI_TOP_JOBS) --only $(SIGNOFF_CI_CHECKS),faults --out build/signoff/ci_top
 
-ci-parts: ci-bank-function ci-top-function ci-flow early-top
+ci-counter-clear: counter-clear-source
+	signoff run signoff/pra_top_counter_clear.toml -j $(SIGNOFF_CI_ECO_JOBS) --only lock,design,bench \
+	    --out build/signoff/ci_counter_clear
+
+ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top
 
 ci:
-	@start=$$(date +%s); $(MAKE) -j4 -O ci-parts; status=$$?; \
+	@start=$$(date +%s); $(MAKE) -j5 -O ci-parts; status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s on $$(nproc) cores, exit $$status"; exit $$status
 
 # ---- own checks of the routed top --------------------------------------------------------------
@@ -471,9 +477,11 @@ check-top: build/pra_top/$(TOP_FINAL).def
 # A failed sign-off run of one level is noted and the rest goes on, so that
 # every figure is made; the target then fails. Each whole run writes its
 # figures to runs/signoff.csv, which later runs are held to.
-# RELEASE=1 holds both runs to the release bars, with the release-only
+# RELEASE=1 holds every run to the release bars, with the release-only
 # faults planted. A release compares its figures with the record, so it
-# writes none.
+# writes none. The release 1.1 ECO follows the released levels: its stage
+# starts from the top just built, and its sign-off, flat timing and scan
+# flush run as for the top.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_ARGS   ?=
 SIGNOFF_WHOLE  := $(if $(RELEASE),--release,--record)
@@ -486,6 +494,9 @@ signoff:
 	$(MAKE) gds-top
 	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
+	$(MAKE) counter-clear-gds
+	$(MAKE) signoff-counter-clear SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP)_counter_clear >> $(SIGNOFF_FAILED)
+	$(MAKE) counter-clear-scan-flush counter-clear-flat-timing counter-clear-clock-table
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # ---- protocol models, outside CI ---------------------------------------------------------------

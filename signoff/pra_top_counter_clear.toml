@@ -321,6 +321,11 @@ patch = "tests/faults/enable_skips_grant_queue.patch"
 build = "make counter-clear-source"
 fails = "bench:run/test=ring"
 
+# The patched testbench on release 1.0's RTL: the new run must fail there.
+[[fault]]
+patch = "tests/faults/counter_clear_release_1_0_rtl.patch"
+fails = "bench:run/test=counter_clear"
+
 [[fault]]
 patch = "tests/faults/counter_clear_drops_increment.patch"
 fails = "bench:run/test=counter_clear"
