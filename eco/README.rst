@@ -29,3 +29,35 @@ the list names. Its figures before and after are written to
 ``reports/9_eco.figures.rpt`` (the layout's own mode) and
 ``reports/9_eco.modes.rpt`` (each sign-off mode) in the level's build
 folder.
+
+Functional ECOs
+===============
+
+A functional change after a release is a folder here, with the patches of
+the RTL and testbench that make applies to copies in the build folder. The
+released RTL, testbench, scripts and layouts stay as they are, so ``make
+signoff`` still rebuilds the release. Release 1.1 has one such change.
+
+================================  =============================================================
+File                            Content
+================================  =============================================================
+``counter_clear/rtl.patch``       ``pra_config.v``: a ring write clears an event counter
+``counter_clear/tb.patch``        the testbench's counter_clear run and the ring run's new rule
+``counter_clear/registers.txt``  the registers whose next state the RTL patch changes
+``counter_clear/pra_top.changes``  optional change list applied in the same stage
+================================  =============================================================
+
+``make counter-clear-eco`` patches the copies, synthesizes the patched top
+and takes from that netlist the fan-in cones of the registers listed in
+``registers.txt`` (``scripts/eco_cones.py``). The list holds every register
+assigned in an always block that the RTL patch changes; the sign-off
+command's equivalence check of the ECO'd layout against that synthesis
+shows that nothing else changed. The stage opens the released top's
+``9_eco`` layout with its parasitics, copies the cones in with every
+released cell locked, sweeps the cells of the old cones that drive nothing
+any more, applies the change list, routes the touched nets incrementally,
+fills and extracts. It repairs only what the extracted layout misses, and
+writes ``10_eco`` in ``build/counter_clear/pra_top``. The cells that it
+removed are listed for the sign-off command's frozen check in
+``signoff/pra_top_counter_clear.removed.toml``, which the stage writes again
+and the sign-off run compares with the committed file.
