@@ -69,9 +69,26 @@ $(HANDOFF_BANK)/$(BANK)_%.sdc: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_SIGNOFF)/p
 	@STAGE=$(BANK_FINAL) MODE=$* SPEF=$(BANK_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
 	    $(call bank_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(BANK)_$*.log)
 
+# ---- shift timing views ------------------------------------------------------------------------
+# Written as flow/lib/views.tcl writes the functional views, from the final
+# stage and its own extraction, one corner per session. The sessions run one
+# after another, because each rewrites the bank's constraint log.
+BANK_SHIFT_LIBS := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BANK)/$(BANK)_shift_$(tag).lib)
+
+$(BANK_SHIFT_LIBS) &: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_BUILD)/$(BANK_FINAL).spef $(BANK_SDC) \
+                      flow/handoff/bank_view.tcl
+	@echo "hand-off timing views: $(BANK), shift"
+	@mkdir -p $(HANDOFF_BANK) $(HANDOFF_WORK)/logs
+	@for pair in $(HANDOFF_CORNERS); do \
+	    tag=$${pair%%:*}; \
+	    STAGE=$(BANK_FINAL) MODE=shift CORNER=$${pair#*:} LIB_OUT=$(HANDOFF_BANK)/$(BANK)_shift_$$tag.lib \
+	    $(call bank_layout,flow/handoff/bank_view.tcl,$(HANDOFF_WORK)/logs/view_$(BANK)_shift_$$tag.log) || exit 1; \
+	done
+
 HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef .v) \
                       $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BANK)/$(BANK)_$(tag).lib $(HANDOFF_BANK)/$(BANK)_$(tag).spef) \
-                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/$(BANK)_$(mode).sdc)
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/$(BANK)_$(mode).sdc) \
+                      $(BANK_SHIFT_LIBS)
 
 # ============================================================================
 # pra_top
@@ -123,9 +140,24 @@ $(HANDOFF_TOP)/$(TOP)_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spe
 	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) LIB_OUT=$@ \
 	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_$*.log)
 
+# The shift views come from the shift constraints in the same way. Their
+# pattern has the shorter stem, so make takes it for pra_top_shift_*.lib.
+TOP_SHIFT_SDC := $(HANDOFF_WORK)/view_sdc/shift/$(TOP)_shift.sdc
+
+$(TOP_SHIFT_SDC): $(TOP_SDC) scripts/view_sdc.py
+	@python3 scripts/view_sdc.py constraints/$(TOP)_shift.sdc $(dir $@) > /dev/null
+
+$(HANDOFF_TOP)/$(TOP)_shift_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                   $(TOP_SHIFT_SDC) flow/handoff/timing_model.tcl
+	@echo "hand-off timing view: $(TOP), shift, $*"
+	@CORNER=$(call corner_of,$*) NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef \
+	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_SHIFT_SDC) LIB_OUT=$@ \
+	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_shift_$*.log)
+
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef .v) \
                      $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP)/$(TOP)_$(tag).lib $(HANDOFF_TOP)/$(TOP)_$(tag).spef) \
-                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/$(TOP)_$(mode).sdc)
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/$(TOP)_$(mode).sdc) \
+                     $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP)/$(TOP)_shift_$(tag).lib)
 
 HANDOFF_FILES := $(HANDOFF_BANK_FILES) $(HANDOFF_TOP_FILES)
 
@@ -223,7 +255,7 @@ HANDOFF_ENTRIES := $(foreach file,$(HANDOFF_FILES),$(patsubst $(HANDOFF)/%,%,$(f
 handoff_source   = $(strip \
 	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_GDS),$(TOP_GDS)), \
 	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_SIGNOFF),$(TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
-	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(1)),$(BANK_BUILD)/views/$(notdir $(1)), \
+	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(filter-out $(BANK)/$(BANK)_shift_%,$(1))),$(BANK_BUILD)/views/$(notdir $(1)), \
 	$(if $(filter $(BANK)/%,$(1)),$(BANK_BUILD)/$(BANK_FINAL).odb,$(TOP_BUILD)/$(TOP_FINAL).odb)))))
 
 handoff: handoff-check doc/$(BANK)_layout.png

@@ -3,10 +3,9 @@
 # ----------------------------------------------------------------------------
 # One corner per session: with several loaded, every arc takes the slow
 # corner's clock-to-output. The constraints have no driver, or the view
-# would fold it into every arc.
+# would fold it into every arc. The library takes the file's name.
 source flow/lib/platform.tcl
 set corner $::env(CORNER)
-set tag    [dict get $corner_tags $corner]
 set_thread_count $::env(THREADS)
 
 foreach lib [corner_libs $corner] { read_liberty $lib }
@@ -27,4 +26,5 @@ foreach bank $banks { read_spef -path $bank $::env(BANK_SPEF) }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name pra_top_$tag -cell_name pra_top $::env(LIB_OUT)
+set library [file rootname [file tail $::env(LIB_OUT)]]
+write_timing_model -library_name $library -cell_name pra_top $::env(LIB_OUT)
