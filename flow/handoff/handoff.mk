@@ -212,8 +212,69 @@ $(PORT_SLACK)/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(
 	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_$*.lib \
 	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_VIEW_SDC),$@,$(PORT_SLACK)/$(TOP)_view_$*.log)
 
+# ---- shift and capture ------------------------------------------------------------------------
+# Both modes time the shift views. Capture differs from shift only in the
+# scan enable, which is constant in both and read by no arc of a view, so no
+# capture view is written; doc/integration_views.rst gives the reason.
+SHIFT_VIEW_MODES := shift capture
+BANK_CAPTURE_SDC := flow/handoff/$(BANK)_capture.sdc
+TOP_CAPTURE_SDC  := $(HANDOFF_WORK)/view_sdc/capture/$(TOP)_capture.sdc
+
+$(TOP_CAPTURE_SDC): flow/handoff/$(TOP)_capture.sdc $(TOP_SDC) scripts/view_sdc.py
+	@python3 scripts/view_sdc.py $< $(dir $@) > /dev/null
+
+$(PORT_SLACK)/shift/$(BANK)_design_%.tsv: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_BANK)/$(BANK)_%.spef $(BANK_SDC) \
+                                         flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef \
+	    $(call port_slack,design,$(BANK),$<,constraints/$(BANK)_shift.sdc,$@,$(basename $@).log)
+
+$(PORT_SLACK)/shift/$(BANK)_view_%.tsv: $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_shift_%.lib $(BANK_SDC) \
+                                       flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_BANK)/$(BANK)_shift_$*.lib \
+	    $(call port_slack,view,$(BANK)_view,$<,constraints/$(BANK)_shift.sdc,$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(BANK)_design_%.tsv: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_BANK)/$(BANK)_%.spef $(BANK_SDC) \
+                                           $(BANK_CAPTURE_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef \
+	    $(call port_slack,design,$(BANK),$<,$(BANK_CAPTURE_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(BANK)_view_%.tsv: $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_shift_%.lib $(BANK_SDC) \
+                                         $(BANK_CAPTURE_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_BANK)/$(BANK)_shift_$*.lib \
+	    $(call port_slack,view,$(BANK)_view,$<,$(BANK_CAPTURE_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/shift/$(TOP)_design_%.tsv: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                        $(TOP_SHIFT_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef BLOCK_SPEF="$(BANK) $(HANDOFF_BANK)/$(BANK)_$*.spef" \
+	    $(call port_slack,design,$(TOP),$<,$(TOP_SHIFT_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/shift/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_shift_%.lib $(TOP_SHIFT_SDC) \
+                                      flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_shift_$*.lib \
+	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_SHIFT_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(TOP)_design_%.tsv: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                          $(TOP_CAPTURE_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef BLOCK_SPEF="$(BANK) $(HANDOFF_BANK)/$(BANK)_$*.spef" \
+	    $(call port_slack,design,$(TOP),$<,$(TOP_CAPTURE_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_shift_%.lib $(TOP_CAPTURE_SDC) \
+                                        flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_shift_$*.lib \
+	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_CAPTURE_SDC),$@,$(basename $@).log)
+
 PORT_SLACK_FILES := $(foreach level,$(BANK) $(TOP),$(foreach side,design view,$(foreach tag,$(HANDOFF_TAGS),\
-                    $(PORT_SLACK)/$(level)_$(side)_$(tag).tsv)))
+                    $(PORT_SLACK)/$(level)_$(side)_$(tag).tsv))) \
+                    $(foreach mode,$(SHIFT_VIEW_MODES),$(foreach level,$(BANK) $(TOP),$(foreach side,design view,\
+                    $(foreach tag,$(HANDOFF_TAGS),$(PORT_SLACK)/$(mode)/$(level)_$(side)_$(tag).tsv))))
 
 # ---- every check once on the views ---------------------------------------------------------------
 # Each check prints its own verdict line; the target fails if any fails.
@@ -248,6 +309,13 @@ handoff-check: $(HANDOFF_FILES) $(PORT_SLACK_FILES)
 	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_$$tag \
 	        --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 20 || status=1; \
 	done; \
+	for mode in $(SHIFT_VIEW_MODES); do for tag in $(HANDOFF_TAGS); do \
+	    python3 scripts/check_liberty.py $(PORT_SLACK)/$$mode/$(BANK)_design_$$tag.tsv $(PORT_SLACK)/$$mode/$(BANK)_view_$$tag.tsv \
+	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(BANK)_$${mode}_$$tag | tail -n 20 || status=1; \
+	    python3 scripts/check_liberty.py $(PORT_SLACK)/$$mode/$(TOP)_design_$$tag.tsv $(PORT_SLACK)/$$mode/$(TOP)_view_$$tag.tsv \
+	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_$${mode}_$$tag \
+	        --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 20 || status=1; \
+	done; done; \
 	exit $$status
 
 # ---- the hand-off -------------------------------------------------------------------------------
