@@ -337,8 +337,10 @@ handoff: handoff-check doc/$(BANK)_layout.png
 # ============================================================================
 # An abstract that disagrees with its DEF, a GDS with an empty, a missing and
 # a changed cell, a netlist that does not link, a fast bank view with the
-# slow clock-to-output, and a sign-off report whose DEF has changed since.
-handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib
+# slow clock-to-output, the top's functional view in place of its shift
+# view, and a sign-off report whose DEF has changed since.
+handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib \
+             $(PORT_SLACK)/shift/$(TOP)_design_FF.tsv $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_FF.lib $(TOP_SHIFT_SDC)
 	@mkdir -p $(HANDOFF_BAD)
 	@status=0; \
 	if python3 scripts/check_lef_def.py tests/cases/handoff/block_bad.lef tests/cases/handoff/block.def \
@@ -357,6 +359,13 @@ handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v 
 	if python3 scripts/check_liberty.py $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_BAD)/$(BANK)_view_FF.tsv \
 	    --tolerance $(LIBERTY_TOLERANCE_PS) --label $(BANK)_FF_slow_outputs | tail -n 4; \
 	then echo "check_liberty passed a fast view with the slow clock-to-output"; status=1; fi; \
+	python3 tests/cases/handoff/functional_as_shift.py $(HANDOFF_TOP)/$(TOP)_FF.lib $(HANDOFF_BAD)/$(TOP)_shift_FF.lib || status=1; \
+	CORNER=fast VIEW_LIB=$(HANDOFF_BAD)/$(TOP)_shift_FF.lib \
+	    $(call port_slack,view,$(TOP)_view,$(HANDOFF_WORK)/$(TOP)_view.v,$(TOP_SHIFT_SDC),$(HANDOFF_BAD)/$(TOP)_shift_view_FF.tsv,$(HANDOFF_BAD)/port_slack_shift.log) || status=1; \
+	if python3 scripts/check_liberty.py $(PORT_SLACK)/shift/$(TOP)_design_FF.tsv $(HANDOFF_BAD)/$(TOP)_shift_view_FF.tsv \
+	    --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_shift_FF_functional \
+	    --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 4; \
+	then echo "check_liberty passed the functional view as the shift view"; status=1; fi; \
 	if python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):tests/cases/handoff/signoff_changed/report.json \
 	    --entry $(BANK)/$(BANK).lef=$(BANK_BUILD)/views/$(BANK).lef; \
