@@ -5,7 +5,7 @@
 # the final stage of each level and from the sign-off runs' parasitics; no
 # layout stage is run here.
 
-.PHONY: handoff handoff-check handoff-bad
+.PHONY: handoff handoff-check handoff-bad handoff-scan-enable
 
 TOP_FINAL        ?= 8_route
 HANDOFF          := build/handoff
@@ -28,7 +28,7 @@ TOP_VIEW_REASON     := set_max_delay -ignore_clock_latency has no Liberty arc; t
 
 $(HANDOFF)/%: private PNR_THREADS := 4
 $(HANDOFF_WORK)/%: private PNR_THREADS := 4
-handoff-check handoff-bad: private PNR_THREADS := 4
+handoff-check handoff-bad handoff-scan-enable: private PNR_THREADS := 4
 
 # ---- sign-off runs that cover the views -------------------------------------------------------
 # The latest whole sign-off run of each level in runs/runs.csv.
@@ -317,6 +317,20 @@ handoff-check: $(HANDOFF_FILES) $(PORT_SLACK_FILES)
 	        --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 20 || status=1; \
 	done; done; \
 	exit $$status
+
+# ---- when scan_en may change ------------------------------------------------------------------
+# No view carries scan_en, so the chip gets its window at the top's pin from
+# this report, at the slow and fast corners, with the top's input driver.
+handoff-scan-enable: $(HANDOFF_TOP)/$(TOP).v $(foreach tag,SS FF,$(HANDOFF_TOP)/$(TOP)_$(tag).spef $(HANDOFF_BANK)/$(BANK)_$(tag).spef) \
+                     $(TOP_SDC) flow/handoff/$(TOP)_capture.sdc flow/handoff/scan_enable.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@for pair in SS:slow FF:fast; do \
+	    tag=$${pair%%:*}; \
+	    CORNER=$${pair#*:} NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$$tag.spef BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$$tag.spef \
+	    CAPTURE_SDC=flow/handoff/$(TOP)_capture.sdc \
+	    $(call top_layout,flow/handoff/scan_enable.tcl,$(HANDOFF_WORK)/logs/scan_enable_$$tag.log) || exit 1; \
+	    grep '^scan_enable:' $(HANDOFF_WORK)/logs/scan_enable_$$tag.log; \
+	done
 
 # ---- the hand-off -------------------------------------------------------------------------------
 HANDOFF_ENTRIES := $(foreach file,$(HANDOFF_FILES),$(patsubst $(HANDOFF)/%,%,$(file)))
