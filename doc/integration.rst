@@ -999,6 +999,21 @@ the core tree at SS (top_cts_1), so that the core and ring chains share
 ``scan_en`` low while ``test_mode`` is high, is neither timed nor
 simulated.
 
+Capture at the chip
+-------------------
+
+In a capture cycle the clock muxes pass ``scan_clk`` to both trees, as in
+shift mode, so the slice's ports have the arcs of shift mode. Chip timing of
+capture must read the shift views (``pra_top_shift_SS.lib``, ``_TT`` and
+``_FF``), not the functional ones, whose arcs hang on ``clk`` and
+``ring_clk``. No capture view is written. The hand-off check times both
+levels in capture against the shift views within its 10 ps, and the Test
+modes part of section Hand-off views gives the reason. No view has an arc
+on ``scan_en``, which both modes hold constant. The chip must change it at
+the slice's pin no sooner than 338.2 ps after a rising edge of ``scan_clk``
+there and no later than 752.8 ps before the next (at SS, which sets both
+limits, handoff_3).
+
 What the sign-off left out
 ==========================
 

@@ -8,11 +8,11 @@ Hand-off views
 The slice is handed to the chip as the views of ``pra_top`` and of its
 partition ``pra_bank``, written by ``make handoff`` into ``build/handoff/``.
 Every view comes from the final stage of its level (``BANK_FINAL`` and
-``TOP_FINAL``, both ``8_route`` now) and from the parasitics that the level's
+``TOP_FINAL``, both ``9_eco`` now) and from the parasitics that the level's
 whole sign-off run extracted. No layout stage runs. The figures below come
-from handoff_1, on the build signed off by bank_signoff_4 and top_signoff_3.
-Figures that time the SRAMs rest on the abstract ``fakeram_256x128`` model
-and are estimates.
+from handoff_3, on the release 1.0 build signed off by bank_signoff_5 and
+top_signoff_4. Figures that time the SRAMs rest on the abstract
+``fakeram_256x128`` model and are estimates.
 
 Files
 -----
@@ -34,7 +34,11 @@ The files are listed in the following table. ``CORNER`` is SS, TT or FF and
      - abstract: pins, M1 to M6 obstructed whole, VDD and VSS on M6
      - the final stage
    * - ``pra_bank/pra_bank_CORNER.lib``
-     - timing view at the ports, one corner per session, no driver
+     - timing view at the ports in func mode, one corner per session, no
+       driver
+     - the final stage and its extraction
+   * - ``pra_bank/pra_bank_shift_CORNER.lib``
+     - timing view at the ports in shift mode, written in the same way
      - the final stage and its extraction
    * - ``pra_bank/pra_bank.v``
      - scan-inserted netlist without taps and fill
@@ -53,8 +57,12 @@ The files are listed in the following table. ``CORNER`` is SS, TT or FF and
        VSS on the M8 and M9 straps
      - the final stage
    * - ``pra_top/pra_top_CORNER.lib``
-     - timing view at the slice's ports, each bank copy timed on the bank's
-       netlist and SPEF
+     - timing view at the slice's ports in func mode, each bank copy timed
+       on the bank's netlist and SPEF
+     - ``pra_top.v`` and both levels' SPEF
+   * - ``pra_top/pra_top_shift_CORNER.lib``
+     - timing view at the slice's ports in shift mode, every arc on
+       ``scan_clk``
      - ``pra_top.v`` and both levels' SPEF
    * - ``pra_top/pra_top.v``
      - hierarchical netlist, module ``pra_bank`` ahead of ``pra_top``
@@ -71,9 +79,11 @@ The files are listed in the following table. ``CORNER`` is SS, TT or FF and
      - the files and ``runs/runs.csv``
 
 The kit's extraction rules have one RC corner, so the three SPEF files of a
-level are equal. The timing views are written from the functional
+level are equal. Each timing view is written from its mode's
 constraints without ``set_driving_cell``, since the timer folds a driver into
-every arc. The manifest is written only when each level's sign-off report
+every arc. A view's library is named after its file (``pra_top_shift_SS``),
+and its cell after the level, so the chip reads one library per mode and
+corner. The manifest is written only when each level's sign-off report
 says PASS and every build file that the report lists is unchanged since. It
 takes the run's name from the last whole sign-off row of the level in
 ``runs/runs.csv`` (``BANK_SIGNOFF_RUN`` and ``TOP_SIGNOFF_RUN`` override it).
@@ -117,9 +127,11 @@ The checks are listed in the following table.
      - ``bad_netlist.v``: a cell the kit lacks, a pin the bank lacks
    * - ``check_liberty.py``
      - each Liberty view against its level's own timing at every port group
-       and corner (below)
+       and corner, the functional views in func mode and the shift views in
+       shift and in capture (below)
      - ``slow_clock_to_output.py``: a fast bank view with the slow
-       clock-to-output
+       clock-to-output. ``functional_as_shift.py``: the top's functional view
+       in place of its shift view
    * - ``handoff_manifest.py``
      - the sign-off run passed and covers the build as it stands
      - a report whose DEF has changed since
@@ -130,13 +142,16 @@ a block's Liberty against its layout nor the views that the chip reads.
 Liberty tolerance
 -----------------
 
-The Liberty check times each level twice per corner in functional mode. The
-design side reads the level's netlist with its SPEF (the top with every bank
-copy on the bank's netlist and SPEF). The view side reads a wrapper with the
-level's ports around one instance of the Liberty view. Both read the view's
+The Liberty check times each level twice per corner and mode. The design
+side reads the level's netlist with its SPEF (the top with every bank copy on
+the bank's netlist and SPEF). The view side reads a wrapper with the level's
+ports around one instance of the Liberty view. Both read the mode's
 constraints, with the port budgets counted from the clock edge at the port,
-because the wrapper has no register to count from. The worst setup and hold
-slack of every port group (a bus or a single port) must agree within 10 ps.
+because the wrapper has no register to count from. The functional views are
+checked in func mode, and the shift views in shift mode and in capture
+(``flow/handoff/*_capture.sdc``, which is the shift constraints with
+``scan_en`` at 0). The worst setup and hold slack of every port group (a bus
+or a single port) must agree within 10 ps.
 
 The tolerance lies between the view's own error and the smallest error that
 matters at the chip. The views' largest difference from full timing is
@@ -147,21 +162,88 @@ error before a hold miss at a bank port can hide from the top. The tolerance
 is set to that bound, 10 ps, which is 1.9 ps above the largest difference
 seen.
 
-The largest differences of handoff_1 are given in the following table in ps.
+The largest differences of handoff_3 are given in the following table in ps.
 
-=========  ======  ======  ======
-View       SS      TT      FF
-=========  ======  ======  ======
-pra_bank   -8.11   -5.30   -3.35
-pra_top    -1.31   -1.04   -0.70
-=========  ======  ======  ======
+================  =========  ======  ======  ======
+View              Mode       SS      TT      FF
+================  =========  ======  ======  ======
+pra_bank          func       -8.11   -5.30   -3.35
+pra_bank_shift    shift      -8.11   -5.30   -3.35
+pra_bank_shift    capture    -8.11   -5.30   -3.35
+pra_top           func       -1.31   -1.04   -0.70
+pra_top_shift     shift      -0.96   -0.90   -0.85
+pra_top_shift     capture    -0.96   -0.90   -0.85
+================  =========  ======  ======  ======
 
 Three groups of the top are not compared, and every run prints them.
 ``rst_n``, ``ring_rst_n`` and ``slice_id`` are bounded by ``set_max_delay
 -ignore_clock_latency``, which no Liberty arc can carry. The view turns the
 bound into a setup arc that counts the clock latency, so it reads these ports
-324 to 512 ps better than the top does. The chip must keep the same
-exceptions on them.
+324 to 512 ps better than the top does in func mode, and 283 to 489 ps better
+in shift and capture. The chip must keep the same exceptions on them.
+
+Test modes
+----------
+
+The slice has two constrained modes, func and shift. In capture,
+``test_mode`` stays high and ``scan_en`` is low, so every register takes its
+functional input on ``scan_clk``. The views that chip timing reads in each
+mode are given in the following table.
+
+=========  ===========  =========  ==================================  ==================================
+Mode       test_mode    scan_en    Top views                           Bank views
+=========  ===========  =========  ==================================  ==================================
+func       0            0          ``pra_top_CORNER.lib``              ``pra_bank_CORNER.lib``
+shift      1            1          ``pra_top_shift_CORNER.lib``        ``pra_bank_shift_CORNER.lib``
+capture    1            0          ``pra_top_shift_CORNER.lib``        ``pra_bank_shift_CORNER.lib``
+=========  ===========  =========  ==================================  ==================================
+
+No capture view is written, because no arc that the chip times differs
+from shift by more than a few ps. The reasons are as follows.
+
+* The bank reads neither ``test_mode`` (its clock mux is at the top) nor any
+  clock but the one on its ``clk`` pin, and ``scan_en`` only selects the
+  scan flops' input and opens the clock gates. The timer keeps the setup and
+  hold arcs of both flop inputs in either state of ``scan_en``, so the
+  bank's func and shift views have the same arcs and tables and differ only
+  in their minimum period, by less than 0.002 ps. Capture views of the bank,
+  written once at each corner, were equal to its shift views byte for byte
+  but for the library name (handoff_3).
+* At the top, ``test_mode`` sets both clock muxes to ``scan_clk`` in shift
+  and in capture alike, so every port register is clocked from the
+  ``scan_clk`` pin through the same muxes and trees, and every arc of a
+  capture view hangs on ``scan_clk`` as in the shift view. The functional
+  views cannot serve capture, because their arcs hang on ``clk`` and
+  ``ring_clk``, which the muxes block in test mode.
+* The one arc that moves is the hold arc of ``gnt0_ready``, which ends on
+  the enable of the grant output clock gate, whose hold check depends on
+  the state of its test enable. A capture view of the top at SS and at FF
+  needed 3.6 and 2.3 ps less hold there than the shift view gives, so the
+  shift view is the pessimistic one. Every other table agreed within
+  0.02 ps (handoff_3).
+
+The Liberty check confirms it for every corner. Each level's own capture
+timing agrees with its shift view within the same 10 ps, with the same
+largest differences as in shift (table above).
+
+No view has an arc on ``scan_en``, because both modes hold it constant. The
+chip must switch it between shift and capture so that it reaches every scan
+flop and clock gate (21,465 pins) between the two edges of ``scan_clk``
+around it. ``make handoff-scan-enable`` frees ``scan_en`` in capture,
+launches it at a rising edge of ``scan_clk`` at the slice's pins, and gives
+the window at the slice's ``scan_en`` pin in the following table
+(handoff_3).
+
+==========  =================================  ===================================
+Corner      Earliest change after a rising     Latest change before the next
+            edge of ``scan_clk``               rising edge
+==========  =================================  ===================================
+SS          338.2 ps                           752.8 ps
+FF          181.3 ps                           461.0 ps
+==========  =================================  ===================================
+
+A ``scan_en`` that changes on the falling edge of ``scan_clk`` at the slice's
+pins keeps at least 4.2 ns from either limit.
 
 Limits
 ------
@@ -169,6 +251,8 @@ Limits
 The views rest on the sign-off runs named in the manifest. The SDC of each
 mode names the register nearest the mean clock arrival at SS, and the sign-off
 run picks the register at each corner, so at FF its budgets may count from
-another register a few ps away. The timing views are written in functional
-mode only. The GDS check reads the layout's cells but not its shapes against
-the database, which the sign-off command does.
+another register a few ps away. The shift views were written after release
+1.0, on tree 603dbe3, from the release's layouts. Capture is not a sign-off
+mode, and the check times only its ports, not its internal paths. The GDS
+check reads the layout's cells but not its shapes against the database,
+which the sign-off command does.
