@@ -38,3 +38,4 @@ release_1,2026-12-23,33719a2,pra_bank and pra_top,make signoff RELEASE=1 (all le
 flat_timing_4,2026-12-23,33719a2,pra_top,flat timing (both levels) with boundary paths,41.1,0.0,11.7,,,,
 handoff_2,2026-12-23,33719a2,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
 audit_1,2026-12-23,33719a2,pra_bank and pra_top,figure audit of README and integration notes,,,,,,,
+handoff_3,2026-12-23,603dbe3,pra_bank and pra_top,hand-off views (make handoff),,,,,,,

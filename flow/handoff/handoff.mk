@@ -5,7 +5,7 @@
 # the final stage of each level and from the sign-off runs' parasitics; no
 # layout stage is run here.
 
-.PHONY: handoff handoff-check handoff-bad
+.PHONY: handoff handoff-check handoff-bad handoff-scan-enable
 
 TOP_FINAL        ?= 8_route
 HANDOFF          := build/handoff
@@ -28,7 +28,7 @@ TOP_VIEW_REASON     := set_max_delay -ignore_clock_latency has no Liberty arc; t
 
 $(HANDOFF)/%: private PNR_THREADS := 4
 $(HANDOFF_WORK)/%: private PNR_THREADS := 4
-handoff-check handoff-bad: private PNR_THREADS := 4
+handoff-check handoff-bad handoff-scan-enable: private PNR_THREADS := 4
 
 # ---- sign-off runs that cover the views -------------------------------------------------------
 # The latest whole sign-off run of each level in runs/runs.csv.
@@ -69,9 +69,26 @@ $(HANDOFF_BANK)/$(BANK)_%.sdc: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_SIGNOFF)/p
 	@STAGE=$(BANK_FINAL) MODE=$* SPEF=$(BANK_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
 	    $(call bank_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(BANK)_$*.log)
 
+# ---- shift timing views ------------------------------------------------------------------------
+# Written as flow/lib/views.tcl writes the functional views, from the final
+# stage and its own extraction, one corner per session. The sessions run one
+# after another, because each rewrites the bank's constraint log.
+BANK_SHIFT_LIBS := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BANK)/$(BANK)_shift_$(tag).lib)
+
+$(BANK_SHIFT_LIBS) &: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_BUILD)/$(BANK_FINAL).spef $(BANK_SDC) \
+                      flow/handoff/bank_view.tcl
+	@echo "hand-off timing views: $(BANK), shift"
+	@mkdir -p $(HANDOFF_BANK) $(HANDOFF_WORK)/logs
+	@for pair in $(HANDOFF_CORNERS); do \
+	    tag=$${pair%%:*}; \
+	    STAGE=$(BANK_FINAL) MODE=shift CORNER=$${pair#*:} LIB_OUT=$(HANDOFF_BANK)/$(BANK)_shift_$$tag.lib \
+	    $(call bank_layout,flow/handoff/bank_view.tcl,$(HANDOFF_WORK)/logs/view_$(BANK)_shift_$$tag.log) || exit 1; \
+	done
+
 HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef .v) \
                       $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BANK)/$(BANK)_$(tag).lib $(HANDOFF_BANK)/$(BANK)_$(tag).spef) \
-                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/$(BANK)_$(mode).sdc)
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/$(BANK)_$(mode).sdc) \
+                      $(BANK_SHIFT_LIBS)
 
 # ============================================================================
 # pra_top
@@ -123,9 +140,24 @@ $(HANDOFF_TOP)/$(TOP)_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spe
 	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) LIB_OUT=$@ \
 	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_$*.log)
 
+# The shift views come from the shift constraints in the same way. Their
+# pattern has the shorter stem, so make takes it for pra_top_shift_*.lib.
+TOP_SHIFT_SDC := $(HANDOFF_WORK)/view_sdc/shift/$(TOP)_shift.sdc
+
+$(TOP_SHIFT_SDC): $(TOP_SDC) scripts/view_sdc.py
+	@python3 scripts/view_sdc.py constraints/$(TOP)_shift.sdc $(dir $@) > /dev/null
+
+$(HANDOFF_TOP)/$(TOP)_shift_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                   $(TOP_SHIFT_SDC) flow/handoff/timing_model.tcl
+	@echo "hand-off timing view: $(TOP), shift, $*"
+	@CORNER=$(call corner_of,$*) NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef \
+	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_SHIFT_SDC) LIB_OUT=$@ \
+	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_shift_$*.log)
+
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef .v) \
                      $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP)/$(TOP)_$(tag).lib $(HANDOFF_TOP)/$(TOP)_$(tag).spef) \
-                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/$(TOP)_$(mode).sdc)
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/$(TOP)_$(mode).sdc) \
+                     $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP)/$(TOP)_shift_$(tag).lib)
 
 HANDOFF_FILES := $(HANDOFF_BANK_FILES) $(HANDOFF_TOP_FILES)
 
@@ -180,8 +212,69 @@ $(PORT_SLACK)/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(
 	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_$*.lib \
 	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_VIEW_SDC),$@,$(PORT_SLACK)/$(TOP)_view_$*.log)
 
+# ---- shift and capture ------------------------------------------------------------------------
+# Both modes time the shift views. Capture differs from shift only in the
+# scan enable, which is constant in both and read by no arc of a view, so no
+# capture view is written; doc/integration_views.rst gives the reason.
+SHIFT_VIEW_MODES := shift capture
+BANK_CAPTURE_SDC := flow/handoff/$(BANK)_capture.sdc
+TOP_CAPTURE_SDC  := $(HANDOFF_WORK)/view_sdc/capture/$(TOP)_capture.sdc
+
+$(TOP_CAPTURE_SDC): flow/handoff/$(TOP)_capture.sdc $(TOP_SDC) scripts/view_sdc.py
+	@python3 scripts/view_sdc.py $< $(dir $@) > /dev/null
+
+$(PORT_SLACK)/shift/$(BANK)_design_%.tsv: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_BANK)/$(BANK)_%.spef $(BANK_SDC) \
+                                         flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef \
+	    $(call port_slack,design,$(BANK),$<,constraints/$(BANK)_shift.sdc,$@,$(basename $@).log)
+
+$(PORT_SLACK)/shift/$(BANK)_view_%.tsv: $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_shift_%.lib $(BANK_SDC) \
+                                       flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_BANK)/$(BANK)_shift_$*.lib \
+	    $(call port_slack,view,$(BANK)_view,$<,constraints/$(BANK)_shift.sdc,$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(BANK)_design_%.tsv: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_BANK)/$(BANK)_%.spef $(BANK_SDC) \
+                                           $(BANK_CAPTURE_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef \
+	    $(call port_slack,design,$(BANK),$<,$(BANK_CAPTURE_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(BANK)_view_%.tsv: $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_shift_%.lib $(BANK_SDC) \
+                                         $(BANK_CAPTURE_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@SDC_VIEWS=1 CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_BANK)/$(BANK)_shift_$*.lib \
+	    $(call port_slack,view,$(BANK)_view,$<,$(BANK_CAPTURE_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/shift/$(TOP)_design_%.tsv: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                        $(TOP_SHIFT_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef BLOCK_SPEF="$(BANK) $(HANDOFF_BANK)/$(BANK)_$*.spef" \
+	    $(call port_slack,design,$(TOP),$<,$(TOP_SHIFT_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/shift/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_shift_%.lib $(TOP_SHIFT_SDC) \
+                                      flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_shift_$*.lib \
+	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_SHIFT_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(TOP)_design_%.tsv: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spef $(HANDOFF_BANK)/$(BANK)_%.spef \
+                                          $(TOP_CAPTURE_SDC) flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef BLOCK_SPEF="$(BANK) $(HANDOFF_BANK)/$(BANK)_$*.spef" \
+	    $(call port_slack,design,$(TOP),$<,$(TOP_CAPTURE_SDC),$@,$(basename $@).log)
+
+$(PORT_SLACK)/capture/$(TOP)_view_%.tsv: $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_shift_%.lib $(TOP_CAPTURE_SDC) \
+                                        flow/handoff/port_slack.tcl
+	@mkdir -p $(dir $@)
+	@CORNER=$(call corner_of,$*) VIEW_LIB=$(HANDOFF_TOP)/$(TOP)_shift_$*.lib \
+	    $(call port_slack,view,$(TOP)_view,$<,$(TOP_CAPTURE_SDC),$@,$(basename $@).log)
+
 PORT_SLACK_FILES := $(foreach level,$(BANK) $(TOP),$(foreach side,design view,$(foreach tag,$(HANDOFF_TAGS),\
-                    $(PORT_SLACK)/$(level)_$(side)_$(tag).tsv)))
+                    $(PORT_SLACK)/$(level)_$(side)_$(tag).tsv))) \
+                    $(foreach mode,$(SHIFT_VIEW_MODES),$(foreach level,$(BANK) $(TOP),$(foreach side,design view,\
+                    $(foreach tag,$(HANDOFF_TAGS),$(PORT_SLACK)/$(mode)/$(level)_$(side)_$(tag).tsv))))
 
 # ---- every check once on the views ---------------------------------------------------------------
 # Each check prints its own verdict line; the target fails if any fails.
@@ -216,14 +309,35 @@ handoff-check: $(HANDOFF_FILES) $(PORT_SLACK_FILES)
 	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_$$tag \
 	        --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 20 || status=1; \
 	done; \
+	for mode in $(SHIFT_VIEW_MODES); do for tag in $(HANDOFF_TAGS); do \
+	    python3 scripts/check_liberty.py $(PORT_SLACK)/$$mode/$(BANK)_design_$$tag.tsv $(PORT_SLACK)/$$mode/$(BANK)_view_$$tag.tsv \
+	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(BANK)_$${mode}_$$tag | tail -n 20 || status=1; \
+	    python3 scripts/check_liberty.py $(PORT_SLACK)/$$mode/$(TOP)_design_$$tag.tsv $(PORT_SLACK)/$$mode/$(TOP)_view_$$tag.tsv \
+	        --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_$${mode}_$$tag \
+	        --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 20 || status=1; \
+	done; done; \
 	exit $$status
+
+# ---- when scan_en may change ------------------------------------------------------------------
+# No view carries scan_en, so the chip gets its window at the top's pin from
+# this report, at the slow and fast corners, with the top's input driver.
+handoff-scan-enable: $(HANDOFF_TOP)/$(TOP).v $(foreach tag,SS FF,$(HANDOFF_TOP)/$(TOP)_$(tag).spef $(HANDOFF_BANK)/$(BANK)_$(tag).spef) \
+                     $(TOP_SDC) flow/handoff/$(TOP)_capture.sdc flow/handoff/scan_enable.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@for pair in SS:slow FF:fast; do \
+	    tag=$${pair%%:*}; \
+	    CORNER=$${pair#*:} NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$$tag.spef BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$$tag.spef \
+	    CAPTURE_SDC=flow/handoff/$(TOP)_capture.sdc \
+	    $(call top_layout,flow/handoff/scan_enable.tcl,$(HANDOFF_WORK)/logs/scan_enable_$$tag.log) || exit 1; \
+	    grep '^scan_enable:' $(HANDOFF_WORK)/logs/scan_enable_$$tag.log; \
+	done
 
 # ---- the hand-off -------------------------------------------------------------------------------
 HANDOFF_ENTRIES := $(foreach file,$(HANDOFF_FILES),$(patsubst $(HANDOFF)/%,%,$(file)))
 handoff_source   = $(strip \
 	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_GDS),$(TOP_GDS)), \
 	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_SIGNOFF),$(TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
-	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(1)),$(BANK_BUILD)/views/$(notdir $(1)), \
+	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(filter-out $(BANK)/$(BANK)_shift_%,$(1))),$(BANK_BUILD)/views/$(notdir $(1)), \
 	$(if $(filter $(BANK)/%,$(1)),$(BANK_BUILD)/$(BANK_FINAL).odb,$(TOP_BUILD)/$(TOP_FINAL).odb)))))
 
 handoff: handoff-check doc/$(BANK)_layout.png
@@ -237,8 +351,10 @@ handoff: handoff-check doc/$(BANK)_layout.png
 # ============================================================================
 # An abstract that disagrees with its DEF, a GDS with an empty, a missing and
 # a changed cell, a netlist that does not link, a fast bank view with the
-# slow clock-to-output, and a sign-off report whose DEF has changed since.
-handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib
+# slow clock-to-output, the top's functional view in place of its shift
+# view, and a sign-off report whose DEF has changed since.
+handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib \
+             $(PORT_SLACK)/shift/$(TOP)_design_FF.tsv $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_FF.lib $(TOP_SHIFT_SDC)
 	@mkdir -p $(HANDOFF_BAD)
 	@status=0; \
 	if python3 scripts/check_lef_def.py tests/cases/handoff/block_bad.lef tests/cases/handoff/block.def \
@@ -257,6 +373,13 @@ handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v 
 	if python3 scripts/check_liberty.py $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_BAD)/$(BANK)_view_FF.tsv \
 	    --tolerance $(LIBERTY_TOLERANCE_PS) --label $(BANK)_FF_slow_outputs | tail -n 4; \
 	then echo "check_liberty passed a fast view with the slow clock-to-output"; status=1; fi; \
+	python3 tests/cases/handoff/functional_as_shift.py $(HANDOFF_TOP)/$(TOP)_FF.lib $(HANDOFF_BAD)/$(TOP)_shift_FF.lib || status=1; \
+	CORNER=fast VIEW_LIB=$(HANDOFF_BAD)/$(TOP)_shift_FF.lib \
+	    $(call port_slack,view,$(TOP)_view,$(HANDOFF_WORK)/$(TOP)_view.v,$(TOP_SHIFT_SDC),$(HANDOFF_BAD)/$(TOP)_shift_view_FF.tsv,$(HANDOFF_BAD)/port_slack_shift.log) || status=1; \
+	if python3 scripts/check_liberty.py $(PORT_SLACK)/shift/$(TOP)_design_FF.tsv $(HANDOFF_BAD)/$(TOP)_shift_view_FF.tsv \
+	    --tolerance $(LIBERTY_TOLERANCE_PS) --label $(TOP)_shift_FF_functional \
+	    --not-compared $(TOP_VIEW_UNMODELLED) --reason "$(TOP_VIEW_REASON)" | tail -n 4; \
+	then echo "check_liberty passed the functional view as the shift view"; status=1; fi; \
 	if python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):tests/cases/handoff/signoff_changed/report.json \
 	    --entry $(BANK)/$(BANK).lef=$(BANK_BUILD)/views/$(BANK).lef; \
