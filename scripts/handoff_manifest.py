@@ -52,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--runs", required=True, help="runs/runs.csv")
+    parser.add_argument("--release", help="the release that the hand-off belongs to")
     parser.add_argument("--level", action="append", required=True, metavar="LEVEL=RUN:REPORT")
     parser.add_argument("--entry", action="append", required=True, metavar="LEVEL/FILE=SOURCE")
     args = parser.parse_args()
@@ -88,6 +89,8 @@ def main():
                            capture_output=True, text=True).stdout.strip()
     manifest = args.folder / "MANIFEST.tsv"
     with open(manifest, "w") as handle:
+        if args.release:
+            handle.write(f"# release {args.release}\n")
         handle.write(f"# hand-off written on tree {head}{' with changes' if dirty else ''}\n")
         handle.write("file\tbytes\tsha256\tlevel\tsource\tsource_commit\tsignoff_run\n")
         for row in rows:

@@ -7,7 +7,6 @@
 
 .PHONY: handoff handoff-check handoff-bad handoff-scan-enable
 
-TOP_FINAL        ?= 8_route
 HANDOFF          := build/handoff
 HANDOFF_WORK     := build/handoff_work
 HANDOFF_BAD      := build/handoff_bad
@@ -30,11 +29,21 @@ $(HANDOFF)/%: private PNR_THREADS := 4
 $(HANDOFF_WORK)/%: private PNR_THREADS := 4
 handoff-check handoff-bad handoff-scan-enable: private PNR_THREADS := 4
 
+# ---- release and the layouts it hands off ---------------------------------------------------
+# Release 1.1: the released bank as it is, and the top with the counter
+# clear ECO (flow/pra_top/counter_clear.mk) on its released layout.
+HANDOFF_RELEASE     := 1.1
+HANDOFF_TOP_BUILD   := build/counter_clear/$(TOP)
+HANDOFF_TOP_STAGE   := 10_eco
+HANDOFF_TOP_GDS     := $(HANDOFF_TOP_BUILD)/$(TOP).gds
+HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_counter_clear
+handoff_top_layout   = $(call layout,$(TOP),$(HANDOFF_TOP_BUILD),$(1),$(2))
+
 # ---- sign-off runs that cover the views -------------------------------------------------------
 # The latest whole sign-off run of each level in runs/runs.csv.
 latest_signoff    = $(shell awk -F, '$$4 == "$(1)" && $$5 == "sign-off (whole run)" { run = $$1 } END { print run }' runs/runs.csv)
 BANK_SIGNOFF_RUN ?= $(call latest_signoff,$(BANK))
-TOP_SIGNOFF_RUN  ?= $(call latest_signoff,$(TOP))
+TOP_SIGNOFF_RUN  ?= $(call latest_signoff,$(TOP)_counter_clear)
 
 corner_of = $(word 2,$(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
 
@@ -94,35 +103,35 @@ HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef .v) \
 # pra_top
 # ============================================================================
 # The top's GDS is already merged with the bank's own GDS.
-$(HANDOFF_TOP)/$(TOP).gds: $(TOP_GDS)
+$(HANDOFF_TOP)/$(TOP).gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(HANDOFF_TOP)/$(TOP).lef: $(TOP_BUILD)/$(TOP_FINAL).odb $(BANK_LEF) flow/handoff/abstract_top.tcl
-	@echo "hand-off abstract: $(TOP) from $(TOP_FINAL)"
+$(HANDOFF_TOP)/$(TOP).lef: $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb $(BANK_LEF) flow/handoff/abstract_top.tcl
+	@echo "hand-off abstract: $(TOP) from $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE)"
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
-	@STAGE=$(TOP_FINAL) LEF_OUT=$@ \
-	    $(call top_layout,flow/handoff/abstract_top.tcl,$(HANDOFF_WORK)/logs/abstract_$(TOP).log)
+	@STAGE=$(HANDOFF_TOP_STAGE) LEF_OUT=$@ \
+	    $(call handoff_top_layout,flow/handoff/abstract_top.tcl,$(HANDOFF_WORK)/logs/abstract_$(TOP).log)
 	@grep '^abstract_top:' $(HANDOFF_WORK)/logs/abstract_$(TOP).log | sed 's/^/  /'
 
-$(HANDOFF_TOP)/$(TOP)_%.spef: $(TOP_SIGNOFF)/parasitics/%.spef
+$(HANDOFF_TOP)/$(TOP)_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 	@mkdir -p $(dir $@) && cp $< $@
 
 # The hierarchical netlist: the bank's module ahead of the top's.
-$(HANDOFF_WORK)/$(TOP)_only.v: $(TOP_BUILD)/$(TOP_FINAL).odb flow/handoff/netlist.tcl
-	@echo "hand-off netlist: $(TOP) from $(TOP_FINAL)"
+$(HANDOFF_WORK)/$(TOP)_only.v: $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb flow/handoff/netlist.tcl
+	@echo "hand-off netlist: $(TOP) from $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE)"
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
-	@STAGE=$(TOP_FINAL) NETLIST_OUT=$@ \
-	    $(call top_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(TOP).log)
+	@STAGE=$(HANDOFF_TOP_STAGE) NETLIST_OUT=$@ \
+	    $(call handoff_top_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(TOP).log)
 
 $(HANDOFF_TOP)/$(TOP).v: $(HANDOFF_BANK)/$(BANK).v $(HANDOFF_WORK)/$(TOP)_only.v
 	@mkdir -p $(dir $@) && cat $^ > $@
 
-$(HANDOFF_TOP)/$(TOP)_%.sdc: $(TOP_BUILD)/$(TOP_FINAL).odb $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SDC) \
+$(HANDOFF_TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SDC) \
                              flow/handoff/sdc.tcl
 	@echo "hand-off constraints: $(TOP), $*"
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
-	@STAGE=$(TOP_FINAL) MODE=$* SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
-	    $(call top_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(TOP)_$*.log)
+	@STAGE=$(HANDOFF_TOP_STAGE) MODE=$* SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
+	    $(call handoff_top_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(TOP)_$*.log)
 
 # ---- timing views ----------------------------------------------------------------------------
 # Written from the functional constraints without the driving cell, one
@@ -138,7 +147,7 @@ $(HANDOFF_TOP)/$(TOP)_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)_%.spe
 	@echo "hand-off timing view: $(TOP), $*"
 	@CORNER=$(call corner_of,$*) NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef \
 	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) LIB_OUT=$@ \
-	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_$*.log)
+	    $(call handoff_top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_$*.log)
 
 # The shift views come from the shift constraints in the same way. Their
 # pattern has the shorter stem, so make takes it for pra_top_shift_*.lib.
@@ -152,7 +161,7 @@ $(HANDOFF_TOP)/$(TOP)_shift_%.lib: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP)
 	@echo "hand-off timing view: $(TOP), shift, $*"
 	@CORNER=$(call corner_of,$*) NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$*.spef \
 	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_SHIFT_SDC) LIB_OUT=$@ \
-	    $(call top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_shift_$*.log)
+	    $(call handoff_top_layout,flow/handoff/timing_model.tcl,$(HANDOFF_WORK)/logs/timing_model_shift_$*.log)
 
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef .v) \
                      $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP)/$(TOP)_$(tag).lib $(HANDOFF_TOP)/$(TOP)_$(tag).spef) \
@@ -289,12 +298,12 @@ handoff-check: $(HANDOFF_FILES) $(PORT_SLACK_FILES)
 	@status=0; \
 	python3 scripts/check_lef_def.py $(HANDOFF_BANK)/$(BANK).lef $(BANK_BUILD)/$(BANK_FINAL).def \
 	    --macro $(BANK) --obstruct M1-M6 --supply M6-M6 | tail -n 20 || status=1; \
-	python3 scripts/check_lef_def.py $(HANDOFF_TOP)/$(TOP).lef $(TOP_BUILD)/$(TOP_FINAL).def \
+	python3 scripts/check_lef_def.py $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).def \
 	    --macro $(TOP) --obstruct M1-M7 --supply M8-M9 | tail -n 20 || status=1; \
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_BANK)/$(BANK).gds --top $(BANK) \
 	    --def $(BANK_BUILD)/$(BANK_FINAL).def --black-boxes '$(HANDOFF_BLACK)' || status=1; \
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_TOP)/$(TOP).gds --top $(TOP) \
-	    --def $(TOP_BUILD)/$(TOP_FINAL).def --black-boxes '$(HANDOFF_BLACK)' \
+	    --def $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).def --black-boxes '$(HANDOFF_BLACK)' \
 	    --block $(BANK)=$(HANDOFF_BANK)/$(BANK).gds || status=1; \
 	$(call netlist_check,$(BANK),$(HANDOFF_BANK)/$(BANK).v,$(HANDOFF_BANK)/$(BANK).lef,fakeram_256x128,4,view,,netlist_$(BANK)); \
 	[ $$check -eq 0 ] || status=1; \
@@ -328,22 +337,22 @@ handoff-scan-enable: $(HANDOFF_TOP)/$(TOP).v $(foreach tag,SS FF,$(HANDOFF_TOP)/
 	    tag=$${pair%%:*}; \
 	    CORNER=$${pair#*:} NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(TOP)_$$tag.spef BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$$tag.spef \
 	    CAPTURE_SDC=flow/handoff/$(TOP)_capture.sdc \
-	    $(call top_layout,flow/handoff/scan_enable.tcl,$(HANDOFF_WORK)/logs/scan_enable_$$tag.log) || exit 1; \
+	    $(call handoff_top_layout,flow/handoff/scan_enable.tcl,$(HANDOFF_WORK)/logs/scan_enable_$$tag.log) || exit 1; \
 	    grep '^scan_enable:' $(HANDOFF_WORK)/logs/scan_enable_$$tag.log; \
 	done
 
 # ---- the hand-off -------------------------------------------------------------------------------
 HANDOFF_ENTRIES := $(foreach file,$(HANDOFF_FILES),$(patsubst $(HANDOFF)/%,%,$(file)))
 handoff_source   = $(strip \
-	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_GDS),$(TOP_GDS)), \
-	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_SIGNOFF),$(TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
+	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_GDS),$(HANDOFF_TOP_GDS)), \
+	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
 	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(filter-out $(BANK)/$(BANK)_shift_%,$(1))),$(BANK_BUILD)/views/$(notdir $(1)), \
-	$(if $(filter $(BANK)/%,$(1)),$(BANK_BUILD)/$(BANK_FINAL).odb,$(TOP_BUILD)/$(TOP_FINAL).odb)))))
+	$(if $(filter $(BANK)/%,$(1)),$(BANK_BUILD)/$(BANK_FINAL).odb,$(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb)))))
 
 handoff: handoff-check doc/$(BANK)_layout.png
-	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv --release $(HANDOFF_RELEASE) \
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):$(BANK_SIGNOFF)/report.json \
-	    --level $(TOP)=$(TOP_SIGNOFF_RUN):$(TOP_SIGNOFF)/report.json \
+	    --level $(TOP)=$(TOP_SIGNOFF_RUN):$(HANDOFF_TOP_SIGNOFF)/report.json \
 	    $(foreach entry,$(HANDOFF_ENTRIES),--entry $(entry)=$(call handoff_source,$(entry)))
 
 # ============================================================================
