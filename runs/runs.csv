@@ -39,3 +39,4 @@ flat_timing_4,2026-12-23,33719a2,pra_top,flat timing (both levels) with boundary
 handoff_2,2026-12-23,33719a2,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
 audit_1,2026-12-23,33719a2,pra_bank and pra_top,figure audit of README and integration notes,,,,,,,
 handoff_3,2026-12-23,603dbe3,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
+counter_clear_eco_1,2026-12-23,bf9d3f2,pra_top,counter clear ECO stage (10_eco),26.5,0.0,12.6,,0,,
