@@ -1969,6 +1969,42 @@ The following are not run or not judged:
 Every figure on a path that touches an SRAM rests on the SRAM's typical-only
 view and is an estimate.
 
+Release 1.1 counter clear ECO
+-----------------------------
+
+Release 1.1 changes the top only: a ring write clears an event counter
+(interface specification, section Counters). The change is made as a
+functional ECO on the released top's routed layout, so the released bank
+and its views are used as they are, and ``make signoff`` still rebuilds
+release 1.0 before it. The RTL and testbench changes are patches in
+``eco/counter_clear/`` that make applies to copies in the build folder.
+
+The stage (``make counter-clear-eco``) synthesizes the patched RTL and
+takes the fan-in cones of the registers whose next state the patch changes:
+the 192 bits of the six event counters and the eight bits of
+``ring_status``. Each cone runs from the register's D pin down to register
+outputs. The stage opens the released ``9_eco`` layout with its
+parasitics, copies the 707 cells of the cones in with every released cell
+locked, sweeps the 597 cells of the old cones that drive nothing any more,
+routes the touched nets incrementally, fills, extracts, and repairs only
+what the extracted layout misses. No register, clock tree cell, scan
+connection or pin changes. The copied cones come from a synthesis with 250
+ps more setup margin on ``clk`` than the released one, because they are
+legalized into the space that the finished layout leaves
+(counter_clear_eco_1). The clear selects the increment after the adder, so
+the ring side's address reaches each counter through the decode and one
+selection only.
+
+The ECO's sign-off configuration (``signoff/pra_top_counter_clear.toml``)
+includes the same locked limits and repeats the top's settings, with the
+patched design, a ``[frozen]`` table on the released DEF and its own goals
+on the frozen figures. Its equivalence check compares the ECO'd netlist
+with the synthesis of the patched RTL, and its bench, coverage and mutant
+checks run on the patched RTL and testbench. Release 1.0's planted faults
+are carried into the patched copy, and three faults of the change are
+added: the patched ``pra_config.v`` put back to release 1.0, a clear that
+drops the increment of its own cycle, and one that keeps only lane 0's.
+
 Known properties and limits
 ===========================
 
