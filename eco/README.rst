@@ -1,6 +1,6 @@
-===========
+============
 Change lists
-===========
+============
 
 The ECO stage of each level (``make eco-bank``, ``make eco-top``) reads the
 routed and extracted layout, times the functional and shift modes at SS and
