@@ -12,12 +12,18 @@ source flow/lib/platform.tcl
 set tag [dict get $corner_tags $corner]
 
 # ---- inputs ----------------------------------------------------------------------------
+# The capture constraints stand apart from the layout's mode files, and a
+# test case can name its own.
+set sdc constraints/pra_top_$mode.sdc
+if {$mode eq "capture"} {
+    set sdc [expr {[info exists ::env(CAPTURE_SDC)] ? $::env(CAPTURE_SDC) : "constraints/test/pra_top_capture.sdc"}]
+}
 set files [dict create \
     top_netlist  $top_out/layout/final.v \
     bank_netlist $bank_out/layout/final.v \
     top_spef     $top_out/parasitics/$tag.spef \
     bank_spef    $bank_out/parasitics/$tag.spef \
-    sdc          constraints/pra_top_$mode.sdc]
+    sdc          $sdc]
 dict for {kind path} $files {
     if {![file readable $path]} { error "flat_timing: no $kind ($path)" }
 }
@@ -74,6 +80,46 @@ if {$partial > 0 || [llength $unread]} {
     error "flat_timing: $partial drivers partly and [llength $unread] with loads wholly without parasitics, such as [lrange $unread 0 4]"
 }
 set missing [llength $unread]
+
+# ---- core and ring domains in capture ----------------------------------------------------
+# Both clock muxes must pass scan_clk, so that every register captures on
+# it. The ring domain is what the ring mux's tree reaches.
+proc tree_sinks {driver} {
+    set sinks {}
+    set frontier [list $driver]
+    while {[llength $frontier]} {
+        set next {}
+        foreach pin $frontier {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                if {[get_property $load is_register_clock]} { lappend sinks $load; continue }
+                lappend next {*}[get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+if {$mode eq "capture"} {
+    set ring_sinks [tree_sinks [get_pins u_ring_clock_mux.u_select_ao/Y]]
+    if {![llength $ring_sinks]} { error "flat_timing: the ring clock mux reaches no register" }
+    set clocked [dict create]
+    foreach pin [all_registers -clock scan_clk -clock_pins] { dict set clocked [get_full_name $pin] 1 }
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        if {![dict exists $clocked [get_full_name $pin]]} { lappend unclocked [get_full_name $pin] }
+    }
+    if {[llength $unclocked]} {
+        error "flat_timing: scan_clk reaches [dict size $clocked] registers, not [llength $unclocked] more, such as [lrange $unclocked 0 2]"
+    }
+    set ring_names [dict create]
+    foreach pin $ring_sinks { dict set ring_names [get_full_name [get_cells -of_objects $pin]] 1 }
+    set ring_cells {}
+    set core_cells {}
+    foreach cell [all_registers -clock scan_clk] {
+        if {[dict exists $ring_names [get_full_name $cell]]} { lappend ring_cells $cell } else { lappend core_cells $cell }
+    }
+    puts "flat_timing: scan_clk at [llength $core_cells] core and [llength $ring_cells] ring registers"
+}
 
 # ---- slack ------------------------------------------------------------------------------
 set report_file $out/$scene.rpt
@@ -133,10 +179,10 @@ capture report_checks -path_delay min -from $request_ports -fields {slew cap} -d
 
 # ---- clock arrivals by instance --------------------------------------------------------
 # For each bank copy and the spine: the earliest and latest arrival of the
-# core clock (scan_clk in shift) at its flops and SRAM clock pins, the
+# core clock (scan_clk in shift and capture) at its flops and SRAM clock pins, the
 # spread of arrivals midway between early and late, and the worst hold
 # slack at its data pins.
-set clock [expr {$mode eq "shift" ? "scan_clk" : "clk"}]
+set clock [expr {$mode eq "func" ? "clk" : "scan_clk"}]
 set groups [dict create]
 foreach pin [all_registers -clock $clock -clock_pins] {
     set name [get_full_name $pin]
@@ -243,6 +289,77 @@ foreach crossing $crossings {
         [launch_arrival $start $side] [format %.1f $capture]] \t]
 }
 close $table
+
+# ---- crossings between the core and ring domains in capture --------------------------------
+# The worst endpoints of each direction and check, with the clock arrivals
+# at their launching and capturing register as the check used them.
+if {$mode eq "capture"} {
+    set directions [list core_to_ring $core_cells $ring_cells ring_to_core $ring_cells $core_cells]
+    set rows {}
+    foreach {direction from to} $directions {
+        section "$direction crossings"
+        foreach {side check} {max setup min hold} {
+            capture report_checks -path_delay $side -from $from -to $to -fields {slew cap fanout} -digits 1
+            set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 200 -endpoint_path_count 1]
+            if {![llength $paths]} { error "flat_timing: no $check path $direction" }
+            set worst ""
+            foreach path $paths {
+                set slack [sta::time_sta_ui [$path slack]]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+                lappend rows [list $direction $check $side $slack [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path target_clk_delay]]]
+            }
+            dict set summary [string map {_to_ _} $direction]_${check}_ps [format %.1f $worst]
+        }
+    }
+    set table [open $out/crossings.$scene.tsv w]
+    puts $table "direction\tcheck\tslack_ps\tstartpoint\tendpoint\tlaunch_ps\tcapture_ps"
+    foreach row $rows {
+        lassign $row direction check side slack start end capture
+        puts $table [join [list $direction $check [format %.1f $slack] $start $end \
+            [launch_arrival $start $side] [format %.1f $capture]] \t]
+    }
+    close $table
+
+    set scan_inputs  [get_ports scan_in*]
+    set scan_outputs [get_ports scan_out*]
+    dict set summary scan_in_setup_ps  [worst max -from $scan_inputs]
+    dict set summary scan_in_hold_ps   [worst min -from $scan_inputs]
+    dict set summary scan_out_setup_ps [worst max -to $scan_outputs]
+    dict set summary scan_out_hold_ps  [worst min -to $scan_outputs]
+    dict set summary ring_registers    [llength $ring_cells]
+    section "scan_in* to registers"
+    capture report_checks -path_delay max -from $scan_inputs -fields {slew cap} -digits 1
+    capture report_checks -path_delay min -from $scan_inputs -fields {slew cap} -digits 1
+    section "registers to scan_out*"
+    capture report_checks -path_delay max -to $scan_outputs -fields {slew cap} -digits 1
+    capture report_checks -path_delay min -to $scan_outputs -fields {slew cap} -digits 1
+
+    # Arrivals at the two domains' registers, to compare the trees
+    set table [open $out/domains.$scene.tsv w]
+    puts $table "domain\tregisters\tearly_min_ps\tlate_max_ps\tmiddle_min_ps\tmiddle_mean_ps\tmiddle_max_ps"
+    foreach {domain cells} [list core $core_cells ring $ring_cells] {
+        set earlies {}
+        set lates {}
+        set middles {}
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {![get_property $pin is_register_clock]} continue
+                set early [get_property $pin arrival_min_rise]
+                set late  [get_property $pin arrival_max_rise]
+                if {$early eq "" || $late eq "" || abs($early) > 1e20 || abs($late) > 1e20} continue
+                lappend earlies $early
+                lappend lates $late
+                lappend middles [expr {($early + $late) / 2.0}]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+        puts $table [format "%s\t%d\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $domain [llength $middles] \
+            [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$lates] \
+            [tcl::mathfunc::min {*}$middles] $mean [tcl::mathfunc::max {*}$middles]]
+    }
+    close $table
+}
 
 set channel [open $out/summary.$scene.txt w]
 dict for {key value} $summary { puts $channel [format "%-8s %-6s %-18s %s" $mode $corner $key $value] }
