@@ -311,6 +311,7 @@ clean-bank:
 # pra_top
 # ============================================================================
 -include flow/pra_top/top.mk
+-include flow/pra_top/capture.mk
 -include flow/handoff/handoff.mk
 
 # ============================================================================
