@@ -999,6 +999,96 @@ the core tree at SS (top_cts_1), so that the core and ring chains share
 ``scan_en`` low while ``test_mode`` is high, is neither timed nor
 simulated.
 
+Capture
+-------
+
+In a capture cycle ``test_mode`` stays at 1 and ``scan_en`` is low, so both
+clock muxes pass ``scan_clk`` and every one of the 21,082 registers loads
+its functional input on it: 20,970 in the core domain (the spine, the eight
+bank copies and their SRAMs) and 112 in the ring domain. The core and ring
+domains therefore pulse together on one clock, and the crossings between
+them (the first stages of the synchronisers and the registers that load
+held request and answer data) are timed as single-cycle paths, with no
+exception. The clock gates follow their functional enable, so each bank's
+``clk`` pin carries ``scan_clk`` through the top's trunk as in func mode.
+The ports take the shift budgets of section 2.2 against the mean
+``scan_clk`` arrival, and the resets and ``slice_id`` keep their shift
+bounds. The constraints are ``constraints/test/pra_top_capture.sdc`` and
+``constraints/test/pra_bank_capture.sdc``.
+
+Capture was timed at 10,000 ps on release 1.0, flat with both levels'
+parasitics and on the bank alone (flat_timing_capture_1). The worst slack
+of each group of paths is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Paths
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Whole slice, flat
+     - +5,182.6 ps
+     - +23.5 ps
+     - +5,577.9 ps
+     - +10.4 ps
+   * - Core to ring crossings
+     - +9,589.9 ps
+     - +116.7 ps
+     - +9,785.6 ps
+     - +43.5 ps
+   * - Ring to core crossings
+     - +9,117.8 ps
+     - +107.1 ps
+     - +9,556.3 ps
+     - +39.4 ps
+   * - ``scan_in`` to registers
+     - +5,403.0 ps
+     - +85.2 ps
+     - +5,666.0 ps
+     - +10.4 ps
+   * - Registers to ``scan_out``
+     - +5,280.1 ps
+     - +302.3 ps
+     - +5,631.5 ps
+     - +131.3 ps
+   * - Bank alone
+     - +9,006.3 ps
+     - +15.7 ps
+     - +9,191.1 ps
+     - +13.6 ps
+
+The ring tree is balanced against the core tree for shift, and in capture
+the means of the two domains lie 10.7 ps apart at SS (525.1 and 535.8 ps)
+and 0.6 ps at FF (309.4 and 308.8 ps). Each crossing must still cover the
+early and late derates of two trees that share only the first stages of
+the ``scan_clk`` tree, about 45 ps at FF. The layout repairs hold on the
+crossings in the shift constraints, where they share ``scan_clk`` as in
+capture, so they carry the hold buffers that this needs.
+
+The chip's test team must keep the following for the capture figures to
+hold.
+
+* ``test_mode`` is held at 1 through every shift and capture cycle, so that
+  the ring domain never runs on ``ring_clk`` while the core domain runs on
+  ``scan_clk``.
+* No two ``scan_clk`` edges of a capture lie closer than 10,000 ps. A
+  capture at the core clock's period is not timed.
+* ``scan_en`` changes only between ``scan_clk`` edges. It is held by case
+  analysis in shift and capture and timed only in func mode, from the pin
+  to every flop and clock gate within one core period, so it must change at
+  least 1,066.67 ps before the next ``scan_clk`` edge and not before the
+  mean clock arrival after the previous one.
+* ``rst_n``, ``ring_rst_n`` and ``slice_id`` are held steady during a
+  capture, because they have no hold check and their first registers may
+  take either edge.
+* The functional ports are driven and strobed against ``scan_clk`` with
+  the shift budgets, 4,000 ps and 0 ps from the mean arrival.
+
+Capture is not simulated, and the sign-off command has no capture mode.
+
 What the sign-off left out
 ==========================
 
