@@ -24,7 +24,9 @@ bank alone took 1 min 18 s for both corners. A first flat run stopped with
 a segmentation fault in sta while it listed the crossings, because the
 script read clock arrivals while it still held the paths it had found. The
 arrivals are now read after every path has been taken, as the boundary
-section already did.
+section already did. With the changed script, ``make flat-timing`` on the
+same inputs wrote summaries, clock arrival and boundary files byte-equal to
+those of flat_timing_4 in all four func and shift scenes.
 
 Every one of the 21,082 registers gets ``scan_clk`` in capture: 20,970 in
 the core domain (6,466 in the spine and 1,813 in each bank copy, SRAM
