@@ -495,9 +495,10 @@ signoff:
 	$(MAKE) gds-top
 	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
+	$(MAKE) flat-timing-capture bank-timing-capture flat-timing-capture-bad
 	$(MAKE) counter-clear-gds
 	$(MAKE) signoff-counter-clear SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP)_counter_clear >> $(SIGNOFF_FAILED)
-	$(MAKE) counter-clear-scan-flush counter-clear-flat-timing counter-clear-clock-table
+	$(MAKE) counter-clear-scan-flush counter-clear-flat-timing counter-clear-clock-table counter-clear-flat-timing-capture
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
 # ---- protocol models, outside CI ---------------------------------------------------------------

@@ -6,7 +6,7 @@
 # copies, and the ECO stage starts from the released top's 9_eco layout.
 
 .PHONY: counter-clear-source counter-clear-synth counter-clear-eco counter-clear-gds signoff-counter-clear \
-        counter-clear-flat-timing counter-clear-clock-table counter-clear-scan-flush counter-clear-release10-bench
+        counter-clear-flat-timing counter-clear-clock-table counter-clear-flat-timing-capture counter-clear-scan-flush
 
 CC_DIR     := eco/counter_clear
 CC_BUILD   := build/counter_clear
@@ -140,6 +140,10 @@ counter-clear-flat-timing:
 counter-clear-clock-table:
 	@python3 scripts/clock_table.py $(CC_FLAT) --def $(CC_SIGNOFF)/layout/final.def --lef $(BANK_LEF) \
 	    --out $(CC_FLAT)/clock_table.txt
+
+# Capture, as flat-timing-capture times the released top.
+counter-clear-flat-timing-capture:
+	@$(MAKE) --no-print-directory flat-timing-capture TOP_SIGNOFF=$(CC_SIGNOFF) CAPTURE_BUILD=$(CC_BUILD)/flat_timing_capture
 
 # ---- scan shift through the ECO'd top ----------------------------------------------------------
 # The ECO adds no flop, so the released stitch reports still give the chains.
