@@ -995,9 +995,9 @@ mode. ``scan_en`` is the shift enable of every scan flop and the test
 enable of every clock gate. In shift mode the ring tree is balanced against
 the core tree at SS (top_cts_1), so that the core and ring chains share
 ``scan_clk``. Hold in shift mode is met with +12.7 ps at FF in flat timing
-(flat_timing_4). No capture mode is defined. A capture cycle, with
-``scan_en`` low while ``test_mode`` is high, is neither timed nor
-simulated.
+(flat_timing_4). A capture cycle, with ``scan_en`` low while ``test_mode``
+is high, is timed as its own mode in flat timing and on the bank alone
+(section Capture), but not simulated.
 
 Capture
 -------
@@ -1169,9 +1169,11 @@ or based on estimates are listed in the following table.
        sign-off times them all.
      - flat_timing_4
    * - Scan capture
-     - Not timed and not simulated. The scan flush only shifts, on netlists
-       without cell delays.
-     - release_1
+     - Timed by the project's flat timing and on the bank alone at SS and FF,
+       not by the sign-off command, which has no capture mode. Not
+       simulated: the scan flush only shifts, on netlists without cell
+       delays.
+     - flat_timing_capture_1, release_1
 
 Hand-off views
 ==============
