@@ -4,7 +4,8 @@
 # Included by the Makefile after top.mk, whose flat timing it reuses. The
 # capture constraints live in constraints/test, out of the layout's inputs.
 
-.PHONY: flat-timing-capture flat-timing-capture-bad bank-timing-capture
+.PHONY: flat-timing-capture flat-timing-capture-bad bank-timing-capture clock-table-capture \
+        clock-table-capture-bad
 
 CAPTURE_BUILD := build/flat_timing_capture
 CAPTURE_CASES := tests/cases/flat_timing
@@ -71,3 +72,32 @@ bank-timing-capture:
 	done; exit $$status
 	@cat $(CAPTURE_BUILD)/bank_summary.*.txt
 	@$(call capture_verdict,$(CAPTURE_BUILD),bank_)
+
+# ============================================================================
+# Clock table with capture
+# ============================================================================
+# The func and shift scenes come from the sign-off flat run and the capture
+# scenes from their own folder; the table goes apart from both.
+CAPTURE_TABLE := $(CAPTURE_BUILD)/clock_table.txt
+
+clock-table-capture:
+	@python3 scripts/clock_table.py $(FLAT_BUILD) --capture $(CAPTURE_BUILD) --def $(TOP_SIGNOFF)/layout/final.def \
+	    --lef $(BANK_LEF) --out $(CAPTURE_TABLE)
+
+# Each case pairs the complete func and shift scenes with a bad capture
+# folder: a scene's arrivals gone, and a bank's control hold below zero.
+CLOCK_CAPTURE_BAD := capture_scene_missing:'no .*clocks.capture_fast.tsv' \
+                     capture_hold_negative:'spine to bank hold at capture_fast worst -6.3 ps at bank.1..u_bank (control)'
+
+clock-table-capture-bad:
+	@mkdir -p $(CAPTURE_BUILD)/bad
+	@status=0; for case in $(CLOCK_CAPTURE_BAD); do \
+	    IFS=: read -r name expected <<< "$$case"; \
+	    if python3 scripts/clock_table.py $(CLOCK_CASES)/complete --capture $(CLOCK_CASES)/$$name \
+	        --def $(CLOCK_CASES)/strip.def --lef tests/cases/corridor_overflow/pra_bank.lef \
+	        --out $(CAPTURE_BUILD)/bad/clock_table.$$name.txt > $(CAPTURE_BUILD)/bad/clock_table.$$name.log 2>&1; \
+	    then echo "clock_table passed the case $$name"; status=1; \
+	    elif ! grep -q "clock_table: FAIL $$expected" $(CAPTURE_BUILD)/bad/clock_table.$$name.log; \
+	    then echo "clock_table failed on the case $$name for another reason:"; tail -n 2 $(CAPTURE_BUILD)/bad/clock_table.$$name.log; status=1; \
+	    else echo "clock_table failed on the case $$name, as it must: $$(grep -m 1 'clock_table: FAIL' $(CAPTURE_BUILD)/bad/clock_table.$$name.log)"; fi; \
+	done; exit $$status
