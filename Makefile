@@ -495,7 +495,7 @@ signoff:
 	$(MAKE) gds-top
 	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
-	$(MAKE) flat-timing-capture bank-timing-capture flat-timing-capture-bad
+	$(MAKE) flat-timing-capture bank-timing-capture flat-timing-capture-bad clock-table-capture clock-table-capture-bad
 	$(MAKE) counter-clear-gds
 	$(MAKE) signoff-counter-clear SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP)_counter_clear >> $(SIGNOFF_FAILED)
 	$(MAKE) counter-clear-scan-flush counter-clear-flat-timing counter-clear-clock-table counter-clear-flat-timing-capture
