@@ -519,6 +519,17 @@ in the per-instance clock table of the Quzhou-PRA specification, section
 Clock tree, together with the slack at each copy's boundary. That table is
 kept there and is not repeated here.
 
+In scan capture ``scan_clk`` at 10,000 ps reaches the core and ring trees
+together, and ``make clock-table-capture`` adds both capture scenes to the
+table. Hold does not depend on the period, so the boundary setup and hold of
+every copy, the crossings between the core and ring domains and the skew
+across the hierarchy are judged there against the functional limits. The
+skew counts the 112 ring registers with the spine and is 42.1 ps at SS and
+36.8 ps at FF. The worst hold between spine and bank is +17.5 ps at FF
+(control pins of ``bank[1]``), and the scan input of ``bank[0]`` holds
+with +10.4 ps. Insertion is reported but not judged, because its 595 ps
+limit is set for ``clk``, and is 592.0 ps late at SS (clock_table_capture_1).
+
 Resets
 ======
 

@@ -41,3 +41,4 @@ audit_1,2026-12-23,33719a2,pra_bank and pra_top,figure audit of README and integ
 handoff_3,2026-12-23,603dbe3,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
 counter_clear_eco_1,2026-12-23,bf9d3f2,pra_top,counter clear ECO stage (10_eco),26.5,0.0,12.6,,0,,
 flat_timing_capture_1,2026-12-23,3945b8d,pra_top,flat timing in scan capture (both levels),5182.6,0.0,10.4,,,,
+clock_table_capture_1,2026-12-23,a932896,pra_top,clock table with scan capture (release 1.0 data),,,10.4,,,,
