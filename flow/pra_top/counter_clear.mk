@@ -144,6 +144,8 @@ counter-clear-clock-table:
 # Capture, as flat-timing-capture times the released top.
 counter-clear-flat-timing-capture:
 	@$(MAKE) --no-print-directory flat-timing-capture TOP_SIGNOFF=$(CC_SIGNOFF) CAPTURE_BUILD=$(CC_BUILD)/flat_timing_capture
+	@$(MAKE) --no-print-directory clock-table-capture TOP_SIGNOFF=$(CC_SIGNOFF) FLAT_BUILD=$(CC_FLAT) \
+	    CAPTURE_BUILD=$(CC_BUILD)/flat_timing_capture CAPTURE_TABLE=$(CC_BUILD)/flat_timing_capture/clock_table.txt
 
 # ---- scan shift through the ECO'd top ----------------------------------------------------------
 # The ECO adds no flop, so the released stitch reports still give the chains.
