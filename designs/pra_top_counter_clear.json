@@ -53,8 +53,7 @@
       "+test=port_range",
       "+test=commit_gaps",
       "+test=write_buffer",
-      "+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=counter_clear"
+      "+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/spec.rst",

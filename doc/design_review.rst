@@ -366,8 +366,8 @@ passed.
      - A performed counter clear answers 0x01 (done) with data 0, as every
        other performed write (interface specification, Counters and
        Register map).
-     - counter_clear run, every clear expects 0x01 and data 0: see
-       counter_clear_bench_1
+     - ring run with the counter clear steps, every clear expects 0x01 and
+       data 0 (counter_clear_bench_1): passes
    * - DR-34
      - "The core cycle in which the clear takes effect" was not placed
        against the frame, and counters lag their events, so two grants at
@@ -377,9 +377,9 @@ passed.
        14 of its frame. The counter then holds the increment counted at that
        edge, and the events of one core cycle are counted together, on one
        side of it.
-     - counter_clear run, values after a clear within the bounds of the
-       scoreboard and never splitting one cycle's pair: see
-       counter_clear_bench_1
+     - 64 clears of ``GRANTS`` with symbol 5 stepped through each eighth of
+       the core period, each value within the window and never splitting
+       one cycle's pair (counter_clear_bench_1): passes
    * - DR-35
      - A clear answered 0x05 with the core clock stopped can still take
        effect after its answer, and the request did not say what the master
@@ -388,8 +388,9 @@ passed.
      - After a short frame or 0x05 the outcome is unknown, and the master
        repeats the clear until it is answered 0x01. No new status code is
        added, so the answers of release 1.0 keep their meaning.
-     - counter_clear run, a repeated clear after a lost answer: see
-       counter_clear_bench_1
+     - a clear answered 0x05 with the core clock stopped, and ring resets
+       cutting a clear before and after symbol 5, each repeated
+       (counter_clear_bench_1): passes
    * - DR-36
      - Events between a read of a counter and its clear are in neither
        value: with both lanes granting in every cycle, up to 186 grants fall
@@ -399,8 +400,9 @@ passed.
        and a master that needs exact totals reads without clearing and takes
        differences modulo 2^32. A read-and-clear was not adopted, because it
        changes the answer data of a write.
-     - counter_clear run, the values read before each clear and the last
-       value add up to the scoreboard's count: see counter_clear_bench_1
+     - 20 reads and clears at random points under stalling links, whose
+       values add up to the scoreboard's count (counter_clear_bench_1):
+       passes
    * - DR-37
      - "Clear" already names the SRAM clear of an enable sequence and of a
        core reset. The sentence that the other counters keep counting across
@@ -409,19 +411,24 @@ passed.
      - The operation is named a counter clear and is performed in every
        state, ``BUSY`` included. It changes no other register, claim,
        ``OCCUPANCY_b``, ``CTRL`` bit, ``req*_ready`` or grant.
-     - counter_clear run, clears during an enable sequence and the clear
-       after a core reset with ``req*_ready`` watched: see
-       counter_clear_bench_1
+     - clears during the drain and SRAM clear of an enable sequence and at
+       each cycle around the end of the clear after a core reset, lanes
+       ready in every cycle of every clear (counter_clear_bench_1): passes
    * - DR-38
      - The request named no test. The ring run expects 0x02 on a counter
        write and fails on the patched RTL, and without a new run no mutant
        of the clear logic could be caught.
      - minor
-     - The testbench change is a patch in eco/ with the counter_clear run,
-       and the ECO's sign-off configuration plants two faults of the clear
-       (increment dropped, lane 1 dropped). Release 1.0 keeps its own tests.
-     - faults counter_clear_drops_increment and counter_clear_lane_0_only
-       in the ECO's sign-off run
+     - The testbench change is a patch in eco/ whose counter clear steps
+       run in the ring run, and the ECO's sign-off configuration plants the
+       released ``pra_config.v`` and a clear that drops lane 1's event of its
+       cycle. A clear that drops the increment of its own edge is not
+       planted, because at the ports it reads as a clear one edge later,
+       which the window of DR-34 allows. Release 1.0 keeps its own tests.
+     - counter_clear_bench_1: the steps fail on release 1.0's RTL, and a
+       bench that adds 1 after a clear fails; faults
+       counter_clear_release_1_0_rtl and counter_clear_lane_0_only in the
+       ECO's sign-off run
    * - F2
      - After a release hold or an almost-full stop, the issue stage pairs the
        heads of the two lanes whatever their acceptance cycles. A lane 0

@@ -2001,9 +2001,11 @@ patched design, a ``[frozen]`` table on the released DEF and its own goals
 on the frozen figures. Its equivalence check compares the ECO'd netlist
 with the synthesis of the patched RTL, and its bench, coverage and mutant
 checks run on the patched RTL and testbench. Release 1.0's planted faults
-are carried into the patched copy, and three faults of the change are
-added: the patched ``pra_config.v`` put back to release 1.0, a clear that
-drops the increment of its own cycle, and one that keeps only lane 0's.
+are carried into the patched copy, and two faults of the change are
+added: the patched ``pra_config.v`` put back to release 1.0, and a clear
+that keeps only lane 0's event of its cycle. The testbench's counter clear
+steps run at the end of the ring run, because the bench takes at most
+twelve runs.
 
 Known properties and limits
 ===========================

@@ -288,7 +288,10 @@ reason = "the spine's flops are swapped for scan flops after the floorplan and c
 
 # ---- faults ------------------------------------------------------------------
 # Release 1.0's design faults, planted in rtl/ and carried into the patched
-# copy by its build, and two faults of the counter clear (review CC-6).
+# copy by its build, and two faults of the counter clear (DR-38). The
+# counter clear steps run in the ring run. A clear that drops the increment
+# of its own edge is not planted: at the ports it reads as a clear one edge
+# later, which the rule's window allows.
 [[fault]]
 patch = "tests/faults/winner_table_short.patch"
 build = "make counter-clear-source"
@@ -321,18 +324,14 @@ patch = "tests/faults/enable_skips_grant_queue.patch"
 build = "make counter-clear-source"
 fails = "bench:run/test=ring"
 
-# The patched testbench on release 1.0's RTL: the new run must fail there.
+# The patched testbench on release 1.0's RTL: the ring run must fail there.
 [[fault]]
 patch = "tests/faults/counter_clear_release_1_0_rtl.patch"
-fails = "bench:run/test=counter_clear"
-
-[[fault]]
-patch = "tests/faults/counter_clear_drops_increment.patch"
-fails = "bench:run/test=counter_clear"
+fails = "bench:run/test=ring"
 
 [[fault]]
 patch = "tests/faults/counter_clear_lane_0_only.patch"
-fails = "bench:run/test=counter_clear"
+fails = "bench:run/test=ring"
 
 # ---- structure ---------------------------------------------------------------
 [[allow]]

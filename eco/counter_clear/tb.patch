@@ -1037,7 +1037,23 @@
    // Main
    // ==========================================================================
    initial begin
-@@ -3097,6 +4118,7 @@
+@@ -3090,13 +4111,22 @@
+       "races":        run_races();
+       "empty_banks":  run_empty_banks();
+       "random":       run_random();
+-      "ring":         run_ring();
++      // The counter clear runs inside the ring run, because the bench takes
++      // at most twelve runs. An enable between them clears the key and range
++      // writes of the ring steps, whose next enable would erase every claim.
++      "ring":         begin
++                        run_ring();
++                        if (regs.enable) disable_slice();
++                        enable_slice();
++                        run_counter_clear();
++                      end
+       "resets":       run_resets();
+       "workload":     run_workload();
+       "port_range":   run_port_range();
        "commit_gaps":  run_commit_gaps();
        "write_buffer": run_write_buffer();
        "reset_cycles": run_reset_cycles();
