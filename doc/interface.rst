@@ -1307,27 +1307,103 @@ Behaviour at the bank ports
 Edges are counted as in the Quzhou-PRA specification, section 3.1, from the
 request transfer. A probe is captured in the bank's input register at edge 3,
 and its result is in the output register at edge 5, two edges later. The commit
-for a probe is captured at edge 8, five edges after the probe. The spine
-guarantees the following, and the bank may rely on it:
+for a probe is captured at edge 8, five edges after the probe. Every input,
+``rst`` included, is captured in its pin register at each edge, and every
+output is a register, so the value of an output at edge x is formed from the
+bank's registers in the cycle before edge x. The spine guarantees the
+following, and the bank may rely on it:
 
 * the two lanes' probes of one cycle use different SRAMs, or one SRAM and the
   same row,
-* no probe arrives while ``clear_busy`` is high,
+* no probe is captured at an edge after which ``clear_busy`` is high,
 * a commit names a probe captured five edges before, on the same lane,
 * counting all earlier commits, a claim names a free slot and a free names a
   valid one.
 
-A result reads the bucket with all buffer records and the records of that
-bucket in the commit input and staging registers laid over it. A commit is
-seen by all probes captured at the same edge as the commit or later. The
-result outputs read 0 whenever ``result_valid_L`` is 0. ``almost_full`` is
-registered and set when more than 14 of the 32 records are used, counting
-every commit in the commit input and staging registers as a new record.
-``idle`` is registered and high when the write buffer and both registers are
-empty. ``clear_busy`` is registered. It rises at the edge after the bank's pin
-register captures ``clear_start``, the rows 0 to 255 are written at the next
-256 edges, and it falls at the last of them. After ``rst`` it is high while
-``rst`` is high and falls at the 256th edge after ``rst`` is released. A clear
-writes zero to one row of all four SRAMs per cycle and empties the write
-buffer and the commit input and staging registers. While ``rst`` is high,
-``result_valid_L`` and ``almost_full`` are low.
+A commit captured at edge c is held in the commit input register in the cycle
+after edge c and in the staging register in the cycle after edge c + 1, and
+enters the write buffer at edge c + 2. Its record holds the bucket of the probe
+that it names, its slot and an entry, which is the valid bit with the probe's
+fingerprint for a claim and zero for a free. When the records of both lanes
+name the same bucket and slot, only lane 1's enters. A record whose bucket and
+slot match a record in the buffer replaces that record's entry and keeps its
+position, unless the matching record leaves the buffer at the same edge. Any
+other record takes a free position of the 32, the lowest for a record of lane 0
+and the highest for a record of lane 1. A position whose record leaves at that
+edge is not yet free.
+
+Each SRAM has its own drain. SRAM k is probed in the cycle after an edge that
+captures a probe, on either lane, whose bucket bits 9:8 equal k. A drain
+starts a read at edge x when, in the cycle before edge x, it has no read
+pending, the buffer holds a record of SRAM k, SRAM k is not probed and
+``clear_busy`` is low. The read is then pending on the position of the lowest
+such record. At the next edge the record in that position, with its entry as
+it stands at that edge, is written and leaves the buffer, provided that SRAM k
+is not probed and ``clear_busy`` is low in the cycle before that edge.
+Otherwise the write is dropped and the record waits for a new read. In both
+cases no read is pending after that edge, so a drain writes at most one record
+every two cycles.
+
+The result of a probe captured at edge p reads its bucket as written by every
+commit captured at edge p or earlier and not erased since by a clear or a
+reset, with the commit of lane 1 after that of lane 0 at one edge.
+``result_claimed_L`` is 1 when a valid entry carries the probe's fingerprint,
+and ``result_claim_slot_L`` gives the lowest such slot. ``result_free_L`` is 1
+when an entry's valid bit is 0, and ``result_free_slot_L`` gives the lowest
+such slot. A slot output reads 0 when there is no such slot.
+
+The reset acts at edge x when ``rst`` was sampled high at edge x - 1. At each
+such edge the pin registers of the probes, the commits and ``clear_start``
+capture nothing, the commit input and staging registers and the write buffer
+are emptied, no read stays pending, and a clear starts. A ``clear_start``
+captured at edge s starts a clear at edge s + 1, at which the write buffer and
+the staging register are emptied. Every commit captured at edge s or earlier is
+therefore erased, and the commits captured from edge s + 1 on are kept. A clear
+that starts at edge t writes zero to row r of all four SRAMs at edge
+t + 1 + r, for r = 0 to 255, and no drain reads or writes while it runs. A new
+start begins again at row 0.
+
+The outputs at edge x are given in the following table, with every condition
+taken in the cycle before edge x. The result fields are ``result_claimed_L``,
+``result_claim_slot_L``, ``result_free_L`` and ``result_free_slot_L``. After
+power-up the outputs are undefined until the first edge at which the reset
+acts, and the result fields are undefined at that edge as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Output
+     - At an edge at which the reset acts
+     - At any other edge
+   * - ``result_valid_L``
+     - 0
+     - 1 when a probe of lane L was captured at edge x - 2 and the reset did
+       not act at edge x - 1
+   * - Result fields
+     - those of the probe of lane L captured at edge x - 2 if the reset did
+       not act at edge x - 1, and 0 otherwise
+     - those of that probe when ``result_valid_L`` is 1, and 0 otherwise
+   * - ``almost_full``
+     - 0
+     - 1 when the records in the buffer and the commits in the commit input
+       and staging registers number more than 14
+   * - ``idle``
+     - 1
+     - 1 when the buffer, the commit input register and the staging register
+       are all empty
+   * - ``clear_busy``
+     - 1
+     - 1 from the edge at which a clear starts (t), and 0 from the edge that
+       writes row 255 (t + 256) until a clear starts again
+
+After a lone commit captured at edge c, ``idle`` is therefore low at edges
+c + 1 (commit input register), c + 2 (staging register) and c + 3 (write
+buffer). It rises at edge c + 5 at the earliest, when the drain reads the
+record at edge c + 3 and writes it at edge c + 4. It stays low while any
+record waits, and the commit input and staging registers hold it low for the
+two edges after each commit whatever the buffer holds. After a clear that
+starts at edge t, ``idle`` is high at edge t + 1 unless a commit was captured
+at edge t. At every edge at which the reset acts, and from then on until the
+edge after the next commit is captured, it is high. The rule therefore fixes
+``idle`` at every edge from the first reset on.
