@@ -3198,6 +3198,8 @@ module pra_bank_port_monitor (
   record_t   commit_held [2];
   record_t   staged [2];
   record_t   stored [POSITIONS];
+  int        buffered [4] = '{default: 0};
+  int        buffered_total = 0;
   bit        read_pending [4];
   int        read_position [4];
   bit        busy;
@@ -3328,9 +3330,9 @@ module pra_bank_port_monitor (
     bit       op_in [2];
     bit [2:0] tag_in [2];
     bit [2:0] slot_in [2];
-    bit       remove [POSITIONS];
-    int       per_sram [4];
-    int       records = 0;
+    int       removed [4] = '{default: -1};
+    bit       fresh [2];
+    int       records = buffered_total;
     int       commits = 0;
     int       target [2] = '{-1, -1};
     bit       same_key;
@@ -3350,14 +3352,28 @@ module pra_bank_port_monitor (
     tag_in = '{commit_tag_0, commit_tag_1};
     slot_in = '{commit_slot_0, commit_slot_1};
 
-    // flags
-    per_sram = '{default: 0};
-    for (int i = 0; i < POSITIONS; i++) begin
-      if (stored[i].valid) begin
-        records++;
-        per_sram[stored[i].bucket[9:8]]++;
-      end
+    // An empty bank with nothing arriving keeps its state and its outputs.
+    if (!reset && !flush && !busy && records == 0 && !probe_in[0].valid && !probe_in[1].valid &&
+        !commit_in[0] && !commit_in[1] && !probe_held[0].valid && !probe_held[1].valid &&
+        !commit_held[0].valid && !commit_held[1].valid && !staged[0].valid && !staged[1].valid &&
+        !stage[0].result.valid && !stage[1].result.valid && !read_pending[0] && !read_pending[1] &&
+        !read_pending[2] && !read_pending[3]) begin
+      held_records = 0;
+      held_commit = '{-1, -1};
+      held_staged = '{-1, -1};
+      expect_in_reset = 1'b0;
+      expect_idle = 1'b1;
+      expect_almost_full = 1'b0;
+      expect_busy = 1'b0;
+      expect_source = stage;
+      expect_result = '{'0, '0};
+      clear_start_held = clear_start;
+      rst_held = rst;
+      reset_edges = 0;
+      return;
     end
+
+    // flags
     for (int lane = 0; lane < 2; lane++) begin
       held_commit[lane] = commit_held[lane].valid ? commit_held[lane].captured : -1;
       held_staged[lane] = staged[lane].valid ? staged[lane].captured : -1;
@@ -3390,16 +3406,15 @@ module pra_bank_port_monitor (
     expect_busy = next_busy;
 
     // drains
-    remove = '{default: 1'b0};
     for (int k = 0; k < 4; k++) begin
       bit probed;
       bit start;
       bit write;
       probed = (probe_held[0].valid && probe_held[0].bucket[9:8] == 2'(k)) ||
                (probe_held[1].valid && probe_held[1].bucket[9:8] == 2'(k));
-      start = !read_pending[k] && per_sram[k] > 0 && !probed && !busy;
+      start = !read_pending[k] && buffered[k] > 0 && !probed && !busy;
       write = read_pending[k] && !probed && !busy;
-      if (write) remove[read_position[k]] = 1'b1;
+      if (write) removed[k] = read_position[k];
       if (start) begin
         for (int i = POSITIONS - 1; i >= 0; i--) begin
           if (stored[i].valid && stored[i].bucket[9:8] == 2'(k)) read_position[k] = i;
@@ -3411,16 +3426,19 @@ module pra_bank_port_monitor (
     // write buffer
     if (reset || flush) begin
       for (int i = 0; i < POSITIONS; i++) stored[i].valid = 1'b0;
+      buffered = '{default: 0};
+      buffered_total = 0;
     end else begin
       same_key = staged[0].valid && staged[1].valid && staged[0].bucket == staged[1].bucket &&
                  staged[0].slot == staged[1].slot;
       for (int lane = 0; lane < 2; lane++) begin
         if (!staged[lane].valid || (lane == 0 && same_key)) continue;
         for (int i = 0; i < POSITIONS; i++) begin
-          if (stored[i].valid && !remove[i] && stored[i].bucket == staged[lane].bucket &&
+          if (stored[i].valid && removed[stored[i].bucket[9:8]] != i && stored[i].bucket == staged[lane].bucket &&
               stored[i].slot == staged[lane].slot) target[lane] = i;
         end
-        if (target[lane] < 0) begin
+        fresh[lane] = target[lane] < 0;
+        if (fresh[lane]) begin
           for (int n = 0; n < POSITIONS; n++) begin
             int i;
             i = lane == 0 ? n : POSITIONS - 1 - n;
@@ -3434,11 +3452,20 @@ module pra_bank_port_monitor (
       if (known && ((staged[0].valid && !same_key && target[0] < 0) || (staged[1].valid && target[1] < 0) ||
                     (target[0] >= 0 && target[0] == target[1])))
         fail($sformatf("write buffer overflow at edge %0d with %0d records", next_edge, records));
-      for (int i = 0; i < POSITIONS; i++) begin
-        if (remove[i]) stored[i].valid = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (removed[k] >= 0) begin
+          stored[removed[k]].valid = 1'b0;
+          buffered[k]--;
+          buffered_total--;
+        end
       end
       for (int lane = 0; lane < 2; lane++) begin
-        if (target[lane] >= 0) stored[target[lane]] = staged[lane];
+        if (target[lane] < 0) continue;
+        stored[target[lane]] = staged[lane];
+        if (fresh[lane]) begin
+          buffered[staged[lane].bucket[9:8]]++;
+          buffered_total++;
+        end
       end
     end
 
