@@ -1037,7 +1037,7 @@
    // Main
    // ==========================================================================
    initial begin
-@@ -3090,13 +4111,22 @@
+@@ -3090,7 +4111,15 @@
        "races":        run_races();
        "empty_banks":  run_empty_banks();
        "random":       run_random();
@@ -1054,10 +1054,3 @@
        "resets":       run_resets();
        "workload":     run_workload();
        "port_range":   run_port_range();
-       "commit_gaps":  run_commit_gaps();
-       "write_buffer": run_write_buffer();
-       "reset_cycles": run_reset_cycles();
-+      "counter_clear": run_counter_clear();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
- 
