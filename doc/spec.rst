@@ -1482,10 +1482,10 @@ outputs at each edge against the Quzhou-PRA interface specification, section
 selected by ``+test=``, are listed in the following table, whose last column
 names rows of the Quzhou-PRA design review. The resets and reset_cycles runs
 start from a random value in every flop and SRAM row, which the simulator's
-random reset (``+verilator+rand+reset+2`` with a fixed seed) fills in. All twelve pass the sign-off command's bench check on
-both levels (mutants_3). The workload run also passes on the bank's
-synthesized and routed netlists (bank_signoff_4), which were not run again
-with the two random-start runs.
+random reset (``+verilator+rand+reset+2`` with a fixed seed) fills in. All
+twelve pass the sign-off command's bench check on both levels (mutants_4). The
+workload run also passes on the bank's synthesized and routed netlists
+(bank_signoff_4), which were not run again with the two random-start runs.
 
 .. list-table::
    :header-rows: 1

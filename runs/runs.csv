@@ -37,3 +37,4 @@ top_signoff_4,2026-12-23,33719a2,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,55
 release_1,2026-12-23,33719a2,pra_bank and pra_top,make signoff RELEASE=1 (all levels),31.2,0.0,7.9,0,0,,
 flat_timing_4,2026-12-23,33719a2,pra_top,flat timing (both levels) with boundary paths,41.1,0.0,11.7,,,,
 handoff_2,2026-12-23,33719a2,pra_bank and pra_top,hand-off views (make handoff),,,,,,,
+mutants_4,2026-12-23,7ee1813,pra_bank and pra_top,mutant check,,,,,,,
