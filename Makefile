@@ -317,7 +317,7 @@ clean-bank:
 # ============================================================================
 # Reset and scan simulations
 # ============================================================================
-.PHONY: reset-xcheck reset-xcheck-bad scan-flush-bank scan-flush-bad
+.PHONY: reset-xcheck reset-xcheck-bad bank-monitor bank-monitor-bad scan-flush-bank scan-flush-bad
 
 # ---- no unknown control output after reset, slice top and bank RTL --------------------------
 XCHECK_BUILD := build/xcheck
@@ -342,6 +342,36 @@ reset-xcheck-bad:
 	    if [ $$status -ne 0 ] && grep -q 'reset_xcheck: FAIL' $(XCHECK_BUILD)/reset_xcheck_bad.log; \
 	    then echo "reset check failed on the planted fault, as it must"; \
 	    else echo "reset check passed a planted fault"; exit 1; fi
+
+# ---- bank port monitor ------------------------------------------------------------------------
+# Every run of the slice's bench with the monitor of tests/bank_port_monitor.sv
+# bound into each bank copy. It lies outside the bench, which may not reach
+# inside the design, so this simulation of its own carries it.
+MONITOR_BUILD := build/bank_monitor
+MONITOR_RUNS   = $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('designs/pra_top.json'))['bench']['plusargs']))")
+MONITOR_BENCH := $(XCHECK_CELLS) tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_R.v \
+                 model/pra_ref_pkg.sv tb/pra_top_tb.sv tests/bank_port_monitor.sv
+MONITOR_FAULT := tests/cases/bank_monitor/idle_ignores_staged.patch
+
+# $(call bank_monitor,RTL_FILES,FOLDER,RUNS): one shell command; fails if a run does
+monitor_runs = mkdir -p $(2) && status=0 && for run in $(3); do \
+	    name=$$(echo "$$run" | tr -c 'a-z0-9_\n' '_'); plusargs=$$(echo "$$run" | tr ',' ' '); \
+	    $(call simulate,$(1) $(MONITOR_BENCH) $$plusargs +period_ns=1.06667,pra_top_tb,$(2)/$$name.log); \
+	    if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$name.log && ! grep -q 'BENCH FAIL' $(2)/$$name.log; \
+	    then echo "bank_monitor: pass $$plusargs"; else echo "bank_monitor: FAIL $$plusargs"; status=1; fi; \
+	done; exit $$status
+
+bank-monitor:
+	@$(call monitor_runs,$(XCHECK_RTL),$(MONITOR_BUILD),$(MONITOR_RUNS))
+
+# The bank RTL with its idle flag blind to staged records must fail.
+bank-monitor-bad:
+	@rm -rf $(MONITOR_BUILD)/bad && mkdir -p $(MONITOR_BUILD)/bad && cp -r rtl $(MONITOR_BUILD)/bad/
+	@patch -s -p1 -d $(MONITOR_BUILD)/bad < $(MONITOR_FAULT)
+	@if ( $(call monitor_runs,$(wildcard $(MONITOR_BUILD)/bad/rtl/*.v),$(MONITOR_BUILD)/bad,+test=directed) ); \
+	then echo "bank_monitor passed an idle flag blind to staged records"; exit 1; \
+	else grep -h 'BENCH FAIL' $(MONITOR_BUILD)/bad/*.log | head -n 1; \
+	     echo "bank_monitor failed on the planted fault, as it must"; fi
 
 # ---- scan shift through every chain of a stitched netlist -------------------------------------
 # dff.v repeats three of the sequential cell models for another simulator,
@@ -491,7 +521,7 @@ signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-bank views-bank
 	$(MAKE) signoff-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(BANK) >> $(SIGNOFF_FAILED)
-	$(MAKE) check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck
+	$(MAKE) check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck bank-monitor bank-monitor-bad
 	$(MAKE) gds-top
 	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad

@@ -1475,15 +1475,19 @@ Testbench runs
 The self-checking top-level testbench ``tb/pra_top_tb.sv`` is written from this
 specification and the interface specification by someone other than the RTL's
 author. Each run keeps a scoreboard of one grant per request tag, in order per
-lane. In every run a port monitor bound into each copy of ``pra_bank`` follows
+lane. A port monitor (``tests/bank_port_monitor.sv``), bound into each copy
+of ``pra_bank`` in a simulation of its own (``make bank-monitor``), follows
 that copy's commits, records and clears from its pins, and checks each of its
 outputs at each edge against the Quzhou-PRA interface specification, section
-10.2, together with the spine's guarantees listed there. The twelve runs,
+10.2, together with the spine's guarantees listed there. It is kept out of
+the testbench, because the sign-off command's bench may not reach inside the
+design, so the command's mutant check does not see it. The twelve runs,
 selected by ``+test=``, are listed in the following table, whose last column
 names rows of the Quzhou-PRA design review. The resets and reset_cycles runs
 start from a random value in every flop and SRAM row, which the simulator's
 random reset (``+verilator+rand+reset+2`` with a fixed seed) fills in. All
-twelve pass the sign-off command's bench check on both levels (mutants_4). The
+twelve pass the sign-off command's bench check on both levels (mutants_3), and
+pass again with the monitor bound in (mutants_4). The
 workload run also passes on the bank's synthesized and routed netlists
 (bank_signoff_4), which were not run again with the two random-start runs.
 
