@@ -487,7 +487,7 @@ ci-counter-clear: counter-clear-source
 	signoff run signoff/pra_top_counter_clear.toml -j $(SIGNOFF_CI_ECO_JOBS) --only lock,design,bench \
 	    --out build/signoff/ci_counter_clear
 
-ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top
+ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top bank-monitor
 
 ci:
 	@start=$$(date +%s); $(MAKE) -j5 -O ci-parts; status=$$?; \

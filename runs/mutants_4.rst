@@ -106,3 +106,21 @@ flattened by bank_signoff_5's gate-level check, was built by hand with the new
 bench in the same way. The monitor sat in each netlist copy, and directed from
 all-ones and random starts, write_buffer and resets passed. The other runs and
 starts, and the top's netlists, were not run.
+
+6. Monitor moved out of the bench
+---------------------------------
+
+The sign-off command's design check refuses a bench that reaches inside the
+design. The ``bind pra_bank`` of the monitor does, and the design check of
+the release 1.1 ECO's configuration failed on it (``fail bench/inside: 1
+places where the bench reaches inside the design ... bind pra_bank``); the
+top's configuration would fail the same way. The monitor was therefore moved
+out of ``tb/pra_top_tb.sv``, which is release 1.0's again, into
+``tests/bank_port_monitor.sv``. ``make bank-monitor`` runs every run of the
+bench with it bound in, in the four-state simulator (twelve runs pass, 33 s),
+and ``make bank-monitor-bad`` shows it failing on mutant 104's change at the
+line above. The sign-off command's mutant check no longer sees the monitor,
+so in its own count bank control mutant 104 survives again, as in
+mutants_3, and the count above (20 of 20) holds only for the bench with the
+monitor bound in. A bank-level bench that the command could run would close
+this; it is not built.
