@@ -27,6 +27,17 @@ hand-off views of that release (handoff_2). A figure that only an older run
 gives is marked with that run's name. Every figure that rests on the SRAM's
 abstract model is marked as an estimate.
 
+Release 1.1 changes the top only. A ring write to one of the six event
+counters (0x08 to 0x0D) clears it and answers 0x01 with data 0, where
+release 1.0 answers 0x02 (interface specification, section Counters). The
+change is a functional ECO on release 1.0's routed top: 707 cells of the
+new counter and status logic replace 597 of the old, and no pin, outline,
+clock tree cell, register or scan connection changes (counter_clear_eco_1).
+The bank partition and its views are release 1.0's. The top's views of
+release 1.1 come from the ECO'd layout (``build/counter_clear/pra_top``,
+stage ``10_eco``). Its port timing is within the figures given below for
+release 1.0, which still hold unless a figure names a release 1.1 run.
+
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
 
