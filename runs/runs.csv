@@ -44,3 +44,4 @@ flat_timing_capture_1,2026-12-23,3945b8d,pra_top,flat timing in scan capture (bo
 clock_table_capture_1,2026-12-23,a932896,pra_top,clock table with scan capture (release 1.0 data),,,10.4,,,,
 counter_clear_bench_1,2026-12-23,d365784,pra_top,testbench (counter clear ECO),,,,,,,
 mutants_4,2026-12-23,7ee1813,pra_bank and pra_top,mutant check,,,,,,,
+ci_2,2026-12-23,0617bd0,pra_bank and pra_top,CI command (make ci),,,,,,,
