@@ -75,7 +75,13 @@ synthesis of the patched RTL, and the rtl check equal to the patched RTL
 
 Flat timing of the ECO'd top (the cc_logic netlist and parasitics) with the
 eight released banks read +41.6 ps setup at SS and +12.7 ps hold at FF in
-func, and +5,188.4 / +12.7 ps in shift.
+func, and +5,188.4 / +12.7 ps in shift. In scan capture the same netlist
+read +5,183.1 ps setup at SS and +12.6 ps hold at FF; the ring-to-core
+crossings, which now also reach the counters through the clear, hold by
++15.8 ps at FF (+39.4 ps in release 1.0, flat_timing_capture_1), and the
+core-to-ring ones by +44.4 ps. The clock table of the ECO'd top passes every
+limit in func, shift and capture (insertion 574.8 ps at SS, skew 42.3 ps at
+SS and 36.8 ps at FF, spine beyond the bank sinks 5.1 ps).
 
 4. Not checked
 --------------
