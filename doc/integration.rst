@@ -35,8 +35,11 @@ new counter and status logic replace 597 of the old, and no pin, outline,
 clock tree cell, register or scan connection changes (counter_clear_eco_1).
 The bank partition and its views are release 1.0's. The top's views of
 release 1.1 come from the ECO'd layout (``build/counter_clear/pra_top``,
-stage ``10_eco``). Its port timing is within the figures given below for
-release 1.0, which still hold unless a figure names a release 1.1 run.
+stage ``10_eco``). No port path passes through the changed logic. Flat
+timing of the ECO'd top with the eight banks reads +41.6 ps setup at SS and
++12.7 ps hold at FF in func, and +12.6 ps hold at FF in capture, and its
+clock table meets every limit (counter_clear_eco_1). The figures below are
+release 1.0's unless they name a release 1.1 run.
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
