@@ -42,7 +42,7 @@ signoff`` still rebuilds the release. Release 1.1 has one such change.
 File                                 Content
 ===================================  ==============================================================
 ``counter_clear/rtl.patch``          ``pra_config.v``: a ring write clears an event counter
-``counter_clear/tb.patch``           the testbench's counter_clear run and the ring run's new rule
+``counter_clear/tb.patch``           the counter clear steps, run at the end of the ring run
 ``counter_clear/registers.txt``      the registers whose next state the RTL patch changes
 ``counter_clear/pra_top.changes``    a change list applied in the same stage, if there is one
 ===================================  ==============================================================

@@ -162,3 +162,17 @@ after symbol 5 took effect, and a clear answered 0x05 did not.
 * Verilator 5.046 pushed elements of an array of queues (``x[i].push_back``)
   into the wrong queue in a task that waits, so the run keeps one queue of
   records instead.
+
+Later change
+------------
+
+The sign-off bench takes at most twelve runs, and release 1.0 has twelve,
+so the ECO's configuration failed its design check with the thirteenth
+(``fail bench/runs: 13 runs (at most 12)``). The patch now runs the counter
+clear steps at the end of the ring run, after an enable that clears the
+ring steps' key and range writes (without it the steps' own enable erased
+every claim, ``claim lost by an enable after counter clears``), and no
+longer selects them by a run of their own, which had made the simulator
+inline them twice. The combined ring run passed in the four-state simulator
+on the patched RTL; the Verilator runs are the bench check of the ECO's
+sign-off runs (ci_2: 17 of 17 items).
