@@ -13,7 +13,8 @@ CC_KIT      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CC_MODELS   := $(CC_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v $(CC_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_R.v
 CC_SOURCES   = $(CC_MODELS) $(sort $(wildcard $(CC_RTL)/*.v)) $(CC_BENCH)/model/pra_ref_pkg.sv $(CC_BENCH)/tb/pra_top_tb.sv
-CC_NEW_RUNS := +test=counter_clear
+# The clear steps run at the end of the ring run
+CC_CLEAR_RUNS := +test=ring
 CC_PERIOD   := $(shell python3 -c "import json; print(json.load(open('designs/pra_top.json'))['clocks'][0]['period_ns'])")
 CC_OLD_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('designs/pra_top.json'))['bench']['plusargs']))")
 
@@ -58,16 +59,16 @@ cc_runs = mkdir -p $(CC_OUT) && rm -f $(CC_OUT)/*.log $(CC_OUT)/summary.txt \
 	    printf '%-10s %-9s %-58s %6.1f s\n' four-state $$verdict "$$plusargs" $$seconds | tee -a $(CC_OUT)/summary.txt; \
 	done
 
-# Every run of the bench and the new ones, on the patched RTL
+# Every run of the bench on the patched RTL
 cc-bench: cc-bench-copy $(if $(filter $(CC_BUILD)/patched/rtl,$(CC_RTL)),cc-rtl)
-	@$(call cc_runs,$(CC_OLD_RUNS) $(CC_NEW_RUNS))
+	@$(call cc_runs,$(CC_OLD_RUNS))
 	@if grep -q FAIL $(CC_OUT)/summary.txt; then echo "counter clear bench: a run failed, see $(CC_OUT)"; exit 1; fi
 
-# The new runs on release 1.0's RTL must fail
+# The clear steps on release 1.0's RTL must fail
 cc-bench-release: CC_RTL := rtl
 cc-bench-release: CC_LABEL := release
 cc-bench-release: cc-bench-copy
-	@$(call cc_runs,$(CC_NEW_RUNS))
+	@$(call cc_runs,$(CC_CLEAR_RUNS))
 	@if grep -q ' pass ' $(CC_OUT)/summary.txt; then echo "counter clear bench passed on release 1.0's RTL"; exit 1; fi
 	@grep -h 'BENCH FAIL' $(CC_OUT)/*.log | sort -u
 	@echo "counter clear bench failed on release 1.0's RTL, as it must"
