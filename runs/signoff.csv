@@ -36,3 +36,22 @@ pra_top,setup_slack_ns,0.031218
 pra_top,synth_cells,23876
 pra_top,timed_endpoints,27880
 pra_top,wire_length_um,433732
+pra_top_counter_clear,bench_allocs_per_cycle,1.737
+pra_top_counter_clear,bench_cycles,23399
+pra_top_counter_clear,bench_empty_allocs_per_cycle,2
+pra_top_counter_clear,bench_idle_latency_cycles,8
+pra_top_counter_clear,bench_window_end_ns,23414.2
+pra_top_counter_clear,bench_window_start_ns,21282.2
+pra_top_counter_clear,cell_area_um2,5606.11
+pra_top_counter_clear,core_area_um2,168497
+pra_top_counter_clear,die_area_um2,169768
+pra_top_counter_clear,excepted_endpoints,754
+pra_top_counter_clear,exceptions,16
+pra_top_counter_clear,hold_slack_ns,0.010696
+pra_top_counter_clear,max_delays_ns,16.0667
+pra_top_counter_clear,period_ns,1.06667
+pra_top_counter_clear,power_mw,336.703
+pra_top_counter_clear,setup_slack_ns,0.03045
+pra_top_counter_clear,synth_cells,24314
+pra_top_counter_clear,timed_endpoints,27880
+pra_top_counter_clear,wire_length_um,440475
