@@ -38,8 +38,13 @@ release 1.1 come from the ECO'd layout (``build/counter_clear/pra_top``,
 stage ``10_eco``). No port path passes through the changed logic. Flat
 timing of the ECO'd top with the eight banks reads +41.6 ps setup at SS and
 +12.7 ps hold at FF in func, and +12.6 ps hold at FF in capture, and its
-clock table meets every limit (counter_clear_eco_1). The figures below are
-release 1.0's unless they name a release 1.1 run.
+clock table meets every limit (counter_clear_eco_1). The ECO's whole
+sign-off run passed with +30.5 ps setup at SS, +11.9 ps hold at FF in func
+and +10.7 ps in shift, a clock latency of 577.7 ps and a skew of 19.8 ps
+(counter_clear_signoff_3). The top's release 1.1 views differ from its
+own timing by at most 1.31 ps, as release 1.0's did, and the ``scan_en``
+window at the pin is that of release 1.0 within 0.2 ps (handoff_4). The
+figures below are release 1.0's unless they name a release 1.1 run.
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
@@ -1211,5 +1216,12 @@ differences are also those of the release views (handoff_2). The three
 groups that are not compared read 276 to 512 ps better in the release views
 than in the top's own timing (``rst_n`` at FF is the 276 ps), not 324 to
 512 ps as given below.
+
+For release 1.1, handoff_4 wrote the same 28 files from the released bank
+(signed off again in the same build folder by bank_signoff_6) and from the
+ECO stage of the top (``10_eco`` in ``build/counter_clear/pra_top``, signed
+off by counter_clear_signoff_3). The manifest's first line names the
+release, and its last column the run that covers each file. Every view
+check passed, with the Liberty differences of release 1.0 within 0.01 ps.
 
 .. include:: integration_views.rst
