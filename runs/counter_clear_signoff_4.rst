@@ -36,6 +36,6 @@ abstract model and are estimates.
 
 The run was made in the build folder of the whole run, not from an empty
 folder, so it does not stand for the release. Release 1.0's two
-configurations were not run again at their release bars here; the bank's
-was (bank_signoff_6), the top's was not. The deck ran on sampled windows,
-and the kit judges no antennas.
+configurations passed at their release bars in the same folder, the bank
+before this run (bank_signoff_6) and the top after it (top_signoff_5). The
+deck ran on sampled windows, and the kit judges no antennas.

@@ -54,3 +54,4 @@ counter_clear_signoff_3,2026-12-24,65bb9d7,pra_top_counter_clear,sign-off (whole
 handoff_4,2026-12-24,5f61552,pra_bank and pra_top,hand-off views (make handoff, release 1.1),,,,,,,
 counter_clear_signoff_4,2026-12-24,884cda3,pra_top_counter_clear,sign-off (release bars),30.5,0.0,10.7,,0,5606.1,39258
 ci_4,2026-12-24,884cda3,pra_bank and pra_top,CI command (make ci),,,,,,,
+top_signoff_5,2026-12-24,30938a1,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
