@@ -61,6 +61,14 @@ In the sign-off modes the stage read func +26.50 / +12.57 ps and shift
 +5,082.40 / +12.57 ps (setup SS / hold FF). The detailed router ended with
 0 violations.
 
+Correction (release_2): the shift figures above are not what the stage
+writes for the ECO'd layout. The stage of the committed tree, rebuilt from
+commit 3ce2b44 and again in release_2, reads +5,082.21 / +2.88 ps in shift
+(``reports/10_eco.modes.rpt``); +12.57 ps is the released layout's hold at
+FF. The 2.88 ps path is a ring-to-core crossing into a D pin that shift
+does not capture, and release_2 gives its figures in capture and in the
+sign-off command's shift session.
+
 3. Frozen figures
 -----------------
 

@@ -51,7 +51,11 @@ counter_clear_signoff_2,2026-12-24,3ce2b44,pra_top_counter_clear,sign-off (whole
 bank_signoff_6,2026-12-24,3ce2b44,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
 ci_3,2026-12-24,3ce2b44,pra_bank and pra_top,CI command (make ci),,,,,,,
 counter_clear_signoff_3,2026-12-24,65bb9d7,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
-handoff_4,2026-12-24,5f61552,pra_bank and pra_top,hand-off views (make handoff, release 1.1),,,,,,,
+handoff_4,2026-12-24,5f61552,pra_bank and pra_top,hand-off views (make handoff; release 1.1),,,,,,,
 counter_clear_signoff_4,2026-12-24,884cda3,pra_top_counter_clear,sign-off (release bars),30.5,0.0,10.7,,0,5606.1,39258
 ci_4,2026-12-24,884cda3,pra_bank and pra_top,CI command (make ci),,,,,,,
 top_signoff_5,2026-12-24,30938a1,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
+bank_signoff_7,2026-12-24,bf74b8e,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
+top_signoff_6,2026-12-24,bf74b8e,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
+counter_clear_signoff_5,2026-12-24,bf74b8e,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
+release_2,2026-12-24,bf74b8e,pra_bank and pra_top,make signoff RELEASE=1 (all levels and the counter clear ECO),30.5,0.0,10.7,0,0,,

@@ -1,0 +1,152 @@
+release_2: release 1.1 from a clean checkout and an empty build folder
+=======================================================================
+
+1. Run
+------
+
+A clean clone of commit bf74b8e, made beside the project's working copy so
+that the sign-off command's lock check compares the locked limits, with an
+empty build folder, ran ``make signoff RELEASE=1``. In one command it built
+both levels of release 1.0 from RTL through their ECO stages to GDS, ran
+the bank's whole sign-off at the release bars and the project's bank
+scripts, ran the top's whole sign-off at the release bars and the project's
+top scripts (flat timing, clock table, capture timing and their bad
+inputs), then patched a copy of the RTL and testbench with
+``eco/counter_clear/``, ran the counter clear ECO stage on the top just
+built, the ECO's whole sign-off at the release bars with its release-only
+faults, and the ECO'd top's scan flush, flat timing, clock table and
+capture timing. It ended with exit status 0 after 10,211 s (2 hours 50
+minutes), with nothing else running on the machine. The three sign-off runs
+are recorded as bank_signoff_7, top_signoff_6 and counter_clear_signoff_5;
+``make handoff`` followed on the same build (handoff_5).
+
+2. Results
+----------
+
+The steps and their results are given in the following table.
+
+=================================  ==================================================  =======================
+Step                               Result                                              Record
+=================================  ==================================================  =======================
+Bank, RTL to GDS, ECO, views       routed, 0 router violations, nothing to repair      this record
+Bank, whole run at release         SIGNOFF PASS, 29 checks, record 20 of 20,           bank_signoff_7
+                                   goal 14,727 um2
+Bank floorplan and clock checks    all targets met, utilization 55.3 %, insertion      this record
+                                   282.7 ps, skew 21.9 ps
+Bank SLVT share, hold buffers      9.8 %, 2.34 %                                       runs/checks.tsv
+ECO change list refused            as it must                                          this record
+Bank scan flush                    4 chains flushed                                    this record
+Four-state reset simulation        PASS                                                this record
+Bank port monitor                  12 runs pass, the planted fault fails as it must    this record
+Top, RTL to GDS, ECO               routed, 0 router violations, nothing to repair      this record
+Top, whole run at release          SIGNOFF PASS, 31 checks, 6 of 6 faults,             top_signoff_6
+                                   record 21 of 21, goal 169,768 um2
+Corridor overflow                  none in 19 regions                                  this record
+Top SLVT share, hold buffers       5.8 %, 4.76 %                                       runs/checks.tsv
+Top scan flush                     6 chains, 21,050 flops flushed                      this record
+Flat timing and clock table, 1.0   every limit met, bad cases fail as they must        this record
+Capture timing, 1.0, both levels   no negative slack, bad cases fail as they must      this record
+Counter clear ECO stage            707 cells copied, 597 removed, repair round of 41,  this record
+                                   0 router violations
+ECO, whole run at release          SIGNOFF PASS, 33 checks, 8 of 8 faults,             counter_clear_signoff_5
+                                   record 21 of 21, 7 of 7 goals
+ECO'd top scan flush               6 chains, 21,050 flops flushed                      this record
+Flat timing, clock table, capture  every limit met in func, shift and capture          this record
+of the ECO'd top
+=================================  ==================================================  =======================
+
+The sign-off command's last lines for each configuration were::
+
+  SIGNOFF PASS pra_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS pra_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 228 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 780 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS pra_top_counter_clear: 33 passed; not applicable: antenna
+
+The sign-off figures equal those of the records that the release runs are
+compared with: bank setup +73.0 ps and hold +13.6 ps (bank_signoff_4), top
++31.2 and +7.9 ps (top_signoff_3), ECO'd top +30.5 and +10.7 ps
+(counter_clear_signoff_3). The bank's control mutants read 19 of 20 caught,
+with mutant 104 set aside by the command, as in every earlier run; the
+top's and the ECO's read 20 of 20. The ECO's frozen figures are 740 cells
+added, 597 removed, 4 resized, none moved and 1,700 nets rerouted, each
+within its goal, and its ports, pins, pin order, outline, clock tree and
+placement read 0 changes. Power (336.7 mW for the top) and static drop rest
+on the SRAM's abstract model and are estimates.
+
+The routed DEFs of both levels and of the ECO'd top (``pra_bank/9_eco``,
+``pra_top/9_eco``, ``counter_clear/pra_top/10_eco``) are byte-equal to those
+of the build folder rebuilt from commit 3ce2b44 for counter_clear_signoff_3,
+since every stage repeats exactly at the pinned thread counts.
+
+3. ECO stage figures
+--------------------
+
+The stage's figures in the layout's own mode (functional, with ``scan_en``
+free) are given in the following table in ps.
+
+=========================  ==========  ==========  ==========  ==========  ==========================
+Layout                     Setup SS    Hold SS     Setup FF    Hold FF     Slew, cap, fanout misses
+=========================  ==========  ==========  ==========  ==========  ==========================
+pra_bank ``9_eco``         +55.33      +17.08      +212.79     +14.59      0, 0, 0
+pra_top ``9_eco``          +26.56      +37.67      +278.40     +12.57      0, 0, 0
+ECO'd top ``10_eco``       +26.50      +38.04      +278.32     +12.57      0, 0, 0
+=========================  ==========  ==========  ==========  ==========  ==========================
+
+In shift mode the stage read +5,082.21 ps setup at SS and +2.88 ps hold at
+FF on the ECO'd top (``reports/10_eco.modes.rpt``). The 2.88 ps path is
+the ring-to-core crossing from ``u_ring_node.core_write`` through the new
+cell ``cc__30749_`` into the D pin of ``u_config.ring_status[0]``. That D
+pin is not captured while ``scan_en`` is high, and the same path is judged
+in capture, where flat timing reads +15.8 ps. The stage's session loads
+the SS and FF corners together and gave the OA332x1 cell on that path
+11.1 ps at FF, against 25.3 ps in the flat capture report and a hold slack
+of +15.8 ps in the sign-off command's own FF session in shift, which each
+load one corner. The stage's figures are therefore not sign-off figures;
+the judged ones come from sessions of one corner. The shift figure that
+counter_clear_eco_1 gives for the stage (+12.57 ps) is that of the
+released layout, not of the ECO'd one.
+
+4. Flat timing
+--------------
+
+Flat timing of release 1.0's top with the eight banks gave the figures of
+flat_timing_4 (func: +41.1 ps setup at SS, +11.7 ps hold at FF; shift:
++5,188.5 and +12.7 ps; insertion 574.7 ps, skew 42.1 ps at SS and 36.8 ps
+at FF), and capture timing gave +5,182.6 ps setup at SS and +10.4 ps hold
+at FF, with the ring-to-core crossings holding by +39.4 ps at FF, as in
+flat_timing_capture_1.
+
+Flat timing of the ECO'd top gave the figures of counter_clear_eco_1, in
+ps:
+
+=========  ==========  ==========  =================================================
+Mode       Setup SS    Hold FF     Other
+=========  ==========  ==========  =================================================
+func       +41.6       +12.7       to ``gnt*`` +208.5 / +48.1, from ``req*`` +41.6 /
+                                   +16.2
+shift      +5,188.4    +12.7       0 unannotated nets
+capture    +5,183.1    +12.6       ring to core hold +15.8 at FF, core to ring +44.4
+=========  ==========  ==========  =================================================
+
+::
+
+  capture timing: PASS, no negative slack
+  clock_table: PASS insertion 574.8 ps, late at SS (limit 595)
+  clock_table: PASS skew across the hierarchy 42.3 ps at func_slow (limit 100)
+  clock_table: PASS skew across the hierarchy 36.8 ps at func_fast (limit 100)
+  clock_table: NOTE insertion 592.1 ps, late at SS in capture, reported only (the 595 ps limit is that of clk)
+  clock_table: PASS skew across the hierarchy 42.3 ps at capture_slow (limit 100)
+
+5. Not checked
+--------------
+
+The DRC deck ran on sampled windows (36 of 154 for the bank, 344 of 1,717
+for the top), antennas are not judged on ASAP7, scan capture is timed but
+not simulated, and every figure that touches the SRAM is an estimate. The
+cause of the stage's different FF delay on the OA332x1 cell was not
+traced further than the two reports.
