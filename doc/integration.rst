@@ -43,8 +43,17 @@ sign-off run passed with +30.5 ps setup at SS, +11.9 ps hold at FF in func
 and +10.7 ps in shift, a clock latency of 577.7 ps and a skew of 19.8 ps
 (counter_clear_signoff_3). The top's release 1.1 views differ from its
 own timing by at most 1.31 ps, as release 1.0's did, and the ``scan_en``
-window at the pin is that of release 1.0 within 0.2 ps (handoff_4). The
-figures below are release 1.0's unless they name a release 1.1 run.
+window at the pin is that of release 1.0 within 0.2 ps (handoff_4).
+
+Release 1.1 is commit bf74b8e. From a clean checkout and an empty build
+folder, ``make signoff RELEASE=1`` (release_2) rebuilt both levels and the
+ECO'd top and signed off the bank (bank_signoff_7), release 1.0's top
+(top_signoff_6) and the ECO'd top (counter_clear_signoff_5) at the release
+bars in one command, with the figures above; flat timing of the ECO'd top
+met every limit in func, shift and capture there. The hand-off views of
+release 1.1 were written from that build (handoff_5). The figures below
+are release 1.0's unless they name a release 1.1 run; the ECO changes none
+of them except where a release 1.1 run is named.
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
@@ -1203,7 +1212,7 @@ or based on estimates are listed in the following table.
        not by the sign-off command, which has no capture mode. Not
        simulated: the scan flush only shifts, on netlists without cell
        delays.
-     - flat_timing_capture_1, release_1
+     - flat_timing_capture_1, release_1; the ECO'd top: counter_clear_eco_1, release_2
 
 Hand-off views
 ==============
@@ -1217,11 +1226,13 @@ groups that are not compared read 276 to 512 ps better in the release views
 than in the top's own timing (``rst_n`` at FF is the 276 ps), not 324 to
 512 ps as given below.
 
-For release 1.1, handoff_4 wrote the same 28 files from the released bank
-(signed off again in the same build folder by bank_signoff_6) and from the
-ECO stage of the top (``10_eco`` in ``build/counter_clear/pra_top``, signed
-off by counter_clear_signoff_3). The manifest's first line names the
-release, and its last column the run that covers each file. Every view
-check passed, with the Liberty differences of release 1.0 within 0.01 ps.
+For release 1.1, handoff_5 wrote the same 28 files in the build of the
+release run (release_2): from the released bank, signed off there by
+bank_signoff_7, and from the ECO stage of the top (``10_eco`` in
+``build/counter_clear/pra_top``), signed off there by
+counter_clear_signoff_5. The manifest's first line names the release, and
+its last column the run that covers each file. Every view check passed,
+with the Liberty differences of handoff_4 and, for the top, of release 1.0
+within 0.01 ps.
 
 .. include:: integration_views.rst

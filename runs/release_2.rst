@@ -142,7 +142,21 @@ capture    +5,183.1    +12.6       ring to core hold +15.8 at FF, core to ring +
   clock_table: NOTE insertion 592.1 ps, late at SS in capture, reported only (the 595 ps limit is that of clk)
   clock_table: PASS skew across the hierarchy 42.3 ps at capture_slow (limit 100)
 
-5. Not checked
+5. Project checks on the ECO'd top
+----------------------------------
+
+``make signoff`` runs the SLVT share and hold-buffer checks on release 1.0's
+top only. After release_2 had ended, both scripts ran in its build folder
+on the ECO'd top's DEF (``build/counter_clear/pra_top/10_eco.def``, without
+``--record``)::
+
+  check_vt_mix: PASS slvt_share 5.8% of 39258 cells (RVT 32101, LVT 4890, SLVT 2267; limit 35%)
+  check_hold_buffers: PASS hold_buffer_share 4.76% (3249 buffers, 266.6 of 5606.1 um2; limit under 8%)
+
+The corridor overflow check reads the global route, which the ECO keeps,
+so release 1.0's figure (none in 19 regions) stands for release 1.1.
+
+6. Not checked
 --------------
 
 The DRC deck ran on sampled windows (36 of 154 for the bank, 344 of 1,717
