@@ -100,16 +100,19 @@ ECO'd top ``10_eco``       +26.50      +38.04      +278.32     +12.57      0, 0,
 In shift mode the stage read +5,082.21 ps setup at SS and +2.88 ps hold at
 FF on the ECO'd top (``reports/10_eco.modes.rpt``). The 2.88 ps path is
 the ring-to-core crossing from ``u_ring_node.core_write`` through the new
-cell ``cc__30749_`` into the D pin of ``u_config.ring_status[0]``. That D
-pin is not captured while ``scan_en`` is high, and the same path is judged
-in capture, where flat timing reads +15.8 ps. The stage's session loads
-the SS and FF corners together and gave the OA332x1 cell on that path
-11.1 ps at FF, against 25.3 ps in the flat capture report and a hold slack
-of +15.8 ps in the sign-off command's own FF session in shift, which each
-load one corner. The stage's figures are therefore not sign-off figures;
-the judged ones come from sessions of one corner. The shift figure that
-counter_clear_eco_1 gives for the stage (+12.57 ps) is that of the
-released layout, not of the ECO'd one.
+cell ``cc__30749_`` (OA332x1) into the D pin of ``u_config.ring_status[0]``.
+Three inputs of that cell (A1, B1 and C1) are driven by the one net of
+``core_write``'s QN, and the layout tool's timer takes inputs that switch
+together as switching faster: ``report_dcalc`` gives the C1 arc 33.45 ps
+from its table at FF and the path 10.24 ps, both in a session of the FF
+corner alone and in the stage's session of two corners. Flat timing reads
+25.3 ps for the cell at FF in capture, and it and the sign-off command's FF
+session in shift give the path +15.8 ps. The next paths in the stage's
+list hold by +12.57 ps and more. In capture, where the D pin captures, the
+clock arrivals of this path are those of shift within 0.7 ps, so with the
+stage's faster delay its hold would still be about +2.9 ps. The shift
+figure that counter_clear_eco_1 gives for the stage (+12.57 ps) is that of
+the released layout, not of the ECO'd one.
 
 4. Flat timing
 --------------
@@ -161,6 +164,9 @@ so release 1.0's figure (none in 19 regions) stands for release 1.1.
 
 The DRC deck ran on sampled windows (36 of 154 for the bank, 344 of 1,717
 for the top), antennas are not judged on ASAP7, scan capture is timed but
-not simulated, and every figure that touches the SRAM is an estimate. The
-cause of the stage's different FF delay on the OA332x1 cell was not
-traced further than the two reports.
+not simulated, and every figure that touches the SRAM is an estimate.
+Whether flat timing and the sign-off command take inputs that switch
+together into account was not found out; their delay for the OA332x1 cell
+is larger than the stage's, and the stage's faster figure still holds.
+The capture figure of about +2.9 ps with the faster delay is reasoned from
+the clock arrivals, not timed.
