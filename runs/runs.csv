@@ -60,3 +60,4 @@ top_signoff_6,2026-12-24,bf74b8e,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,55
 counter_clear_signoff_5,2026-12-24,bf74b8e,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
 release_2,2026-12-24,bf74b8e,pra_bank and pra_top,make signoff RELEASE=1 (all levels and the counter clear ECO),30.5,0.0,10.7,0,0,,
 handoff_5,2026-12-24,070e87a,pra_bank and pra_top,hand-off views (make handoff; release 1.1 from release_2),,,,,,,
+ci_5,2026-12-24,a6cd881,pra_bank and pra_top,CI command (make ci),,,,,,,
