@@ -82,6 +82,18 @@ The routed DEFs of both levels and of the ECO'd top (``pra_bank/9_eco``,
 ``pra_top/9_eco``, ``counter_clear/pra_top/10_eco``) are byte-equal to those
 of the build folder rebuilt from commit 3ce2b44 for counter_clear_signoff_3,
 since every stage repeats exactly at the pinned thread counts.
+Their SHA-256 sums (``sha256sum`` in the build folder) are kept here so
+that a later rebuild can be compared::
+
+  03606134c2541f086ede08dd8a5f8f856754ae6f5a25292a54be200cf8b2672d  pra_bank/9_eco.def
+  afee35bdaf12d095d40746499bc39a5f392be3ad035c083b2bb250a1ed984c71  pra_top/9_eco.def
+  392b332f0a280776c84aa661c1667d8d27c462f8fd8113b34e2544a7a25f7e08  counter_clear/pra_top/10_eco.def
+
+Release_1's DEFs are not on this machine and no sum of them was kept, so
+their byte equality with these was not checked. Every figure of release
+1.0's top that the record keeps is repeated to its last digit (setup
+0.031218 ns, hold 0.007924 ns, 433,732 um of wire, 336.696 mW, 23,876
+synthesized cells), and so are the bank's.
 
 3. ECO stage figures
 --------------------
