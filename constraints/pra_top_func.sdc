@@ -6,7 +6,10 @@ set_cmd_units -time ps -capacitance fF
 # ============================================================================
 # Clocks
 # ============================================================================
-create_clock -name clk -period 1066.67 [get_ports clk]
+# CLK_PERIOD_PS sets the period of a faster speed grade; without it clk runs
+# at 937.5 MHz.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1066.67}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 32.0 [get_clocks clk]
 set_clock_uncertainty -hold  10.0 [get_clocks clk]
 
@@ -60,7 +63,7 @@ set_input_delay  {*}$core_edge -min   0.0 $grant_inputs
 # ============================================================================
 # rst_n is asserted asynchronously and enters only the two-flop reset
 # synchroniser on clk; its delay is bounded by one core period.
-set_max_delay 1066.67 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # The zero input delay only gives the layout's setup check a start clock
 # for the synchroniser's first stage. It sets no budget, because the bound
 # above replaces the setup check on every path from the port.
@@ -101,7 +104,7 @@ set_false_path -hold -from [get_ports slice_id*]
 # Ring to core: the request level enters the core's two-flop synchroniser,
 # and the write bit, address and data are held while it is high, so each
 # path needs only to arrive within one core period.
-set_max_delay 1066.67 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Those signals are sampled only after the synchroniser has seen the level.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

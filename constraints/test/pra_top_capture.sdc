@@ -11,7 +11,10 @@ set_clock_uncertainty -setup 32.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold  10.0 [get_clocks scan_clk]
 
 # The core and ring clocks stop at the clock muxes in this mode.
-create_clock -name clk -period 1066.67 [get_ports clk]
+# CLK_PERIOD_PS sets the period of a faster speed grade; without it clk runs
+# at 937.5 MHz.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1066.67}]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 32.0 [get_clocks clk]
 set_clock_uncertainty -hold  10.0 [get_clocks clk]
 
