@@ -361,6 +361,73 @@ if {$mode eq "capture"} {
     close $table
 }
 
+# ---- failing endpoints by class -------------------------------------------------------------
+# Each endpoint with negative slack is counted once, under where its worst
+# path starts and ends. Banks 3 and 7 sit beside the spine and banks 0 and 4
+# at the ends of the strip (flow/pra_top/floorplan.tcl).
+proc owner {name} {
+    global banks
+    foreach bank $banks {
+        if {[string first "$bank/" $name] == 0} { return $bank }
+    }
+    return spine
+}
+proc distance {bank} {
+    regexp {\[(\d+)\]} $bank -> index
+    return [lindex {far middle middle near} [expr {$index % 4}]]
+}
+proc on_sram {name} {
+    set slash [string last / $name]
+    if {$slash < 0} { return 0 }
+    set cell [get_cells -quiet [literal [string range $name 0 [expr {$slash - 1}]]]]
+    return [expr {$cell ne "" && [get_property $cell ref_name] eq "fakeram_256x128"}]
+}
+proc path_class {path} {
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock   [get_property $path endpoint_clock]
+    if {$start_clock ne "" && $end_clock ne ""
+        && [get_name $start_clock] ne [get_name $end_clock]} { return "crossing" }
+    if {[string first / $start] < 0} { return "from port [regsub {[\[\d\]]+$} $start {}]" }
+    if {[string first / $end] < 0} { return "to port [regsub {[\[\d\]]+$} $end {}]" }
+    if {[on_sram $start] || [on_sram $end]} { return "SRAM" }
+    set from [owner $start]
+    set to   [owner $end]
+    if {$from eq "spine" && $to eq "spine"} { return "spine registers" }
+    if {$from eq "spine"} { return "spine to [distance $to] bank" }
+    if {$to eq "spine"} { return "[distance $from] bank to spine" }
+    if {$from eq $to} { return "bank internal" }
+    return "bank to bank"
+}
+set classes [dict create]
+foreach {side check} {max setup min hold} {
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        set key [list $check [path_class $path]]
+        set slack [sta::time_sta_ui [$path slack]]
+        if {![dict exists $classes $key]} {
+            dict set classes $key [list 0 $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+        lassign [dict get $classes $key] count worst start end
+        incr count
+        if {$slack < $worst} {
+            set worst $slack
+            set start [get_full_name [get_property $path startpoint]]
+            set end   [get_full_name [get_property $path endpoint]]
+        }
+        dict set classes $key [list $count $worst $start $end]
+    }
+}
+set table [open $out/classes.$scene.tsv w]
+puts $table "check\tclass\tendpoints\tworst_ps\tstartpoint\tendpoint"
+foreach key [lsort [dict keys $classes]] {
+    lassign $key check class
+    lassign [dict get $classes $key] count worst start end
+    puts $table [join [list $check $class $count [format %.1f $worst] $start $end] \t]
+}
+close $table
+
 set channel [open $out/summary.$scene.txt w]
 dict for {key value} $summary { puts $channel [format "%-8s %-6s %-18s %s" $mode $corner $key $value] }
 close $channel
