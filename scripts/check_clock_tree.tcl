@@ -83,10 +83,12 @@ verdict skew $skew_ok \
     [format "%.1f ps over %d sinks, %s (limit %.0f)" $worst_skew [llength $sinks] $skew_detail $skew_limit]
 
 # ---- record ----------------------------------------------------------------------------------
+# CHECK_DESIGN names a speed grade's copy of the design in the record.
 if {[info exists ::env(CHECK_RECORD)]} {
+    set record_name [expr {[info exists ::env(CHECK_DESIGN)] ? $::env(CHECK_DESIGN) : $design}]
     foreach {figure value limit ok} [list clock_insertion_ps $worst_late $insertion_limit $insertion_ok \
                                           clock_skew_ps $worst_skew $skew_limit $skew_ok] {
-        exec python3 scripts/record_figure.py $::env(CHECK_RECORD) $design $figure [format %.1f $value] \
+        exec python3 scripts/record_figure.py $::env(CHECK_RECORD) $record_name $figure [format %.1f $value] \
             $limit $stage [expr {$ok ? "PASS" : "FAIL"}]
     }
 }
