@@ -12,7 +12,18 @@ export FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function ci-counter-clear model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
+# ---- speed grade -------------------------------------------------------------------
+# GRADE=1000 builds and checks the 1,000 MHz grade (flow/grade/1000.mk) in
+# folders of its own; without it every target is the released 937.5 MHz
+# design's.
+GRADE       ?=
+GRADE_FILES := $(if $(GRADE),flow/grade/$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_FILES)
+endif
+
+.PHONY: all signoff check-top ci ci-parts ci-bank-function ci-top-function ci-counter-clear ci-grade-function \
+        early-bank-grade early-top-grade model ci-flow synth-bank floorplan-bank place-bank equivalence-bank early-bank views-bank \
         cts-bank route-bank eco-bank eco-bad gds-bank signoff-bank check-bank check-bank-bad \
         check-floorplan-bank check-floorplan-bad clean-bank \
         scan-flush-bank scan-flush-bad scan-flush-top scan-flush-top-bad FORCE
@@ -163,9 +174,10 @@ BANK_ECO_IN := $(BANK_BUILD)/8_route.odb $(BANK_BUILD)/8_route.spef $(BANK_SDC) 
                flow/lib/eco.tcl flow/lib/eco_modes.tcl flow/lib/checks.tcl $(FLOW_COMMON) \
                $(wildcard eco/$(BANK).changes)
 
-# $(call eco_modes,DESIGN,BUILD,STAGE): each mode of one stage into reports/9_eco.modes.rpt
+# $(call eco_modes,DESIGN,BUILD,STAGE[,ENVIRONMENT]): each mode of one stage
+# into reports/9_eco.modes.rpt
 eco_modes = for mode in func shift; do \
-	    STAGE=$(3) MODE=$$mode $(call layout,$(1),$(2),flow/lib/eco_modes.tcl,$(2)/logs/9_eco.$(3)_$$mode.log) || exit 1; \
+	    STAGE=$(3) MODE=$$mode $(4) $(call layout,$(1),$(2),flow/lib/eco_modes.tcl,$(2)/logs/9_eco.$(3)_$$mode.log) || exit 1; \
 	done
 
 $(BANK_BUILD)/9_eco.stamp: $(BANK_ECO_IN) FORCE
@@ -376,7 +388,7 @@ bank-monitor-bad:
 # ---- scan shift through every chain of a stitched netlist -------------------------------------
 # dff.v repeats three of the sequential cell models for another simulator,
 # so it is left out.
-SCAN_BUILD        := build/scanflush
+SCAN_BUILD        := build/scanflush$(GRADE_SUFFIX)
 SCAN_CELL_MODELS  := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
                      $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SCAN_BENCH        := tests/models/fakeram_256x128.v tests/scan_flush_tb.sv
@@ -462,7 +474,7 @@ scan-flush-top-bad: $(SCAN_TOP_NETLIST) $(SCAN_BANK_FINAL)
 # placed netlist against the RTL, and the early sign-off.
 ci-flow:
 	$(MAKE) place-bank
-	$(MAKE) -j4 -O check-floorplan-bank check-floorplan-bad equivalence-bank early-bank
+	$(MAKE) -j4 -O check-floorplan-bank check-floorplan-bad equivalence-bank early-bank early-bank-grade
 
 # ---- the test command of the README ---------------------------------------------------------
 # Sign-off's function checks on both levels (the bank is tested where it
@@ -487,7 +499,23 @@ ci-counter-clear: counter-clear-source
 	signoff run signoff/pra_top_counter_clear.toml -j $(SIGNOFF_CI_ECO_JOBS) --only lock,design,bench \
 	    --out build/signoff/ci_counter_clear
 
-ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top bank-monitor
+# The 1,000 MHz grade: the lock and design checks of both levels, and the
+# top's bench at the grade's period once the ECO's bench has run. Its bank
+# is release 1.1's layout, so the early sign-off of each level reads
+# release 1.1's placed bank and patched top netlist.
+ci-grade-function: ci-counter-clear
+	signoff run signoff/pra_bank_1000.toml --only lock,design --out build/signoff/ci_bank_1000
+	signoff run signoff/pra_top_1000.toml -j $(SIGNOFF_CI_ECO_JOBS) --only lock,design,bench \
+	    --out build/signoff/ci_top_1000
+
+early-bank-grade: $(BANK_BUILD)/5_place.odb
+	signoff run signoff/$(BANK)_1000.toml --early $(BANK_BUILD)/5_place.def
+
+early-top-grade: counter-clear-synth
+	signoff run signoff/$(TOP)_1000.toml --early build/counter_clear/synth/1_synth.v
+
+ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top bank-monitor ci-grade-function \
+          early-top-grade
 
 ci:
 	@start=$$(date +%s); $(MAKE) -j5 -O ci-parts; status=$$?; \
@@ -496,11 +524,12 @@ ci:
 # ---- own checks of the routed top --------------------------------------------------------------
 # The SLVT share and the hold-buffer area of the top's own cells, with the
 # bank's abstract for its blocks; each figure is kept in runs/checks.tsv.
-check-top: build/pra_top/$(TOP_FINAL).def
-	python3 scripts/check_vt_mix.py --design pra_top --record $(BANK_CHECKS) build/pra_top/$(TOP_FINAL).def \
-	    $(BANK_KIT_LEFS) build/pra_bank/views/pra_bank.lef
-	python3 scripts/check_hold_buffers.py --design pra_top --record $(BANK_CHECKS) build/pra_top/$(TOP_FINAL).def \
-	    $(BANK_KIT_LEFS) build/pra_bank/views/pra_bank.lef
+# $(call check_top,DESIGN,DEF): both checks of one top layout
+check_top = python3 scripts/check_vt_mix.py --design $(1) --record $(BANK_CHECKS) $(2) $(BANK_KIT_LEFS) $(BANK_LEF) \
+	&& python3 scripts/check_hold_buffers.py --design $(1) --record $(BANK_CHECKS) $(2) $(BANK_KIT_LEFS) $(BANK_LEF)
+
+check-top: $(TOP_BUILD)/$(TOP_FINAL).def
+	@$(call check_top,$(TOP)$(GRADE_SUFFIX),$<)
 
 # ---- whole sign-off, outside CI ---------------------------------------------------------------
 # Every level from its RTL to GDS, the sign-off command on each, and the
@@ -512,24 +541,36 @@ check-top: build/pra_top/$(TOP_FINAL).def
 # faults planted. A release compares its figures with the record, so it
 # writes none. The release 1.1 ECO follows the released levels: its stage
 # starts from the top just built, and its sign-off, flat timing and scan
-# flush run as for the top.
+# flush run as for the top. The 1,000 MHz grade starts from release 1.1's
+# layouts; once every layout is built, the released chain and the grade's
+# chain run side by side, each one step at a time.
 SIGNOFF_FAILED := build/signoff.failed
 SIGNOFF_ARGS   ?=
 SIGNOFF_WHOLE  := $(if $(RELEASE),--release,--record)
 
+.PHONY: signoff-released signoff-grade
+
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) gds-bank views-bank
-	$(MAKE) signoff-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(BANK) >> $(SIGNOFF_FAILED)
-	$(MAKE) check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck bank-monitor bank-monitor-bad
 	$(MAKE) gds-top
-	$(MAKE) signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
-	$(MAKE) corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
-	$(MAKE) flat-timing-capture bank-timing-capture flat-timing-capture-bad clock-table-capture clock-table-capture-bad
 	$(MAKE) counter-clear-gds
-	$(MAKE) signoff-counter-clear SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP)_counter_clear >> $(SIGNOFF_FAILED)
-	$(MAKE) counter-clear-scan-flush counter-clear-flat-timing counter-clear-clock-table counter-clear-flat-timing-capture
+	$(MAKE) GRADE=1000 grade-gds-bank grade-gds-top
+	$(MAKE) -j2 signoff-released signoff-grade
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
+
+signoff-released:
+	$(MAKE) -j1 signoff-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(BANK) >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck bank-monitor bank-monitor-bad
+	$(MAKE) -j1 signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
+	$(MAKE) -j1 flat-timing-capture bank-timing-capture flat-timing-capture-bad clock-table-capture clock-table-capture-bad
+	$(MAKE) -j1 signoff-counter-clear SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP)_counter_clear >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 counter-clear-check-top counter-clear-scan-flush counter-clear-flat-timing counter-clear-clock-table \
+	    counter-clear-flat-timing-capture
+
+signoff-grade:
+	$(MAKE) -j1 GRADE=1000 grade-signoff-chain
 
 # ---- protocol models, outside CI ---------------------------------------------------------------
 # Needs the Debian package rumur.
@@ -539,4 +580,14 @@ model:
 # ============================================================================
 # Release 1.1 functional ECO
 # ============================================================================
+# A speed grade starts from this ECO's layout, built without GRADE.
+ifeq ($(GRADE),)
 -include flow/pra_top/counter_clear.mk
+endif
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+ifneq ($(GRADE),)
+include flow/grade/grade.mk
+endif

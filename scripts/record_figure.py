@@ -3,6 +3,7 @@
 # record_figure.py  Keep one figure row of a check in a table
 # ----------------------------------------------------------------------------
 import csv
+import fcntl
 import os
 import sys
 
@@ -13,6 +14,10 @@ def main():
     if len(sys.argv) != 8:
         sys.exit("usage: record_figure.py TABLE DESIGN FIGURE VALUE LIMIT STAGE VERDICT")
     table, design, figure, value, limit, stage, verdict = sys.argv[1:]
+
+    # Both speed grades' checks may write the table at once.
+    lock = open(table + ".lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
     rows = []
     if os.path.exists(table):
         with open(table, newline="") as handle:

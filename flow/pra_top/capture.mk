@@ -7,7 +7,7 @@
 .PHONY: flat-timing-capture flat-timing-capture-bad bank-timing-capture clock-table-capture \
         clock-table-capture-bad
 
-CAPTURE_BUILD := build/flat_timing_capture
+CAPTURE_BUILD := build/flat_timing_capture$(GRADE_SUFFIX)
 CAPTURE_CASES := tests/cases/flat_timing
 
 # $(call capture_verdict,FOLDER,PREFIX): fails on a negative setup or hold

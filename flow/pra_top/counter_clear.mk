@@ -6,6 +6,7 @@
 # copies, and the ECO stage starts from the released top's 9_eco layout.
 
 .PHONY: counter-clear-source counter-clear-synth counter-clear-eco counter-clear-gds signoff-counter-clear \
+        counter-clear-check-top \
         counter-clear-flat-timing counter-clear-clock-table counter-clear-flat-timing-capture counter-clear-scan-flush
 
 CC_DIR     := eco/counter_clear
@@ -146,6 +147,10 @@ counter-clear-flat-timing-capture:
 	@$(MAKE) --no-print-directory flat-timing-capture TOP_SIGNOFF=$(CC_SIGNOFF) CAPTURE_BUILD=$(CC_BUILD)/flat_timing_capture
 	@$(MAKE) --no-print-directory clock-table-capture TOP_SIGNOFF=$(CC_SIGNOFF) FLAT_BUILD=$(CC_FLAT) \
 	    CAPTURE_BUILD=$(CC_BUILD)/flat_timing_capture CAPTURE_TABLE=$(CC_BUILD)/flat_timing_capture/clock_table.txt
+
+# ---- SLVT share and hold buffers of the ECO'd top ------------------------------------------------
+counter-clear-check-top: $(CC_TOP)/$(CC_STAGE).def
+	@$(call check_top,$(TOP)_counter_clear,$<)
 
 # ---- scan shift through the ECO'd top ----------------------------------------------------------
 # The ECO adds no flop, so the released stitch reports still give the chains.

@@ -8,7 +8,7 @@
         cts-top route-top eco-top gds-top signoff-top flat-timing flat-timing-bad clock-table clock-table-bad
 
 TOP          := pra_top
-TOP_BUILD    := build/$(TOP)
+TOP_BUILD    := build/$(TOP)$(GRADE_SUFFIX)
 TOP_SDC      := $(wildcard constraints/$(TOP)_*.sdc)
 TOP_RTL      ?= $(wildcard rtl/*.v)
 TOP_SETUP    := flow/$(TOP)/setup.tcl
@@ -16,20 +16,23 @@ BANK_VIEWS   ?= build/pra_bank/views
 BANK_LEF     := $(BANK_VIEWS)/pra_bank.lef
 BANK_LIBS    := $(BANK_VIEWS)/pra_bank_SS.lib $(BANK_VIEWS)/pra_bank_FF.lib $(BANK_VIEWS)/pra_bank_TT.lib
 TOP_COMMON   := flow/lib/platform.tcl flow/lib/common.tcl tools/tools.mk flow/$(TOP)/top.mk \
-                $(TOP_SETUP) $(BANK_LEF) $(BANK_LIBS)
+                $(TOP_SETUP) $(BANK_LEF) $(BANK_LIBS) $(GRADE_FILES)
 export BANK_VIEWS
 
 # The top's runs take six threads, as they share the machine with the bank's.
 $(TOP_BUILD)/%: SYNTH_THREADS := 6
 $(TOP_BUILD)/%: PNR_THREADS   := 6
 
-top_layout = $(call layout,$(TOP),$(TOP_BUILD),$(1),$(2))
+# A speed grade's period reaches the top's constraints as CLK_PERIOD_PS;
+# the released top leaves it unset.
+TOP_ENV    := $(if $(GRADE_PERIOD_PS),CLK_PERIOD_PS=$(GRADE_PERIOD_PS))
+top_layout = $(TOP_ENV) $(call layout,$(TOP),$(TOP_BUILD),$(1),$(2))
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 # The banks stay black boxes; the layout links them to their abstract.
-TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl flow/lib/platform.tcl tools/tools.mk
+TOP_SYNTH_IN := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl flow/lib/platform.tcl tools/tools.mk $(GRADE_FILES)
 
 $(TOP_BUILD)/1_synth.stamp: $(TOP_SYNTH_IN) FORCE
 	$(call stamp,$(TOP_SYNTH_IN))
@@ -37,7 +40,7 @@ $(TOP_BUILD)/1_synth.stamp: $(TOP_SYNTH_IN) FORCE
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	@echo "synthesis: $(TOP)"
 	@mkdir -p $(TOP_BUILD)/logs
-	@DESIGN=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_OUT=$(TOP_BUILD) \
+	@DESIGN=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/$(TOP)_func.sdc SYNTH_OUT=$(TOP_BUILD) $(TOP_ENV) \
 	    THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth_top.tcl > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
 	    || { tail -n 30 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/1_synth.summary.rpt
@@ -184,7 +187,7 @@ route-top: $(TOP_BUILD)/8_route.odb
 # ECO on the routed layout
 # ============================================================================
 # As for the bank, with the change list eco/pra_top.changes if there is one.
-TOP_FINAL  := 9_eco
+TOP_FINAL  ?= 9_eco
 TOP_ECO_IN := $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route.spef $(TOP_SDC) $(TOP_COMMON) $(TOP_CLOCK) \
               flow/$(TOP)/eco.tcl flow/lib/eco.tcl flow/lib/eco_modes.tcl $(wildcard eco/$(TOP).changes)
 
@@ -194,9 +197,9 @@ $(TOP_BUILD)/9_eco.stamp: $(TOP_ECO_IN) FORCE
 $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_eco.def $(TOP_BUILD)/9_eco.spef &: $(TOP_BUILD)/9_eco.stamp
 	@echo "ECO: $(TOP)"
 	@rm -f $(TOP_BUILD)/reports/9_eco.modes.rpt
-	@$(call eco_modes,$(TOP),$(TOP_BUILD),8_route)
+	@$(call eco_modes,$(TOP),$(TOP_BUILD),8_route,$(TOP_ENV))
 	@$(call top_layout,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/logs/9_eco.log)
-	@$(call eco_modes,$(TOP),$(TOP_BUILD),9_eco)
+	@$(call eco_modes,$(TOP),$(TOP_BUILD),9_eco,$(TOP_ENV))
 	@grep -h '^eco:' $(TOP_BUILD)/logs/9_eco.log | sed 's/^/  /'
 	@sed 's/^/  /' $(TOP_BUILD)/reports/9_eco.figures.rpt $(TOP_BUILD)/reports/9_eco.modes.rpt
 
@@ -242,16 +245,16 @@ signoff-top: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/$(TOP_FINAL).def $(TOP_GDS)
 # ============================================================================
 # Both levels' final netlists and extracted parasitics as sign-off wrote
 # them, in sta, one mode and corner per session.
-TOP_SIGNOFF  ?= build/signoff/$(TOP)
-BANK_SIGNOFF ?= build/signoff/pra_bank
-FLAT_BUILD   := build/flat_timing
+TOP_SIGNOFF  ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
+BANK_SIGNOFF ?= build/signoff/pra_bank$(GRADE_SUFFIX)
+FLAT_BUILD   := build/flat_timing$(GRADE_SUFFIX)
 FLAT_SCENES  := func:slow func:fast shift:slow shift:fast
 
 # $(call flat_timing,TOP_OUT,BANK_OUT,FOLDER): one shell command; the four
 # scenes run side by side, each on one core.
 flat_timing = mkdir -p $(3) && rm -f $(3)/*.failed $(3)/summary.*.txt $(3)/clocks.*.tsv $(3)/boundary.*.tsv && \
 	for scene in $(FLAT_SCENES); do \
-	    ( MODE=$${scene%%:*} CORNER=$${scene\#*:} TOP_OUT=$(1) BANK_OUT=$(2) OUT=$(3) \
+	    ( MODE=$${scene%%:*} CORNER=$${scene\#*:} TOP_OUT=$(1) BANK_OUT=$(2) OUT=$(3) $(TOP_ENV) \
 	      taskset -c 11-14 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	      > $(3)/$${scene/:/_}.log 2>&1 || touch $(3)/$${scene/:/_}.failed ) & \
 	done; wait; status=0; \
