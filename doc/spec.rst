@@ -2014,6 +2014,66 @@ that keeps only lane 0's event of its cycle. The testbench's counter clear
 steps run at the end of the ring run, because the bench takes at most
 twelve runs.
 
+1,000 MHz grade
+---------------
+
+The 1,000 MHz grade runs ``clk`` at 1,000.0 ps with release 1.1's function,
+and ``ring_clk`` and ``scan_clk`` unchanged. It keeps release 1.1's eight
+banks, outline, pins, pin order, bump map and floorplan, so that the chip
+can place either grade in the same slot. The constraints read the period
+from ``CLK_PERIOD_PS``, which the grade's sign-off configurations
+(``signoff/pra_bank_1000.toml`` and ``signoff/pra_top_1000.toml``) and its
+make targets (``GRADE=1000``, ``flow/grade/``) set. Without it they give
+1,066.67 ps, so the released levels rebuild unchanged.
+
+Timed at 1,000 ps, release 1.1's layouts missed at two places only
+(grade_timing_1). The request paths from ``req*_valid`` through the
+lane's grant-place count into the ready register read -36.2 ps at the top
+alone and -25.1 ps flat, and the bank's SS view gave a minimum period of
+1,005.2 ps. Every boundary, bank, SRAM and crossing path met. Each level of
+the grade is therefore release 1.1's routed layout with a timing ECO of
+threshold swaps (``flow/lib/eco_timing.tcl``). Setup repair may replace a
+cell only by one of the same footprint, in practice the same function at a
+faster threshold, and may not touch the clock tree. No cell moves, no wire
+changes, and the hold repair, scan chains and clock tree stay release
+1.1's. The repair aims at +15 ps of setup slack at SS in func, for the few
+ps that flat timing reads worse than a level alone. The bank's views are
+written again from its ECO'd layout at the grade's period. Each grade
+configuration has a ``[frozen]`` table on release 1.1's DEF that keeps
+ports, pins, pin order, outline, clock tree and placement, with goals of no
+cell added, removed or moved and no net rerouted.
+
+The budgets of the top ports are absolute and do not change with the
+period. At SS they leave about 490 ps behind a request pin and 540 ps
+ahead of a grant pin. The bank budgets of the grade are given beside
+release 1.x's in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Ports
+     - Release 1.x
+     - 1,000 MHz grade
+     - Reason at the grade
+   * - Inputs, max / min
+     - 600 / 40 ps
+     - 600 / 40 ps
+     - the top keeps 600 ps for its launch and the corridor wire, and the
+       bank 368 ps after the 32 ps uncertainty for its pin register
+   * - Outputs, max / min
+     - 600 / 0 ps
+     - 600 / 0 ps
+     - the bank keeps 368 ps for its output register, and the top 600 ps
+       for the wire to its capturing register
+
+The split is kept because the bank's pin paths are one register and a
+short wire, and the top's side has room. At 1,000 ps, flat timing of
+release 1.1's layouts reads the worst boundary setup path 128 ps clear
+(bank status pins to the spine), and the worst probe, commit and result
+paths 143 to 179 ps clear (grade_timing_1). The same set therefore holds in
+every placement at both grades.
+
 Known properties and limits
 ===========================
 
