@@ -245,6 +245,55 @@ FF          181.3 ps                           461.0 ps
 A ``scan_en`` that changes on the falling edge of ``scan_clk`` at the slice's
 pins keeps at least 4.2 ns from either limit.
 
+Speed grade views
+-----------------
+
+``make GRADE=1000 handoff`` writes the views of the 1,000 MHz grade, release
+1.2, into ``build/handoff/grade_1000/``. The cells keep their names, so the
+folder holds ``pra_bank/`` and ``pra_top/`` with the same file names as
+release 1.1, and a manifest of its own whose header names the release. The
+checks are the same as for release 1.1, with their work files in
+``build/handoff_work_1000/``. Release 1.1's picture of the bank in ``doc/``
+is not redrawn.
+
+Every session that reads the constraints runs with ``CLK_PERIOD_PS`` set to
+1000.0, so the grade's SDC files and the timing views written here time
+``clk`` at 1,000 ps. The bank's functional views are the ones that the
+grade's flow wrote at the same period. The ring and scan clocks keep their
+periods. The grade's views differ from release 1.1's as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.1
+     - Release 1.2, 1,000 MHz grade
+   * - ``clk`` period in the SDC and Liberty views
+     - 1,066.67 ps (937.5 MHz)
+     - 1,000 ps
+   * - bank layout
+     - ``build/pra_bank/9_eco``
+     - ``build/pra_bank_1000/10_eco``, with threshold swaps at the grade's
+       period
+   * - bank abstract, GDS and functional views
+     - ``build/pra_bank/views/``
+     - ``build/pra_bank_1000/views/``
+   * - top layout
+     - ``build/counter_clear/pra_top/10_eco``
+     - ``build/pra_top_1000/11_eco``, with threshold swaps at the grade's
+       period
+   * - sign-off runs, by design in ``runs/runs.csv``
+     - ``pra_bank`` and ``pra_top_counter_clear``
+     - ``pra_bank_1000`` and ``pra_top_1000``
+   * - folder
+     - ``build/handoff/``
+     - ``build/handoff/grade_1000/``
+
+The manifest is written only when both of the grade's sign-off runs have
+passed and still cover its layouts, as for release 1.1.
+
 Limits
 ------
 

@@ -1,15 +1,61 @@
 # ----------------------------------------------------------------------------
 # handoff.mk  Hand-off views of both levels and their checks
 # ----------------------------------------------------------------------------
-# Included by the Makefile after flow/pra_top/top.mk. Everything is made from
-# the final stage of each level and from the sign-off runs' parasitics; no
-# layout stage is run here.
+# Included by the Makefile after flow/pra_top/top.mk, with or without GRADE.
+# Everything is made from the final stage of each level and from the
+# sign-off runs' parasitics; no layout stage is run here.
 
 .PHONY: handoff handoff-check handoff-bad handoff-scan-enable
 
-HANDOFF          := build/handoff
-HANDOFF_WORK     := build/handoff_work
-HANDOFF_BAD      := build/handoff_bad
+# ---- release and the layouts it hands off ---------------------------------------------------
+# Release 1.1: the released bank as it is, and the top with the counter
+# clear ECO (flow/pra_top/counter_clear.mk) on its released layout.
+# Release 1.2 is the speed grade: its bank and top after the grade's timing
+# ECO (flow/grade/grade.mk), in a folder beside release 1.1's. The cells
+# keep their names, so the files do too.
+ifeq ($(GRADE),)
+HANDOFF_RELEASE     := 1.1
+HANDOFF             := build/handoff
+HANDOFF_WORK        := build/handoff_work
+HANDOFF_BAD         := build/handoff_bad
+HANDOFF_BANK_BUILD  := $(BANK_BUILD)
+HANDOFF_BANK_STAGE  := $(BANK_FINAL)
+HANDOFF_BANK_DESIGN := $(BANK)
+HANDOFF_TOP_BUILD   := build/counter_clear/$(TOP)
+HANDOFF_TOP_STAGE   := 10_eco
+HANDOFF_TOP_GDS     := $(HANDOFF_TOP_BUILD)/$(TOP).gds
+HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_counter_clear
+HANDOFF_TOP_DESIGN  := $(TOP)_counter_clear
+HANDOFF_PICTURE     := doc/$(BANK)_layout.png
+else
+# The release's name holds spaces, so it is quoted for the manifest's
+# command. Release 1.1's picture in doc/ stays as it is.
+HANDOFF_RELEASE     := '1.2, $(GRADE_NAME) grade'
+HANDOFF             := build/handoff/grade_$(GRADE)
+HANDOFF_WORK        := build/handoff_work$(GRADE_SUFFIX)
+HANDOFF_BAD         := build/handoff_bad$(GRADE_SUFFIX)
+HANDOFF_BANK_BUILD  := build/$(BANK)$(GRADE_SUFFIX)
+HANDOFF_BANK_STAGE  := $(GRADE_BANK_STAGE)
+HANDOFF_BANK_DESIGN := $(BANK)$(GRADE_SUFFIX)
+HANDOFF_TOP_BUILD   := $(TOP_BUILD)
+HANDOFF_TOP_STAGE   := $(GRADE_TOP_STAGE)
+HANDOFF_TOP_GDS     := $(TOP_GDS)
+HANDOFF_TOP_SIGNOFF := $(TOP_SIGNOFF)
+HANDOFF_TOP_DESIGN  := $(TOP)$(GRADE_SUFFIX)
+HANDOFF_PICTURE     :=
+endif
+HANDOFF_BANK_GDS     := $(HANDOFF_BANK_BUILD)/views/$(BANK).gds
+HANDOFF_BANK_SIGNOFF := $(BANK_SIGNOFF)
+
+# ---- layout sessions ----------------------------------------------------------------------------
+# Sessions that read the constraints take the grade's period from TOP_ENV.
+# It goes in front only when a grade sets it, so that release 1.1's
+# commands keep their form.
+handoff_layout      = $(if $(TOP_ENV),$(TOP_ENV) )$(call layout,$(1),$(2),$(3),$(4))
+handoff_bank_layout = $(call handoff_layout,$(BANK),$(HANDOFF_BANK_BUILD),$(1),$(2))
+handoff_top_layout  = $(call handoff_layout,$(TOP),$(HANDOFF_TOP_BUILD),$(1),$(2))
+
+# ---- corners, modes and black boxes -----------------------------------------------------------
 HANDOFF_CORNERS  := SS:slow TT:typical FF:fast
 HANDOFF_TAGS     := SS TT FF
 HANDOFF_MODES    := func shift
@@ -29,21 +75,11 @@ $(HANDOFF)/%: private PNR_THREADS := 4
 $(HANDOFF_WORK)/%: private PNR_THREADS := 4
 handoff-check handoff-bad handoff-scan-enable: private PNR_THREADS := 4
 
-# ---- release and the layouts it hands off ---------------------------------------------------
-# Release 1.1: the released bank as it is, and the top with the counter
-# clear ECO (flow/pra_top/counter_clear.mk) on its released layout.
-HANDOFF_RELEASE     := 1.1
-HANDOFF_TOP_BUILD   := build/counter_clear/$(TOP)
-HANDOFF_TOP_STAGE   := 10_eco
-HANDOFF_TOP_GDS     := $(HANDOFF_TOP_BUILD)/$(TOP).gds
-HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_counter_clear
-handoff_top_layout   = $(call layout,$(TOP),$(HANDOFF_TOP_BUILD),$(1),$(2))
-
 # ---- sign-off runs that cover the views -------------------------------------------------------
 # The latest whole sign-off run of each level in runs/runs.csv.
 latest_signoff    = $(shell awk -F, '$$4 == "$(1)" && $$5 == "sign-off (whole run)" { run = $$1 } END { print run }' runs/runs.csv)
-BANK_SIGNOFF_RUN ?= $(call latest_signoff,$(BANK))
-TOP_SIGNOFF_RUN  ?= $(call latest_signoff,$(TOP)_counter_clear)
+BANK_SIGNOFF_RUN ?= $(call latest_signoff,$(HANDOFF_BANK_DESIGN))
+TOP_SIGNOFF_RUN  ?= $(call latest_signoff,$(HANDOFF_TOP_DESIGN))
 
 corner_of = $(word 2,$(subst :, ,$(filter $(1):%,$(HANDOFF_CORNERS))))
 
@@ -53,30 +89,30 @@ HANDOFF_TOP  := $(HANDOFF)/$(TOP)
 # ============================================================================
 # pra_bank
 # ============================================================================
-$(HANDOFF_BANK)/$(BANK).gds: $(BANK_GDS)
+$(HANDOFF_BANK)/$(BANK).gds: $(HANDOFF_BANK_GDS)
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(HANDOFF_BANK)/$(BANK).lef: $(BANK_BUILD)/views/$(BANK).lef
+$(HANDOFF_BANK)/$(BANK).lef: $(HANDOFF_BANK_BUILD)/views/$(BANK).lef
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(HANDOFF_BANK)/$(BANK)_%.lib: $(BANK_BUILD)/views/$(BANK)_%.lib
+$(HANDOFF_BANK)/$(BANK)_%.lib: $(HANDOFF_BANK_BUILD)/views/$(BANK)_%.lib
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(HANDOFF_BANK)/$(BANK)_%.spef: $(BANK_SIGNOFF)/parasitics/%.spef
+$(HANDOFF_BANK)/$(BANK)_%.spef: $(HANDOFF_BANK_SIGNOFF)/parasitics/%.spef
 	@mkdir -p $(dir $@) && cp $< $@
 
-$(HANDOFF_BANK)/$(BANK).v: $(BANK_BUILD)/$(BANK_FINAL).odb flow/handoff/netlist.tcl
-	@echo "hand-off netlist: $(BANK) from $(BANK_FINAL)"
+$(HANDOFF_BANK)/$(BANK).v: $(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).odb flow/handoff/netlist.tcl
+	@echo "hand-off netlist: $(BANK) from $(HANDOFF_BANK_STAGE)"
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
-	@STAGE=$(BANK_FINAL) NETLIST_OUT=$@ \
-	    $(call bank_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(BANK).log)
+	@STAGE=$(HANDOFF_BANK_STAGE) NETLIST_OUT=$@ \
+	    $(call handoff_bank_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(BANK).log)
 
-$(HANDOFF_BANK)/$(BANK)_%.sdc: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_SIGNOFF)/parasitics/SS.spef $(BANK_SDC) \
+$(HANDOFF_BANK)/$(BANK)_%.sdc: $(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).odb $(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef $(BANK_SDC) \
                                flow/handoff/sdc.tcl
 	@echo "hand-off constraints: $(BANK), $*"
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
-	@STAGE=$(BANK_FINAL) MODE=$* SPEF=$(BANK_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
-	    $(call bank_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(BANK)_$*.log)
+	@STAGE=$(HANDOFF_BANK_STAGE) MODE=$* SPEF=$(HANDOFF_BANK_SIGNOFF)/parasitics/SS.spef SDC_OUT=$@ \
+	    $(call handoff_bank_layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(BANK)_$*.log)
 
 # ---- shift timing views ------------------------------------------------------------------------
 # Written as flow/lib/views.tcl writes the functional views, from the final
@@ -84,14 +120,14 @@ $(HANDOFF_BANK)/$(BANK)_%.sdc: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_SIGNOFF)/p
 # after another, because each rewrites the bank's constraint log.
 BANK_SHIFT_LIBS := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_BANK)/$(BANK)_shift_$(tag).lib)
 
-$(BANK_SHIFT_LIBS) &: $(BANK_BUILD)/$(BANK_FINAL).odb $(BANK_BUILD)/$(BANK_FINAL).spef $(BANK_SDC) \
+$(BANK_SHIFT_LIBS) &: $(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).odb $(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).spef $(BANK_SDC) \
                       flow/handoff/bank_view.tcl
 	@echo "hand-off timing views: $(BANK), shift"
 	@mkdir -p $(HANDOFF_BANK) $(HANDOFF_WORK)/logs
 	@for pair in $(HANDOFF_CORNERS); do \
 	    tag=$${pair%%:*}; \
-	    STAGE=$(BANK_FINAL) MODE=shift CORNER=$${pair#*:} LIB_OUT=$(HANDOFF_BANK)/$(BANK)_shift_$$tag.lib \
-	    $(call bank_layout,flow/handoff/bank_view.tcl,$(HANDOFF_WORK)/logs/view_$(BANK)_shift_$$tag.log) || exit 1; \
+	    STAGE=$(HANDOFF_BANK_STAGE) MODE=shift CORNER=$${pair#*:} LIB_OUT=$(HANDOFF_BANK)/$(BANK)_shift_$$tag.lib \
+	    $(call handoff_bank_layout,flow/handoff/bank_view.tcl,$(HANDOFF_WORK)/logs/view_$(BANK)_shift_$$tag.log) || exit 1; \
 	done
 
 HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef .v) \
@@ -174,12 +210,14 @@ HANDOFF_FILES := $(HANDOFF_BANK_FILES) $(HANDOFF_TOP_FILES)
 # Picture of the routed bank
 # ============================================================================
 # Kept out of flow/pra_bank/, whose every script is an input of each bank
-# stage.
+# stage. Only release 1.1's bank is drawn.
+ifeq ($(GRADE),)
 doc/$(BANK)_layout.png: $(BANK_BUILD)/$(BANK_FINAL).def flow/handoff/picture_bank.tcl
 	@echo "picture: $(BANK) from $(BANK_FINAL)"
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/handoff/picture_bank.tcl \
 	    > $(HANDOFF_WORK)/logs/picture_$(BANK).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/picture_$(BANK).log; exit 1; }
+endif
 
 # ============================================================================
 # Checks
@@ -191,7 +229,7 @@ PORT_SLACK     := $(HANDOFF_WORK)/ports
 # $(call port_slack,SIDE,TOP,NETLIST,VIEW_SDC,OUT,LOG) with CORNER and the
 # side's files before it
 port_slack = SIDE=$(1) TOP=$(2) NETLIST=$(3) VIEW_SDC=$(4) OUT=$(5) \
-	$(call layout,$(TOP),$(HANDOFF_WORK),flow/handoff/port_slack.tcl,$(6))
+	$(call handoff_layout,$(TOP),$(HANDOFF_WORK),flow/handoff/port_slack.tcl,$(6))
 
 $(HANDOFF_WORK)/$(BANK)_view.v: $(HANDOFF_BANK)/$(BANK).v scripts/view_wrapper.py
 	@python3 scripts/view_wrapper.py $< $(BANK) $@ > /dev/null
@@ -296,12 +334,12 @@ netlist_check = TOP=$(1) NETLIST=$(2) LEF=$(3) BLOCK=$(4) BLOCK_COPIES=$(5) BLOC
 handoff-check: $(HANDOFF_FILES) $(PORT_SLACK_FILES)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
-	python3 scripts/check_lef_def.py $(HANDOFF_BANK)/$(BANK).lef $(BANK_BUILD)/$(BANK_FINAL).def \
+	python3 scripts/check_lef_def.py $(HANDOFF_BANK)/$(BANK).lef $(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).def \
 	    --macro $(BANK) --obstruct M1-M6 --supply M6-M6 | tail -n 20 || status=1; \
 	python3 scripts/check_lef_def.py $(HANDOFF_TOP)/$(TOP).lef $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).def \
 	    --macro $(TOP) --obstruct M1-M7 --supply M8-M9 | tail -n 20 || status=1; \
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_BANK)/$(BANK).gds --top $(BANK) \
-	    --def $(BANK_BUILD)/$(BANK_FINAL).def --black-boxes '$(HANDOFF_BLACK)' || status=1; \
+	    --def $(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).def --black-boxes '$(HANDOFF_BLACK)' || status=1; \
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF_TOP)/$(TOP).gds --top $(TOP) \
 	    --def $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).def --black-boxes '$(HANDOFF_BLACK)' \
 	    --block $(BANK)=$(HANDOFF_BANK)/$(BANK).gds || status=1; \
@@ -344,14 +382,14 @@ handoff-scan-enable: $(HANDOFF_TOP)/$(TOP).v $(foreach tag,SS FF,$(HANDOFF_TOP)/
 # ---- the hand-off -------------------------------------------------------------------------------
 HANDOFF_ENTRIES := $(foreach file,$(HANDOFF_FILES),$(patsubst $(HANDOFF)/%,%,$(file)))
 handoff_source   = $(strip \
-	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_GDS),$(HANDOFF_TOP_GDS)), \
-	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(BANK_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
-	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(filter-out $(BANK)/$(BANK)_shift_%,$(1))),$(BANK_BUILD)/views/$(notdir $(1)), \
-	$(if $(filter $(BANK)/%,$(1)),$(BANK_BUILD)/$(BANK_FINAL).odb,$(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb)))))
+	$(if $(filter %.gds,$(1)),$(if $(filter $(BANK)/%,$(1)),$(HANDOFF_BANK_GDS),$(HANDOFF_TOP_GDS)), \
+	$(if $(filter %.spef,$(1)),$(if $(filter $(BANK)/%,$(1)),$(HANDOFF_BANK_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))/parasitics/$(lastword $(subst _, ,$(basename $(1)))).spef, \
+	$(if $(filter $(BANK)/%.lef $(BANK)/%.lib,$(filter-out $(BANK)/$(BANK)_shift_%,$(1))),$(HANDOFF_BANK_BUILD)/views/$(notdir $(1)), \
+	$(if $(filter $(BANK)/%,$(1)),$(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).odb,$(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb)))))
 
-handoff: handoff-check doc/$(BANK)_layout.png
+handoff: handoff-check $(HANDOFF_PICTURE)
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv --release $(HANDOFF_RELEASE) \
-	    --level $(BANK)=$(BANK_SIGNOFF_RUN):$(BANK_SIGNOFF)/report.json \
+	    --level $(BANK)=$(BANK_SIGNOFF_RUN):$(HANDOFF_BANK_SIGNOFF)/report.json \
 	    --level $(TOP)=$(TOP_SIGNOFF_RUN):$(HANDOFF_TOP_SIGNOFF)/report.json \
 	    $(foreach entry,$(HANDOFF_ENTRIES),--entry $(entry)=$(call handoff_source,$(entry)))
 
@@ -375,8 +413,8 @@ handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v 
 	then echo "check_gds passed a bad GDS"; status=1; fi; \
 	$(call netlist_check,$(TOP),tests/cases/handoff/bad_netlist.v,$(HANDOFF_TOP)/$(TOP).lef,$(BANK),8,view,$(HANDOFF_BANK)/$(BANK)_SS.lib,bad_netlist); \
 	if [ $$check -eq 0 ]; then echo "check_netlist passed a netlist that does not link"; status=1; fi; \
-	python3 tests/cases/handoff/slow_clock_to_output.py $(BANK_BUILD)/views/$(BANK)_FF.lib \
-	    $(BANK_BUILD)/views/$(BANK)_SS.lib $(HANDOFF_BAD)/$(BANK)_FF.lib || status=1; \
+	python3 tests/cases/handoff/slow_clock_to_output.py $(HANDOFF_BANK_BUILD)/views/$(BANK)_FF.lib \
+	    $(HANDOFF_BANK_BUILD)/views/$(BANK)_SS.lib $(HANDOFF_BAD)/$(BANK)_FF.lib || status=1; \
 	SDC_VIEWS=1 CORNER=fast VIEW_LIB=$(HANDOFF_BAD)/$(BANK)_FF.lib \
 	    $(call port_slack,view,$(BANK)_view,$(HANDOFF_WORK)/$(BANK)_view.v,constraints/$(BANK)_func.sdc,$(HANDOFF_BAD)/$(BANK)_view_FF.tsv,$(HANDOFF_BAD)/port_slack.log) || status=1; \
 	if python3 scripts/check_liberty.py $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_BAD)/$(BANK)_view_FF.tsv \
@@ -391,7 +429,7 @@ handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v 
 	then echo "check_liberty passed the functional view as the shift view"; status=1; fi; \
 	if python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):tests/cases/handoff/signoff_changed/report.json \
-	    --entry $(BANK)/$(BANK).lef=$(BANK_BUILD)/views/$(BANK).lef; \
+	    --entry $(BANK)/$(BANK).lef=$(HANDOFF_BANK_BUILD)/views/$(BANK).lef; \
 	then echo "handoff_manifest passed a sign-off run that no longer covers the build"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "every hand-off check failed on its bad input, as it must"; fi; \
 	exit $$status
