@@ -12,6 +12,10 @@ GRADE_BANK         := build/$(BANK)$(GRADE_SUFFIX)
 GRADE_TOP          := $(TOP_BUILD)
 GRADE_SIGNOFF_JOBS := 6
 
+# The sign-off command's planted faults rebuild the patched sources with a
+# plain make, which must not inherit the grade.
+grade_signoff = MAKEFLAGS= MAKELEVEL= GRADE= signoff run
+
 # $(call grade_eco,DESIGN,BUILD,START,STAGE,MARGIN,LOG): threshold swaps on
 # a copy of the start stage, both modes timed at SS and FF before and after
 grade_eco = mkdir -p $(2)/logs $(2)/reports \
@@ -81,7 +85,7 @@ grade-gds-bank: $(GRADE_BANK_GDS) $(BANK_VIEWS)/pra_bank.lef
 
 # ---- sign-off and the bank's own checks ------------------------------------------------------
 grade-signoff-bank: $(GRADE_BANK)/$(GRADE_BANK_STAGE).def $(GRADE_BANK_GDS)
-	signoff run signoff/$(BANK)$(GRADE_SUFFIX).toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(grade_signoff) signoff/$(BANK)$(GRADE_SUFFIX).toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 grade-check-bank: $(GRADE_BANK)/$(GRADE_BANK_STAGE).odb
 	@CHECK_STAGE=$(GRADE_BANK_STAGE) CHECK_RECORD=$(BANK_CHECKS) CHECK_DESIGN=$(BANK)$(GRADE_SUFFIX) $(TOP_ENV) \
@@ -116,7 +120,7 @@ grade-top: $(GRADE_TOP)/$(GRADE_TOP_STAGE).odb
 grade-gds-top: $(TOP_GDS)
 
 grade-signoff-top: $(GRADE_TOP)/$(GRADE_TOP_STAGE).def $(TOP_GDS)
-	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(grade_signoff) signoff/$(TOP)$(GRADE_SUFFIX).toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ---- scan shift through the grade's top and banks ------------------------------------------
 # Threshold swaps add no flop, so the released stitch reports give the chains.
