@@ -1214,6 +1214,78 @@ or based on estimates are listed in the following table.
        delays.
      - flat_timing_capture_1, release_1; the ECO'd top: counter_clear_eco_1, release_2
 
+The 1,000 MHz grade
+===================
+
+Release 1.2 adds a grade of the slice whose core clock runs at 1,000 MHz
+(1,000.0 ps). It has release 1.1's function and is release 1.1's routed
+bank and top with faster thresholds on 21 and 25 cells, so the outline,
+pins, pin order, bump map, power grid, clock tree and every cell place are
+those of release 1.1 (grade_eco_1). Either grade fits the same slot. The
+grade is not signed off: its sign-off runs end open on two runs of the
+locked testbench, which fail at exactly 1,000.0 ps for reasons of the bench
+and its model (grade_signoff_1). What the grade changes for the chip is
+given in the following table; everything not listed is as for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - Release 1.1
+     - 1,000 MHz grade
+     - Run
+   * - ``clk`` period
+     - 1,066.67 ps
+     - 1,000.0 ps
+     - -
+   * - ``rst_n`` and ring-to-core bound
+     - 1,066.67 ps
+     - 1,000.0 ps
+     - -
+   * - Request, grant and ring budgets
+     - 480, 430, 2,500 ps
+     - unchanged (absolute)
+     - -
+   * - Bank port budgets
+     - 600 / 40 in, 600 / 0 out
+     - unchanged
+     - grade_timing_1
+   * - Setup at SS, flat
+     - +41.6 ps
+     - +24.5 ps
+     - grade_signoff_1
+   * - Hold at FF, flat (func, capture)
+     - +12.7, +12.6 ps
+     - +12.7, +12.6 ps
+     - grade_signoff_1
+   * - Insertion, skew across the hierarchy
+     - 574.8 ps, 42.3 / 36.8 ps
+     - 574.8 ps, 42.3 / 36.8 ps
+     - grade_signoff_1
+   * - SLVT share, bank and top
+     - 9.8 %, 5.8 %
+     - 9.9 %, 5.8 %
+     - grade_eco_1
+   * - Power of a bank, of the slice (estimates)
+     - 39.0, 336.7 mW
+     - 40.0, 345.8 mW
+     - grade_signoff_1
+   * - Static drop, bank and top (estimates)
+     - 0.21 %, 1.57 %
+     - 0.22 %, 1.64 %
+     - grade_signoff_1
+
+The clock table of the grade is the same per instance as release 1.1's,
+because no clock tree cell or wire changed; its boundary slacks at SS are
+66.7 ps smaller, with the worst spine-to-bank setup path at +143.1 ps
+(``bank[5]`` probe pins) and the worst bank-to-spine path at +134.3 ps
+(``bank[5]`` status pins). The grade's bank views carry its own timing:
+the bank's SS view gives a minimum period of 983.7 ps, where release 1.1's
+gives 1,005.2 ps, so a top at 1,000 MHz must take the grade's bank views.
+Power and drop come from the workload run at the grade's period and rest
+on the SRAM's abstract model.
+
 Hand-off views
 ==============
 
