@@ -10,8 +10,8 @@ timed with ``clk`` at 1,000.0 ps before any change was made for the grade.
 Each level ran the sign-off command's timing checks under the grade's
 configuration, with the layout files named on the command line
 (``signoff run signoff/pra_bank_1000.toml --only timing -D bank_build=build/pra_bank``
-and the top's likewise, on commit 22bbfa6 with the constraints taking
-``CLK_PERIOD_PS``). Flat timing of the top with its eight banks ran on
+and the top's likewise, on commit 22bbfa6 with the constraints' change to take
+``CLK_PERIOD_PS`` not yet committed, as it was in 25d6923). Flat timing of the top with its eight banks ran on
 their output in func, shift and capture at SS and FF
 (``make GRADE=1000 flat-timing flat-timing-capture`` with those folders),
 with the failing endpoints counted by class.

@@ -61,3 +61,9 @@ counter_clear_signoff_5,2026-12-24,bf74b8e,pra_top_counter_clear,sign-off (whole
 release_2,2026-12-24,bf74b8e,pra_bank and pra_top,make signoff RELEASE=1 (all levels and the counter clear ECO),30.5,0.0,10.7,0,0,,
 handoff_5,2026-12-24,070e87a,pra_bank and pra_top,hand-off views (make handoff; release 1.1 from release_2),,,,,,,
 ci_5,2026-12-24,a6cd881,pra_bank and pra_top,CI command (make ci),,,,,,,
+grade_timing_1,2026-12-24,uncommitted,pra_bank and pra_top,release 1.1's layouts timed at 1000 MHz (--only timing and flat),-36.2,,10.7,,,,
+grade_eco_1,2026-12-24,uncommitted,pra_bank and pra_top,timing ECO of threshold swaps at 1000 MHz,15.2,0.0,12.6,,,,
+pra_bank_1000_signoff_1,2026-12-24,uncommitted,pra_bank_1000,sign-off (whole run; FAIL on the bench at 1000 MHz),24.5,0.0,13.6,,0,2296.6,17277
+pra_bank_1000_signoff_2,2026-12-24,1d334a9,pra_bank_1000,sign-off (whole run),24.5,0.0,13.6,,0,2296.6,17277
+pra_top_1000_signoff_1,2026-12-24,uncommitted,pra_top_1000,sign-off (whole run; FAIL on the faults' builds),24.5,0.0,10.7,,0,5606.1,39258
+pra_top_1000_signoff_2,2026-12-24,1d334a9,pra_top_1000,sign-off (whole run),24.5,0.0,10.7,,0,5606.1,39258

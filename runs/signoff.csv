@@ -17,6 +17,24 @@ pra_bank,setup_slack_ns,0.07296
 pra_bank,synth_cells,13648
 pra_bank,timed_endpoints,8486
 pra_bank,wire_length_um,247013
+pra_bank_1000,bench_allocs_per_cycle,1.737
+pra_bank_1000,bench_cycles,23492
+pra_bank_1000,bench_empty_allocs_per_cycle,2
+pra_bank_1000,bench_idle_latency_cycles,8
+pra_bank_1000,bench_window_end_ns,21964.5
+pra_bank_1000,bench_window_start_ns,19964.5
+pra_bank_1000,cell_area_um2,2296.64
+pra_bank_1000,core_area_um2,14187.5
+pra_bank_1000,die_area_um2,14726.9
+pra_bank_1000,excepted_endpoints,0
+pra_bank_1000,exceptions,4
+pra_bank_1000,hold_slack_ns,0.013588
+pra_bank_1000,period_ns,1
+pra_bank_1000,power_mw,39.9666
+pra_bank_1000,setup_slack_ns,0.024538
+pra_bank_1000,synth_cells,13648
+pra_bank_1000,timed_endpoints,12729
+pra_bank_1000,wire_length_um,247013
 pra_top,bench_allocs_per_cycle,1.737
 pra_top,bench_cycles,23399
 pra_top,bench_empty_allocs_per_cycle,2
@@ -36,6 +54,25 @@ pra_top,setup_slack_ns,0.031218
 pra_top,synth_cells,23876
 pra_top,timed_endpoints,27880
 pra_top,wire_length_um,433732
+pra_top_1000,bench_allocs_per_cycle,1.737
+pra_top_1000,bench_cycles,23492
+pra_top_1000,bench_empty_allocs_per_cycle,2
+pra_top_1000,bench_idle_latency_cycles,8
+pra_top_1000,bench_window_end_ns,21964.5
+pra_top_1000,bench_window_start_ns,19964.5
+pra_top_1000,cell_area_um2,5606.11
+pra_top_1000,core_area_um2,168497
+pra_top_1000,die_area_um2,169768
+pra_top_1000,excepted_endpoints,762
+pra_top_1000,exceptions,22
+pra_top_1000,hold_slack_ns,0.010696
+pra_top_1000,max_delays_ns,16
+pra_top_1000,period_ns,1
+pra_top_1000,power_mw,345.792
+pra_top_1000,setup_slack_ns,0.02451
+pra_top_1000,synth_cells,24314
+pra_top_1000,timed_endpoints,41820
+pra_top_1000,wire_length_um,440475
 pra_top_counter_clear,bench_allocs_per_cycle,1.737
 pra_top_counter_clear,bench_cycles,23399
 pra_top_counter_clear,bench_empty_allocs_per_cycle,2
