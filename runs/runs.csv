@@ -67,3 +67,5 @@ pra_bank_1000_signoff_1,2026-12-24,uncommitted,pra_bank_1000,sign-off (whole run
 pra_bank_1000_signoff_2,2026-12-24,1d334a9,pra_bank_1000,sign-off (whole run),24.5,0.0,13.6,,0,2296.6,17277
 pra_top_1000_signoff_1,2026-12-24,uncommitted,pra_top_1000,sign-off (whole run; FAIL on the faults' builds),24.5,0.0,10.7,,0,5606.1,39258
 pra_top_1000_signoff_2,2026-12-24,1d334a9,pra_top_1000,sign-off (whole run),24.5,0.0,10.7,,0,5606.1,39258
+ci_6,2026-12-24,fee1567,pra_bank and pra_top,CI command (make ci),,,,,,,
+handoff_6,2026-12-24,36fceee,pra_bank_1000 and pra_top_1000,hand-off views (make GRADE=1000 handoff; release 1.2),,,,,,,
