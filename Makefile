@@ -34,11 +34,13 @@ all: place-bank
 # ============================================================================
 # Content stamps
 # ============================================================================
-# $(call stamp,FILES): the stamp target's recipe
+# $(call stamp,FILES): the stamp target's recipe. The released and grade
+# chains of `make signoff` may weigh one stamp at the same time, so each
+# writes a file of its own and replaces the stamp in one rename.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new || { rm -f $$new; exit 1; }; \
+	    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 FORCE:
