@@ -1275,6 +1275,10 @@ given in the following table; everything not listed is as for release 1.1.
      - 0.21 %, 1.57 %
      - 0.22 %, 1.64 %
      - grade_signoff_1
+   * - ``scan_en`` window at the pin, SS (FF)
+     - 338.4 ps after, 752.8 ps before (181.3, 461.0)
+     - unchanged: 338.4, 752.8 (181.3, 461.0)
+     - grade_scan_enable_1
 
 The clock table of the grade is the same per instance as release 1.1's,
 because no clock tree cell or wire changed; its boundary slacks at SS are
