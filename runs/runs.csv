@@ -77,3 +77,9 @@ counter_clear_signoff_6,2026-12-24,cc29bed,pra_top_counter_clear,sign-off (whole
 counter_clear_signoff_7,2026-12-24,cc29bed,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
 release_3,2026-12-24,cc29bed,pra_bank and pra_top,make signoff RELEASE=1 (both chains; the ECO's run killed out of memory),24.5,0.0,10.7,0,0,,
 grade_scan_enable_1,2026-12-24,912d31d,pra_top_1000,scan enable window (make GRADE=1000 handoff-scan-enable),,,,,,,
+bank_signoff_9,2026-12-24,60775df,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
+pra_bank_1000_signoff_4,2026-12-24,60775df,pra_bank_1000,sign-off (whole run at the release bars; FAIL on the pending bench items),24.5,0.0,13.6,,0,2296.6,17277
+top_signoff_8,2026-12-24,60775df,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
+pra_top_1000_signoff_4,2026-12-24,60775df,pra_top_1000,sign-off (whole run at the release bars; FAIL on the pending bench items and levels),24.5,0.0,10.7,,0,5606.1,39258
+counter_clear_signoff_8,2026-12-24,60775df,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
+release_4,2026-12-24,60775df,pra_bank and pra_top,make signoff RELEASE=1 (both chains alone on the machine; 12830 s),24.5,0.0,10.7,0,0,,
