@@ -1126,7 +1126,11 @@ hold.
 * The functional ports are driven and strobed against ``scan_clk`` with
   the shift budgets, 4,000 ps and 0 ps from the mean arrival.
 
-Capture is not simulated, and the sign-off command has no capture mode.
+Capture is not simulated. Releases 1.0 and 1.1 keep their sign-off
+configurations, which list the func and shift modes only, so their capture
+figures come from the project's flat timing alone; the sign-off command
+times every mode that a configuration lists, and the 1,000 MHz grade's
+configurations list capture as a third mode (grade_signoff_1).
 
 Capture at the chip
 -------------------
@@ -1208,10 +1212,12 @@ or based on estimates are listed in the following table.
        sign-off times them all.
      - flat_timing_4
    * - Scan capture
-     - Timed by the project's flat timing and on the bank alone at SS and FF,
-       not by the sign-off command, which has no capture mode. Not
-       simulated: the scan flush only shifts, on netlists without cell
-       delays.
+     - Timed for releases 1.0 and 1.1 by the project's flat timing and on
+       the bank alone at SS and FF, since their sign-off configurations
+       list the func and shift modes only; the sign-off command times
+       every mode listed, and the grade's configurations list capture.
+       Not simulated: the scan flush only shifts, on netlists without
+       cell delays.
      - flat_timing_capture_1, release_1; the ECO'd top: counter_clear_eco_1, release_2
 
 The 1,000 MHz grade
@@ -1224,7 +1230,8 @@ pins, pin order, bump map, power grid, clock tree and every cell place are
 those of release 1.1 (grade_eco_1). Either grade fits the same slot. The
 grade is not signed off: its sign-off runs end open on two runs of the
 locked testbench, which fail at exactly 1,000.0 ps for reasons of the bench
-and its model (grade_signoff_1). What the grade changes for the chip is
+and its model (grade_signoff_1); at the release bars, where nothing may be
+open, the same items make them fail (release_4). What the grade changes for the chip is
 given in the following table; everything not listed is as for release 1.1.
 
 .. list-table::
