@@ -84,3 +84,4 @@ pra_top_1000_signoff_4,2026-12-24,60775df,pra_top_1000,sign-off (whole run at th
 counter_clear_signoff_8,2026-12-24,60775df,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
 release_4,2026-12-24,60775df,pra_bank and pra_top,make signoff RELEASE=1 (both chains alone on the machine; 12830 s),24.5,0.0,10.7,0,0,,
 handoff_7,2026-12-25,9f60c76,pra_bank and pra_top,hand-off views (make handoff; release 1.1 from release_4),,,,,,,
+ci_7,2026-12-25,d10214c,pra_bank and pra_top,CI command (make ci),,,,,,,
