@@ -1,5 +1,5 @@
 ci_7: the CI command on the commit after release_4
-=================================================
+==================================================
 
 1. Run
 ------
