@@ -1,5 +1,5 @@
 handoff_7: hand-off views of release 1.1 from release_4's build
-==============================================================
+===============================================================
 
 1. Run
 ------
