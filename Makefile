@@ -574,6 +574,22 @@ signoff-released:
 signoff-grade:
 	$(MAKE) -j1 GRADE=1000 grade-signoff-chain
 
+# ---- random run sweep, outside CI --------------------------------------------------------------
+# The bench's random run over seeds and clk periods that the design files
+# do not list, on release 1.0's RTL with the bench as it stands and on the
+# counter clear's patched RTL with the patched bench (scripts/bench_sweep.sh).
+# SWEEP_REV takes the bench and model of another commit, for example a
+# released one. Fails if any run fails.
+SWEEP_REV     ?= worktree
+SWEEP_LABEL   ?= $(SWEEP_REV)
+SWEEP_SEEDS   ?= 1-80
+SWEEP_PERIODS ?= 1.06667 1.0
+SWEEP_JOBS    ?= 8
+
+.PHONY: bench-sweep
+bench-sweep:
+	scripts/bench_sweep.sh build/sweep/$(SWEEP_LABEL) $(SWEEP_REV) $(SWEEP_SEEDS) "$(SWEEP_PERIODS)" $(SWEEP_JOBS)
+
 # ---- protocol models, outside CI ---------------------------------------------------------------
 # Needs the Debian package rumur.
 model:
