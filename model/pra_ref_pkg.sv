@@ -377,7 +377,10 @@ package pra_ref_pkg;
   // --------------------------------------------------------------------------
   // Holds the count of claims per (bank, bucket, fingerprint) entry.  Counts
   // other than 0 and 1 appear only for a short time, while deliveries are
-  // applied out of decision order behind a stalled grant link.
+  // applied out of decision order behind a stalled grant link: a release
+  // delivered ahead of the grant whose claim it frees takes its entry to -1,
+  // and the grant brings it back to 0.  An entry that comes back to 0 is
+  // removed, whether claim() or free() brings it there.
   class claim_table;
     int entries [int];
     int bucket_count [NUM_BANKS][BUCKETS];
@@ -406,6 +409,7 @@ package pra_ref_pkg;
       int bank = key >>> 25;
       int bucket = (key >>> 15) & 32'h3FF;
       entries[key] = count(key) + 1;
+      if (entries[key] == 0) entries.delete(key);
       bucket_count[bank][bucket]++;
       occupancy[bank]++;
     endfunction
@@ -425,7 +429,7 @@ package pra_ref_pkg;
       return sum;
     endfunction
 
-    // Every entry must hold 0 or 1 claims once traffic has drained
+    // Every entry left must hold exactly 1 claim once traffic has drained
     function string consistency();
       foreach (entries[key]) begin
         if (entries[key] != 1)
