@@ -941,6 +941,16 @@ package pra_ref_pkg;
       prune();
     endfunction
 
+    // Called before the deliveries of an edge with the grant ready inputs at
+    // that edge.  A lane whose grant is held back by its own ready at this
+    // edge has its head decided, so the other lane's grant at the same edge
+    // is judged with that lane no longer exact, never with its head taken as
+    // undecided.
+    function void note_stalls(bit ready0, bit ready1);
+      if (!ready0) lane_exact[0] = 1'b0;
+      if (!ready1) lane_exact[1] = 1'b0;
+    endfunction
+
     // Called after the deliveries of an edge with the grant ready inputs at that edge
     function void update_links(bit ready0, bit ready1);
       bit ready [2];

@@ -537,7 +537,8 @@ module pra_top_tb;
         if (!req_ready[lane]) not_ready_cycles[lane]++;
       end
 
-      // deliveries, lane 0 first
+      // deliveries, lane 0 first, judged with this edge's ready values
+      sb.note_stalls(gnt_ready[0], gnt_ready[1]);
       if (trace)
         for (int lane = 0; lane < 2; lane++) begin
           if (give[lane]) $display("%0d lane %0d grant %s", at_edge, lane, grant_text(grant[lane]));
