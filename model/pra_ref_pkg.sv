@@ -449,6 +449,8 @@ package pra_ref_pkg;
     request_t    req;
     longint      acc;
     longint      del;
+    longint      dec;
+    bit          decided;
     bit          delivered;
     bit          applied;
     bit          exact;
@@ -648,6 +650,8 @@ package pra_ref_pkg;
       r.req = req;
       r.acc = at_edge;
       r.del = 0;
+      r.dec = 0;
+      r.decided = 1'b0;
       r.delivered = 1'b0;
       r.applied = 1'b0;
       r.exact = 1'b0;
@@ -671,7 +675,7 @@ package pra_ref_pkg;
     endfunction
 
     function longint dlo(request_record x);
-      if (x.delivered && x.exact) return x.del - 1;
+      if (x.decided) return x.dec;
       if (!x.delivered && lane_exact[x.lane]) begin
         longint e = earliest_decision(x);
         return (e > now) ? e : now;
@@ -680,6 +684,7 @@ package pra_ref_pkg;
     endfunction
 
     function longint dhi(request_record x);
+      if (x.decided) return x.dec;
       if (x.delivered) return x.del - 1;
       return TIME_NEVER;
     endfunction
@@ -688,7 +693,7 @@ package pra_ref_pkg;
     function int order_of(request_record x, request_record r);
       longint xl, xh, rl, rh;
       if (x.lane == r.lane) return (x.seq < r.seq) ? CERT_SURE : CERT_NO;
-      if (!x.delivered && lane_exact[x.lane]) return CERT_NO;
+      if (!x.delivered && !x.decided && lane_exact[x.lane]) return CERT_NO;
       xl = 2 * dlo(x) + x.lane;
       xh = (dhi(x) == TIME_NEVER) ? TIME_NEVER : 2 * dhi(x) + x.lane;
       rl = 2 * dlo(r) + r.lane;
@@ -708,7 +713,7 @@ package pra_ref_pkg;
 
     // Are x and r issued in the same cycle
     function int same_cycle(request_record x, request_record r);
-      if (!x.delivered && lane_exact[x.lane]) return CERT_NO;
+      if (!x.delivered && !x.decided && lane_exact[x.lane]) return CERT_NO;
       if (dhi(x) < dlo(r) || dlo(x) > dhi(r)) return CERT_NO;
       if (dlo(x) == dhi(x) && dlo(r) == dhi(r) && dlo(x) == dlo(r)) return CERT_SURE;
       return CERT_MAYBE;
@@ -927,6 +932,10 @@ package pra_ref_pkg;
         r[lane].delivered = 1'b1;
         r[lane].del = at_edge;
         r[lane].exact = lane_exact[lane];
+        if (lane_exact[lane] && !r[lane].decided) begin
+          r[lane].decided = 1'b1;
+          r[lane].dec = at_edge - 1;
+        end
         r[lane].gnt = grant[lane];
       end
       for (int lane = 0; lane < 2; lane++) begin
@@ -941,14 +950,21 @@ package pra_ref_pkg;
       prune();
     endfunction
 
-    // Called before the deliveries of an edge with the grant ready inputs at
-    // that edge.  A lane whose grant is held back by its own ready at this
-    // edge has its head decided, so the other lane's grant at the same edge
-    // is judged with that lane no longer exact, never with its head taken as
-    // undecided.
-    function void note_stalls(bit ready0, bit ready1);
-      if (!ready0) lane_exact[0] = 1'b0;
-      if (!ready1) lane_exact[1] = 1'b0;
+    // Called before the deliveries of an edge with the grant link inputs at
+    // that edge.  On an exact lane, a grant held back by its own ready at
+    // this edge was decided at the edge before, so the other lane's grant of
+    // this edge is judged with that decision, never with the held grant taken
+    // as undecided.
+    function void note_held(bit valid0, bit ready0, bit valid1, bit ready1, longint at_edge);
+      bit held [2];
+      held[0] = valid0 && !ready0;
+      held[1] = valid1 && !ready1;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!held[lane] || !lane_exact[lane] || pending[lane].size() == 0) continue;
+        if (pending[lane][0].decided) continue;
+        pending[lane][0].decided = 1'b1;
+        pending[lane][0].dec = at_edge - 1;
+      end
     endfunction
 
     // Called after the deliveries of an edge with the grant ready inputs at that edge

@@ -538,7 +538,7 @@ module pra_top_tb;
       end
 
       // deliveries, lane 0 first, judged with this edge's ready values
-      sb.note_stalls(gnt_ready[0], gnt_ready[1]);
+      sb.note_held(gnt_valid[0] === 1'b1, gnt_ready[0], gnt_valid[1] === 1'b1, gnt_ready[1], at_edge);
       if (trace)
         for (int lane = 0; lane < 2; lane++) begin
           if (give[lane]) $display("%0d lane %0d grant %s", at_edge, lane, grant_text(grant[lane]));
