@@ -1052,6 +1052,7 @@ package pra_ref_pkg;
       bit       half_sure;
       bit [1:0] halves = allowed_halves(r, half_sure);
       string    reason;
+      int       lo_entry, hi_entry, lo_fill, hi_fill;
       if (g.status == ST_GRANTED) begin
         int     b = int'(g.port[2:0]);
         bit     q = g.port[3];
@@ -1074,6 +1075,13 @@ package pra_ref_pkg;
         end
         if (availability(r, c, reason) == CERT_NO) begin
           error($sformatf("%s: granted port %0d although %s", where(r), g.port, reason));
+          return;
+        end
+        // A count below 0 in every order means that an earlier release
+        // freed a claim twice
+        entry_bounds(r, c, lo_entry, hi_entry, lo_fill, hi_fill);
+        if (hi_entry < 0) begin
+          error($sformatf("%s: granted port %0d, whose entry holds %0d claims at most", where(r), g.port, hi_entry));
           return;
         end
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1130,6 +1138,11 @@ package pra_ref_pkg;
         return;
       end
       entry_bounds(r, r.rel, lo_entry, hi_entry, lo_fill, hi_fill);
+      if (hi_entry < 0) begin
+        error($sformatf("%s: release of port %0d, whose entry holds %0d claims at most", where(r), r.req.port,
+                        hi_entry));
+        return;
+      end
       if (g.status == ST_RELEASED) begin
         if (hi_entry <= 0) begin
           error($sformatf("%s: released port %0d that holds no claim", where(r), r.req.port));
