@@ -33,14 +33,13 @@ def run_commit(runs, name):
     sys.exit(f"handoff_manifest: no run {name} in {runs}")
 
 
-def covered(level, report_path, open_allowed):
+def covered(level, report_path):
     """The report's verdict and the build files it lists that have changed."""
     try:
         report = json.loads(Path(report_path).read_text())
     except (OSError, ValueError) as error:
         sys.exit(f"handoff_manifest: {level}: {error}")
-    verdicts = ("PASS", "OPEN") if open_allowed else ("PASS",)
-    if report.get("verdict") not in verdicts:
+    if report.get("verdict") != "PASS":
         return [f"{level}: the sign-off report {report_path} says {report.get('verdict')}"]
     inputs = {path: digest for path, digest in report.get("inputs", {}).items() if path.startswith("build/")}
     if not inputs:
@@ -56,18 +55,14 @@ def main():
     parser.add_argument("--release", help="the release that the hand-off belongs to")
     parser.add_argument("--level", action="append", required=True, metavar="LEVEL=RUN:REPORT")
     parser.add_argument("--entry", action="append", required=True, metavar="LEVEL/FILE=SOURCE")
-    parser.add_argument("--open-allowed", action="store_true",
-                        help="hand off levels whose sign-off ended OPEN, and say so in the manifest")
     args = parser.parse_args()
 
-    levels, problems, verdicts = {}, [], {}
+    levels, problems = {}, []
     for item in args.level:
         level, rest = item.split("=", 1)
         run, report = rest.split(":", 1)
         levels[level] = (run, run_commit(args.runs, run))
-        problems += covered(level, report, args.open_allowed)
-        if not problems:
-            verdicts[level] = json.loads(Path(report).read_text()).get("verdict")
+        problems += covered(level, report)
 
     rows = []
     for item in args.entry:
@@ -97,10 +92,6 @@ def main():
         if args.release:
             handle.write(f"# release {args.release}\n")
         handle.write(f"# hand-off written on tree {head}{' with changes' if dirty else ''}\n")
-        for level, verdict in sorted(verdicts.items()):
-            if verdict != "PASS":
-                handle.write(f"# not signed off: {level} sign-off run {levels[level][0]} ended {verdict}, "
-                             "its open items in signoff/pending\n")
         handle.write("file\tbytes\tsha256\tlevel\tsource\tsource_commit\tsignoff_run\n")
         for row in rows:
             handle.write("\t".join(str(value) for value in row) + "\n")

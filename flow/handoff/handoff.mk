@@ -27,7 +27,6 @@ HANDOFF_TOP_GDS     := $(HANDOFF_TOP_BUILD)/$(TOP).gds
 HANDOFF_TOP_SIGNOFF := build/signoff/$(TOP)_counter_clear
 HANDOFF_TOP_DESIGN  := $(TOP)_counter_clear
 HANDOFF_PICTURE     := doc/$(BANK)_layout.png
-HANDOFF_OPEN        :=
 else
 # The release's name holds spaces, so it is quoted for the manifest's
 # command. Release 1.1's picture in doc/ stays as it is.
@@ -44,9 +43,6 @@ HANDOFF_TOP_GDS     := $(TOP_GDS)
 HANDOFF_TOP_SIGNOFF := $(TOP_SIGNOFF)
 HANDOFF_TOP_DESIGN  := $(TOP)$(GRADE_SUFFIX)
 HANDOFF_PICTURE     :=
-# The grade is not signed off: its runs end OPEN on the locked bench at
-# its exact period, and the manifest says so.
-HANDOFF_OPEN        := --open-allowed
 endif
 HANDOFF_BANK_GDS     := $(HANDOFF_BANK_BUILD)/views/$(BANK).gds
 HANDOFF_BANK_SIGNOFF := $(BANK_SIGNOFF)
@@ -392,7 +388,7 @@ handoff_source   = $(strip \
 	$(if $(filter $(BANK)/%,$(1)),$(HANDOFF_BANK_BUILD)/$(HANDOFF_BANK_STAGE).odb,$(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).odb)))))
 
 handoff: handoff-check $(HANDOFF_PICTURE)
-	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv --release $(HANDOFF_RELEASE)$(if $(HANDOFF_OPEN), $(HANDOFF_OPEN)) \
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv --release $(HANDOFF_RELEASE) \
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):$(HANDOFF_BANK_SIGNOFF)/report.json \
 	    --level $(TOP)=$(TOP_SIGNOFF_RUN):$(HANDOFF_TOP_SIGNOFF)/report.json \
 	    $(foreach entry,$(HANDOFF_ENTRIES),--entry $(entry)=$(call handoff_source,$(entry)))
@@ -403,7 +399,7 @@ handoff: handoff-check $(HANDOFF_PICTURE)
 # An abstract that disagrees with its DEF, a GDS with an empty, a missing and
 # a changed cell, a netlist that does not link, a fast bank view with the
 # slow clock-to-output, the top's functional view in place of its shift
-# view, and a sign-off report whose DEF has changed since.
+# view, a sign-off report whose DEF has changed since, and one that failed.
 handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib \
              $(PORT_SLACK)/shift/$(TOP)_design_FF.tsv $(HANDOFF_WORK)/$(TOP)_view.v $(HANDOFF_TOP)/$(TOP)_FF.lib $(TOP_SHIFT_SDC)
 	@mkdir -p $(HANDOFF_BAD)
@@ -435,9 +431,9 @@ handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v 
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):tests/cases/handoff/signoff_changed/report.json \
 	    --entry $(BANK)/$(BANK).lef=$(HANDOFF_BANK_BUILD)/views/$(BANK).lef; \
 	then echo "handoff_manifest passed a sign-off run that no longer covers the build"; status=1; fi; \
-	$(if $(HANDOFF_OPEN),if python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv $(HANDOFF_OPEN) \
+	if python3 scripts/handoff_manifest.py --folder $(HANDOFF) --runs runs/runs.csv \
 	    --level $(BANK)=$(BANK_SIGNOFF_RUN):tests/cases/handoff/signoff_failed/report.json \
 	    --entry $(BANK)/$(BANK).lef=$(HANDOFF_BANK_BUILD)/views/$(BANK).lef; \
-	then echo "handoff_manifest passed a failed sign-off run where open ones are allowed"; status=1; fi;) \
+	then echo "handoff_manifest passed a failed sign-off run"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "every hand-off check failed on its bad input, as it must"; fi; \
 	exit $$status
