@@ -21,7 +21,12 @@ the requirements and the changed clocking sections; the change was withdrawn
 and the split restated. Rows DR-33 to DR-38 are the findings of a review of
 the release 1.1 change that clears the event counters by a ring write, made
 by a reader who had only the requirements, the specification and the change
-request. Rows F2 to F4 are findings of the protocol models, whose other
+request. Rows DR-39 to DR-45 are the findings of a review of the
+release 1.2 changes to the testbench and reference model, made by a reader
+who had only the requirements, the interface specification and the changes,
+and who asked whether a slice that keeps a stale claim, issues on the wrong
+half, refuses with a free port or misorders a same-port race between the
+lanes could now pass. Rows F2 to F4 are findings of the protocol models, whose other
 findings confirmed DR-1 and DR-6 or showed that a case cannot arise. The
 Quzhou-PRA specification includes all fixes.
 
@@ -429,6 +434,81 @@ passed.
        bench that adds 1 after a clear fails; faults
        counter_clear_release_1_0_rtl and counter_clear_lane_0_only in the
        ECO's sign-off run
+   * - DR-39
+     - The first change for lane readiness took a lane as no longer exact
+       whenever its ``gnt*_ready`` was low, also with no valid grant. A lane
+       0 release held at issue then counted as possibly decided, so a lane 1
+       release of the same claim, answered not found while lane 0's later
+       release was answered released, passed where the released bench
+       failed it.
+     - minor
+     - Only a grant that is valid and held back by its own ready at an edge
+       changes the model's view of that lane (``note_held``).
+     - sweep mended of bench_mend_1 (320 random runs) and every run of the
+       design files: pass
+   * - DR-40
+     - A grant held back on an exact lane was decided at exactly the edge
+       before, but the first change took it as of uncertain order. The
+       other lane's grant of that edge was then checked against both
+       halves, so a wrong half or a refusal with a free port on the required
+       half passed at the edge where a link stalls.
+     - minor
+     - The held grant's decision edge is kept in its record, so the other
+       lane's grant is checked against its exact partner. A record keeps its
+       decision edge once known, from an exact delivery or a held grant.
+     - sweep mended of bench_mend_1 and every run of the design files:
+       pass. Planted fault ``half_beside_release``: caught by races
+   * - DR-41
+     - With an entry at 0 claims removed by ``claim()`` as well, two
+       releases of one claim answered released in uncertain order took the
+       entry to -1, a later grant brought it back to 0, and the final
+       consistency check passed, although the slice then held a claim that
+       the model did not.
+     - minor
+     - A grant or release whose entry holds fewer than 0 claims in every
+       order of the decisions before it fails the run. In the legal case, a
+       release delivered ahead of the grant that it frees, the uncertain
+       free raises the bound to 0.
+     - sweep mended of bench_mend_1: pass. A slice that answers a lane 1
+       release beside a lane 0 release of the same claim as released
+       (bench_mend_1): fails
+   * - DR-42
+     - A plain stale claim, freed at the ports but kept in the SRAM, or
+       never freed.
+     - none
+     - Unchanged by the release 1.2 changes: the slice skips the port, and
+       ``OCCUPANCY_b``, the consistency check and later grants and releases
+       of the tuple catch it.
+     - a slice whose frees leave half 0's entries valid (bench_mend_1):
+       every random run of seeds 1 to 16 at both periods and the races and
+       workload runs fail
+   * - DR-43
+     - The ring clock's phase step was checked for a fault that it could
+       hide. The stretched low phase comes before the clear frame is sent,
+       so no answer window contains it. At 1,000.0 ps the steps after the
+       sweep run with one phase to ``clk``, where the seed chose it before.
+     - none
+     - None needed. At 1,066.67 ps no step is taken.
+     - ring run at 1,000.0 and 1,066.67 ps in the sign-off runs of the
+       grade and of release 1.1: pass. Planted faults of the ring run:
+       caught at both periods
+   * - DR-44
+     - The claim bounds only widen for a history effect whose order is
+       sure, so swapped same-port outcomes of the two lanes pass whenever
+       the two grants are delivered out of decision order. This is older
+       than the release 1.2 changes.
+     - minor
+     - Not changed in release 1.2, because it is not a fault that failed a
+       run. It is listed as a weakness of the model in the README.
+     - races, with both links ready: pass, and planted fault
+       ``winner_table_short`` is caught there
+   * - DR-45
+     - The changes were read for a removed or loosened check, a failure
+       turned into a message and stimulus changed other than the ring
+       clock's phase.
+     - none
+     - None found.
+     -
    * - F2
      - After a release hold or an almost-full stop, the issue stage pairs the
        heads of the two lanes whatever their acceptance cycles. A lane 0

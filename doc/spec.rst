@@ -1573,6 +1573,12 @@ workload run also passes on the bank's synthesized and routed netlists
        the lanes closed until those records have drained.
      - DR-2, F3
 
+The random run is also run over seeds 1 to 80 at 1,066.67 and 1,000.0 ps,
+on release 1.0's and release 1.1's RTL, by ``make bench-sweep`` outside
+CI (bench_mend_1). The sweep keeps the counterexamples of the bench and
+model faults mended in release 1.2, because the sign-off command's bench
+takes twelve runs at most and each design file lists twelve.
+
 The figures that the runs print are given in the following table
 (bank_signoff_4).
 
@@ -2012,7 +2018,11 @@ are carried into the patched copy, and two faults of the change are
 added: the patched ``pra_config.v`` put back to release 1.0, and a clear
 that keeps only lane 0's event of its cycle. The testbench's counter clear
 steps run at the end of the ring run, because the bench takes at most
-twelve runs.
+twelve runs. One step sends 64 clears whose symbol 5 reaches the slice in
+each eighth of the core period in turn. ``ring_clk`` runs at 200 MHz with
+no frequency offset, and where 24 ring edges do not drift into the wanted
+eighth, as at an integer ratio of the periods, the bench stretches one low
+phase of ``ring_clk`` by less than one core period ahead of the clear.
 
 1,000 MHz grade
 ---------------
