@@ -143,7 +143,62 @@ where the clocks' own drift does not reach an eighth. At 1,066.67 ps it is
 never taken, so every run of the released configurations at 1,066.67 ps
 drives the slice exactly as before.
 
-3. Not checked and open
+3. Sign-off checks with the mended bench
+----------------------------------------
+
+Before the release run, the sign-off command ran the function checks of
+the five configurations on the development build (``--only``, side by
+side), four with the bench of 988c98c and the grade's bank with that of
+de96b62, whose bench differs only in the lane readiness check. Every check passed, as given
+in the following table. The bench's figures are those of ``runs/signoff.csv``
+(1.737 allocations per cycle, 8 cycles of latency, 23,399 and 23,492
+cycles, the same windows), so the record was not written again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Configuration
+     - Checks, all passed
+     - Mutants caught (all, control)
+   * - ``pra_bank``
+     - bench, coverage, mutants
+     - 30 of 30, 19 of 20 (104 survives)
+   * - ``pra_top``
+     - bench, coverage, mutants, faults (4 of 4)
+     - 30 of 30, 20 of 20
+   * - ``pra_top_counter_clear``
+     - bench, coverage, mutants, faults (6 of 6)
+     - 30 of 30, 20 of 20
+   * - ``pra_top_1000``
+     - bench, coverage, mutants, gatesim, faults (6 of 6)
+     - 29 of 30, 20 of 20
+   * - ``pra_bank_1000``
+     - bench, coverage, mutants, gatesim (with the bench of de96b62)
+     - 30 of 30, 19 of 20 (104 survives)
+
+Lines and branches are 100 % covered in each.
+
+The first three equal release 1.1's counts (release_4). At 1,000.0 ps the
+ring run catches the three planted faults that it names
+(``enable_skips_grant_queue``, ``counter_clear_release_1_0_rtl`` and
+``counter_clear_lane_0_only``), as at 1,066.67 ps.
+
+Mutant 25 of ``pra_top_1000`` survives: bit 11 of ``key_0`` stuck at 0
+in the write buffer's hit compare of ``bank[7]``, so a probe whose key
+differs from entry 0's only in that bit takes it as a hit. The grade's RTL
+is release 1.1's, and at 1,066.67 ps the port_range run catches the same
+mutant ("port 65511 not found although it is claimed"). At 1,000.0 ps the
+stimulus differs, because the ring noise draws from the requests' random
+stream, and no run meets the colliding pair. The released bench, built
+with the same mutated design, misses it too: at 1,000.0 ps every run
+passes with the mutant except the ring run and the random run with seed
+2, which fail without it. The random run with seeds 1 to 80 at both
+periods does not catch it either. The grade has no mutant figure of
+release 1.1 to compare with, because its mutant check stopped on the
+bench then.
+
+4. Not checked and open
 -----------------------
 
 The counterexamples are not bench runs of the design files. The sign-off
