@@ -387,6 +387,8 @@ bank-monitor-bad:
 	else grep -h 'BENCH FAIL' $(MONITOR_BUILD)/bad/*.log | head -n 1; \
 	     echo "bank_monitor failed on the planted fault, as it must"; fi
 
+include tests/write_buffer.mk
+
 # ---- scan shift through every chain of a stitched netlist -------------------------------------
 # dff.v repeats three of the sequential cell models for another simulator,
 # so it is left out.
@@ -517,6 +519,7 @@ early-top-grade: counter-clear-synth
 	signoff run signoff/$(TOP)_1000.toml --early build/counter_clear/synth/1_synth.v
 
 ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top bank-monitor ci-grade-function \
+          write-buffer-test write-buffer-test-bad \
           early-top-grade
 
 ci:
@@ -563,7 +566,8 @@ signoff:
 
 signoff-released:
 	$(MAKE) -j1 signoff-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(BANK) >> $(SIGNOFF_FAILED)
-	$(MAKE) -j1 check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck bank-monitor bank-monitor-bad
+	$(MAKE) -j1 check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck bank-monitor bank-monitor-bad \
+	    write-buffer-test write-buffer-test-bad
 	$(MAKE) -j1 signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
 	$(MAKE) -j1 flat-timing-capture bank-timing-capture flat-timing-capture-bad clock-table-capture clock-table-capture-bad
