@@ -1481,7 +1481,11 @@ that copy's commits, records and clears from its pins, and checks each of its
 outputs at each edge against the Quzhou-PRA interface specification, section
 10.2, together with the spine's guarantees listed there. It is kept out of
 the testbench, because the sign-off command's bench may not reach inside the
-design, so the command's mutant check does not see it. The twelve runs,
+design, so the command's mutant check does not see it. A unit test of the
+bank's write buffer (``tests/write_buffer_tb.sv``, ``make
+write-buffer-test``) holds a record at every position against a newcomer
+whose key differs in one bit, on either lane, and checks every record after
+every edge against a reference model. The twelve runs,
 selected by ``+test=``, are listed in the following table, whose last column
 names rows of the Quzhou-PRA design review. The resets and reset_cycles runs
 start from a random value in every flop and SRAM row, which the simulator's

@@ -198,6 +198,17 @@ periods does not catch it either. The grade has no mutant figure of
 release 1.1 to compare with, because its mutant check stopped on the
 bench then.
 
+A unit test of the write buffer was therefore written
+(``make write-buffer-test``, commit 24d0b86). It holds a record at every
+position against a newcomer one key bit away, on either lane and for both
+values of each bit, and checks every record after every edge against a
+reference model. It passes on the RTL in 11,314 cycles and fails on mutant
+25 as planted in ``make write-buffer-test-bad`` ("bucket 950 slot 2 held
+twice, again at position 30"). Run by hand on each of the 1,664
+single-position compare faults (two lanes, 13 bits, both values, 32
+positions), it failed on all of them; its first version, which did not
+place a record at every position, passed 292.
+
 4. Not checked and open
 -----------------------
 
