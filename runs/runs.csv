@@ -86,9 +86,9 @@ release_4,2026-12-24,60775df,pra_bank and pra_top,make signoff RELEASE=1 (both c
 handoff_7,2026-12-25,9f60c76,pra_bank and pra_top,hand-off views (make handoff; release 1.1 from release_4),,,,,,,
 ci_7,2026-12-25,d10214c,pra_bank and pra_top,CI command (make ci),,,,,,,
 bench_mend_1,2026-12-25,988c98c,pra_top,bench and model faults (make bench-sweep; four sweeps of 320 random runs),,,,,,,
-bank_signoff_10,2026-12-25,28ade8d,pra_bank,sign-off (whole run at the release bars),73.0,0.0,13.6,,0,2296.6,17277
-pra_bank_1000_signoff_5,2026-12-25,28ade8d,pra_bank_1000,sign-off (whole run at the release bars),24.5,0.0,13.6,,0,2296.6,17277
-top_signoff_9,2026-12-25,28ade8d,pra_top,sign-off (whole run at the release bars),31.2,0.0,7.9,,0,5593.3,39115
-pra_top_1000_signoff_5,2026-12-25,28ade8d,pra_top_1000,sign-off (whole run at the release bars),24.5,0.0,10.7,,0,5606.1,39258
-counter_clear_signoff_9,2026-12-25,28ade8d,pra_top_counter_clear,sign-off (whole run at the release bars),30.5,0.0,10.7,,0,5606.1,39258
+bank_signoff_10,2026-12-25,28ade8d,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
+pra_bank_1000_signoff_5,2026-12-25,28ade8d,pra_bank_1000,sign-off (whole run),24.5,0.0,13.6,,0,2296.6,17277
+top_signoff_9,2026-12-25,28ade8d,pra_top,sign-off (whole run),31.2,0.0,7.9,,0,5593.3,39115
+pra_top_1000_signoff_5,2026-12-25,28ade8d,pra_top_1000,sign-off (whole run),24.5,0.0,10.7,,0,5606.1,39258
+counter_clear_signoff_9,2026-12-25,28ade8d,pra_top_counter_clear,sign-off (whole run),30.5,0.0,10.7,,0,5606.1,39258
 release_5,2026-12-25,28ade8d,pra_bank and pra_top,make signoff RELEASE=1 (both chains; 11952 s),24.5,0.0,10.7,0,0,,
