@@ -1228,10 +1228,11 @@ Release 1.2 adds a grade of the slice whose core clock runs at 1,000 MHz
 bank and top with faster thresholds on 21 and 25 cells, so the outline,
 pins, pin order, bump map, power grid, clock tree and every cell place are
 those of release 1.1 (grade_eco_1). Either grade fits the same slot. The
-grade is not signed off: its sign-off runs end open on two runs of the
-locked testbench, which fail at exactly 1,000.0 ps for reasons of the bench
-and its model (grade_signoff_1); at the release bars, where nothing may be
-open, the same items make them fail (release_4). What the grade changes for the chip is
+grade is signed off: in the release run at commit 28ade8d (release_5) both
+of its sign-off runs end in SIGNOFF PASS at the release bars
+(pra_bank_1000_signoff_5 and pra_top_1000_signoff_5), with the testbench
+and model mended for three faults that failed a correct slice at the
+grade's period (bench_mend_1). What the grade changes for the chip is
 given in the following table; everything not listed is as for release 1.1.
 
 .. list-table::
@@ -1317,5 +1318,13 @@ counter_clear_signoff_5. The manifest's first line names the release, and
 its last column the run that covers each file. Every view check passed,
 with the Liberty differences of handoff_4 and, for the top, of release 1.0
 within 0.01 ps.
+
+For release 1.2, handoff_8 wrote release 1.1's 28 files again and
+handoff_9 the grade's 28 files (``build/handoff/grade_1000/``), both in
+the build of the release run (release_5). The grade's manifest names its
+PASS runs, pra_bank_1000_signoff_5 and pra_top_1000_signoff_5; its
+Liberty views carry the grade's period, and its SDC views give ``clk``
+1,000.0 ps. Release 1.1's views keep their names and content for chips
+that take the 937.5 MHz grade.
 
 .. include:: integration_views.rst
