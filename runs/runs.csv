@@ -94,3 +94,4 @@ counter_clear_signoff_9,2026-12-25,28ade8d,pra_top_counter_clear,sign-off (whole
 release_5,2026-12-25,28ade8d,pra_bank and pra_top,make signoff RELEASE=1 (both chains; 11952 s),24.5,0.0,10.7,0,0,,
 handoff_8,2026-12-25,7af4c58,pra_bank and pra_top,hand-off views (make handoff; release 1.1 from release_5),,,,,,,
 handoff_9,2026-12-25,7af4c58,pra_bank_1000 and pra_top_1000,hand-off views (make GRADE=1000 handoff; release 1.2 from release_5),,,,,,,
+ci_8,2026-12-25,26fdec5,pra_bank and pra_top,CI command (make ci),,,,,,,
