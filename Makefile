@@ -520,7 +520,7 @@ early-top-grade: counter-clear-synth
 
 ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top bank-monitor ci-grade-function \
           write-buffer-test write-buffer-test-bad \
-          early-top-grade
+          early-top-grade ci-six-bank-function six-bank-early
 
 ci:
 	@start=$$(date +%s); $(MAKE) -j5 -O ci-parts; status=$$?; \
@@ -605,6 +605,13 @@ model:
 # A speed grade starts from this ECO's layout, built without GRADE.
 ifeq ($(GRADE),)
 -include flow/pra_top/counter_clear.mk
+endif
+
+# ============================================================================
+# Six-bank derivative
+# ============================================================================
+ifeq ($(GRADE),)
+include derivative/six_bank/six_bank.mk
 endif
 
 # ============================================================================
