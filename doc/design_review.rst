@@ -26,7 +26,10 @@ release 1.2 changes to the testbench and reference model, made by a reader
 who had only the requirements, the interface specification and the changes,
 and who asked whether a slice that keeps a stale claim, issues on the wrong
 half, refuses with a free port or misorders a same-port race between the
-lanes could now pass. Rows F2 to F4 are findings of the protocol models, whose other
+lanes could now pass. Rows DR-46 to DR-51 are the findings of the review of
+the plan of the six-bank derivative ``pra_top_6bank``, whose design and
+runs are given in the Quzhou-PRA specification, section 10. Rows F2 to F4
+are findings of the protocol models, whose other
 findings confirmed DR-1 and DR-6 or showed that a case cannot arise. The
 Quzhou-PRA specification includes all fixes.
 
@@ -509,6 +512,75 @@ passed.
      - none
      - None found.
      -
+   * - DR-46
+     - At six banks a release splits its 16-bit port by 12, and the quotient
+       takes 13 bits. With the quotient cut to the 12 bits of a block offset
+       before the range check, port 50,000 with ``PORT_BASE`` 0 and
+       ``PORT_BLOCKS`` 4,096 read as port 848 (block 70, half 1, bank 2),
+       and its release freed a live claim of port 848.
+     - serious
+     - The range check is made on the full quotient before the cut, so a
+       release of any port from 49,152 to 65,535 is outside every range and
+       is answered not found without a probe. Stated in the Quzhou-PRA
+       specification, section 10.2, and the interface specification,
+       section 4.6.
+     - releases of ports 49,151, 49,152, 50,000 and 65,535 at six banks,
+       with the full range and with a range ending at 49,151, each against
+       a live claim of the aliased port. Planted fault that cuts the
+       quotient to 12 bits before the range check.
+   * - DR-47
+     - At six banks a bank receives up to 2/6 commits per cycle instead of
+       2/8, while its probe load stays at two probes per cycle. A queue
+       model with one drain per bank grew without bound at a 3:1 mix of
+       allocations to releases. Each SRAM has its own drain, so the model
+       does not show the case, but the drain rate against 0.33 commits per
+       cycle was never derived.
+     - minor
+     - The specification derives the drain rate at six banks from the
+       per-SRAM drains and the cycles in which an SRAM has no probe, and
+       states the worst case, in which the almost-full flag stops issue
+       (Quzhou-PRA specification, section 10.4).
+     - workload run at six banks and a release-heavy run at full lane
+       rate, each reporting the cycles in which almost-full stopped issue,
+       against 1.5 allocations per cycle
+   * - DR-48
+     - The derivative's outline is not 6:1. Six banks would fit a 6:1 strip
+       of 1,008 x 168 um with a spine of about 331 um, placed under 10%
+       and leaving about 55,000 um2 unused.
+     - none
+     - No change. The derivative is built for a chip slot of its own, and
+       the released slice keeps its strip.
+     - floorplan check on the derivative's placed top: pin sides and
+       middle thirds, channels, aspect as built
+   * - DR-49
+     - The plan gave two sets of floorplan figures, those of its first cut
+       and those of the bank as built.
+     - minor
+     - The as-built figures are given beside the first cut (Quzhou-PRA
+       specification, section 10.5).
+     - six_bank_place_1 (first cut), six_bank_place_2 and six_bank_place_3
+       (as built)
+   * - DR-50
+     - The plan's first cut gave the spine 60 um, but sized at the released
+       spine's own density it would be about 82 um wide, so the rule behind
+       the width was not clear.
+     - minor
+     - The spine is sized so that its own cells place at the flow's target
+       density of 45% with no corridor overflow, and is re-solved at the
+       first placement (Quzhou-PRA specification, section 10.5).
+     - six_bank_place_1, spine width, density and global-route overflow per
+       corridor region: 60 um at 39.2%, no overflow in 15 regions, re-solved
+       to 52 um. six_bank_place_2: 41.7%, no overflow.
+   * - DR-51
+     - Capture (``test_mode`` 1, ``scan_en`` 0) clocks every flop, the ring
+       flops included, from ``scan_clk``, so the crossings that are
+       asynchronous in func become timed paths in capture.
+     - minor
+     - The derivative's sign-off configuration times capture as a mode of
+       its own beside func and shift, with the crossings timed as
+       single-cycle paths (Quzhou-PRA specification, section 10.9).
+     - the derivative's sign-off run in func, shift and capture, and flat
+       capture timing with six banks at SS and FF
    * - F2
      - After a release hold or an almost-full stop, the issue stage pairs the
        heads of the two lanes whatever their acceptance cycles. A lane 0

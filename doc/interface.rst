@@ -16,6 +16,10 @@ names the public port to free. Configuration and counters are reached over a
 daisy-chained register ring. The lanes, the grant links and the registers run
 on the core clock ``clk``, the ring on ``ring_clk``.
 
+The six-bank derivative ``pra_top_6bank`` behaves as given here with six
+banks in place of eight. Where a value depends on the bank count, its
+six-bank value is given beside the eight-bank one.
+
 A transfer on a lane or a grant link takes place at a rising edge of ``clk`` at
 which valid and ready are both high. ``req*_ready`` does not depend on
 ``req*_valid``. ``gnt*_ready`` is not registered and acts at the edge at which
@@ -161,6 +165,8 @@ starts with ``req``, ``gnt``, ``ring_in_`` or ``ring_out_``.
 
 Chains 0 to 3 run through the same chain of each bank from bank 0 to bank 7,
 chain 4 holds the spine's core-domain flops and chain 5 the ring-domain flops.
+``pra_top_6bank`` has the same ports on the same edges, and its chains 0 to
+3 run from bank 0 to bank 5.
 
 Requests and grants
 ===================
@@ -288,6 +294,13 @@ written as follows::
     q = (p / NB) mod 2                          half
     m = p / (2*NB) - PORT_BASE                  block offset, 0 to PORT_BLOCKS - 1
 
+At six banks (``NB`` = 6) a block is 12 ports, and a port of the range is
+``p = 12*(PORT_BASE + m) + 6*q + b`` with ``b = p mod 6`` and
+``q = (p / 6) mod 2``. Because ``PORT_BASE + PORT_BLOCKS`` is at most 4,096,
+a range starts on a multiple of 12 and ends at port 49,151 at the highest.
+The reset values give ports 768 to 49,151, and ports 49,152 to 65,535
+belong to no range.
+
 Hash inputs
 -----------
 
@@ -315,8 +328,9 @@ modulo 2^64::
     next():  x = x ^ (x << 13);  x = x ^ (x >> 7);  x = x ^ (x << 17);  return x
 
 The draw order is given in the following table. It is the same for all
-values of ``NB``, always as for eight banks, and takes 248 draws. A two-draw
-mask is ``{n1[15:0], n2[63:0]}``, where ``n1`` is the first of its two draws.
+values of ``NB``, always as for eight banks, and takes 248 draws. At six banks
+``GMASK[6]`` and ``GMASK[7]`` are drawn and not used. A two-draw mask is
+``{n1[15:0], n2[63:0]}``, where ``n1`` is the first of its two draws.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +396,15 @@ The candidate of bank ``b`` for an allocation is found as follows::
             graw - 2^(k-1)         if graw >= PORT_BLOCKS     (bit k-1 cleared)
     port  = 16*(PORT_BASE + m) + 8*q + b
 
-The block offset does not depend on the half, so each bank offers two ports, one
-per half. The candidate order is set by a rotation::
+At six banks the port is ``12*(PORT_BASE + m) + 6*q + b``, and an allocation
+has six candidates, one per bank. The block offset does not depend on the
+half, so each bank offers two ports, one per half. The candidate order is set
+by a rotation::
 
     r[i]    = par(S & RMASK[i])                              i = 0 to 2
     rank(b) = (b - (r mod NB)) mod NB                        lowest rank wins
+
+At six banks ``r`` = 6 and 7 rank the banks as ``r`` = 0 and 1.
 
 For the same ``m`` and ``b``, ``hrow[i]`` for ``q = 1`` is ``hrow[i]`` for
 ``q = 0`` XOR bit 3 of ``PBMASK[i]``, and ``fp[i]`` likewise with
@@ -428,6 +446,52 @@ is below ``PORT_BASE`` or ``m = (p >> 4) - PORT_BASE`` is ``PORT_BLOCKS`` or
 more, the port is outside the range and the release is answered not found
 without a probe. Otherwise it probes bank ``b`` with the bucket and fingerprint
 of (m, q, b) and its own ``V``. The seed is not used.
+
+At six banks a release computes ``b = p mod 6``, ``q = (p / 6) mod 2`` and
+the block ``p / 12``. For a 16-bit port the block takes 13 bits (up to
+5,461), and the range check is made on the whole block. A release of any port
+from 49,152 to 65,535 is therefore outside every range and is answered not
+found without a probe, with its own port in the grant, whatever
+``PORT_BASE`` and ``PORT_BLOCKS`` hold. The port 49,152 lower has the same
+bank and half and a block 4,096 smaller, and the release must never free it.
+The ports at the top of the six-bank space are given in the following table,
+with the outcome of their release for the full range (``PORT_BASE`` = 0,
+``PORT_BLOCKS`` = 4,096) and for any range that ends at port 49,151.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 8 34 24
+
+   * - Port
+     - Block
+     - q
+     - b
+     - Release
+     - Port 49,152 lower
+   * - 49,151
+     - 4,095
+     - 1
+     - 5
+     - probes bank 5, released if claimed and not found otherwise
+     -
+   * - 49,152
+     - 4,096
+     - 0
+     - 0
+     - not found, no probe
+     - 0
+   * - 50,000
+     - 4,166
+     - 1
+     - 2
+     - not found, no probe
+     - 848
+   * - 65,535
+     - 5,461
+     - 0
+     - 3
+     - not found, no probe
+     - 16,383
 
 Check values
 ------------
@@ -574,8 +638,51 @@ following table (ports in decimal, the rest in hexadecimal).
 
 Issued alone on an empty slice, this allocation is granted port 1,709 (bank 5,
 bucket ``184``, slot 0). A release of port 2,637 with the same tuple probes
-bank 5 with q = 1 and m = 100, bucket ``1C9`` and fingerprint ``4D4B``. The
-fold of ``g`` into the range is checked by the following table.
+bank 5 with q = 1 and m = 100, bucket ``1C9`` and fingerprint ``4D4B``.
+
+At six banks, banks 0 to 5 draw the same ``g`` and ``m`` and have the same
+buckets and fingerprints as in the table above. With ``r mod 6`` = 5, bank 5
+again has rank 0. The ranks and ports at six banks are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Bank
+     - Rank
+     - Port, q = 0
+     - Port, q = 1
+   * - 0
+     - 1
+     - 26,520
+     - 26,526
+   * - 1
+     - 2
+     - 39,085
+     - 39,091
+   * - 2
+     - 3
+     - 44,738
+     - 44,744
+   * - 3
+     - 4
+     - 23,619
+     - 23,625
+   * - 4
+     - 5
+     - 49,084
+     - 49,090
+   * - 5
+     - 0
+     - 1,277
+     - 1,283
+
+Issued alone on an empty six-bank slice, the allocation is granted port 1,283
+(bank 5, bucket ``184``, slot 0). The release probe above (bank 5, q = 1,
+m = 100) is made at six banks by a release of port 1,979.
+
+The fold of ``g`` into the range is checked by the following table.
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +873,7 @@ cycle.
      - Lane 0 takes the half opposite to ``p``'s, so it is never granted
        ``p`` in this cycle. Lane 1 is released if ``p`` is claimed and not
        found otherwise. Each is decided as if alone, with all eight candidates
-       of lane 0 probed.
+       of lane 0 probed (six at six banks).
    * - release of ``p``
      - allocate
      - As the row above with the lanes exchanged. Lane 1 is never granted
@@ -879,8 +986,9 @@ Configuration, enable and clear
 ===============================
 
 The slice comes out of a core reset enabled, with the reset values of the key
-and the port range (ports 1,024 to 65,535), and clears its SRAMs. ``CTRL``
-reads ``RESET_SEEN`` = 1 from the reset until a ``CTRL`` write with bit 2 set.
+and the port range (ports 1,024 to 65,535, or 768 to 49,151 at six banks), and
+clears its SRAMs. ``CTRL`` reads ``RESET_SEEN`` = 1 from the reset until a
+``CTRL`` write with bit 2 set.
 The key and the range can be written only while the slice is disabled, that is
 with ``ENABLE`` = 0 and ``BUSY`` = 0. The ring writes that meet the
 configuration have the outcomes given in the following table.
@@ -1097,7 +1205,7 @@ wrap.
      - 0
      - count
    * - 0x10 + b
-     - ``OCCUPANCY_b``, b = 0 to 7
+     - ``OCCUPANCY_b``, b = 0 to 7 (0 to 5 at six banks)
      - read only
      - 0
      - [13:0] valid entries in bank b
@@ -1106,6 +1214,8 @@ wrap.
 enable sequence and during the clear after a core reset, so ``CTRL`` reads 0x7
 after a core reset until the clear ends and 0x5 after it. A write to a read-only
 register returns 0x02, and a read or write of any other address returns 0x03.
+At six banks the map holds six occupancy registers (0x10 to 0x15), so 0x16
+and 0x17 return 0x03.
 "Write clears" is the counter clear of release 1.1 (section Counters). In
 release 1.0 the six event counters are read only, and a write returns 0x02.
 

@@ -1355,10 +1355,11 @@ clock tree synthesis and hold repair.
      - 65,536
      - 8
 
-Eight banks come nearest the plan on both counts, so ``NUM_BANKS`` is 8. The
-RTL elaborates for 6 and 7, but only 8 is built, timed and tested. With six
-banks a block is 12 ports, so a range could start only on a multiple of 12 and
-could not reach above port 49,151. These limits are stated and not built.
+Eight banks come nearest the plan on both counts, so ``NUM_BANKS`` of the
+slice is 8. The RTL elaborates for 6 and 7. Six banks are built as the
+derivative ``pra_top_6bank`` of section 10, where a block is 12 ports and a
+range starts on a multiple of 12 and ends at port 49,151 at the highest.
+Seven banks are not built.
 
 RTL structure
 =============
@@ -2088,6 +2089,497 @@ release 1.1's layouts reads the worst boundary setup path 128 ps clear
 paths 143 to 179 ps clear (grade_timing_1). The same set therefore holds in
 every placement at both grades.
 
+Six-bank derivative
+===================
+
+Product
+-------
+
+``pra_top_6bank`` is a smaller slice for a chip of its own. It carries
+release 1.1's function at 937.5 MHz with six banks in place of eight, so it
+holds 24 SRAMs, tracks 49,152 claims and offers six candidate ports to an
+allocation. It is a product beside the released slice, not a change to it.
+``rtl/`` stays frozen, and ``pra_top``, ``pra_bank``, the counter clear ECO
+and the 1,000 MHz grade are built and signed off as before.
+
+The six banks are release 1.1's ``pra_bank`` as signed off, used through
+the same netlist, abstract, Liberty views and GDS, with the bank port
+budgets of section 6.2. Only the top is synthesized and laid out again.
+Its sources are made in the build folder by ``make six-bank-source``, which
+copies ``rtl/``, applies the counter clear patch of release 1.1 and then
+``derivative/six_bank/rtl.patch`` (section 10.3). The derivative's flow
+(``derivative/six_bank/six_bank.mk``) runs the released top's stage scripts
+with the settings in ``flow/pra_top_6bank/``.
+
+The derivative is compared with the released slice in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``pra_top``
+     - ``pra_top_6bank``
+   * - Banks
+     - 8
+     - 6
+   * - SRAMs
+     - 32
+     - 24
+   * - Claims
+     - 65,536
+     - 49,152
+   * - Candidates of an allocation
+     - 8
+     - 6
+   * - Ports in a block
+     - 16
+     - 12
+   * - Highest port of a range
+     - 65,535
+     - 49,151
+   * - Top cells and flops after synthesis
+     - 23,876 and 6,578
+     - 20,860 and 5,714
+   * - Die
+     - 1,009.260 x 168.210 um (6.00:1)
+     - 729.162 x 168.210 um (4.33:1)
+
+Function at six banks
+---------------------
+
+The function is that of sections 2 and 3 with ``NUM_BANKS`` = 6. A port
+belongs to bank ``p mod 6``, the range is configured in blocks of 12 ports,
+and a port of the range is written ``p = 12 * (PORT_BASE + m) + 6 * q + b``.
+The hashes, the half rule, the winner table and the bank pipeline do not
+change. The masks are drawn in the eight-bank order, so a candidate of bank
+``b`` with offset ``m`` and half ``q`` has the same bucket and fingerprint
+as at eight banks, and only its port number differs. The rotation ranks the
+banks from ``r mod 6``.
+
+``PORT_BASE`` and ``PORT_BLOCKS`` keep their widths, and an enable is
+refused when ``PORT_BASE + PORT_BLOCKS`` is above 4,096, as at eight banks.
+A range therefore starts on a multiple of 12 and lies below port 49,152,
+and the reset values (64 and 4,032) give ports 768 to 49,151.
+``BANK_COUNT`` in the configuration unit follows ``NUM_BANKS`` and is 6, so
+the register map holds six occupancy registers (0x10 to 0x15).
+
+A release splits its 16-bit port into the block ``p / 12``, the half and
+the bank. The quotient takes 13 bits (up to 5,461), and the range check is
+made on the whole quotient before it is cut to the 12 bits of a block
+offset. A release of any port from 49,152 to 65,535 therefore lies outside
+every range and is answered not found without a probe. If the quotient
+were cut first, it would lose 4,096 blocks and name the port 49,152 lower,
+in the same bank and half. Port 50,000 with ``PORT_BASE`` 0 and
+``PORT_BLOCKS`` 4,096 would then read as port 848 (block 70, half 1, bank
+2) and free a live claim of that port (DR-46). The port formulas, the
+release outcomes and the register map at six banks are given in the
+Quzhou-PRA interface specification, sections 4 and 8.
+
+RTL changes
+-----------
+
+``derivative/six_bank/rtl.patch`` changes two files of the patched copy.
+``pra_top.v`` becomes ``pra_top_6bank.v``, whose module ``pra_top_6bank``
+sets ``NUM_BANKS`` to 6. Every spine module takes the bank count from it.
+``pra_hash.v`` gets a release port split of its own for six banks.
+
+At eight banks the split costs no logic, because ``p / 16`` is a slice of
+the port's wires. At six banks it is a division by 12 in the hash cycle
+(edge 1 of section 3.1), on the path that forms the release bucket, and a
+generic divider there left that path at -62 ps in synthesis. The patch
+therefore takes ``p / 4`` from the wires and divides those 14 bits by 3 as
+a multiply with the reciprocal, ``(p / 4) * 21,846 / 65,536``, which is
+exact for every 14-bit value. The remainder ``p mod 12`` follows from the
+two low bits of the quarter and of the quotient, and gives the half (a
+remainder of 6 or more) and the bank. The range end
+``PORT_BASE + PORT_BLOCKS`` is summed from the configuration registers
+beside the split, so that the whole block is compared with it directly.
+The released RTL subtracts the base from the block first and compares the
+difference, which would put a subtractor behind the split. The offset of a
+release in range is still taken from that difference.
+
+With the split, the derivative's worst synthesis estimate is -22.6 ps, on
+the release bucket path. The placed top meets setup at SS with +54.3 ps
+and +61.2 ps in its first two placements (section 10.5).
+
+Write buffer drain
+------------------
+
+A decided request commits at most once, in one bank, so the two lanes
+bring at most two commits per cycle to the slice. Spread by the hashes over
+six banks, they bring a bank up to 2/6 = 0.33 commits per cycle on average,
+against 0.25 at eight banks, and each of its four SRAMs about 0.083. The
+probe load of a bank does not change, because an allocation probes every
+bank. With both lanes allocating, a bank takes two probes per cycle, one in
+each half, and each SRAM has a probe in about half of all cycles.
+
+Each SRAM has its own drain (section 2.2). A record needs a read and a
+write in two cycles without a probe of its SRAM, and a write dropped by a
+probe needs a new read. If the SRAM is free of probes in a share ``f`` of
+the cycles, taken as independent from cycle to cycle as they are for
+random tuples, a drain waits ``1 / f`` cycles on average for a free cycle
+to read in, and its write in the next cycle succeeds with the chance
+``f``. A drain with records waiting therefore writes one record in
+``(1 / f + 1) / f = (1 + f) / f^2`` cycles on average. The drain rates at
+six banks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 14 13 13
+
+   * - Traffic at full lane rate
+     - Probes of a bank per cycle
+     - ``f``
+     - Cycles per record
+     - Drain of a bank per cycle
+     - Commits into a bank per cycle
+   * - Allocations on both lanes
+     - 2
+     - 0.50
+     - 6.0
+     - 0.67
+     - up to 0.33
+   * - Allocations and releases, 3:1
+     - 1.58
+     - 0.60
+     - 4.4
+     - 0.91
+     - up to 0.33
+   * - None, during an almost-full stop
+     - 0
+     - 1
+     - 2.0
+     - 2.00
+     -
+
+The four drains of a bank remove records at least twice as fast as six
+banks bring them. A single drain per bank would remove only 0.17 or 0.23
+records per cycle, less than the commits, and its buffer would grow without
+bound. A release probes only its own bank, so releases leave the other
+banks more cycles without a probe than allocations do.
+
+In the worst case the drain of one SRAM writes nothing, because that SRAM
+is probed in every cycle or in every second cycle and each write meets a
+probe. Its records then stay in the buffer until the almost-full flag
+stops issue, after which every drain writes one record every two cycles.
+The flag and its reserve of 18 records (section 3.3) rest on at most two
+commits per cycle into one bank, which holds at any bank count, so the
+buffer cannot overflow at six banks either, and the bank RTL asserts it.
+Six banks change only how often the flag stops issue. The workload run at
+six banks and a release-heavy run at full lane rate report the cycles in
+which it did, beside the 1.5 allocations per cycle that the workload must
+reach (DR-47).
+
+Outline and spine
+-----------------
+
+The outline is solved from the bank outline and the first placement, as
+the following table shows. The height is that of the eight-bank strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Height
+     - 14 + 140 + 14 = 168, rounded to 619 rows of 0.270 um inside a
+       0.540 um core margin
+     - 168.210 um
+   * - Bank rows
+     - 2 x 3 + 6 x 105.192 + 4 x 10
+     - 677.152 um
+   * - Spine
+     - the top's cells at the 45% placement density, re-solved from
+       six_bank_place_1
+     - 52 um
+   * - Width
+     - 677.152 + 52, rounded up to whole sites
+     - 729.162 um
+   * - South corridor
+     - bank row at y = 14.064 um, snapped to a track
+     - 14.064 um
+   * - North corridor
+     - 168.210 - (14.064 + 140.000)
+     - 14.146 um
+   * - Channels
+     - as placed, two on each side
+     - 10.008 um, one 9.960 um
+
+The die is 729.162 x 168.210 um (4.33:1, 122,652 um2), of which the banks
+take 88,361 um2. The placed top holds 92,781 um2 of design area with the
+six banks. The columns as placed are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Column
+     - x from (um)
+     - x to (um)
+   * - West margin
+     - 0
+     - 3.024
+   * - ``bank[0]``
+     - 3.024
+     - 108.216
+   * - ``bank[1]``
+     - 118.224
+     - 223.416
+   * - ``bank[2]``
+     - 233.424
+     - 338.616
+   * - Spine
+     - 338.616
+     - 390.624
+   * - ``bank[5]``, mirrored
+     - 390.624
+     - 495.816
+   * - ``bank[4]``, mirrored
+     - 505.824
+     - 611.016
+   * - ``bank[3]``, mirrored
+     - 620.976
+     - 726.168
+   * - East margin
+     - 726.168
+     - 729.162
+
+Banks 0 to 2 stand west of the spine from the west end inwards, unflipped,
+and banks 3 to 5 east of it from the east end inwards, mirrored (MY), as
+banks 0 to 3 and 4 to 7 do on the strip. Scan chains 0 to 3 therefore enter
+bank 0 beside the west pins, run east to bank 2, jump once to bank 3 at
+the east end and leave bank 5 beside the spine, and lane 0 stays the outer
+probe lane of every bank. The channels and end margins keep their soft
+blockages, and the corridors beside the banks their 10% density cap.
+
+The outline is not 6:1. Six banks in a 6:1 strip would fill 1,008 x 168
+um with a spine of about 331 um, placed under 10% and leaving about
+55,000 um2 unused. The derivative is built for a chip slot of its own, so
+its width is that of its bank rows and spine, and the released slice keeps
+its strip (DR-48).
+
+The spine is sized so that the top's own cells place in it at the flow's
+target density of 45% with no global-route overflow in any corridor
+region. The released spine is no guide, because it takes the width that
+the 6:1 strip leaves and holds its cells at 33%, and at that density the
+derivative's spine would be about 82 um wide (DR-50). The first cut of 60
+um was placed in six_bank_place_1, where the top's cells and taps took
+3,951 um2 of the spine's 10,089 um2 (39.2%). At 45% these cells need
+3,951 / 0.45 = 8,780 um2, which over the die height of 168.210 um is a
+spine of 52.2 um, so 52 um was taken. The first cut and the two placements
+at the width as built are compared in the following table, on placement
+estimates (DR-49).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - six_bank_place_1
+     - six_bank_place_2
+     - six_bank_place_3
+   * - Spine width
+     - 60 um
+     - 52.008 um
+     - 52.008 um
+   * - Top cells in the spine
+     - 3,951 of 10,089 um2 (39.2%)
+     - 3,650 of 8,748 um2 (41.7%)
+     -
+   * - Top cells outside the spine
+     -
+     - 708 um2, in corridors and channels
+     -
+   * - Setup slack, SS
+     - +54.3 ps
+     - +61.2 ps
+     -
+   * - Global-route overflow
+     - none in 15 corridor regions
+     - none
+     -
+   * - Bump columns
+     -
+     - x = 29 + 50i um
+     - x = 39 + 50i um
+   * - Static drop, VDD and VSS
+     - 1.19% and 1.39%
+     - 2.04% and 1.59%
+     - 1.75% and 1.66%
+
+Pins and corridors
+------------------
+
+The pins keep the strip's plan of section 5.3 about the middle of the
+narrower die. ``clk`` enters at x = 364.6 um, the middle of the spine,
+with ``rst_n`` and ``scan_clk`` 0.5 um on either side. The request pins lie
+25 um on each side of ``clk`` on the north edge, and the grant pins 25 um
+on each side of the middle on the south edge (x = 338.7 to 390.4 um).
+Both groups therefore lie over the spine and well inside the middle thirds
+of their edges (x = 243.1 to 486.1 um). The ring and ``slice_id`` pins face
+the south corridor and the test pins the north corridor at the west edge,
+as on the strip.
+
+The corridors keep their 14 um and their 509 tracks on M4 and M6 (section
+5.4). At the spine edge the buses of three banks meet in each corridor
+half, and the count of wires against tracks there is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Signals
+     - North, west
+     - North, east
+     - South, west
+     - South, east
+   * - Probes, 3 x 55
+     - 165
+     - 165
+     -
+     -
+   * - ``rst`` and ``clear_start``, 3 x 2
+     - 6
+     - 6
+     -
+     -
+   * - Clock trunk, up to three shielded segments
+     - 7
+     - 7
+     -
+     -
+   * - Chains 0 to 3, back from bank 5 or across to bank 3
+     - 4
+     - 4
+     -
+     -
+   * - Chains 4 and 5, in and out
+     - 4
+     -
+     -
+     -
+   * - ``scan_en`` and ``test_mode``
+     - 2
+     - 2
+     -
+     -
+   * - Commits, results and flags, 3 x 34
+     -
+     -
+     - 102
+     - 102
+   * - Ring and ``slice_id``
+     -
+     -
+     - 24
+     -
+   * - Tracks used
+     - 188
+     - 184
+     - 126
+     - 102
+   * - Share of 509 tracks
+     - 37%
+     - 36%
+     - 25%
+     - 20%
+
+The trunk row keeps the strip's allowance of three segments, which a side
+of three trunk buffers cannot exceed. With the strip's 14 um corridors the
+busiest corridor half uses 37% of its tracks, against 48% on the strip.
+
+Clock trunk
+-----------
+
+The clock tree is that of section 4.2 with three trunk stages a side. The
+root sits in the spine beside the clock mux, one BUFx16f stands in the
+north corridor above each bank's ``clk`` pin, chained outwards, and a tap
+buffer feeds each pin. The trunk runs on M6 and M7 at twice the width and
+is balanced at SS with delay cells, ahead of each tap to 10 ps between
+bank pins and ahead of the spine's root to the mean arrival at the bank
+flops. The farthest bank's middle lies 309 um from the middle of the
+spine, against 449 um on the strip. The arrivals at SS at the clock tree
+stage, on placement estimates, are given in the following table beside
+those of the released top at the same stage (top_cts_1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - ``pra_top_6bank``
+     - ``pra_top`` (top_cts_1)
+   * - Bank ``clk`` pins
+     - 250 to 255 ps
+     - 294 to 300 ps
+   * - Bank flops (Liberty)
+     - 447 to 491 ps
+     - 499 to 544 ps
+   * - Spine flops
+     - 479 ps mean
+     - 534 to 553 ps
+   * - Request and grant port registers
+     - 474 to 486 ps, -5 to +7 ps off the spine mean
+     - -4.5 to +9.6 ps off the mean
+   * - Ring flops, on ``ring_clk``
+     - 636 ps
+     -
+
+The latest ``clk`` sink lies about 100 ps inside the insertion limit of
+595 ps, and the port registers lie inside the 30 ps of the mean arrival
+that their budgets allow. The ring flops are on ``ring_clk``, outside that
+limit. The routed arrivals and the skew shares of section 4.2 are read in
+flat timing.
+
+Power grid
+----------
+
+The grid is that of the strip (section 5.5), with M7 pairs every 5.4 um and
+M8 pairs every 10 um. The bump columns stand 50 um apart and half a pitch
+on either side of the die's middle, rounded down to whole um, as on the
+strip. This gives columns at ``x = 39 + 50i`` um (i = 0 to 13, up to
+689 um) and rows at y = 34, 84 and 134 um, with VDD where ``i + j`` is even,
+so 42 bumps, 21 on each rail. Two columns (x = 339 and 389 um) frame the
+spine, so its rows have a VDD and a VSS bump within half a pitch.
+
+The static drop limit keeps the strip's split, 2% at the top and 1% in a
+bank, within 3% per rail. The bank is reused as signed off, so its share is
+the 0.21% of section 9.6. With the released columns (``x = 29 + 50i`` um)
+the 52 um spine left the VDD drop at 2.04% (six_bank_place_2), over the
+top's share. The columns of the rule above brought it to 1.75% on VDD and
+1.66% on VSS (six_bank_place_3).
+These figures come from the flow's own static analysis and are estimates.
+
+Sign-off configuration
+----------------------
+
+The derivative is signed off by ``signoff/pra_top_6bank.toml``. It includes
+the slice top's locked limits (``signoff/pra_top.limits.toml``), so the
+clocks, port budgets, routing layers, cell ceiling, 2% drop limit and the
+goal of 1.5 allocations per cycle hold as for ``pra_top``. It repeats the
+top's settings with the derivative's design file, its synthesized netlist,
+its routed layout and GDS, the released bank's views as a macro and the
+feed points of its own bumps. The sign-off command's bench runs the twelve
+runs of the design file on the build folder's copies of the testbench and
+reference model, patched for six banks, and release 1.0's planted faults
+are carried into the patched RTL. The outline goal is ``die_area_um2`` at
+most 122,700 um2, from the 729.162 x 168.210 um (122,652 um2) as built,
+which is stricter than the 170,000 um2 of the locked limits.
+
+The configuration times three modes: func, shift and capture (section 4.1
+and the Quzhou-PRA integration notes, section Capture). In capture
+(``test_mode`` = 1, ``scan_en`` = 0) both clock muxes pass ``scan_clk``, so
+every flop loads its functional input on it, the ring domain's included.
+The crossings between ``clk`` and ``ring_clk``, which are asynchronous in
+func, are then single-cycle paths on one clock and are timed (DR-51).
+Every port takes the shift budgets in capture. Flat timing of the top with
+the six banks covers capture at SS and FF as well, for the paths across
+the banks' edges.
+
 Known properties and limits
 ===========================
 
@@ -2105,8 +2597,8 @@ cycle. On an idle pipeline a request issues in the second cycle after its
 transfer, so the half follows from the two lanes' requests of that cycle.
 Holds and almost-full stops can move the issue cycle, and then a testbench can
 only check that a granted port is one of the 16 ports formed by the request's
-eight block offsets with either half, and that two allocations issued together
-take opposite halves.
+eight block offsets with either half (12 ports and six offsets at six banks),
+and that two allocations issued together take opposite halves.
 
 An allocation candidate is skipped when its bucket has a commit in the last
 four cycles or when its bucket is full. An allocation can therefore be refused
