@@ -95,3 +95,7 @@ release_5,2026-12-25,28ade8d,pra_bank and pra_top,make signoff RELEASE=1 (both c
 handoff_8,2026-12-25,7af4c58,pra_bank and pra_top,hand-off views (make handoff; release 1.1 from release_5),,,,,,,
 handoff_9,2026-12-25,7af4c58,pra_bank_1000 and pra_top_1000,hand-off views (make GRADE=1000 handoff; release 1.2 from release_5),,,,,,,
 ci_8,2026-12-25,26fdec5,pra_bank and pra_top,CI command (make ci),,,,,,,
+six_bank_synth_1,2026-12-25,a0518e2,pra_top_6bank,synthesis,-22.6,,,,,3305.9,20860
+six_bank_place_1,2026-12-25,uncommitted,pra_top_6bank,detailed placement (60 um spine),54.3,0.0,,0,,4420.0,
+six_bank_place_2,2026-12-25,uncommitted,pra_top_6bank,detailed placement (52 um spine),61.2,0.0,,0,,4358.0,
+six_bank_place_3,2026-12-25,a0518e2,pra_top_6bank,detailed placement (bump columns about the middle),61.2,0.0,,0,,4358.0,
