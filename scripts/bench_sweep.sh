@@ -5,6 +5,9 @@
 # The RTL is always the working tree's, which holds release 1.0's RTL; the
 # bench, the model and their counter clear patches follow REV. A run passes
 # on exit 0 with BENCH PASS and no BENCH FAIL, as in the sign-off bench.
+# With SWEEP_SIX_BANK_SOURCE naming the six-bank derivative's patched copy
+# (build/six_bank/source), its random run is swept as well, as config r6 at
+# SWEEP_SIX_BANK_PERIOD alone, whatever REV is.
 set -uo pipefail
 
 if [ $# -ne 5 ]; then
@@ -20,6 +23,14 @@ fi
 for period in $periods; do
     if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then echo "bench_sweep: bad period '$period'" >&2; exit 2; fi
 done
+six=${SWEEP_SIX_BANK_SOURCE:-}
+six_period=${SWEEP_SIX_BANK_PERIOD:-1.06667}
+if [ -n "$six" ]; then
+    for folder in rtl tb model; do
+        [ -d "$six/$folder" ] || { echo "bench_sweep: no $folder in the six-bank copy $six" >&2; exit 2; }
+    done
+    if ! [[ $six_period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then echo "bench_sweep: bad period '$six_period'" >&2; exit 2; fi
+fi
 : "${FLOW_HOME:?bench_sweep: FLOW_HOME is not set}"
 root=$(pwd)
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -73,6 +84,17 @@ for config in r10 r11; do
     fi
 done
 
+# r6 is built once the others are, to keep within their cores
+if [ -n "$six" ]; then
+    mkdir -p "$out/r6" && cp -r "$six/rtl" "$six/tb" "$six/model" "$out/r6/" || exit 2
+    build "$out/r6"; six_status=$?
+    if [ ! -x "$out/r6/obj/bench" ] || [ $six_status -ne 0 ]; then
+        tail -n 20 "$out/r6/build.log"
+        echo "bench_sweep: build of r6 failed" >&2
+        exit 2
+    fi
+fi
+
 # ---- runs -----------------------------------------------------------------------------------
 run_one() {
     local out=$1 config=$2 period=$3 seed=$4
@@ -92,17 +114,23 @@ run_one() {
 }
 export -f run_one
 mkdir -p "$out/logs"
-for config in r10 r11; do
-    for period in $periods; do
-        for seed in $(seq "$first" "$last"); do echo "$config $period $seed"; done
+{
+    for config in r10 r11; do
+        for period in $periods; do
+            for seed in $(seq "$first" "$last"); do echo "$config $period $seed"; done
+        done
     done
-done | xargs -P "$jobs" -n 3 bash -c 'run_one "$0" "$@"' "$out" > "$out/rows.tsv"
+    if [ -n "$six" ]; then
+        for seed in $(seq "$first" "$last"); do echo "r6 $six_period $seed"; done
+    fi
+} | xargs -P "$jobs" -n 3 bash -c 'run_one "$0" "$@"' "$out" > "$out/rows.tsv"
 
 {
     printf 'config\tperiod_ns\tseed\tverdict\tcycles\tmessage\n'
     sort -t $'\t' -k1,1 -k2,2r -k3,3n "$out/rows.tsv"
 } > "$out/summary.tsv"
 expected=$(( 2 * $(wc -w <<< "$periods") * (last - first + 1) ))
+if [ -n "$six" ]; then expected=$(( expected + last - first + 1 )); fi
 runs=$(wc -l < "$out/rows.tsv")
 failed=$(awk -F'\t' '$4 != "pass"' "$out/rows.tsv" | wc -l)
 awk -F'\t' 'NR > 1 && $4 != "pass" {print "  " $1 " " $2 " ns seed " $3 ": " $6}' "$out/summary.tsv"
