@@ -45,9 +45,9 @@ def read_scene(folder, scene):
         fail(f"{path} lacks the columns {', '.join(COLUMNS)}")
     table = {row["instance"]: row for row in rows}
     banks = [name for name in table if name != "spine"]
-    if "spine" not in table or len(banks) != 8:
+    if "spine" not in table or len(banks) < 2:
         fail(f"{path} holds {len(banks)} banks and "
-             f"{'a' if 'spine' in table else 'no'} spine row, not 8 banks and the spine")
+             f"{'a' if 'spine' in table else 'no'} spine row, not the banks and the spine")
     return table
 
 
@@ -122,8 +122,9 @@ def read_summary(folder, scene):
 
 
 # Distance of each bank's middle from the middle of the die, where the
-# spine and the clock root are.
-def read_distances(def_path, lef_path, banks):
+# spine and the clock root are. The placement must hold exactly the banks
+# of the table, as many as --banks where it is given.
+def read_distances(def_path, lef_path, banks, count=None):
     for path in (def_path, lef_path):
         if not path.is_file():
             fail(f"no {path}")
@@ -144,6 +145,10 @@ def read_distances(def_path, lef_path, banks):
     missing = [bank for bank in banks if bank not in placed]
     if missing:
         fail(f"{def_path} places no {', '.join(missing)}")
+    components = len(re.findall(r"^\s*-\s+\S+\s+pra_bank\s", text, re.M))
+    expected = components if count is None else count
+    if len(banks) != expected or components != expected:
+        fail(f"the table holds {len(banks)} banks and {def_path} {components}, not {expected}")
     return placed
 
 
@@ -333,6 +338,7 @@ def main():
                         help="folder of the capture_slow and capture_fast scenes, added to the table")
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, required=True)
     parser.add_argument("--lef", type=pathlib.Path, required=True)
+    parser.add_argument("--banks", type=int, help="bank count, by default that of the placement")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
@@ -344,7 +350,7 @@ def main():
         if sorted(table) != sorted(names):
             fail(f"{scene} names other instances than func_slow")
     plain = [name for name in names if name != "spine"]
-    offset = read_distances(args.def_file, args.lef, plain)
+    offset = read_distances(args.def_file, args.lef, plain, args.banks)
     distance = {bank: abs(value) for bank, value in offset.items()}
     boundaries = {scene: read_boundary(args.folder, scene, plain) for scene in SCENES}
     if args.capture:

@@ -29,10 +29,29 @@ dict for {kind path} $files {
 }
 file mkdir $out
 
+# ---- design name and bank count ----------------------------------------------------------
+# Both come from the top's DEF, so that a netlist that lost a bank copy
+# fails below. BANKS sets the count where a run must hold another one.
+set top_def $top_out/layout/final.def
+if {![file readable $top_def]} { error "flat_timing: no top_def ($top_def)" }
+set channel [open $top_def]
+set design ""
+while {$design eq "" && [gets $channel line] >= 0} { regexp {^\s*DESIGN\s+(\S+)\s*;} $line -> design }
+close $channel
+if {$design eq ""} { error "flat_timing: no DESIGN line in $top_def" }
+if {[info exists ::env(BANKS)]} {
+    set bank_count $::env(BANKS)
+} elseif {[catch {exec grep -cE {^\s*-\s+\S+\s+pra_bank\s} $top_def} bank_count]} {
+    error "flat_timing: no pra_bank component in $top_def"
+}
+if {![string is integer -strict $bank_count] || $bank_count < 2 || $bank_count % 2} {
+    error "flat_timing: $bank_count banks, not an even count of at least 2"
+}
+
 foreach lib [corner_libs $corner] { read_liberty $lib }
 read_verilog [dict get $files bank_netlist]
 read_verilog [dict get $files top_netlist]
-link_design pra_top
+link_design $design
 
 # ---- parasitics ------------------------------------------------------------------------
 # The top's SPEF holds its own nets only; each bank copy takes the bank's
@@ -42,7 +61,7 @@ foreach cell [get_cells *] {
     if {[get_property $cell ref_name] eq "pra_bank"} { lappend banks [get_full_name $cell] }
 }
 set banks [lsort -dictionary $banks]
-if {[llength $banks] != 8} { error "flat_timing: [llength $banks] pra_bank instances, not 8" }
+if {[llength $banks] != $bank_count} { error "flat_timing: [llength $banks] pra_bank instances, not $bank_count" }
 read_spef [dict get $files top_spef]
 foreach bank $banks { read_spef -path $bank [dict get $files bank_spef] }
 
@@ -363,8 +382,9 @@ if {$mode eq "capture"} {
 
 # ---- failing endpoints by class -------------------------------------------------------------
 # Each endpoint with negative slack is counted once, under where its worst
-# path starts and ends. Banks 3 and 7 sit beside the spine and banks 0 and 4
-# at the ends of the strip (flow/pra_top/floorplan.tcl).
+# path starts and ends. Each side holds half the banks in index order from
+# its end of the strip, so the last of each half sits beside the spine
+# (flow/pra_top/floorplan.tcl).
 proc owner {name} {
     global banks
     foreach bank $banks {
@@ -373,8 +393,11 @@ proc owner {name} {
     return spine
 }
 proc distance {bank} {
+    global bank_count
     regexp {\[(\d+)\]} $bank -> index
-    return [lindex {far middle middle near} [expr {$index % 4}]]
+    set place [expr {$index % ($bank_count / 2)}]
+    if {$place == 0} { return far }
+    return [expr {$place == $bank_count / 2 - 1 ? "near" : "middle"}]
 }
 proc on_sram {name} {
     set slash [string last / $name]

@@ -9,6 +9,7 @@ import sys
 STITCH_LINE = re.compile(r"^scan stitch: chain (\d+)(?: \(\w+\))? holds (\d+) flops$")
 INSTANCE    = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 FLOP_CELL   = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_(R|L|SL)$")
+MODULE      = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)")
 
 # The PDK has cell models for the regular threshold flavour only, so the
 # simulated copy of the netlist names the regular twin of every cell.
@@ -36,15 +37,27 @@ def chain_lengths(report, chains, given=None):
     return [lengths[chain] for chain in range(chains)]
 
 
-def count_flops(netlist, netlist_out, mode="w"):
-    flops = 0
+# Flops of a netlist, and its instances of the cell named by block
+def count_flops(netlist, netlist_out, mode="w", block=None):
+    flops, instances = 0, 0
     with open(netlist) as source, open(netlist_out, mode) as copy:
         for line in source:
             match = INSTANCE.match(line)
             if match and FLOP_CELL.match(match.group(1)):
                 flops += 1
+            elif match and match.group(1) == block:
+                instances += 1
             copy.write(FLAVOUR.sub(r"\1R", line))
-    return flops
+    return flops, instances
+
+
+def module_name(netlist):
+    with open(netlist) as lines:
+        for line in lines:
+            match = MODULE.match(line)
+            if match:
+                return match.group(1)
+    fail(f"{netlist} defines no module")
 
 
 def main():
@@ -58,8 +71,9 @@ def main():
                         help="hardened block whose chains run through every copy in turn")
     options = parser.parse_args()
 
-    # a block's chain c runs through each copy, as chain c of the design
-    block_lengths, block_flops = {}, 0
+    # a block's chain c runs through each copy, as chain c of the design,
+    # and the design must hold exactly that many copies
+    block_lengths, block_flops, block = {}, 0, None
     if options.block:
         block_netlist, block_report, block_chains, copies = options.block
         block_chains, copies = int(block_chains), int(copies)
@@ -67,11 +81,15 @@ def main():
             fail("a block needs at least one copy")
         each = chain_lengths(block_report, block_chains)
         block_lengths = {chain: copies * length for chain, length in enumerate(each)}
-        block_flops = copies * count_flops(block_netlist, options.netlist_out)
+        block = module_name(block_netlist)
+        block_flops = copies * count_flops(block_netlist, options.netlist_out)[0]
         print(f"scan_chains: block of {block_flops // copies} flops in {copies} copies")
 
     lengths = chain_lengths(options.report, options.chains, block_lengths)
-    flops = block_flops + count_flops(options.netlist, options.netlist_out, "a" if options.block else "w")
+    flops, instances = count_flops(options.netlist, options.netlist_out, "a" if options.block else "w", block)
+    flops += block_flops
+    if block and instances != copies:
+        fail(f"{options.netlist} holds {instances} instances of {block}, not {copies}")
 
     for chain, length in enumerate(lengths):
         print(f"scan_chains: chain {chain}  {length:6d} flops")

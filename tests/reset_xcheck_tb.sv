@@ -61,7 +61,7 @@ module reset_xcheck_tb;
   wire          ring_out_frame;
   wire  [5:0]   scan_out;
 
-  pra_top dut (
+  `ifdef SLICE_TOP `SLICE_TOP `else pra_top `endif dut (  // a derivative names its top with +define+SLICE_TOP=NAME
     .clk            (clk),
     .rst_n          (rst_n),
     .req0_valid     (req0_valid),

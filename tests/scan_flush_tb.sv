@@ -28,8 +28,8 @@ module scan_flush_tb;
   // ==========================================================================
   // Functional inputs are held at 0. The bank takes the scan clock on clk,
   // because its clock mux is in the top.
-  if (DESIGN == "pra_top") begin : g_top
-    pra_top dut (
+  if (DESIGN != "pra_bank") begin : g_top
+    `ifdef SLICE_TOP `SLICE_TOP `else pra_top `endif dut (  // a derivative names its top with +define+SLICE_TOP=NAME
       .clk            (1'b0),
       .rst_n          (1'b1),
       .req0_valid     (1'b0),
