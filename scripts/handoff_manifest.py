@@ -30,7 +30,7 @@ def run_commit(runs, name):
         for row in csv.DictReader(handle):
             if row["run"] == name:
                 return row["commit"]
-    sys.exit(f"handoff_manifest: no run {name} in {runs}")
+    return None
 
 
 def covered(level, report_path):
@@ -38,7 +38,7 @@ def covered(level, report_path):
     try:
         report = json.loads(Path(report_path).read_text())
     except (OSError, ValueError) as error:
-        sys.exit(f"handoff_manifest: {level}: {error}")
+        return [f"{level}: no sign-off report: {error}"]
     if report.get("verdict") != "PASS":
         return [f"{level}: the sign-off report {report_path} says {report.get('verdict')}"]
     inputs = {path: digest for path, digest in report.get("inputs", {}).items() if path.startswith("build/")}
@@ -61,7 +61,12 @@ def main():
     for item in args.level:
         level, rest = item.split("=", 1)
         run, report = rest.split(":", 1)
-        levels[level] = (run, run_commit(args.runs, run))
+        commit = run_commit(args.runs, run) if run else None
+        if not run:
+            problems.append(f"{level}: no whole sign-off run of {level} in {args.runs}")
+        elif commit is None:
+            problems.append(f"{level}: no run {run} in {args.runs}")
+        levels[level] = (run, commit)
         problems += covered(level, report)
 
     rows = []

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# top_view.tcl  Top timing view of any bank count
+# ----------------------------------------------------------------------------
+# One corner per session: with several loaded, every arc takes the slow
+# corner's clock-to-output. The constraints have no driver, or the view
+# would fold it into every arc. The cell is the session's design and the
+# library takes the file's name.
+source flow/lib/platform.tcl
+set cell   $::env(DESIGN)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+foreach lib [corner_libs $corner] { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design $cell
+
+# ---- parasitics -----------------------------------------------------------------------------
+read_spef $::env(TOP_SPEF)
+set banks [lsort -dictionary [lmap inst [get_cells *] {
+    if {[get_property $inst ref_name] ne "pra_bank"} continue
+    get_full_name $inst
+}]]
+if {[llength $banks] != $::env(BANK_COPIES)} {
+    error "top_view: [llength $banks] pra_bank instances in $cell, not $::env(BANK_COPIES)"
+}
+foreach bank $banks { read_spef -path $bank $::env(BANK_SPEF) }
+
+# ---- constraints and view -------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+set library [file rootname [file tail $::env(LIB_OUT)]]
+write_timing_model -library_name $library -cell_name $cell $::env(LIB_OUT)
