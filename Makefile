@@ -561,6 +561,7 @@ signoff:
 	$(MAKE) gds-top
 	$(MAKE) counter-clear-gds
 	$(MAKE) GRADE=1000 grade-gds-bank grade-gds-top
+	$(MAKE) six-bank-gds
 	$(MAKE) -j2 signoff-released signoff-grade
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: the run of $$(paste -sd ' ' $(SIGNOFF_FAILED)) failed"; exit 1; fi
 
@@ -577,6 +578,7 @@ signoff-released:
 
 signoff-grade:
 	$(MAKE) -j1 GRADE=1000 grade-signoff-chain
+	$(MAKE) -j1 six-bank-signoff-chain
 
 # ---- random run sweep, outside CI --------------------------------------------------------------
 # The bench's random run over seeds and clk periods that the design files

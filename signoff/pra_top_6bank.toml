@@ -18,12 +18,12 @@ gds   = "build/pra_top_6bank/pra_top_6bank.gds"
 
 # ---- outline -----------------------------------------------------------------
 # Two rows of three banks with their channels and end margins, and a
-# spine of 52 um that holds the spine's own cells at the placement
-# density: 729.162 x 168.210 um as built (Quzhou-PRA specification, Six-bank
-# derivative).
+# spine of 60 um whose own cells, after the clock tree and repair, stand at
+# the placement density: 737.154 x 168.210 um as built (Quzhou-PRA
+# specification, Six-bank derivative).
 [[goal]]
 figure = "die_area_um2"
-max    = 122700
+max    = 124000
 
 # ---- modes -----------------------------------------------------------------
 [[mode]]
@@ -118,105 +118,105 @@ output_ns = [0.0, 4.0]
 
 # ---- power -------------------------------------------------------------------
 # Each rail is fed at its bumps, on the M9 strap of its own net 3 um either
-# side of a bump column (x = 39 + 50i um, y = 34, 84 and 134 um; VDD where
+# side of a bump column (x = 43 + 50i um, y = 34, 84 and 134 um; VDD where
 # column and row numbers add up to an even number). A bump's 16 um pad
 # lies on 16 um of that strap, so each bump is nine feed points 2 um apart
 # along it. The lists are written by scripts/bump_sources.py from the
 # floorplan's bump files (build/pra_top_6bank/bumps_VDD.csv and _VSS.csv).
 [power]
 sources.VDD = [
-    ["M9", 36.0, 26.0], ["M9", 36.0, 28.0], ["M9", 36.0, 30.0], ["M9", 36.0, 32.0], ["M9", 36.0,
-    34.0], ["M9", 36.0, 36.0], ["M9", 36.0, 38.0], ["M9", 36.0, 40.0], ["M9", 36.0, 42.0],
-    ["M9", 36.0, 126.0], ["M9", 36.0, 128.0], ["M9", 36.0, 130.0], ["M9", 36.0, 132.0], ["M9",
-    36.0, 134.0], ["M9", 36.0, 136.0], ["M9", 36.0, 138.0], ["M9", 36.0, 140.0], ["M9", 36.0,
-    142.0], ["M9", 86.0, 76.0], ["M9", 86.0, 78.0], ["M9", 86.0, 80.0], ["M9", 86.0, 82.0],
-    ["M9", 86.0, 84.0], ["M9", 86.0, 86.0], ["M9", 86.0, 88.0], ["M9", 86.0, 90.0], ["M9", 86.0,
-    92.0], ["M9", 136.0, 26.0], ["M9", 136.0, 28.0], ["M9", 136.0, 30.0], ["M9", 136.0, 32.0],
-    ["M9", 136.0, 34.0], ["M9", 136.0, 36.0], ["M9", 136.0, 38.0], ["M9", 136.0, 40.0], ["M9",
-    136.0, 42.0], ["M9", 136.0, 126.0], ["M9", 136.0, 128.0], ["M9", 136.0, 130.0], ["M9",
-    136.0, 132.0], ["M9", 136.0, 134.0], ["M9", 136.0, 136.0], ["M9", 136.0, 138.0], ["M9",
-    136.0, 140.0], ["M9", 136.0, 142.0], ["M9", 186.0, 76.0], ["M9", 186.0, 78.0], ["M9", 186.0,
-    80.0], ["M9", 186.0, 82.0], ["M9", 186.0, 84.0], ["M9", 186.0, 86.0], ["M9", 186.0, 88.0],
-    ["M9", 186.0, 90.0], ["M9", 186.0, 92.0], ["M9", 236.0, 26.0], ["M9", 236.0, 28.0], ["M9",
-    236.0, 30.0], ["M9", 236.0, 32.0], ["M9", 236.0, 34.0], ["M9", 236.0, 36.0], ["M9", 236.0,
-    38.0], ["M9", 236.0, 40.0], ["M9", 236.0, 42.0], ["M9", 236.0, 126.0], ["M9", 236.0, 128.0],
-    ["M9", 236.0, 130.0], ["M9", 236.0, 132.0], ["M9", 236.0, 134.0], ["M9", 236.0, 136.0],
-    ["M9", 236.0, 138.0], ["M9", 236.0, 140.0], ["M9", 236.0, 142.0], ["M9", 286.0, 76.0],
-    ["M9", 286.0, 78.0], ["M9", 286.0, 80.0], ["M9", 286.0, 82.0], ["M9", 286.0, 84.0], ["M9",
-    286.0, 86.0], ["M9", 286.0, 88.0], ["M9", 286.0, 90.0], ["M9", 286.0, 92.0], ["M9", 336.0,
-    26.0], ["M9", 336.0, 28.0], ["M9", 336.0, 30.0], ["M9", 336.0, 32.0], ["M9", 336.0, 34.0],
-    ["M9", 336.0, 36.0], ["M9", 336.0, 38.0], ["M9", 336.0, 40.0], ["M9", 336.0, 42.0], ["M9",
-    336.0, 126.0], ["M9", 336.0, 128.0], ["M9", 336.0, 130.0], ["M9", 336.0, 132.0], ["M9",
-    336.0, 134.0], ["M9", 336.0, 136.0], ["M9", 336.0, 138.0], ["M9", 336.0, 140.0], ["M9",
-    336.0, 142.0], ["M9", 386.0, 76.0], ["M9", 386.0, 78.0], ["M9", 386.0, 80.0], ["M9", 386.0,
-    82.0], ["M9", 386.0, 84.0], ["M9", 386.0, 86.0], ["M9", 386.0, 88.0], ["M9", 386.0, 90.0],
-    ["M9", 386.0, 92.0], ["M9", 436.0, 26.0], ["M9", 436.0, 28.0], ["M9", 436.0, 30.0], ["M9",
-    436.0, 32.0], ["M9", 436.0, 34.0], ["M9", 436.0, 36.0], ["M9", 436.0, 38.0], ["M9", 436.0,
-    40.0], ["M9", 436.0, 42.0], ["M9", 436.0, 126.0], ["M9", 436.0, 128.0], ["M9", 436.0,
-    130.0], ["M9", 436.0, 132.0], ["M9", 436.0, 134.0], ["M9", 436.0, 136.0], ["M9", 436.0,
-    138.0], ["M9", 436.0, 140.0], ["M9", 436.0, 142.0], ["M9", 486.0, 76.0], ["M9", 486.0,
-    78.0], ["M9", 486.0, 80.0], ["M9", 486.0, 82.0], ["M9", 486.0, 84.0], ["M9", 486.0, 86.0],
-    ["M9", 486.0, 88.0], ["M9", 486.0, 90.0], ["M9", 486.0, 92.0], ["M9", 536.0, 26.0], ["M9",
-    536.0, 28.0], ["M9", 536.0, 30.0], ["M9", 536.0, 32.0], ["M9", 536.0, 34.0], ["M9", 536.0,
-    36.0], ["M9", 536.0, 38.0], ["M9", 536.0, 40.0], ["M9", 536.0, 42.0], ["M9", 536.0, 126.0],
-    ["M9", 536.0, 128.0], ["M9", 536.0, 130.0], ["M9", 536.0, 132.0], ["M9", 536.0, 134.0],
-    ["M9", 536.0, 136.0], ["M9", 536.0, 138.0], ["M9", 536.0, 140.0], ["M9", 536.0, 142.0],
-    ["M9", 586.0, 76.0], ["M9", 586.0, 78.0], ["M9", 586.0, 80.0], ["M9", 586.0, 82.0], ["M9",
-    586.0, 84.0], ["M9", 586.0, 86.0], ["M9", 586.0, 88.0], ["M9", 586.0, 90.0], ["M9", 586.0,
-    92.0], ["M9", 636.0, 26.0], ["M9", 636.0, 28.0], ["M9", 636.0, 30.0], ["M9", 636.0, 32.0],
-    ["M9", 636.0, 34.0], ["M9", 636.0, 36.0], ["M9", 636.0, 38.0], ["M9", 636.0, 40.0], ["M9",
-    636.0, 42.0], ["M9", 636.0, 126.0], ["M9", 636.0, 128.0], ["M9", 636.0, 130.0], ["M9",
-    636.0, 132.0], ["M9", 636.0, 134.0], ["M9", 636.0, 136.0], ["M9", 636.0, 138.0], ["M9",
-    636.0, 140.0], ["M9", 636.0, 142.0], ["M9", 686.0, 76.0], ["M9", 686.0, 78.0], ["M9", 686.0,
-    80.0], ["M9", 686.0, 82.0], ["M9", 686.0, 84.0], ["M9", 686.0, 86.0], ["M9", 686.0, 88.0],
-    ["M9", 686.0, 90.0], ["M9", 686.0, 92.0]
+    ["M9", 40.0, 26.0], ["M9", 40.0, 28.0], ["M9", 40.0, 30.0], ["M9", 40.0, 32.0], ["M9", 40.0,
+    34.0], ["M9", 40.0, 36.0], ["M9", 40.0, 38.0], ["M9", 40.0, 40.0], ["M9", 40.0, 42.0],
+    ["M9", 40.0, 126.0], ["M9", 40.0, 128.0], ["M9", 40.0, 130.0], ["M9", 40.0, 132.0], ["M9",
+    40.0, 134.0], ["M9", 40.0, 136.0], ["M9", 40.0, 138.0], ["M9", 40.0, 140.0], ["M9", 40.0,
+    142.0], ["M9", 90.0, 76.0], ["M9", 90.0, 78.0], ["M9", 90.0, 80.0], ["M9", 90.0, 82.0],
+    ["M9", 90.0, 84.0], ["M9", 90.0, 86.0], ["M9", 90.0, 88.0], ["M9", 90.0, 90.0], ["M9", 90.0,
+    92.0], ["M9", 140.0, 26.0], ["M9", 140.0, 28.0], ["M9", 140.0, 30.0], ["M9", 140.0, 32.0],
+    ["M9", 140.0, 34.0], ["M9", 140.0, 36.0], ["M9", 140.0, 38.0], ["M9", 140.0, 40.0], ["M9",
+    140.0, 42.0], ["M9", 140.0, 126.0], ["M9", 140.0, 128.0], ["M9", 140.0, 130.0], ["M9",
+    140.0, 132.0], ["M9", 140.0, 134.0], ["M9", 140.0, 136.0], ["M9", 140.0, 138.0], ["M9",
+    140.0, 140.0], ["M9", 140.0, 142.0], ["M9", 190.0, 76.0], ["M9", 190.0, 78.0], ["M9", 190.0,
+    80.0], ["M9", 190.0, 82.0], ["M9", 190.0, 84.0], ["M9", 190.0, 86.0], ["M9", 190.0, 88.0],
+    ["M9", 190.0, 90.0], ["M9", 190.0, 92.0], ["M9", 240.0, 26.0], ["M9", 240.0, 28.0], ["M9",
+    240.0, 30.0], ["M9", 240.0, 32.0], ["M9", 240.0, 34.0], ["M9", 240.0, 36.0], ["M9", 240.0,
+    38.0], ["M9", 240.0, 40.0], ["M9", 240.0, 42.0], ["M9", 240.0, 126.0], ["M9", 240.0, 128.0],
+    ["M9", 240.0, 130.0], ["M9", 240.0, 132.0], ["M9", 240.0, 134.0], ["M9", 240.0, 136.0],
+    ["M9", 240.0, 138.0], ["M9", 240.0, 140.0], ["M9", 240.0, 142.0], ["M9", 290.0, 76.0],
+    ["M9", 290.0, 78.0], ["M9", 290.0, 80.0], ["M9", 290.0, 82.0], ["M9", 290.0, 84.0], ["M9",
+    290.0, 86.0], ["M9", 290.0, 88.0], ["M9", 290.0, 90.0], ["M9", 290.0, 92.0], ["M9", 340.0,
+    26.0], ["M9", 340.0, 28.0], ["M9", 340.0, 30.0], ["M9", 340.0, 32.0], ["M9", 340.0, 34.0],
+    ["M9", 340.0, 36.0], ["M9", 340.0, 38.0], ["M9", 340.0, 40.0], ["M9", 340.0, 42.0], ["M9",
+    340.0, 126.0], ["M9", 340.0, 128.0], ["M9", 340.0, 130.0], ["M9", 340.0, 132.0], ["M9",
+    340.0, 134.0], ["M9", 340.0, 136.0], ["M9", 340.0, 138.0], ["M9", 340.0, 140.0], ["M9",
+    340.0, 142.0], ["M9", 390.0, 76.0], ["M9", 390.0, 78.0], ["M9", 390.0, 80.0], ["M9", 390.0,
+    82.0], ["M9", 390.0, 84.0], ["M9", 390.0, 86.0], ["M9", 390.0, 88.0], ["M9", 390.0, 90.0],
+    ["M9", 390.0, 92.0], ["M9", 440.0, 26.0], ["M9", 440.0, 28.0], ["M9", 440.0, 30.0], ["M9",
+    440.0, 32.0], ["M9", 440.0, 34.0], ["M9", 440.0, 36.0], ["M9", 440.0, 38.0], ["M9", 440.0,
+    40.0], ["M9", 440.0, 42.0], ["M9", 440.0, 126.0], ["M9", 440.0, 128.0], ["M9", 440.0,
+    130.0], ["M9", 440.0, 132.0], ["M9", 440.0, 134.0], ["M9", 440.0, 136.0], ["M9", 440.0,
+    138.0], ["M9", 440.0, 140.0], ["M9", 440.0, 142.0], ["M9", 490.0, 76.0], ["M9", 490.0,
+    78.0], ["M9", 490.0, 80.0], ["M9", 490.0, 82.0], ["M9", 490.0, 84.0], ["M9", 490.0, 86.0],
+    ["M9", 490.0, 88.0], ["M9", 490.0, 90.0], ["M9", 490.0, 92.0], ["M9", 540.0, 26.0], ["M9",
+    540.0, 28.0], ["M9", 540.0, 30.0], ["M9", 540.0, 32.0], ["M9", 540.0, 34.0], ["M9", 540.0,
+    36.0], ["M9", 540.0, 38.0], ["M9", 540.0, 40.0], ["M9", 540.0, 42.0], ["M9", 540.0, 126.0],
+    ["M9", 540.0, 128.0], ["M9", 540.0, 130.0], ["M9", 540.0, 132.0], ["M9", 540.0, 134.0],
+    ["M9", 540.0, 136.0], ["M9", 540.0, 138.0], ["M9", 540.0, 140.0], ["M9", 540.0, 142.0],
+    ["M9", 590.0, 76.0], ["M9", 590.0, 78.0], ["M9", 590.0, 80.0], ["M9", 590.0, 82.0], ["M9",
+    590.0, 84.0], ["M9", 590.0, 86.0], ["M9", 590.0, 88.0], ["M9", 590.0, 90.0], ["M9", 590.0,
+    92.0], ["M9", 640.0, 26.0], ["M9", 640.0, 28.0], ["M9", 640.0, 30.0], ["M9", 640.0, 32.0],
+    ["M9", 640.0, 34.0], ["M9", 640.0, 36.0], ["M9", 640.0, 38.0], ["M9", 640.0, 40.0], ["M9",
+    640.0, 42.0], ["M9", 640.0, 126.0], ["M9", 640.0, 128.0], ["M9", 640.0, 130.0], ["M9",
+    640.0, 132.0], ["M9", 640.0, 134.0], ["M9", 640.0, 136.0], ["M9", 640.0, 138.0], ["M9",
+    640.0, 140.0], ["M9", 640.0, 142.0], ["M9", 690.0, 76.0], ["M9", 690.0, 78.0], ["M9", 690.0,
+    80.0], ["M9", 690.0, 82.0], ["M9", 690.0, 84.0], ["M9", 690.0, 86.0], ["M9", 690.0, 88.0],
+    ["M9", 690.0, 90.0], ["M9", 690.0, 92.0]
 ]
 sources.VSS = [
-    ["M9", 42.0, 76.0], ["M9", 42.0, 78.0], ["M9", 42.0, 80.0], ["M9", 42.0, 82.0], ["M9", 42.0,
-    84.0], ["M9", 42.0, 86.0], ["M9", 42.0, 88.0], ["M9", 42.0, 90.0], ["M9", 42.0, 92.0],
-    ["M9", 92.0, 26.0], ["M9", 92.0, 28.0], ["M9", 92.0, 30.0], ["M9", 92.0, 32.0], ["M9", 92.0,
-    34.0], ["M9", 92.0, 36.0], ["M9", 92.0, 38.0], ["M9", 92.0, 40.0], ["M9", 92.0, 42.0],
-    ["M9", 92.0, 126.0], ["M9", 92.0, 128.0], ["M9", 92.0, 130.0], ["M9", 92.0, 132.0], ["M9",
-    92.0, 134.0], ["M9", 92.0, 136.0], ["M9", 92.0, 138.0], ["M9", 92.0, 140.0], ["M9", 92.0,
-    142.0], ["M9", 142.0, 76.0], ["M9", 142.0, 78.0], ["M9", 142.0, 80.0], ["M9", 142.0, 82.0],
-    ["M9", 142.0, 84.0], ["M9", 142.0, 86.0], ["M9", 142.0, 88.0], ["M9", 142.0, 90.0], ["M9",
-    142.0, 92.0], ["M9", 192.0, 26.0], ["M9", 192.0, 28.0], ["M9", 192.0, 30.0], ["M9", 192.0,
-    32.0], ["M9", 192.0, 34.0], ["M9", 192.0, 36.0], ["M9", 192.0, 38.0], ["M9", 192.0, 40.0],
-    ["M9", 192.0, 42.0], ["M9", 192.0, 126.0], ["M9", 192.0, 128.0], ["M9", 192.0, 130.0],
-    ["M9", 192.0, 132.0], ["M9", 192.0, 134.0], ["M9", 192.0, 136.0], ["M9", 192.0, 138.0],
-    ["M9", 192.0, 140.0], ["M9", 192.0, 142.0], ["M9", 242.0, 76.0], ["M9", 242.0, 78.0], ["M9",
-    242.0, 80.0], ["M9", 242.0, 82.0], ["M9", 242.0, 84.0], ["M9", 242.0, 86.0], ["M9", 242.0,
-    88.0], ["M9", 242.0, 90.0], ["M9", 242.0, 92.0], ["M9", 292.0, 26.0], ["M9", 292.0, 28.0],
-    ["M9", 292.0, 30.0], ["M9", 292.0, 32.0], ["M9", 292.0, 34.0], ["M9", 292.0, 36.0], ["M9",
-    292.0, 38.0], ["M9", 292.0, 40.0], ["M9", 292.0, 42.0], ["M9", 292.0, 126.0], ["M9", 292.0,
-    128.0], ["M9", 292.0, 130.0], ["M9", 292.0, 132.0], ["M9", 292.0, 134.0], ["M9", 292.0,
-    136.0], ["M9", 292.0, 138.0], ["M9", 292.0, 140.0], ["M9", 292.0, 142.0], ["M9", 342.0,
-    76.0], ["M9", 342.0, 78.0], ["M9", 342.0, 80.0], ["M9", 342.0, 82.0], ["M9", 342.0, 84.0],
-    ["M9", 342.0, 86.0], ["M9", 342.0, 88.0], ["M9", 342.0, 90.0], ["M9", 342.0, 92.0], ["M9",
-    392.0, 26.0], ["M9", 392.0, 28.0], ["M9", 392.0, 30.0], ["M9", 392.0, 32.0], ["M9", 392.0,
-    34.0], ["M9", 392.0, 36.0], ["M9", 392.0, 38.0], ["M9", 392.0, 40.0], ["M9", 392.0, 42.0],
-    ["M9", 392.0, 126.0], ["M9", 392.0, 128.0], ["M9", 392.0, 130.0], ["M9", 392.0, 132.0],
-    ["M9", 392.0, 134.0], ["M9", 392.0, 136.0], ["M9", 392.0, 138.0], ["M9", 392.0, 140.0],
-    ["M9", 392.0, 142.0], ["M9", 442.0, 76.0], ["M9", 442.0, 78.0], ["M9", 442.0, 80.0], ["M9",
-    442.0, 82.0], ["M9", 442.0, 84.0], ["M9", 442.0, 86.0], ["M9", 442.0, 88.0], ["M9", 442.0,
-    90.0], ["M9", 442.0, 92.0], ["M9", 492.0, 26.0], ["M9", 492.0, 28.0], ["M9", 492.0, 30.0],
-    ["M9", 492.0, 32.0], ["M9", 492.0, 34.0], ["M9", 492.0, 36.0], ["M9", 492.0, 38.0], ["M9",
-    492.0, 40.0], ["M9", 492.0, 42.0], ["M9", 492.0, 126.0], ["M9", 492.0, 128.0], ["M9", 492.0,
-    130.0], ["M9", 492.0, 132.0], ["M9", 492.0, 134.0], ["M9", 492.0, 136.0], ["M9", 492.0,
-    138.0], ["M9", 492.0, 140.0], ["M9", 492.0, 142.0], ["M9", 542.0, 76.0], ["M9", 542.0,
-    78.0], ["M9", 542.0, 80.0], ["M9", 542.0, 82.0], ["M9", 542.0, 84.0], ["M9", 542.0, 86.0],
-    ["M9", 542.0, 88.0], ["M9", 542.0, 90.0], ["M9", 542.0, 92.0], ["M9", 592.0, 26.0], ["M9",
-    592.0, 28.0], ["M9", 592.0, 30.0], ["M9", 592.0, 32.0], ["M9", 592.0, 34.0], ["M9", 592.0,
-    36.0], ["M9", 592.0, 38.0], ["M9", 592.0, 40.0], ["M9", 592.0, 42.0], ["M9", 592.0, 126.0],
-    ["M9", 592.0, 128.0], ["M9", 592.0, 130.0], ["M9", 592.0, 132.0], ["M9", 592.0, 134.0],
-    ["M9", 592.0, 136.0], ["M9", 592.0, 138.0], ["M9", 592.0, 140.0], ["M9", 592.0, 142.0],
-    ["M9", 642.0, 76.0], ["M9", 642.0, 78.0], ["M9", 642.0, 80.0], ["M9", 642.0, 82.0], ["M9",
-    642.0, 84.0], ["M9", 642.0, 86.0], ["M9", 642.0, 88.0], ["M9", 642.0, 90.0], ["M9", 642.0,
-    92.0], ["M9", 692.0, 26.0], ["M9", 692.0, 28.0], ["M9", 692.0, 30.0], ["M9", 692.0, 32.0],
-    ["M9", 692.0, 34.0], ["M9", 692.0, 36.0], ["M9", 692.0, 38.0], ["M9", 692.0, 40.0], ["M9",
-    692.0, 42.0], ["M9", 692.0, 126.0], ["M9", 692.0, 128.0], ["M9", 692.0, 130.0], ["M9",
-    692.0, 132.0], ["M9", 692.0, 134.0], ["M9", 692.0, 136.0], ["M9", 692.0, 138.0], ["M9",
-    692.0, 140.0], ["M9", 692.0, 142.0]
+    ["M9", 46.0, 76.0], ["M9", 46.0, 78.0], ["M9", 46.0, 80.0], ["M9", 46.0, 82.0], ["M9", 46.0,
+    84.0], ["M9", 46.0, 86.0], ["M9", 46.0, 88.0], ["M9", 46.0, 90.0], ["M9", 46.0, 92.0],
+    ["M9", 96.0, 26.0], ["M9", 96.0, 28.0], ["M9", 96.0, 30.0], ["M9", 96.0, 32.0], ["M9", 96.0,
+    34.0], ["M9", 96.0, 36.0], ["M9", 96.0, 38.0], ["M9", 96.0, 40.0], ["M9", 96.0, 42.0],
+    ["M9", 96.0, 126.0], ["M9", 96.0, 128.0], ["M9", 96.0, 130.0], ["M9", 96.0, 132.0], ["M9",
+    96.0, 134.0], ["M9", 96.0, 136.0], ["M9", 96.0, 138.0], ["M9", 96.0, 140.0], ["M9", 96.0,
+    142.0], ["M9", 146.0, 76.0], ["M9", 146.0, 78.0], ["M9", 146.0, 80.0], ["M9", 146.0, 82.0],
+    ["M9", 146.0, 84.0], ["M9", 146.0, 86.0], ["M9", 146.0, 88.0], ["M9", 146.0, 90.0], ["M9",
+    146.0, 92.0], ["M9", 196.0, 26.0], ["M9", 196.0, 28.0], ["M9", 196.0, 30.0], ["M9", 196.0,
+    32.0], ["M9", 196.0, 34.0], ["M9", 196.0, 36.0], ["M9", 196.0, 38.0], ["M9", 196.0, 40.0],
+    ["M9", 196.0, 42.0], ["M9", 196.0, 126.0], ["M9", 196.0, 128.0], ["M9", 196.0, 130.0],
+    ["M9", 196.0, 132.0], ["M9", 196.0, 134.0], ["M9", 196.0, 136.0], ["M9", 196.0, 138.0],
+    ["M9", 196.0, 140.0], ["M9", 196.0, 142.0], ["M9", 246.0, 76.0], ["M9", 246.0, 78.0], ["M9",
+    246.0, 80.0], ["M9", 246.0, 82.0], ["M9", 246.0, 84.0], ["M9", 246.0, 86.0], ["M9", 246.0,
+    88.0], ["M9", 246.0, 90.0], ["M9", 246.0, 92.0], ["M9", 296.0, 26.0], ["M9", 296.0, 28.0],
+    ["M9", 296.0, 30.0], ["M9", 296.0, 32.0], ["M9", 296.0, 34.0], ["M9", 296.0, 36.0], ["M9",
+    296.0, 38.0], ["M9", 296.0, 40.0], ["M9", 296.0, 42.0], ["M9", 296.0, 126.0], ["M9", 296.0,
+    128.0], ["M9", 296.0, 130.0], ["M9", 296.0, 132.0], ["M9", 296.0, 134.0], ["M9", 296.0,
+    136.0], ["M9", 296.0, 138.0], ["M9", 296.0, 140.0], ["M9", 296.0, 142.0], ["M9", 346.0,
+    76.0], ["M9", 346.0, 78.0], ["M9", 346.0, 80.0], ["M9", 346.0, 82.0], ["M9", 346.0, 84.0],
+    ["M9", 346.0, 86.0], ["M9", 346.0, 88.0], ["M9", 346.0, 90.0], ["M9", 346.0, 92.0], ["M9",
+    396.0, 26.0], ["M9", 396.0, 28.0], ["M9", 396.0, 30.0], ["M9", 396.0, 32.0], ["M9", 396.0,
+    34.0], ["M9", 396.0, 36.0], ["M9", 396.0, 38.0], ["M9", 396.0, 40.0], ["M9", 396.0, 42.0],
+    ["M9", 396.0, 126.0], ["M9", 396.0, 128.0], ["M9", 396.0, 130.0], ["M9", 396.0, 132.0],
+    ["M9", 396.0, 134.0], ["M9", 396.0, 136.0], ["M9", 396.0, 138.0], ["M9", 396.0, 140.0],
+    ["M9", 396.0, 142.0], ["M9", 446.0, 76.0], ["M9", 446.0, 78.0], ["M9", 446.0, 80.0], ["M9",
+    446.0, 82.0], ["M9", 446.0, 84.0], ["M9", 446.0, 86.0], ["M9", 446.0, 88.0], ["M9", 446.0,
+    90.0], ["M9", 446.0, 92.0], ["M9", 496.0, 26.0], ["M9", 496.0, 28.0], ["M9", 496.0, 30.0],
+    ["M9", 496.0, 32.0], ["M9", 496.0, 34.0], ["M9", 496.0, 36.0], ["M9", 496.0, 38.0], ["M9",
+    496.0, 40.0], ["M9", 496.0, 42.0], ["M9", 496.0, 126.0], ["M9", 496.0, 128.0], ["M9", 496.0,
+    130.0], ["M9", 496.0, 132.0], ["M9", 496.0, 134.0], ["M9", 496.0, 136.0], ["M9", 496.0,
+    138.0], ["M9", 496.0, 140.0], ["M9", 496.0, 142.0], ["M9", 546.0, 76.0], ["M9", 546.0,
+    78.0], ["M9", 546.0, 80.0], ["M9", 546.0, 82.0], ["M9", 546.0, 84.0], ["M9", 546.0, 86.0],
+    ["M9", 546.0, 88.0], ["M9", 546.0, 90.0], ["M9", 546.0, 92.0], ["M9", 596.0, 26.0], ["M9",
+    596.0, 28.0], ["M9", 596.0, 30.0], ["M9", 596.0, 32.0], ["M9", 596.0, 34.0], ["M9", 596.0,
+    36.0], ["M9", 596.0, 38.0], ["M9", 596.0, 40.0], ["M9", 596.0, 42.0], ["M9", 596.0, 126.0],
+    ["M9", 596.0, 128.0], ["M9", 596.0, 130.0], ["M9", 596.0, 132.0], ["M9", 596.0, 134.0],
+    ["M9", 596.0, 136.0], ["M9", 596.0, 138.0], ["M9", 596.0, 140.0], ["M9", 596.0, 142.0],
+    ["M9", 646.0, 76.0], ["M9", 646.0, 78.0], ["M9", 646.0, 80.0], ["M9", 646.0, 82.0], ["M9",
+    646.0, 84.0], ["M9", 646.0, 86.0], ["M9", 646.0, 88.0], ["M9", 646.0, 90.0], ["M9", 646.0,
+    92.0], ["M9", 696.0, 26.0], ["M9", 696.0, 28.0], ["M9", 696.0, 30.0], ["M9", 696.0, 32.0],
+    ["M9", 696.0, 34.0], ["M9", 696.0, 36.0], ["M9", 696.0, 38.0], ["M9", 696.0, 40.0], ["M9",
+    696.0, 42.0], ["M9", 696.0, 126.0], ["M9", 696.0, 128.0], ["M9", 696.0, 130.0], ["M9",
+    696.0, 132.0], ["M9", 696.0, 134.0], ["M9", 696.0, 136.0], ["M9", 696.0, 138.0], ["M9",
+    696.0, 140.0], ["M9", 696.0, 142.0]
 ]
 
 # ---- macros ----------------------------------------------------------------
@@ -271,6 +271,30 @@ fails = "bench:run/test=resets,verilator+rand+reset+2,verilator+seed+2"
 [[fault]]
 patch = "tests/faults/enable_skips_grant_queue.patch"
 build = "make six-bank-source"
+fails = "bench:run/test=ring"
+
+# The derivative's own faults (tests/faults/six_bank), planted in its
+# patched copy after the build: the release block cut to 12 bits ahead of
+# the range check (DR-46), a release's bank taken as p mod 8, a grant's
+# port formed with blocks of 16, and the register map of eight banks.
+[[fault]]
+name  = "six_bank_block_cut_12_bits"
+build = "make six-bank-source && patch -s -p1 -F 0 -d build/six_bank/source < tests/faults/six_bank/block_cut_12_bits.patch"
+fails = "bench:run/test=port_range"
+
+[[fault]]
+name  = "six_bank_release_bank_mod_8"
+build = "make six-bank-source && patch -s -p1 -F 0 -d build/six_bank/source < tests/faults/six_bank/release_bank_mod_8.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name  = "six_bank_grant_block_16"
+build = "make six-bank-source && patch -s -p1 -F 0 -d build/six_bank/source < tests/faults/six_bank/grant_block_16.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name  = "six_bank_bank_count_8"
+build = "make six-bank-source && patch -s -p1 -F 0 -d build/six_bank/source < tests/faults/six_bank/bank_count_8.patch"
 fails = "bench:run/test=ring"
 
 # ---- structure ---------------------------------------------------------------

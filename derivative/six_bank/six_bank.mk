@@ -25,8 +25,10 @@ D6_COMMON  := flow/lib/platform.tcl flow/lib/common.tcl tools/tools.mk $(D6_DIR)
 d6_layout        = $(call layout,$(D6),$(D6_BUILD),$(1),$(2))
 d6_layout_status = $(call layout_status,$(D6),$(D6_BUILD),$(1),$(2))
 
-$(D6_BUILD)/%: SYNTH_THREADS := 6
-$(D6_BUILD)/%: PNR_THREADS   := 6
+# Six threads, as for the released top; private, so that a bank stage made
+# as a prerequisite keeps its own count.
+$(D6_BUILD)/%: private SYNTH_THREADS := 6
+$(D6_BUILD)/%: private PNR_THREADS   := 6
 
 # ============================================================================
 # Patched sources
@@ -260,3 +262,21 @@ signoff-six-bank: $(D6_BUILD)/1_synth.v $(D6_BUILD)/$(D6_FINAL).def $(D6_GDS)
 # derivative run in make signoff only, to keep CI near 20 minutes.
 ci-six-bank-function: six-bank-source
 	signoff run signoff/$(D6).toml -j $(SIGNOFF_CI_ECO_JOBS) --only lock,design,bench --out build/signoff/ci_six_bank
+
+# ---- the derivative's chain of make signoff -------------------------------------------------
+# After the 1,000 MHz grade's chain, beside the released one: the whole
+# sign-off run, then the project's scripts, each with its bad input.
+.PHONY: six-bank-signoff-chain
+
+six-bank-signoff-chain:
+	$(MAKE) -j1 signoff-six-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(D6) >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 six-bank-check-floorplan six-bank-check-floorplan-bad six-bank-check-top six-bank-check-top-bad \
+	    six-bank-scan-flush six-bank-scan-flush-bad six-bank-reset-xcheck six-bank-reset-xcheck-bad
+	$(MAKE) -j1 six-bank-bench six-bank-bank-monitor six-bank-faults
+	$(MAKE) -j1 six-bank-flat-timing six-bank-flat-timing-bad six-bank-clock-table six-bank-clock-table-bad
+	$(MAKE) -j1 six-bank-flat-timing-capture six-bank-flat-timing-capture-bad six-bank-clock-table-capture \
+	    six-bank-clock-table-capture-bad
+
+# ---- testbench and own checks ---------------------------------------------------------------
+include $(D6_DIR)/bench.mk
+include $(D6_DIR)/checks.mk

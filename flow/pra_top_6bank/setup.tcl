@@ -11,7 +11,7 @@ source flow/pra_top/setup.tcl
 # spine's own cells at the placement density; the 6:1 aspect is the
 # eight-bank slice's and is not kept.
 set banks_per_side   3
-set spine_width      52.0
+set spine_width      60.0
 
 set rows_width   [expr {2 * $end_margin + 2 * $banks_per_side * $bank_width \
                         + 2 * ($banks_per_side - 1) * $channel}]
