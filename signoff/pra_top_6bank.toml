@@ -118,105 +118,111 @@ output_ns = [0.0, 4.0]
 
 # ---- power -------------------------------------------------------------------
 # Each rail is fed at its bumps, on the M9 strap of its own net 3 um either
-# side of a bump column (x = 43 + 50i um, y = 34, 84 and 134 um; VDD where
+# side of a bump column (x = 29 + 50i um, y = 34, 84 and 134 um; VDD where
 # column and row numbers add up to an even number). A bump's 16 um pad
 # lies on 16 um of that strap, so each bump is nine feed points 2 um apart
 # along it. The lists are written by scripts/bump_sources.py from the
 # floorplan's bump files (build/pra_top_6bank/bumps_VDD.csv and _VSS.csv).
 [power]
 sources.VDD = [
-    ["M9", 40.0, 26.0], ["M9", 40.0, 28.0], ["M9", 40.0, 30.0], ["M9", 40.0, 32.0], ["M9", 40.0,
-    34.0], ["M9", 40.0, 36.0], ["M9", 40.0, 38.0], ["M9", 40.0, 40.0], ["M9", 40.0, 42.0],
-    ["M9", 40.0, 126.0], ["M9", 40.0, 128.0], ["M9", 40.0, 130.0], ["M9", 40.0, 132.0], ["M9",
-    40.0, 134.0], ["M9", 40.0, 136.0], ["M9", 40.0, 138.0], ["M9", 40.0, 140.0], ["M9", 40.0,
-    142.0], ["M9", 90.0, 76.0], ["M9", 90.0, 78.0], ["M9", 90.0, 80.0], ["M9", 90.0, 82.0],
-    ["M9", 90.0, 84.0], ["M9", 90.0, 86.0], ["M9", 90.0, 88.0], ["M9", 90.0, 90.0], ["M9", 90.0,
-    92.0], ["M9", 140.0, 26.0], ["M9", 140.0, 28.0], ["M9", 140.0, 30.0], ["M9", 140.0, 32.0],
-    ["M9", 140.0, 34.0], ["M9", 140.0, 36.0], ["M9", 140.0, 38.0], ["M9", 140.0, 40.0], ["M9",
-    140.0, 42.0], ["M9", 140.0, 126.0], ["M9", 140.0, 128.0], ["M9", 140.0, 130.0], ["M9",
-    140.0, 132.0], ["M9", 140.0, 134.0], ["M9", 140.0, 136.0], ["M9", 140.0, 138.0], ["M9",
-    140.0, 140.0], ["M9", 140.0, 142.0], ["M9", 190.0, 76.0], ["M9", 190.0, 78.0], ["M9", 190.0,
-    80.0], ["M9", 190.0, 82.0], ["M9", 190.0, 84.0], ["M9", 190.0, 86.0], ["M9", 190.0, 88.0],
-    ["M9", 190.0, 90.0], ["M9", 190.0, 92.0], ["M9", 240.0, 26.0], ["M9", 240.0, 28.0], ["M9",
-    240.0, 30.0], ["M9", 240.0, 32.0], ["M9", 240.0, 34.0], ["M9", 240.0, 36.0], ["M9", 240.0,
-    38.0], ["M9", 240.0, 40.0], ["M9", 240.0, 42.0], ["M9", 240.0, 126.0], ["M9", 240.0, 128.0],
-    ["M9", 240.0, 130.0], ["M9", 240.0, 132.0], ["M9", 240.0, 134.0], ["M9", 240.0, 136.0],
-    ["M9", 240.0, 138.0], ["M9", 240.0, 140.0], ["M9", 240.0, 142.0], ["M9", 290.0, 76.0],
-    ["M9", 290.0, 78.0], ["M9", 290.0, 80.0], ["M9", 290.0, 82.0], ["M9", 290.0, 84.0], ["M9",
-    290.0, 86.0], ["M9", 290.0, 88.0], ["M9", 290.0, 90.0], ["M9", 290.0, 92.0], ["M9", 340.0,
-    26.0], ["M9", 340.0, 28.0], ["M9", 340.0, 30.0], ["M9", 340.0, 32.0], ["M9", 340.0, 34.0],
-    ["M9", 340.0, 36.0], ["M9", 340.0, 38.0], ["M9", 340.0, 40.0], ["M9", 340.0, 42.0], ["M9",
-    340.0, 126.0], ["M9", 340.0, 128.0], ["M9", 340.0, 130.0], ["M9", 340.0, 132.0], ["M9",
-    340.0, 134.0], ["M9", 340.0, 136.0], ["M9", 340.0, 138.0], ["M9", 340.0, 140.0], ["M9",
-    340.0, 142.0], ["M9", 390.0, 76.0], ["M9", 390.0, 78.0], ["M9", 390.0, 80.0], ["M9", 390.0,
-    82.0], ["M9", 390.0, 84.0], ["M9", 390.0, 86.0], ["M9", 390.0, 88.0], ["M9", 390.0, 90.0],
-    ["M9", 390.0, 92.0], ["M9", 440.0, 26.0], ["M9", 440.0, 28.0], ["M9", 440.0, 30.0], ["M9",
-    440.0, 32.0], ["M9", 440.0, 34.0], ["M9", 440.0, 36.0], ["M9", 440.0, 38.0], ["M9", 440.0,
-    40.0], ["M9", 440.0, 42.0], ["M9", 440.0, 126.0], ["M9", 440.0, 128.0], ["M9", 440.0,
-    130.0], ["M9", 440.0, 132.0], ["M9", 440.0, 134.0], ["M9", 440.0, 136.0], ["M9", 440.0,
-    138.0], ["M9", 440.0, 140.0], ["M9", 440.0, 142.0], ["M9", 490.0, 76.0], ["M9", 490.0,
-    78.0], ["M9", 490.0, 80.0], ["M9", 490.0, 82.0], ["M9", 490.0, 84.0], ["M9", 490.0, 86.0],
-    ["M9", 490.0, 88.0], ["M9", 490.0, 90.0], ["M9", 490.0, 92.0], ["M9", 540.0, 26.0], ["M9",
-    540.0, 28.0], ["M9", 540.0, 30.0], ["M9", 540.0, 32.0], ["M9", 540.0, 34.0], ["M9", 540.0,
-    36.0], ["M9", 540.0, 38.0], ["M9", 540.0, 40.0], ["M9", 540.0, 42.0], ["M9", 540.0, 126.0],
-    ["M9", 540.0, 128.0], ["M9", 540.0, 130.0], ["M9", 540.0, 132.0], ["M9", 540.0, 134.0],
-    ["M9", 540.0, 136.0], ["M9", 540.0, 138.0], ["M9", 540.0, 140.0], ["M9", 540.0, 142.0],
-    ["M9", 590.0, 76.0], ["M9", 590.0, 78.0], ["M9", 590.0, 80.0], ["M9", 590.0, 82.0], ["M9",
-    590.0, 84.0], ["M9", 590.0, 86.0], ["M9", 590.0, 88.0], ["M9", 590.0, 90.0], ["M9", 590.0,
-    92.0], ["M9", 640.0, 26.0], ["M9", 640.0, 28.0], ["M9", 640.0, 30.0], ["M9", 640.0, 32.0],
-    ["M9", 640.0, 34.0], ["M9", 640.0, 36.0], ["M9", 640.0, 38.0], ["M9", 640.0, 40.0], ["M9",
-    640.0, 42.0], ["M9", 640.0, 126.0], ["M9", 640.0, 128.0], ["M9", 640.0, 130.0], ["M9",
-    640.0, 132.0], ["M9", 640.0, 134.0], ["M9", 640.0, 136.0], ["M9", 640.0, 138.0], ["M9",
-    640.0, 140.0], ["M9", 640.0, 142.0], ["M9", 690.0, 76.0], ["M9", 690.0, 78.0], ["M9", 690.0,
-    80.0], ["M9", 690.0, 82.0], ["M9", 690.0, 84.0], ["M9", 690.0, 86.0], ["M9", 690.0, 88.0],
-    ["M9", 690.0, 90.0], ["M9", 690.0, 92.0]
+    ["M9", 26.0, 26.0], ["M9", 26.0, 28.0], ["M9", 26.0, 30.0], ["M9", 26.0, 32.0], ["M9", 26.0,
+    34.0], ["M9", 26.0, 36.0], ["M9", 26.0, 38.0], ["M9", 26.0, 40.0], ["M9", 26.0, 42.0],
+    ["M9", 26.0, 126.0], ["M9", 26.0, 128.0], ["M9", 26.0, 130.0], ["M9", 26.0, 132.0], ["M9",
+    26.0, 134.0], ["M9", 26.0, 136.0], ["M9", 26.0, 138.0], ["M9", 26.0, 140.0], ["M9", 26.0,
+    142.0], ["M9", 76.0, 76.0], ["M9", 76.0, 78.0], ["M9", 76.0, 80.0], ["M9", 76.0, 82.0],
+    ["M9", 76.0, 84.0], ["M9", 76.0, 86.0], ["M9", 76.0, 88.0], ["M9", 76.0, 90.0], ["M9", 76.0,
+    92.0], ["M9", 126.0, 26.0], ["M9", 126.0, 28.0], ["M9", 126.0, 30.0], ["M9", 126.0, 32.0],
+    ["M9", 126.0, 34.0], ["M9", 126.0, 36.0], ["M9", 126.0, 38.0], ["M9", 126.0, 40.0], ["M9",
+    126.0, 42.0], ["M9", 126.0, 126.0], ["M9", 126.0, 128.0], ["M9", 126.0, 130.0], ["M9",
+    126.0, 132.0], ["M9", 126.0, 134.0], ["M9", 126.0, 136.0], ["M9", 126.0, 138.0], ["M9",
+    126.0, 140.0], ["M9", 126.0, 142.0], ["M9", 176.0, 76.0], ["M9", 176.0, 78.0], ["M9", 176.0,
+    80.0], ["M9", 176.0, 82.0], ["M9", 176.0, 84.0], ["M9", 176.0, 86.0], ["M9", 176.0, 88.0],
+    ["M9", 176.0, 90.0], ["M9", 176.0, 92.0], ["M9", 226.0, 26.0], ["M9", 226.0, 28.0], ["M9",
+    226.0, 30.0], ["M9", 226.0, 32.0], ["M9", 226.0, 34.0], ["M9", 226.0, 36.0], ["M9", 226.0,
+    38.0], ["M9", 226.0, 40.0], ["M9", 226.0, 42.0], ["M9", 226.0, 126.0], ["M9", 226.0, 128.0],
+    ["M9", 226.0, 130.0], ["M9", 226.0, 132.0], ["M9", 226.0, 134.0], ["M9", 226.0, 136.0],
+    ["M9", 226.0, 138.0], ["M9", 226.0, 140.0], ["M9", 226.0, 142.0], ["M9", 276.0, 76.0],
+    ["M9", 276.0, 78.0], ["M9", 276.0, 80.0], ["M9", 276.0, 82.0], ["M9", 276.0, 84.0], ["M9",
+    276.0, 86.0], ["M9", 276.0, 88.0], ["M9", 276.0, 90.0], ["M9", 276.0, 92.0], ["M9", 326.0,
+    26.0], ["M9", 326.0, 28.0], ["M9", 326.0, 30.0], ["M9", 326.0, 32.0], ["M9", 326.0, 34.0],
+    ["M9", 326.0, 36.0], ["M9", 326.0, 38.0], ["M9", 326.0, 40.0], ["M9", 326.0, 42.0], ["M9",
+    326.0, 126.0], ["M9", 326.0, 128.0], ["M9", 326.0, 130.0], ["M9", 326.0, 132.0], ["M9",
+    326.0, 134.0], ["M9", 326.0, 136.0], ["M9", 326.0, 138.0], ["M9", 326.0, 140.0], ["M9",
+    326.0, 142.0], ["M9", 376.0, 76.0], ["M9", 376.0, 78.0], ["M9", 376.0, 80.0], ["M9", 376.0,
+    82.0], ["M9", 376.0, 84.0], ["M9", 376.0, 86.0], ["M9", 376.0, 88.0], ["M9", 376.0, 90.0],
+    ["M9", 376.0, 92.0], ["M9", 426.0, 26.0], ["M9", 426.0, 28.0], ["M9", 426.0, 30.0], ["M9",
+    426.0, 32.0], ["M9", 426.0, 34.0], ["M9", 426.0, 36.0], ["M9", 426.0, 38.0], ["M9", 426.0,
+    40.0], ["M9", 426.0, 42.0], ["M9", 426.0, 126.0], ["M9", 426.0, 128.0], ["M9", 426.0,
+    130.0], ["M9", 426.0, 132.0], ["M9", 426.0, 134.0], ["M9", 426.0, 136.0], ["M9", 426.0,
+    138.0], ["M9", 426.0, 140.0], ["M9", 426.0, 142.0], ["M9", 476.0, 76.0], ["M9", 476.0,
+    78.0], ["M9", 476.0, 80.0], ["M9", 476.0, 82.0], ["M9", 476.0, 84.0], ["M9", 476.0, 86.0],
+    ["M9", 476.0, 88.0], ["M9", 476.0, 90.0], ["M9", 476.0, 92.0], ["M9", 526.0, 26.0], ["M9",
+    526.0, 28.0], ["M9", 526.0, 30.0], ["M9", 526.0, 32.0], ["M9", 526.0, 34.0], ["M9", 526.0,
+    36.0], ["M9", 526.0, 38.0], ["M9", 526.0, 40.0], ["M9", 526.0, 42.0], ["M9", 526.0, 126.0],
+    ["M9", 526.0, 128.0], ["M9", 526.0, 130.0], ["M9", 526.0, 132.0], ["M9", 526.0, 134.0],
+    ["M9", 526.0, 136.0], ["M9", 526.0, 138.0], ["M9", 526.0, 140.0], ["M9", 526.0, 142.0],
+    ["M9", 576.0, 76.0], ["M9", 576.0, 78.0], ["M9", 576.0, 80.0], ["M9", 576.0, 82.0], ["M9",
+    576.0, 84.0], ["M9", 576.0, 86.0], ["M9", 576.0, 88.0], ["M9", 576.0, 90.0], ["M9", 576.0,
+    92.0], ["M9", 626.0, 26.0], ["M9", 626.0, 28.0], ["M9", 626.0, 30.0], ["M9", 626.0, 32.0],
+    ["M9", 626.0, 34.0], ["M9", 626.0, 36.0], ["M9", 626.0, 38.0], ["M9", 626.0, 40.0], ["M9",
+    626.0, 42.0], ["M9", 626.0, 126.0], ["M9", 626.0, 128.0], ["M9", 626.0, 130.0], ["M9",
+    626.0, 132.0], ["M9", 626.0, 134.0], ["M9", 626.0, 136.0], ["M9", 626.0, 138.0], ["M9",
+    626.0, 140.0], ["M9", 626.0, 142.0], ["M9", 676.0, 76.0], ["M9", 676.0, 78.0], ["M9", 676.0,
+    80.0], ["M9", 676.0, 82.0], ["M9", 676.0, 84.0], ["M9", 676.0, 86.0], ["M9", 676.0, 88.0],
+    ["M9", 676.0, 90.0], ["M9", 676.0, 92.0], ["M9", 726.0, 26.0], ["M9", 726.0, 28.0], ["M9",
+    726.0, 30.0], ["M9", 726.0, 32.0], ["M9", 726.0, 34.0], ["M9", 726.0, 36.0], ["M9", 726.0,
+    38.0], ["M9", 726.0, 40.0], ["M9", 726.0, 42.0], ["M9", 726.0, 126.0], ["M9", 726.0, 128.0],
+    ["M9", 726.0, 130.0], ["M9", 726.0, 132.0], ["M9", 726.0, 134.0], ["M9", 726.0, 136.0],
+    ["M9", 726.0, 138.0], ["M9", 726.0, 140.0], ["M9", 726.0, 142.0]
 ]
 sources.VSS = [
-    ["M9", 46.0, 76.0], ["M9", 46.0, 78.0], ["M9", 46.0, 80.0], ["M9", 46.0, 82.0], ["M9", 46.0,
-    84.0], ["M9", 46.0, 86.0], ["M9", 46.0, 88.0], ["M9", 46.0, 90.0], ["M9", 46.0, 92.0],
-    ["M9", 96.0, 26.0], ["M9", 96.0, 28.0], ["M9", 96.0, 30.0], ["M9", 96.0, 32.0], ["M9", 96.0,
-    34.0], ["M9", 96.0, 36.0], ["M9", 96.0, 38.0], ["M9", 96.0, 40.0], ["M9", 96.0, 42.0],
-    ["M9", 96.0, 126.0], ["M9", 96.0, 128.0], ["M9", 96.0, 130.0], ["M9", 96.0, 132.0], ["M9",
-    96.0, 134.0], ["M9", 96.0, 136.0], ["M9", 96.0, 138.0], ["M9", 96.0, 140.0], ["M9", 96.0,
-    142.0], ["M9", 146.0, 76.0], ["M9", 146.0, 78.0], ["M9", 146.0, 80.0], ["M9", 146.0, 82.0],
-    ["M9", 146.0, 84.0], ["M9", 146.0, 86.0], ["M9", 146.0, 88.0], ["M9", 146.0, 90.0], ["M9",
-    146.0, 92.0], ["M9", 196.0, 26.0], ["M9", 196.0, 28.0], ["M9", 196.0, 30.0], ["M9", 196.0,
-    32.0], ["M9", 196.0, 34.0], ["M9", 196.0, 36.0], ["M9", 196.0, 38.0], ["M9", 196.0, 40.0],
-    ["M9", 196.0, 42.0], ["M9", 196.0, 126.0], ["M9", 196.0, 128.0], ["M9", 196.0, 130.0],
-    ["M9", 196.0, 132.0], ["M9", 196.0, 134.0], ["M9", 196.0, 136.0], ["M9", 196.0, 138.0],
-    ["M9", 196.0, 140.0], ["M9", 196.0, 142.0], ["M9", 246.0, 76.0], ["M9", 246.0, 78.0], ["M9",
-    246.0, 80.0], ["M9", 246.0, 82.0], ["M9", 246.0, 84.0], ["M9", 246.0, 86.0], ["M9", 246.0,
-    88.0], ["M9", 246.0, 90.0], ["M9", 246.0, 92.0], ["M9", 296.0, 26.0], ["M9", 296.0, 28.0],
-    ["M9", 296.0, 30.0], ["M9", 296.0, 32.0], ["M9", 296.0, 34.0], ["M9", 296.0, 36.0], ["M9",
-    296.0, 38.0], ["M9", 296.0, 40.0], ["M9", 296.0, 42.0], ["M9", 296.0, 126.0], ["M9", 296.0,
-    128.0], ["M9", 296.0, 130.0], ["M9", 296.0, 132.0], ["M9", 296.0, 134.0], ["M9", 296.0,
-    136.0], ["M9", 296.0, 138.0], ["M9", 296.0, 140.0], ["M9", 296.0, 142.0], ["M9", 346.0,
-    76.0], ["M9", 346.0, 78.0], ["M9", 346.0, 80.0], ["M9", 346.0, 82.0], ["M9", 346.0, 84.0],
-    ["M9", 346.0, 86.0], ["M9", 346.0, 88.0], ["M9", 346.0, 90.0], ["M9", 346.0, 92.0], ["M9",
-    396.0, 26.0], ["M9", 396.0, 28.0], ["M9", 396.0, 30.0], ["M9", 396.0, 32.0], ["M9", 396.0,
-    34.0], ["M9", 396.0, 36.0], ["M9", 396.0, 38.0], ["M9", 396.0, 40.0], ["M9", 396.0, 42.0],
-    ["M9", 396.0, 126.0], ["M9", 396.0, 128.0], ["M9", 396.0, 130.0], ["M9", 396.0, 132.0],
-    ["M9", 396.0, 134.0], ["M9", 396.0, 136.0], ["M9", 396.0, 138.0], ["M9", 396.0, 140.0],
-    ["M9", 396.0, 142.0], ["M9", 446.0, 76.0], ["M9", 446.0, 78.0], ["M9", 446.0, 80.0], ["M9",
-    446.0, 82.0], ["M9", 446.0, 84.0], ["M9", 446.0, 86.0], ["M9", 446.0, 88.0], ["M9", 446.0,
-    90.0], ["M9", 446.0, 92.0], ["M9", 496.0, 26.0], ["M9", 496.0, 28.0], ["M9", 496.0, 30.0],
-    ["M9", 496.0, 32.0], ["M9", 496.0, 34.0], ["M9", 496.0, 36.0], ["M9", 496.0, 38.0], ["M9",
-    496.0, 40.0], ["M9", 496.0, 42.0], ["M9", 496.0, 126.0], ["M9", 496.0, 128.0], ["M9", 496.0,
-    130.0], ["M9", 496.0, 132.0], ["M9", 496.0, 134.0], ["M9", 496.0, 136.0], ["M9", 496.0,
-    138.0], ["M9", 496.0, 140.0], ["M9", 496.0, 142.0], ["M9", 546.0, 76.0], ["M9", 546.0,
-    78.0], ["M9", 546.0, 80.0], ["M9", 546.0, 82.0], ["M9", 546.0, 84.0], ["M9", 546.0, 86.0],
-    ["M9", 546.0, 88.0], ["M9", 546.0, 90.0], ["M9", 546.0, 92.0], ["M9", 596.0, 26.0], ["M9",
-    596.0, 28.0], ["M9", 596.0, 30.0], ["M9", 596.0, 32.0], ["M9", 596.0, 34.0], ["M9", 596.0,
-    36.0], ["M9", 596.0, 38.0], ["M9", 596.0, 40.0], ["M9", 596.0, 42.0], ["M9", 596.0, 126.0],
-    ["M9", 596.0, 128.0], ["M9", 596.0, 130.0], ["M9", 596.0, 132.0], ["M9", 596.0, 134.0],
-    ["M9", 596.0, 136.0], ["M9", 596.0, 138.0], ["M9", 596.0, 140.0], ["M9", 596.0, 142.0],
-    ["M9", 646.0, 76.0], ["M9", 646.0, 78.0], ["M9", 646.0, 80.0], ["M9", 646.0, 82.0], ["M9",
-    646.0, 84.0], ["M9", 646.0, 86.0], ["M9", 646.0, 88.0], ["M9", 646.0, 90.0], ["M9", 646.0,
-    92.0], ["M9", 696.0, 26.0], ["M9", 696.0, 28.0], ["M9", 696.0, 30.0], ["M9", 696.0, 32.0],
-    ["M9", 696.0, 34.0], ["M9", 696.0, 36.0], ["M9", 696.0, 38.0], ["M9", 696.0, 40.0], ["M9",
-    696.0, 42.0], ["M9", 696.0, 126.0], ["M9", 696.0, 128.0], ["M9", 696.0, 130.0], ["M9",
-    696.0, 132.0], ["M9", 696.0, 134.0], ["M9", 696.0, 136.0], ["M9", 696.0, 138.0], ["M9",
-    696.0, 140.0], ["M9", 696.0, 142.0]
+    ["M9", 32.0, 76.0], ["M9", 32.0, 78.0], ["M9", 32.0, 80.0], ["M9", 32.0, 82.0], ["M9", 32.0,
+    84.0], ["M9", 32.0, 86.0], ["M9", 32.0, 88.0], ["M9", 32.0, 90.0], ["M9", 32.0, 92.0],
+    ["M9", 82.0, 26.0], ["M9", 82.0, 28.0], ["M9", 82.0, 30.0], ["M9", 82.0, 32.0], ["M9", 82.0,
+    34.0], ["M9", 82.0, 36.0], ["M9", 82.0, 38.0], ["M9", 82.0, 40.0], ["M9", 82.0, 42.0],
+    ["M9", 82.0, 126.0], ["M9", 82.0, 128.0], ["M9", 82.0, 130.0], ["M9", 82.0, 132.0], ["M9",
+    82.0, 134.0], ["M9", 82.0, 136.0], ["M9", 82.0, 138.0], ["M9", 82.0, 140.0], ["M9", 82.0,
+    142.0], ["M9", 132.0, 76.0], ["M9", 132.0, 78.0], ["M9", 132.0, 80.0], ["M9", 132.0, 82.0],
+    ["M9", 132.0, 84.0], ["M9", 132.0, 86.0], ["M9", 132.0, 88.0], ["M9", 132.0, 90.0], ["M9",
+    132.0, 92.0], ["M9", 182.0, 26.0], ["M9", 182.0, 28.0], ["M9", 182.0, 30.0], ["M9", 182.0,
+    32.0], ["M9", 182.0, 34.0], ["M9", 182.0, 36.0], ["M9", 182.0, 38.0], ["M9", 182.0, 40.0],
+    ["M9", 182.0, 42.0], ["M9", 182.0, 126.0], ["M9", 182.0, 128.0], ["M9", 182.0, 130.0],
+    ["M9", 182.0, 132.0], ["M9", 182.0, 134.0], ["M9", 182.0, 136.0], ["M9", 182.0, 138.0],
+    ["M9", 182.0, 140.0], ["M9", 182.0, 142.0], ["M9", 232.0, 76.0], ["M9", 232.0, 78.0], ["M9",
+    232.0, 80.0], ["M9", 232.0, 82.0], ["M9", 232.0, 84.0], ["M9", 232.0, 86.0], ["M9", 232.0,
+    88.0], ["M9", 232.0, 90.0], ["M9", 232.0, 92.0], ["M9", 282.0, 26.0], ["M9", 282.0, 28.0],
+    ["M9", 282.0, 30.0], ["M9", 282.0, 32.0], ["M9", 282.0, 34.0], ["M9", 282.0, 36.0], ["M9",
+    282.0, 38.0], ["M9", 282.0, 40.0], ["M9", 282.0, 42.0], ["M9", 282.0, 126.0], ["M9", 282.0,
+    128.0], ["M9", 282.0, 130.0], ["M9", 282.0, 132.0], ["M9", 282.0, 134.0], ["M9", 282.0,
+    136.0], ["M9", 282.0, 138.0], ["M9", 282.0, 140.0], ["M9", 282.0, 142.0], ["M9", 332.0,
+    76.0], ["M9", 332.0, 78.0], ["M9", 332.0, 80.0], ["M9", 332.0, 82.0], ["M9", 332.0, 84.0],
+    ["M9", 332.0, 86.0], ["M9", 332.0, 88.0], ["M9", 332.0, 90.0], ["M9", 332.0, 92.0], ["M9",
+    382.0, 26.0], ["M9", 382.0, 28.0], ["M9", 382.0, 30.0], ["M9", 382.0, 32.0], ["M9", 382.0,
+    34.0], ["M9", 382.0, 36.0], ["M9", 382.0, 38.0], ["M9", 382.0, 40.0], ["M9", 382.0, 42.0],
+    ["M9", 382.0, 126.0], ["M9", 382.0, 128.0], ["M9", 382.0, 130.0], ["M9", 382.0, 132.0],
+    ["M9", 382.0, 134.0], ["M9", 382.0, 136.0], ["M9", 382.0, 138.0], ["M9", 382.0, 140.0],
+    ["M9", 382.0, 142.0], ["M9", 432.0, 76.0], ["M9", 432.0, 78.0], ["M9", 432.0, 80.0], ["M9",
+    432.0, 82.0], ["M9", 432.0, 84.0], ["M9", 432.0, 86.0], ["M9", 432.0, 88.0], ["M9", 432.0,
+    90.0], ["M9", 432.0, 92.0], ["M9", 482.0, 26.0], ["M9", 482.0, 28.0], ["M9", 482.0, 30.0],
+    ["M9", 482.0, 32.0], ["M9", 482.0, 34.0], ["M9", 482.0, 36.0], ["M9", 482.0, 38.0], ["M9",
+    482.0, 40.0], ["M9", 482.0, 42.0], ["M9", 482.0, 126.0], ["M9", 482.0, 128.0], ["M9", 482.0,
+    130.0], ["M9", 482.0, 132.0], ["M9", 482.0, 134.0], ["M9", 482.0, 136.0], ["M9", 482.0,
+    138.0], ["M9", 482.0, 140.0], ["M9", 482.0, 142.0], ["M9", 532.0, 76.0], ["M9", 532.0,
+    78.0], ["M9", 532.0, 80.0], ["M9", 532.0, 82.0], ["M9", 532.0, 84.0], ["M9", 532.0, 86.0],
+    ["M9", 532.0, 88.0], ["M9", 532.0, 90.0], ["M9", 532.0, 92.0], ["M9", 582.0, 26.0], ["M9",
+    582.0, 28.0], ["M9", 582.0, 30.0], ["M9", 582.0, 32.0], ["M9", 582.0, 34.0], ["M9", 582.0,
+    36.0], ["M9", 582.0, 38.0], ["M9", 582.0, 40.0], ["M9", 582.0, 42.0], ["M9", 582.0, 126.0],
+    ["M9", 582.0, 128.0], ["M9", 582.0, 130.0], ["M9", 582.0, 132.0], ["M9", 582.0, 134.0],
+    ["M9", 582.0, 136.0], ["M9", 582.0, 138.0], ["M9", 582.0, 140.0], ["M9", 582.0, 142.0],
+    ["M9", 632.0, 76.0], ["M9", 632.0, 78.0], ["M9", 632.0, 80.0], ["M9", 632.0, 82.0], ["M9",
+    632.0, 84.0], ["M9", 632.0, 86.0], ["M9", 632.0, 88.0], ["M9", 632.0, 90.0], ["M9", 632.0,
+    92.0], ["M9", 682.0, 26.0], ["M9", 682.0, 28.0], ["M9", 682.0, 30.0], ["M9", 682.0, 32.0],
+    ["M9", 682.0, 34.0], ["M9", 682.0, 36.0], ["M9", 682.0, 38.0], ["M9", 682.0, 40.0], ["M9",
+    682.0, 42.0], ["M9", 682.0, 126.0], ["M9", 682.0, 128.0], ["M9", 682.0, 130.0], ["M9",
+    682.0, 132.0], ["M9", 682.0, 134.0], ["M9", 682.0, 136.0], ["M9", 682.0, 138.0], ["M9",
+    682.0, 140.0], ["M9", 682.0, 142.0], ["M9", 732.0, 76.0], ["M9", 732.0, 78.0], ["M9", 732.0,
+    80.0], ["M9", 732.0, 82.0], ["M9", 732.0, 84.0], ["M9", 732.0, 86.0], ["M9", 732.0, 88.0],
+    ["M9", 732.0, 90.0], ["M9", 732.0, 92.0]
 ]
 
 # ---- macros ----------------------------------------------------------------

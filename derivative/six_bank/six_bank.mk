@@ -76,7 +76,7 @@ six-bank-synth: $(D6_BUILD)/1_synth.v
 # Floorplan, scan swap, global and detailed placement
 # ============================================================================
 D6_FLOORPLAN_IN := $(D6_BUILD)/1_synth.v $(D6_SDC) $(D6_COMMON) flow/lib/floorplan.tcl \
-                   flow/pra_top/floorplan.tcl flow/pra_top/pins.tcl
+                   flow/pra_top/floorplan.tcl flow/pra_top/pins.tcl flow/pra_top/pdn.tcl
 D6_SCAN_IN      := $(D6_BUILD)/2_floorplan.odb $(D6_SDC) $(D6_COMMON) flow/lib/scan_swap.tcl
 D6_GLOBAL_IN    := $(D6_BUILD)/3_scan.odb $(D6_SDC) $(D6_COMMON) flow/pra_top/global_place.tcl \
                    flow/pra_top/scan_stitch.tcl flow/lib/checks.tcl
