@@ -524,10 +524,13 @@ passed.
        is answered not found without a probe. Stated in the Quzhou-PRA
        specification, section 10.2, and the interface specification,
        section 4.6.
-     - releases of ports 49,151, 49,152, 50,000 and 65,535 at six banks,
-       with the full range and with a range ending at 49,151, each against
-       a live claim of the aliased port. Planted fault that cuts the
-       quotient to 12 bits before the range check.
+     - port_range run at six banks, with releases of ports 49,151,
+       49,152, 50,000 and 65,535, with the full range and with a range
+       ending at 49,151, each against a live claim of the aliased port:
+       passes. Planted fault
+       ``tests/faults/six_bank/block_cut_12_bits.patch``, which cuts the
+       quotient to 12 bits before the range check: fails port_range
+       (``release answered with port 3301, request had 52453``)
    * - DR-47
      - At six banks a bank receives up to 2/6 commits per cycle instead of
        2/8, while its probe load stays at two probes per cycle. A queue
@@ -538,11 +541,18 @@ passed.
      - minor
      - The specification derives the drain rate at six banks from the
        per-SRAM drains and the cycles in which an SRAM has no probe, and
-       states the worst case, in which the almost-full flag stops issue
-       (Quzhou-PRA specification, section 10.4).
-     - workload run at six banks and a release-heavy run at full lane
-       rate, each reporting the cycles in which almost-full stopped issue,
-       against 1.5 allocations per cycle
+       states the worst case, in which the almost-full flag stops issue.
+       The 3-bit rotation ranks banks 0 and 1 first for 1/4 of the
+       requests each, so they take up to about 1/2 commit per cycle. This
+       skew is stated as a known property, and their drain of 0.67 records
+       per cycle is still above it (Quzhou-PRA specification, section
+       10.4).
+     - workload run at six banks (``make six-bank-bench``): passes with
+       1.685 allocations per cycle against 1.5, grants by bank of 21.5,
+       23.1, 17.4, 13.1, 12.3 and 12.5%, and 681 almost-full stop cycles
+       over the run (12 at eight banks, same seed). release_heavy run at
+       full lane rate with 90% and 100% releases: passes with no stop
+       cycle in either window
    * - DR-48
      - The derivative's outline is not 6:1. Six banks would fit a 6:1 strip
        of 1,008 x 168 um with a spine of about 331 um, placed under 10%
@@ -556,21 +566,26 @@ passed.
      - The plan gave two sets of floorplan figures, those of its first cut
        and those of the bank as built.
      - minor
-     - The as-built figures are given beside the first cut (Quzhou-PRA
+     - The figures of the bank as built are used throughout, and the
+       plan's first cut of the spine is the width as built (Quzhou-PRA
        specification, section 10.5).
-     - six_bank_place_1 (first cut), six_bank_place_2 and six_bank_place_3
-       (as built)
+     - six_bank_place_1 and six_bank_route_2 (60 um spine, as built),
+       six_bank_place_2 and six_bank_route_1 (52 um spine)
    * - DR-50
      - The plan's first cut gave the spine 60 um, but sized at the released
        spine's own density it would be about 82 um wide, so the rule behind
        the width was not clear.
      - minor
-     - The spine is sized so that its own cells place at the flow's target
-       density of 45% with no corridor overflow, and is re-solved at the
-       first placement (Quzhou-PRA specification, section 10.5).
-     - six_bank_place_1, spine width, density and global-route overflow per
-       corridor region: 60 um at 39.2%, no overflow in 15 regions, re-solved
-       to 52 um. six_bank_place_2: 41.7%, no overflow.
+     - The spine is sized so that its own cells, after the clock tree,
+       the hold buffers and the repair, stand at the flow's placement
+       target of 45% with no corridor overflow. The first cut of 60 um is
+       kept (Quzhou-PRA specification, section 10.5).
+     - six_bank_place_1: 60 um at 39.2% placed, no overflow in 15
+       corridor regions. six_bank_place_2: 52 um at 41.7% placed.
+       six_bank_route_1: 52 um at 50.1% routed with 4,855 hold buffers,
+       8.21% of the top's cell area, over the limit of under 8%.
+       six_bank_route_2: 60 um at 44.6% routed with 3,069 hold buffers
+       (5.15%) and +86.1 ps of setup at SS, kept
    * - DR-51
      - Capture (``test_mode`` 1, ``scan_en`` 0) clocks every flop, the ring
        flops included, from ``scan_clk``, so the crossings that are

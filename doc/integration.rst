@@ -1298,6 +1298,386 @@ gives 1,005.2 ps, so a top at 1,000 MHz must take the grade's bank views.
 Power and drop come from the workload run at the grade's period and rest
 on the SRAM's abstract model.
 
+Six-bank derivative
+===================
+
+``pra_top_6bank`` is a smaller slice for a chip of its own. It has release
+1.1's function at 937.5 MHz with six copies of ``pra_bank`` in place of
+eight, so it holds 24 SRAMs, keeps up to 49,152 claims and offers six
+candidate ports to an allocation. The banks are release 1.1's partition as
+signed off, used through the same abstract, Liberty views, netlist and GDS.
+Only the top was synthesized and laid out again, from release 1.1's RTL
+with ``NUM_BANKS`` = 6 and a release port split of its own (Quzhou-PRA
+specification, section Six-bank derivative). The port names, clocks,
+resets, register ring, modes and port budgets are those of the slice, and
+everything that this section does not give is as for release 1.1.
+
+The figures below come from the derivative's final layout stage (``9_eco``
+in ``build/pra_top_6bank``) and its stage reports, unless they name a run.
+The derivative's whole sign-off run (``signoff/pra_top_6bank.toml``) has
+not been recorded, so none of them is a sign-off figure. Flat timing with
+the six banks and the hand-off views take that run's parasitics, and have
+not been made from the final layout.
+
+Outline and banks
+-----------------
+
+The outline is given in the following table. The origin is the south-west
+corner of the die. The height, the corridors and the channels are those of
+the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Item
+     - Value
+     - Source
+   * - ``pra_top_6bank`` die
+     - 737.154 x 168.210 um (4.38:1), 123,997 um2
+     - ``9_eco.def``
+   * - ``pra_top_6bank`` core
+     - 736.074 x 167.130 um, 0.540 um inside the die
+     - ``9_eco.def``
+   * - Bank row
+     - y = 14.064 to 154.064 um
+     - ``9_eco.def``
+   * - Corridors
+     - 14.064 um south, 14.146 um north of the bank row
+     - ``9_eco.def``
+   * - Spine
+     - x = 338.616 to 398.592 um (59.976 um)
+     - ``9_eco.def``
+   * - Channels between banks
+     - 10.008 um
+     - ``9_eco.def``
+   * - End margins
+     - 3.024 um west, 2.970 um east
+     - ``9_eco.def``
+   * - Standard cells at the top
+     - 33,363, besides 9,481 taps and the fill
+     - ``reports/9_eco.area.rpt``
+   * - Routing layers
+     - M1 to M7 for signals, M8 and M9 for power, as ``pra_top``
+     - ``signoff/pra_top.limits.toml``
+
+The banks stand in the columns given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Column
+     - x from (um)
+     - x to (um)
+     - Orientation
+   * - ``bank[0].u_bank``
+     - 3.024
+     - 108.216
+     - R0
+   * - ``bank[1].u_bank``
+     - 118.224
+     - 223.416
+     - R0
+   * - ``bank[2].u_bank``
+     - 233.424
+     - 338.616
+     - R0
+   * - Spine
+     - 338.616
+     - 398.592
+     -
+   * - ``bank[5].u_bank``
+     - 398.592
+     - 503.784
+     - MY
+   * - ``bank[4].u_bank``
+     - 513.792
+     - 618.984
+     - MY
+   * - ``bank[3].u_bank``
+     - 628.992
+     - 734.184
+     - MY
+
+Banks 0 to 2 stand west of the spine from the west end inwards, and banks 3
+to 5 east of it from the east end inwards, mirrored about the vertical
+axis, as banks 0 to 3 and 4 to 7 do on the slice. The derivative is
+272.106 um narrower than the slice and does not fit the slice's slot.
+
+Pins
+----
+
+The derivative has the slice's 433 signal ports, with the same names,
+widths and directions. The pins are placed as given in the following table
+(``9_eco.def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 8 46
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``rst_n``, ``clk``, ``scan_clk``
+     - north
+     - M5
+     - x = 368.076, 368.556 and 369.084 um
+   * - ``req0_*`` (130 pins)
+     - north
+     - M5
+     - x = 342.732 to 367.500 um
+   * - ``req1_*`` (130 pins)
+     - north
+     - M5
+     - x = 369.660 to 394.428 um
+   * - ``gnt0_*`` (66 pins)
+     - south
+     - M5
+     - x = 342.780 to 367.404 um
+   * - ``gnt1_*`` (66 pins)
+     - south
+     - M5
+     - x = 369.756 to 394.380 um
+   * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``,
+       ``slice_id`` (24 pins)
+     - west
+     - M4
+     - y = 1.260 to 12.732 um, facing the south corridor
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (14 pins)
+     - west
+     - M4
+     - y = 155.628 to 166.764 um, facing the north corridor
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - 15 straps of each net over the full height, ``VDD`` at
+       x = 26 + 50i um and ``VSS`` at x = 32 + 50i um (i = 0 to 14)
+
+``clk`` enters at the middle of the north edge. The north and south pins
+are those of the slice moved 136.080 um west with the middle of the die, so
+the request and grant pins lie over the spine, within 26 um of ``clk``, and
+inside the middle thirds of their edges (x = 245.718 to 491.436 um). The
+chip should bring the request links to the middle of the north edge and the
+grant links to the middle of the south edge. The west pins stand at the
+same heights as on the slice.
+
+Bumps
+-----
+
+The drop figures assume the bump pattern of the derivative's sign-off
+configuration (``power.sources`` in ``signoff/pra_top_6bank.toml``), which
+is the slice's grid from the west edge. Bumps lie on a 50 um grid, at
+x = 29 + 50i um (i = 0 to 14) and y = 34 + 50j um (j = 0 to 2), so the
+chip can keep the slice's bump pattern over the derivative's 737 um. A
+bump carries ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd,
+which gives 23 bumps of ``VDD`` and 22 of ``VSS``. Each bump feeds its own
+net's M9 strap 3 um beside its column as on the slice, and the feed points
+are listed in ``build/pra_top_6bank/bumps_VDD.csv`` and ``bumps_VSS.csv``.
+The static drop at the top is 1.19 % on ``VDD`` and 1.39 % on ``VSS``
+against 2 % (``reports/5_place.ir.rpt``, six_bank_place_4). These figures
+come from the placed layout and the SRAM's abstract model at 6 mW per SRAM
+and are estimates. The sign-off drop of the routed top has not been
+recorded.
+
+Function at the ports
+---------------------
+
+What the chip sees differently at the ports and in the registers is given
+in the following table. The formats of requests, grants and ring frames do
+not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - ``pra_top``
+     - ``pra_top_6bank``
+   * - Banks and SRAMs
+     - 8 and 32
+     - 6 and 24
+   * - Claims
+     - 65,536
+     - 49,152
+   * - Candidates of an allocation
+     - 8
+     - 6
+   * - Ports in a block
+     - 16
+     - 12
+   * - Port of the range
+     - ``16*(PORT_BASE + m) + 8*q + b``
+     - ``12*(PORT_BASE + m) + 6*q + b``
+   * - Ports after a core reset
+     - 1,024 to 65,535
+     - 768 to 49,151
+   * - Highest port of any range
+     - 65,535
+     - 49,151
+   * - Release of a port from 49,152 to 65,535
+     - probed in its bank when in the range
+     - not found, without a probe, for every range
+   * - Occupancy registers
+     - 0x10 to 0x17
+     - 0x10 to 0x15
+   * - Read of 0x16 or 0x17
+     - ``OCCUPANCY_6`` or ``OCCUPANCY_7``
+     - status 0x03
+
+The bank count is not readable as a register. ``BANK_COUNT`` in the
+configuration unit is 6 and ends the occupancy registers at 0x15, so a ring
+master can tell the derivative from the slice by a read of 0x16, which
+answers 0x03 on the derivative and 0x01 on the slice. ``PORT_BASE`` and
+``PORT_BLOCKS`` keep their widths and reset values (64 and 4,032), and an
+enable is refused when their sum is above 4,096, as on the slice. A range
+therefore starts on a multiple of 12 and ends at port 49,151 at the
+highest. A release of a port from 49,152 up is answered not found with its
+own port in the grant, and it never frees the claim of the port 49,152
+lower, which has the same bank and half. The formulas, the release outcomes
+and the register map are given in the Quzhou-PRA interface specification,
+sections Port range, Release probe and Register map.
+
+Clocks
+------
+
+The derivative takes the slice's clocks, periods and uncertainties (section
+3.1). Its trunk has three stages a side in place of four, so every ``clk``
+sink is reached earlier than on the slice. The arrivals in the routed
+layout are given in the following table, midway between early and late
+arrival, with a bank's flops counted through the bank view's insertion
+(``reports/9_eco.clock.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Sinks
+     - Count
+     - SS
+     - FF
+   * - ``clk`` pins of the banks
+     - 6
+     - 225.5 to 238.5 ps
+     - 131.2 to 141.7 ps
+   * - Bank flops
+     - 6 x 1,813
+     - 431 to 483 ps
+     - 253 to 288 ps
+   * - Spine flops
+     - 5,602
+     - 452.6 to 474.4 ps, mean 463.9 ps
+     - 259.1 to 269.4 ps, mean 264.5 ps
+   * - Request and grant port registers
+     - 615
+     - 459.8 to 474.4 ps, mean 468.6 ps
+     - 259.3 to 268.4 ps, mean 262.5 ps
+   * - Ring flops, on ``ring_clk``
+     - 112
+     - 598.3 to 606.7 ps, mean 605.2 ps
+     - 352.5 to 359.4 ps, mean 358.2 ps
+
+The latest ``clk`` sink is reached at 483 ps at SS, inside the insertion
+limit of 595 ps. The port registers lie within -4.1 to +10.5 ps of the
+spine mean at SS, inside the 30 ps that their budgets allow. The port
+budgets count from the mean arrival at the port registers, which the same
+report of the slice's routed layout gives as 521.4 ps at SS, 52.8 ps later
+than on the derivative. A chip that takes the derivative must therefore
+time its link registers against the derivative's own arrivals.
+
+Timing
+------
+
+Flat timing with the six bank copies, which gives the insertion, skew and
+hold of every copy and the slack at its edges, has not been run on the
+final layout. The layout's own timing, with the router's parasitics and
+the banks through their views, is given in the following table
+(``reports/9_eco.modes.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - func
+     - +86.1 ps
+     - +29.2 ps
+     - +303.7 ps
+     - +7.9 ps
+   * - shift
+     - +5,313.2 ps
+     - +29.2 ps
+     - +5,626.2 ps
+     - +7.9 ps
+
+Scan capture is timed by the derivative's sign-off configuration, with the
+banks through their views.
+
+Scan chains
+-----------
+
+The six chains keep their ports. Chains 0 to 3 enter ``bank[0]`` beside the
+west pins, pass the banks in the order 0 to 5 and leave ``bank[5]`` beside
+the spine. Their lengths are given in the following table, from the stitch
+report of the layout (``logs/4_global_place.log``) and the bank's own
+chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 44 24
+
+   * - Chain
+     - Ports
+     - Contents
+     - Flops
+   * - 0 to 2
+     - ``scan_in[k]``, ``scan_out[k]``
+     - chain k of bank 0, then of bank 1, and so on to bank 5
+     - 2,718 each
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - chain 3 of bank 0 to bank 5
+     - 2,700
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - spine flops of the core domain
+     - 5,602
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - flops of the ring domain
+     - 112
+
+The chains hold 16,568 flops in all. At 100 MHz the longest chain, chain 4,
+takes 56.0 us to load. Capture is constrained as on the slice
+(``constraints/test/pra_top_capture.sdc``), and the derivative's sign-off
+configuration times it as a third mode. The window in which the chip
+must change ``scan_en`` at the derivative's pin is measured by the
+hand-off from the final layout's parasitics, and is not given until the
+views of the final layout have been written.
+
+Hand-off
+--------
+
+``make SIX_BANK=1 handoff`` writes the derivative's views into
+``build/handoff/six_bank/``. They are the 28 files of section 13.1, with
+``pra_top_6bank`` in place of ``pra_top`` in the top's folder and its file
+names. The ``pra_bank`` folder holds the files of release 1.1's hand-off
+(``build/handoff/pra_bank``) byte for byte, and the check fails unless each
+of them has the SHA-256 that release 1.1's manifest gives it. The top's
+views come from the final layout stage and from the parasitics of the
+derivative's whole sign-off run (``build/signoff/pra_top_6bank``), and its
+SDC views from the slice's constraints. The manifest is written only once
+``runs/runs.csv`` names a whole sign-off run of ``pra_top_6bank`` that
+ended in PASS and whose build files have not changed since.
+
+The views of the final layout have not been written, so no check result
+is given here.
+
 Hand-off views
 ==============
 

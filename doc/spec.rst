@@ -2143,7 +2143,7 @@ The derivative is compared with the released slice in the following table.
      - 20,860 and 5,714
    * - Die
      - 1,009.260 x 168.210 um (6.00:1)
-     - 729.162 x 168.210 um (4.33:1)
+     - 737.154 x 168.210 um (4.38:1)
 
 Function at six banks
 ---------------------
@@ -2155,7 +2155,9 @@ The hashes, the half rule, the winner table and the bank pipeline do not
 change. The masks are drawn in the eight-bank order, so a candidate of bank
 ``b`` with offset ``m`` and half ``q`` has the same bucket and fingerprint
 as at eight banks, and only its port number differs. The rotation ranks the
-banks from ``r mod 6``.
+banks from ``r mod 6``, where ``r`` is the request's 3-bit rotation hash
+(section 2.1), so banks 0 and 1 are ranked first twice as often as banks 2
+to 5 (section 10.4).
 
 ``PORT_BASE`` and ``PORT_BLOCKS`` keep their widths, and an enable is
 refused when ``PORT_BASE + PORT_BLOCKS`` is above 4,096, as at eight banks.
@@ -2200,19 +2202,26 @@ difference, which would put a subtractor behind the split. The offset of a
 release in range is still taken from that difference.
 
 With the split, the derivative's worst synthesis estimate is -22.6 ps, on
-the release bucket path. The placed top meets setup at SS with +54.3 ps
-and +61.2 ps in its first two placements (section 10.5).
+the release bucket path. The final layout meets setup at SS with +54.3 ps
+placed (six_bank_place_1) and +86.1 ps routed (six_bank_route_2), on the
+flow's own timing (section 10.5).
 
 Write buffer drain
 ------------------
 
 A decided request commits at most once, in one bank, so the two lanes
-bring at most two commits per cycle to the slice. Spread by the hashes over
-six banks, they bring a bank up to 2/6 = 0.33 commits per cycle on average,
-against 0.25 at eight banks, and each of its four SRAMs about 0.083. The
-probe load of a bank does not change, because an allocation probes every
-bank. With both lanes allocating, a bank takes two probes per cycle, one in
-each half, and each SRAM has a probe in about half of all cycles.
+bring at most two commits per cycle to the slice. An allocation commits in
+the bank of its available candidate of lowest rank (section 2.3), and at
+60% occupancy that is mostly the bank ranked first. The rotation hash is
+3 bits wide, and ``r mod 6`` ranks banks 0 and 1 first a second time for
+draws 6 and 7. Banks 0 and 1 are therefore ranked first for 1/4 of the
+requests each and banks 2 to 5 for 1/8 each. With allocations on both
+lanes, banks 0 and 1 take up to about 1/2 commit per cycle and each of
+their four SRAMs about 0.125, while banks 2 to 5 take up to 1/4, as every
+bank does at eight banks. This skew is a known property of the derivative.
+The probe load of a bank does not change, because an allocation probes
+every bank. With both lanes allocating, a bank takes two probes per cycle,
+one in each half, and each SRAM has a probe in about half of all cycles.
 
 Each SRAM has its own drain (section 2.2). A record needs a read and a
 write in two cycles without a probe of its SRAM, and a write dropped by a
@@ -2222,7 +2231,8 @@ random tuples, a drain waits ``1 / f`` cycles on average for a free cycle
 to read in, and its write in the next cycle succeeds with the chance
 ``f``. A drain with records waiting therefore writes one record in
 ``(1 / f + 1) / f = (1 + f) / f^2`` cycles on average. The drain rates at
-six banks are given in the following table.
+six banks are given in the following table, against the commits into bank
+0 or 1.
 
 .. list-table::
    :header-rows: 1
@@ -2233,19 +2243,19 @@ six banks are given in the following table.
      - ``f``
      - Cycles per record
      - Drain of a bank per cycle
-     - Commits into a bank per cycle
+     - Commits into bank 0 or 1 per cycle
    * - Allocations on both lanes
      - 2
      - 0.50
      - 6.0
      - 0.67
-     - up to 0.33
+     - up to 0.5
    * - Allocations and releases, 3:1
      - 1.58
      - 0.60
      - 4.4
      - 0.91
-     - up to 0.33
+     - up to 0.5
    * - None, during an almost-full stop
      - 0
      - 1
@@ -2253,29 +2263,63 @@ six banks are given in the following table.
      - 2.00
      -
 
-The four drains of a bank remove records at least twice as fast as six
-banks bring them. A single drain per bank would remove only 0.17 or 0.23
-records per cycle, less than the commits, and its buffer would grow without
-bound. A release probes only its own bank, so releases leave the other
-banks more cycles without a probe than allocations do.
+The four drains of banks 0 and 1 remove 0.67 records per cycle at
+``f`` = 0.5, which is still above their 0.5 commits. A single drain per bank
+would remove only 0.17 or 0.23 records per cycle, less than the commits,
+and its buffer would grow without bound. A release probes only its own
+bank, so releases leave the other banks more cycles without a probe than
+allocations do.
 
 In the worst case the drain of one SRAM writes nothing, because that SRAM
 is probed in every cycle or in every second cycle and each write meets a
 probe. Its records then stay in the buffer until the almost-full flag
 stops issue, after which every drain writes one record every two cycles.
 The flag and its reserve of 18 records (section 3.3) rest on at most two
-commits per cycle into one bank, which holds at any bank count, so the
-buffer cannot overflow at six banks either, and the bank RTL asserts it.
-Six banks change only how often the flag stops issue. The workload run at
-six banks and a release-heavy run at full lane rate report the cycles in
-which it did, beside the 1.5 allocations per cycle that the workload must
-reach (DR-47).
+commits per cycle into one bank, which holds at any bank count and any
+skew, so the buffer cannot overflow at six banks either, and the bank RTL
+asserts it. Six banks change only how often the flag stops issue.
+
+The runs of ``make six-bank-bench`` that measure this are given in the
+following table (DR-47). The release-heavy run preloads the slice to 60%
+occupancy and then drives both lanes at full rate for 3,000 cycles with
+90% releases and 3,000 cycles with 100% releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Run
+     - Figure
+     - Result
+   * - workload
+     - grants by bank, banks 0 to 5
+     - 21.5, 23.1, 17.4, 13.1, 12.3 and 12.5%
+   * - workload
+     - almost-full stop cycles over the whole run
+     - 681, against 12 at eight banks with the same seed
+   * - workload
+     - intake stop cycles in the measured window
+     - 71
+   * - workload
+     - allocations per cycle in the measured window
+     - 1.685, at least 1.5 required
+   * - release_heavy, 90% releases
+     - stop cycles
+     - 0
+   * - release_heavy, 100% releases
+     - stop cycles
+     - 0
+
+The skew costs stop cycles but leaves the workload above its goal. The
+write_buffer run's shaped allocations skip rotation draws 6 and 7 at six
+banks, because its check assumes that commits spread evenly over the
+banks.
 
 Outline and spine
 -----------------
 
-The outline is solved from the bank outline and the first placement, as
-the following table shows. The height is that of the eight-bank strip.
+The outline is solved from the bank outline and the spine, as the
+following table shows. The height is that of the eight-bank strip.
 
 .. list-table::
    :header-rows: 1
@@ -2292,12 +2336,12 @@ the following table shows. The height is that of the eight-bank strip.
      - 2 x 3 + 6 x 105.192 + 4 x 10
      - 677.152 um
    * - Spine
-     - the top's cells at the 45% placement density, re-solved from
-       six_bank_place_1
-     - 52 um
+     - the spine's own cells at the 45% placement density after the clock
+       tree, hold buffers and repair
+     - 60 um
    * - Width
-     - 677.152 + 52, rounded up to whole sites
-     - 729.162 um
+     - 677.152 + 60, rounded up to whole sites
+     - 737.154 um
    * - South corridor
      - bank row at y = 14.064 um, snapped to a track
      - 14.064 um
@@ -2306,9 +2350,9 @@ the following table shows. The height is that of the eight-bank strip.
      - 14.146 um
    * - Channels
      - as placed, two on each side
-     - 10.008 um, one 9.960 um
+     - 10.008 um
 
-The die is 729.162 x 168.210 um (4.33:1, 122,652 um2), of which the banks
+The die is 737.154 x 168.210 um (4.38:1, 123,997 um2), of which the banks
 take 88,361 um2. The placed top holds 92,781 um2 of design area with the
 six banks. The columns as placed are listed in the following table.
 
@@ -2333,19 +2377,19 @@ six banks. The columns as placed are listed in the following table.
      - 338.616
    * - Spine
      - 338.616
-     - 390.624
+     - 398.592
    * - ``bank[5]``, mirrored
-     - 390.624
-     - 495.816
+     - 398.592
+     - 503.784
    * - ``bank[4]``, mirrored
-     - 505.824
-     - 611.016
+     - 513.792
+     - 618.984
    * - ``bank[3]``, mirrored
-     - 620.976
-     - 726.168
+     - 628.992
+     - 734.184
    * - East margin
-     - 726.168
-     - 729.162
+     - 734.184
+     - 737.154
 
 Banks 0 to 2 stand west of the spine from the west end inwards, unflipped,
 and banks 3 to 5 east of it from the east end inwards, mirrored (MY), as
@@ -2361,65 +2405,115 @@ um with a spine of about 331 um, placed under 10% and leaving about
 its width is that of its bank rows and spine, and the released slice keeps
 its strip (DR-48).
 
-The spine is sized so that the top's own cells place in it at the flow's
-target density of 45% with no global-route overflow in any corridor
-region. The released spine is no guide, because it takes the width that
+The spine is sized so that its own cells, once the clock tree, the hold
+buffers and the repair have been added, stand at the flow's placement
+target of 45%, with no global-route overflow in any corridor region. The
+count takes the spine's cells and the taps inside it over the whole die
+height. The released spine is no guide, because it takes the width that
 the 6:1 strip leaves and holds its cells at 33%, and at that density the
-derivative's spine would be about 82 um wide (DR-50). The first cut of 60
-um was placed in six_bank_place_1, where the top's cells and taps took
-3,951 um2 of the spine's 10,089 um2 (39.2%). At 45% these cells need
-3,951 / 0.45 = 8,780 um2, which over the die height of 168.210 um is a
-spine of 52.2 um, so 52 um was taken. The first cut and the two placements
-at the width as built are compared in the following table, on placement
-estimates (DR-49).
+derivative's spine would be about 82 um wide (DR-50).
+
+The plan's first cut of 60 um placed the spine's cells at 39.2%
+(six_bank_place_1). Sized on those placed cells alone, 3,951 / 0.45 /
+168.210 gives 52.2 um, and a 52 um spine placed them at 41.7%
+(six_bank_place_2). After the route the 52 um spine stood at 50.1%. Its
+clock tree took 17,753 um of wire, and hold repair needed 4,855 buffers,
+8.21% of the top's cell area against the limit of under 8%, with +4.87 ps
+of setup at SS (six_bank_route_1). Sign-off timing of that layout read
++4.77 ps of setup and +0.99 ps of hold, the latter at the scan inputs of
+bank 0, and an ECO of four buffers there raised the worst hold to
++11.5 ps. The 60 um spine stands at 44.6%
+routed, with 3,069 hold buffers (5.15%) and +86.1 ps (six_bank_route_2),
+so the first cut is kept. The two widths are compared in the following
+table, with the flow's own timing (DR-49).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
-     - six_bank_place_1
-     - six_bank_place_2
-     - six_bank_place_3
-   * - Spine width
-     - 60 um
+     - 60 um, as built
+     - 52 um
+   * - Spine as built
+     - 59.976 um
      - 52.008 um
-     - 52.008 um
-   * - Top cells in the spine
+   * - Die
+     - 737.154 x 168.210 um
+     - 729.162 x 168.210 um
+   * - Spine cells and taps, placed
      - 3,951 of 10,089 um2 (39.2%)
      - 3,650 of 8,748 um2 (41.7%)
-     -
-   * - Top cells outside the spine
-     -
-     - 708 um2, in corridors and channels
-     -
-   * - Setup slack, SS
+   * - Top cells outside the spine, placed
+     - 469 um2
+     - 708 um2
+   * - Spine cells and taps, routed
+     - 4,501 um2 (44.6%)
+     - 4,385 um2 (50.1%)
+   * - Top cells outside the spine, routed
+     - 580 um2
+     - 915 um2
+   * - Clock tree of the spine
+     - 12,990 um of wire, latency 349.5 to 358.8 ps
+     - 17,753 um of wire
+   * - Hold buffers
+     - 3,069, 5.15% of 4,804.4 um2
+     - 4,855, 8.21% of 5,030.7 um2
+   * - Setup slack at SS, placed
      - +54.3 ps
      - +61.2 ps
-     -
+   * - Setup slack at SS, routed
+     - +86.1 ps
+     - +4.87 ps
    * - Global-route overflow
      - none in 15 corridor regions
      - none
-     -
-   * - Bump columns
-     -
-     - x = 29 + 50i um
-     - x = 39 + 50i um
-   * - Static drop, VDD and VSS
-     - 1.19% and 1.39%
-     - 2.04% and 1.59%
-     - 1.75% and 1.66%
+   * - Runs
+     - six_bank_place_1, six_bank_route_2
+     - six_bank_place_2, six_bank_route_1
+
+The worst setup path of each group in the placed final layout is given in
+the following table (``reports/5_place.paths.rpt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Group
+     - Slack, SS
+     - Worst path
+   * - Spine registers
+     - +54.3 ps
+     - ``u_config.hold_event`` to ``u_config.holds[31]``
+   * - Request ports to registers
+     - +195.4 ps
+     - ``req1_valid`` to ``u_intake_1.ready``
+   * - Scan ports
+     - +221.7 ps
+     - ``bank[5]`` ``scan_out[2]`` to the pin ``scan_out[2]``
+   * - Far bank to spine
+     - +257.5 ps
+     - ``almost_full`` of ``bank[3]`` to ``u_status.full_seen[3]``
+   * - Registers to grant ports
+     - +320.2 ps
+     - ``u_core_reset_sync.stage_2`` to ``gnt1_valid``
+   * - Spine to far bank
+     - +338.5 ps
+     - ``u_issue.probe_bucket_0[34]`` to ``probe_bucket_0[4]`` of
+       ``bank[3]``
+   * - Ring ports
+     - +1,894.5 ps
+     - ``ring_in_frame`` to ``u_ring_node.symbol_index[3]``
 
 Pins and corridors
 ------------------
 
 The pins keep the strip's plan of section 5.3 about the middle of the
-narrower die. ``clk`` enters at x = 364.6 um, the middle of the spine,
+narrower die. ``clk`` enters at x = 368.6 um, the middle of the spine,
 with ``rst_n`` and ``scan_clk`` 0.5 um on either side. The request pins lie
 25 um on each side of ``clk`` on the north edge, and the grant pins 25 um
-on each side of the middle on the south edge (x = 338.7 to 390.4 um).
+on each side of the middle on the south edge (x = 342.7 to 394.4 um).
 Both groups therefore lie over the spine and well inside the middle thirds
-of their edges (x = 243.1 to 486.1 um). The ring and ``slice_id`` pins face
+of their edges (x = 245.7 to 491.4 um). The ring and ``slice_id`` pins face
 the south corridor and the test pins the north corridor at the west edge,
 as on the strip.
 
@@ -2501,7 +2595,7 @@ north corridor above each bank's ``clk`` pin, chained outwards, and a tap
 buffer feeds each pin. The trunk runs on M6 and M7 at twice the width and
 is balanced at SS with delay cells, ahead of each tap to 10 ps between
 bank pins and ahead of the spine's root to the mean arrival at the bank
-flops. The farthest bank's middle lies 309 um from the middle of the
+flops. The farthest bank's middle lies 313 um from the middle of the
 spine, against 449 um on the strip. The arrivals at SS at the clock tree
 stage, on placement estimates, are given in the following table beside
 those of the released top at the same stage (top_cts_1).
@@ -2514,45 +2608,48 @@ those of the released top at the same stage (top_cts_1).
      - ``pra_top_6bank``
      - ``pra_top`` (top_cts_1)
    * - Bank ``clk`` pins
-     - 250 to 255 ps
+     - 243 to 248 ps
      - 294 to 300 ps
    * - Bank flops (Liberty)
-     - 447 to 491 ps
+     - 449 to 492 ps
      - 499 to 544 ps
    * - Spine flops
-     - 479 ps mean
+     - 484 to 493 ps, 488 ps mean
      - 534 to 553 ps
    * - Request and grant port registers
-     - 474 to 486 ps, -5 to +7 ps off the spine mean
+     - 485 to 491 ps, -3 to +3 ps off the spine mean
      - -4.5 to +9.6 ps off the mean
    * - Ring flops, on ``ring_clk``
-     - 636 ps
+     - 711 ps
      -
 
 The latest ``clk`` sink lies about 100 ps inside the insertion limit of
 595 ps, and the port registers lie inside the 30 ps of the mean arrival
 that their budgets allow. The ring flops are on ``ring_clk``, outside that
-limit. The routed arrivals and the skew shares of section 4.2 are read in
-flat timing.
+limit. The routed arrivals are given in the Quzhou-PRA integration notes,
+section Six-bank derivative, and the skew shares of section 4.2 are read
+in flat timing.
 
 Power grid
 ----------
 
 The grid is that of the strip (section 5.5), with M7 pairs every 5.4 um and
-M8 pairs every 10 um. The bump columns stand 50 um apart and half a pitch
-on either side of the die's middle, rounded down to whole um, as on the
-strip. This gives columns at ``x = 39 + 50i`` um (i = 0 to 13, up to
-689 um) and rows at y = 34, 84 and 134 um, with VDD where ``i + j`` is even,
-so 42 bumps, 21 on each rail. Two columns (x = 339 and 389 um) frame the
-spine, so its rows have a VDD and a VSS bump within half a pitch.
+M8 pairs every 10 um. The bumps keep the strip's grid from the west edge,
+so a chip can carry the eight-bank slice's bump pattern over to the
+derivative. The columns stand at ``x = 29 + 50i`` um as far as the die
+reaches with the VSS strap 3 um east of a column, which gives i = 0 to 14
+(up to 729 um). The rows stand at y = 34, 84 and 134 um, and a bump
+carries VDD where ``i + j`` is even, so there are 45 bumps, 23 of VDD and
+22 of VSS.
 
 The static drop limit keeps the strip's split, 2% at the top and 1% in a
 bank, within 3% per rail. The bank is reused as signed off, so its share is
-the 0.21% of section 9.6. With the released columns (``x = 29 + 50i`` um)
-the 52 um spine left the VDD drop at 2.04% (six_bank_place_2), over the
-top's share. The columns of the rule above brought it to 1.75% on VDD and
-1.66% on VSS (six_bank_place_3).
-These figures come from the flow's own static analysis and are estimates.
+the 0.21% of section 9.6. On the 737 um die, columns about the middle
+(``x = 43 + 50i`` um) left a drop of 1.91% on VDD and 1.78% on VSS at
+placement, and the strip's grid gives 1.19% and 1.39% (six_bank_place_4).
+These figures come from the flow's own static analysis with 6 mW per SRAM
+and are estimates. The sign-off command measures the drop of the routed
+top.
 
 Sign-off configuration
 ----------------------
@@ -2565,10 +2662,12 @@ top's settings with the derivative's design file, its synthesized netlist,
 its routed layout and GDS, the released bank's views as a macro and the
 feed points of its own bumps. The sign-off command's bench runs the twelve
 runs of the design file on the build folder's copies of the testbench and
-reference model, patched for six banks, and release 1.0's planted faults
-are carried into the patched RTL. The outline goal is ``die_area_um2`` at
-most 122,700 um2, from the 729.162 x 168.210 um (122,652 um2) as built,
-which is stricter than the 170,000 um2 of the locked limits.
+reference model, patched for six banks. Release 1.0's planted faults are
+carried into the patched RTL, and the derivative's own four faults
+(``tests/faults/six_bank``) are planted in the patched copy. The outline
+goal is ``die_area_um2`` at most 124,000 um2, from the 737.154 x 168.210 um
+(123,997 um2) as built, which is stricter than the 170,000 um2 of the
+locked limits.
 
 The configuration times three modes: func, shift and capture (section 4.1
 and the Quzhou-PRA integration notes, section Capture). In capture

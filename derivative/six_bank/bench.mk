@@ -111,10 +111,10 @@ six-bank-faults: six-bank-source
 # ============================================================================
 # Random run sweep
 # ============================================================================
-# make bench-sweep SWEEP_SIX_BANK=1 sweeps the six-bank copy's random run
-# over SWEEP_SEEDS at the design file's clk period, beside the released
-# configurations.
-SWEEP_SIX_BANK ?=
+# make bench-sweep sweeps the six-bank copy's random run over SWEEP_SEEDS
+# at the design file's clk period, beside the released configurations;
+# SWEEP_SIX_BANK= leaves it out.
+SWEEP_SIX_BANK ?= 1
 
 ifneq ($(SWEEP_SIX_BANK),)
 bench-sweep: six-bank-source

@@ -182,11 +182,10 @@ six-bank-clock-table-capture-bad:
 # ============================================================================
 # SLVT share and hold buffers
 # ============================================================================
-# The Makefile's check_top on the derivative's final layout. The figures
-# are kept in a table of this folder's own, apart from runs/checks.tsv.
+# The Makefile's check_top on the derivative's final layout, with its
+# figures kept in runs/checks.tsv beside the released levels'.
 D6_CHECK_STAGE ?= $(D6_FINAL)
 
-six-bank-check-top: BANK_CHECKS := $(D6_CHECKS)/checks.tsv
 six-bank-check-top: $(D6_BUILD)/$(D6_CHECK_STAGE).def
 	@mkdir -p $(D6_CHECKS)
 	@$(call check_top,$(D6),$<)
