@@ -560,8 +560,12 @@ passed.
      - none
      - No change. The derivative is built for a chip slot of its own, and
        the released slice keeps its strip.
-     - floorplan check on the derivative's placed top: pin sides and
-       middle thirds, channels, aspect as built
+     - floorplan check on the derivative's placed top (``make
+       six-bank-check-floorplan``): passes, 737.154 x 168.210 um (4.38:1),
+       433 of 433 signal pins on their sides, the request and grant pins
+       within the middle thirds (245.7 to 491.4 um), channels of 10.008 um;
+       ``make six-bank-check-floorplan-bad`` fails on a pin moved off its
+       third and a 14 um channel
    * - DR-49
      - The plan gave two sets of floorplan figures, those of its first cut
        and those of the bank as built.
@@ -594,8 +598,11 @@ passed.
      - The derivative's sign-off configuration times capture as a mode of
        its own beside func and shift, with the crossings timed as
        single-cycle paths (Quzhou-PRA specification, section 10.9).
-     - the derivative's sign-off run in func, shift and capture, and flat
-       capture timing with six banks at SS and FF
+     - the derivative's sign-off run in func, shift and capture
+       (six_bank_signoff_2, SIGNOFF PASS): setup and hold slack passes in every mode at
+       SS and FF. Flat capture timing with six banks
+       (six_bank_flat_timing_2): setup +5,338.3 ps at SS, hold +9.8 ps at
+       FF, ring to core hold +28.4 ps: passes
    * - F2
      - After a release hold or an almost-full stop, the issue stage pairs the
        heads of the two lanes whatever their acceptance cycles. A lane 0

@@ -1314,10 +1314,11 @@ everything that this section does not give is as for release 1.1.
 
 The figures below come from the derivative's final layout stage (``9_eco``
 in ``build/pra_top_6bank``) and its stage reports, unless they name a run.
-The derivative's whole sign-off run (``signoff/pra_top_6bank.toml``) has
-not been recorded, so none of them is a sign-off figure. Flat timing with
-the six banks and the hand-off views take that run's parasitics, and have
-not been made from the final layout.
+The derivative's whole sign-off run on the development build
+(six_bank_signoff_2, ``signoff/pra_top_6bank.toml``) ended in SIGNOFF
+PASS, and flat timing with the six banks and the hand-off views
+(six_bank_handoff_1) take that run's parasitics. The release run from an
+empty build folder has not been made.
 
 Outline and banks
 -----------------
@@ -1478,8 +1479,9 @@ are listed in ``build/pra_top_6bank/bumps_VDD.csv`` and ``bumps_VSS.csv``.
 The static drop at the top is 1.19 % on ``VDD`` and 1.39 % on ``VSS``
 against 2 % (``reports/5_place.ir.rpt``, six_bank_place_4). These figures
 come from the placed layout and the SRAM's abstract model at 6 mW per SRAM
-and are estimates. The sign-off drop of the routed top has not been
-recorded.
+and are estimates. The sign-off command's drop on the routed top, at the
+workload's power with the same bumps, is 1.85 % on ``VDD`` and 1.57 % on
+``VSS`` (six_bank_signoff_2), also an estimate.
 
 Function at the ports
 ---------------------
@@ -1589,11 +1591,10 @@ time its link registers against the derivative's own arrivals.
 Timing
 ------
 
-Flat timing with the six bank copies, which gives the insertion, skew and
-hold of every copy and the slack at its edges, has not been run on the
-final layout. The layout's own timing, with the router's parasitics and
-the banks through their views, is given in the following table
-(``reports/9_eco.modes.rpt``).
+Flat timing with the six bank copies and both levels' extracted
+parasitics (six_bank_flat_timing_2, ``make six-bank-flat-timing
+six-bank-clock-table`` on the derivative's sign-off netlists) meets every
+limit. Its worst figures by mode are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1605,18 +1606,106 @@ the banks through their views, is given in the following table
      - Setup, FF
      - Hold, FF
    * - func
-     - +86.1 ps
-     - +29.2 ps
-     - +303.7 ps
-     - +7.9 ps
+     - +73.0 ps
+     - +29.9 ps
+     - +303.2 ps
+     - +9.8 ps
    * - shift
-     - +5,313.2 ps
-     - +29.2 ps
-     - +5,626.2 ps
-     - +7.9 ps
+     - +5,337.2 ps
+     - +39.9 ps
+     - +5,647.2 ps
+     - +9.8 ps
+
+The clock table by instance is given in the following table (ps).
+Insertion runs from ``clk`` to every flop and SRAM clock pin, the latest
+at SS and the earliest at FF. The latest insertion is 515.5 ps against the
+limit of 595 ps, and the skew across the hierarchy is 37.3 ps at SS and
+27.1 ps at FF against 100 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 14 10 10 8 8 8
+
+   * - Instance
+     - Clock pins
+     - Insertion, FF min
+     - Insertion, SS max
+     - Skew SS
+     - Skew FF
+     - Hold SS
+     - Hold FF
+     - Hold shift
+   * - ``bank[0]``
+     - 1,813
+     - 246.7
+     - 499.1
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+     - 14.8
+   * - ``bank[1]``
+     - 1,813
+     - 240.6
+     - 503.5
+     - 20.7
+     - 15.9
+     - 39.3
+     - 13.6
+     - 14.8
+   * - ``bank[2]``
+     - 1,813
+     - 236.9
+     - 510.8
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+     - 14.8
+   * - ``bank[3]``
+     - 1,813
+     - 245.1
+     - 497.1
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+     - 14.8
+   * - ``bank[4]``
+     - 1,813
+     - 239.1
+     - 501.6
+     - 20.7
+     - 15.9
+     - 39.3
+     - 13.6
+     - 14.8
+   * - ``bank[5]``
+     - 1,813
+     - 236.1
+     - 510.4
+     - 20.6
+     - 15.9
+     - 39.3
+     - 13.6
+     - 14.8
+   * - spine
+     - 5,602
+     - 242.7
+     - 515.5
+     - 15.4
+     - 13.2
+     - 29.9
+     - 9.8
+     - 9.8
+
+At the banks' edges the worst setup is +202.3 ps (``bank[0]``, status
+outputs) and the worst hold +19.9 ps at FF (``bank[2]``, commit inputs).
 
 Scan capture is timed by the derivative's sign-off configuration, with the
-banks through their views.
+banks through their views, and flat in the same run as above: setup
++5,338.3 ps at SS and hold +9.8 ps at FF, with the ring-to-core crossings
+at +28.4 ps of hold.
 
 Scan chains
 -----------
@@ -1655,10 +1744,11 @@ chains.
 The chains hold 16,568 flops in all. At 100 MHz the longest chain, chain 4,
 takes 56.0 us to load. Capture is constrained as on the slice
 (``constraints/test/pra_top_capture.sdc``), and the derivative's sign-off
-configuration times it as a third mode. The window in which the chip
-must change ``scan_en`` at the derivative's pin is measured by the
-hand-off from the final layout's parasitics, and is not given until the
-views of the final layout have been written.
+configuration times it as a third mode. The chip must change ``scan_en``
+at the derivative's pin between 383.0 ps after a rising edge of
+``scan_clk`` and 914.2 ps before the next at SS, and between 241.5 ps and
+547.0 ps at FF (``make SIX_BANK=1 handoff-scan-enable``,
+six_bank_handoff_1), over 16,887 enable pins.
 
 Hand-off
 --------
@@ -1675,8 +1765,13 @@ SDC views from the slice's constraints. The manifest is written only once
 ``runs/runs.csv`` names a whole sign-off run of ``pra_top_6bank`` that
 ended in PASS and whose build files have not changed since.
 
-The views of the final layout have not been written, so no check result
-is given here.
+From the development build (six_bank_handoff_1) the 28 views were written
+and every view check passed: both abstracts against their DEFs, both GDS
+files, the three netlist checks (137,049 leaf cells with the banks as
+netlists) and 18 Liberty comparisons, the top's within 1.09 ps of its own
+timing. ``make SIX_BANK=1 handoff-bad`` failed on each bad input, and the
+manifest names six_bank_signoff_2 for the top and bank_signoff_10 for the
+bank.
 
 Hand-off views
 ==============

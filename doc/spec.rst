@@ -2649,7 +2649,8 @@ the 0.21% of section 9.6. On the 737 um die, columns about the middle
 placement, and the strip's grid gives 1.19% and 1.39% (six_bank_place_4).
 These figures come from the flow's own static analysis with 6 mW per SRAM
 and are estimates. The sign-off command measures the drop of the routed
-top.
+top at the workload's power: 1.85% on VDD and 1.57% on VSS
+(six_bank_signoff_2), an estimate as well.
 
 Sign-off configuration
 ----------------------

@@ -99,3 +99,12 @@ six_bank_synth_1,2026-12-25,a0518e2,pra_top_6bank,synthesis,-22.6,,,,,3305.9,208
 six_bank_place_1,2026-12-25,uncommitted,pra_top_6bank,detailed placement (60 um spine),54.3,0.0,,0,,4420.0,
 six_bank_place_2,2026-12-25,uncommitted,pra_top_6bank,detailed placement (52 um spine),61.2,0.0,,0,,4358.0,
 six_bank_place_3,2026-12-25,a0518e2,pra_top_6bank,detailed placement (bump columns about the middle),61.2,0.0,,0,,4358.0,
+six_bank_route_1,2026-12-25,a0518e2,pra_top_6bank,ECO stage (52 um spine; sign-off timing d6_timing_1),4.8,0.0,1.0,0,0,5030.7,
+six_bank_place_4,2026-12-25,556be63,pra_top_6bank,detailed placement (60 um spine; bump grid),54.3,0.0,,0,,4420.0,
+six_bank_route_2,2026-12-25,4ce379c,pra_top_6bank,ECO stage (60 um spine),86.1,0.0,7.9,0,0,4804.4,
+six_bank_bench_1,2026-12-25,deba8e3,pra_top_6bank,testbench at six banks (make six-bank-bench six-bank-bank-monitor six-bank-faults),,,,,,,
+six_bank_signoff_1,2026-12-25,4ce379c,pra_top_6bank,sign-off (whole run; faults stopped on a full disk),85.8,0.0,9.8,,0,4804.4,
+six_bank_flat_timing_1,2026-12-25,4ce379c,pra_bank and pra_top_6bank,flat timing and clock table (six banks),73.0,0.0,9.8,,,,
+six_bank_signoff_2,2026-12-25,229d07d,pra_top_6bank,sign-off (whole run),85.8,0.0,9.8,,0,4804.4,
+six_bank_flat_timing_2,2026-12-25,229d07d,pra_bank and pra_top_6bank,flat timing and clock table (six banks),73.0,0.0,9.8,,,,
+six_bank_handoff_1,2026-12-25,229d07d,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; development build),,,,,,,

@@ -1,5 +1,5 @@
 six_bank_route_1: the six-bank top routed with a 52 um spine
-===========================================================
+============================================================
 
 1. Run
 ------

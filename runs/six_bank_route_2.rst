@@ -1,5 +1,5 @@
 six_bank_route_2: the six-bank top routed with a 60 um spine
-===========================================================
+============================================================
 
 1. Run
 ------
