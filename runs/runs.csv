@@ -108,3 +108,4 @@ six_bank_flat_timing_1,2026-12-25,4ce379c,pra_bank and pra_top_6bank,flat timing
 six_bank_signoff_2,2026-12-25,229d07d,pra_top_6bank,sign-off (whole run),85.8,0.0,9.8,,0,4804.4,
 six_bank_flat_timing_2,2026-12-25,229d07d,pra_bank and pra_top_6bank,flat timing and clock table (six banks),73.0,0.0,9.8,,,,
 six_bank_handoff_1,2026-12-25,229d07d,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; development build),,,,,,,
+ci_9,2026-12-25,3645e52,pra_bank and pra_top and pra_top_6bank,CI command (make ci),,,,,,,
