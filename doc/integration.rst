@@ -613,8 +613,9 @@ What each reset alone does at the ports is given in the following table.
        dropped without a grant, the configuration takes its reset values
        with ``ENABLE`` = 1 and ``RESET_SEEN`` = 1, and every counter is 0.
        After the reset each bank clears its SRAMs, and ``req*_ready`` stays
-       low and ``CTRL`` reads 0x7 until all banks have finished, 256 cycles
-       and a few. A pending ring access ends with status 0x04 or with its
+       low and ``CTRL`` reads 0x7 until all banks have finished. A request
+       can first transfer at the 264th core edge after ``rst_n`` rises (the
+       265th where the reset synchronizer resolves late). A pending ring access ends with status 0x04 or with its
        normal answer, and the ring keeps forwarding frames.
    * - ``ring_rst_n``
      - While the synchronized ring reset is active the slice drives idle

@@ -22,7 +22,8 @@ six-bank value is given beside the eight-bank one.
 
 A transfer on a lane or a grant link takes place at a rising edge of ``clk`` at
 which valid and ready are both high. ``req*_ready`` does not depend on
-``req*_valid``. ``gnt*_ready`` is not registered and acts at the edge at which
+``req*_valid``, and ``req*_valid`` and ``req*_data`` may change in any cycle
+until the request transfers. ``gnt*_ready`` is not registered and acts at the edge at which
 it is sampled, so a grant can transfer in every cycle. Once ``gnt*_valid`` is
 high, the slice holds it and ``gnt*_data`` until the grant transfers.
 
@@ -262,8 +263,10 @@ only exception is a core reset, section 9.1. With an idle slice and
 request. Without contention it transfers at the latest at the tenth, and a
 release hold or an almost-full stop (section 5.1) can keep a request longer
 at issue. Outside resets, clears and enable sequences, a lane with
-``gnt*_ready`` held high takes one request in each cycle in which no hold of
-section 5.1 applies. ``gnt*_ready`` low never stalls the
+``gnt*_ready`` held high takes one request in each cycle. With requests back
+to back, each cycle in which a hold or stop of section 5.1 keeps a lane's
+request at issue costs that lane one cycle of intake, and ``req*_ready`` is
+low in the cycle after it. ``gnt*_ready`` low never stalls the
 pipeline. It stops intake once the lane's ten grant places are taken. A place
 is taken when the request transfers and freed one cycle after its grant
 transfers.
@@ -1031,17 +1034,19 @@ The enable sequence runs as follows. ``CTRL`` reads ``BUSY`` = 1 and
 ``ENABLE`` = 0 from the write until the end.
 
 #. ``req*_ready`` falls within two core cycles of the write. A request taken
-   in that time is served as usual.
+   in that time is rejected.
 #. The spine waits until both lanes hold no request and no grant place (all
    grants have transferred) and every bank reports its write buffer and commit
    registers empty, for four core cycles in a row. It waits for as long as
    ``gnt*_ready`` stays low.
 #. If ``PORT_BASE``, ``PORT_BLOCKS``, ``KEY_LO`` or ``KEY_HI`` was written
-   since the last clear, all banks clear their SRAMs (256 cycles and a few)
-   and all ``OCCUPANCY_b`` registers become 0. Otherwise nothing is cleared
-   and the claims are kept.
+   since the last clear, all banks clear their SRAMs and all
+   ``OCCUPANCY_b`` registers become 0. Otherwise nothing is cleared and the
+   claims are kept.
 #. ``ENABLE`` becomes 1 and ``BUSY`` 0, and the lanes open. The other counters
-   keep their values.
+   keep their values. With the write buffers empty, a request can first
+   transfer at the 7th core edge after the last grant transfers without a
+   clear, and at the 268th with one.
 
 Because the clear erases every claim, the session table engine must drop every
 session of the slice before it enables the slice after a write of the key or
@@ -1086,7 +1091,8 @@ The symbols of a frame are given in the following table.
      - status
    * - 15 to 18
      - read data placeholders, 0x00
-     - read data, bits 7:0 first, 0 for a write and for a failed access
+     - read data, bits 7:0 first, 0 for a write, for status 0x03 and for a
+       failed access
 
 A slice is addressed when the header's slice id equals its ``slice_id``. All
 other slices forward the whole frame unchanged. A slice parses only a frame
@@ -1108,7 +1114,8 @@ reset (status 0x04) or the acknowledge of the previous access still high
 synchronizer cycles, the access and the acknowledge flop, about 5 ns, then two
 ring synchronizer cycles and a capture). The slice overwrites symbols 14 to 18
 on their way to its output register. The status codes are given in the following
-table. A failed access (0x04 or 0x05) returns read data 0.
+table. An access answered 0x03 and a failed access (0x04 or 0x05) return
+read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -1242,8 +1249,9 @@ A core reset acts at the ports as follows.
   the skid registers, pipeline, winner table and grant queues are emptied. All
   requests in flight are dropped without a grant.
 * After the reset each bank clears its SRAMs. ``BUSY`` reads 1 and
-  ``req*_ready`` stays low until all banks have finished, 256 cycles and a
-  few.
+  ``req*_ready`` stays low until all banks have finished. A request can first
+  transfer at the 264th core edge after ``rst_n`` rises, or at the 265th
+  where the reset synchronizer resolves late.
 * A ring access that is pending when the core reset arrives ends with status
   0x04 when the ring side sees the core's in-reset flag before or together with
   the acknowledge, and with its normal answer when it sees the acknowledge
