@@ -305,12 +305,14 @@ the edge at which the request transfers.
      - spine
      - tuple parts of the row and fingerprint hashes, block offset of each bank
        (drawn, masked and folded), release bank, half, bucket and range check,
-       own half bit, rotation
+       own half bit, rotation, and the ``PORT_BASE`` that the offsets count
+       from
    * - 2
      - spine
      - half chosen, port parts of the hashes finished, probes and tags in the
        bank bus drivers, request context (kind, half, rotation, release bank,
-       grant fields, block of each bank)
+       grant fields, block of each bank as offset plus the base held at edge
+       1)
    * - 3
      - bank
      - probe in the bank's input register, context in the spine's delay stage

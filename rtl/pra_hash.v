@@ -27,6 +27,7 @@ module pra_hash #(
     output [31:0]                  held_fields,
     output [2:0]                   held_rotation,
     output [NUM_BANKS*BLOCK_W-1:0] held_offset,
+    output [11:0]                  held_base,
 
     input                          half,
     output [NUM_BANKS*10-1:0]      held_bucket,
@@ -236,6 +237,7 @@ reg [2:0]                   rotation_q;
 reg [8:0]                   tuple_row_q;
 reg [14:0]                  tuple_fp_q;
 reg [NUM_BANKS*BLOCK_W-1:0] offset_q;
+reg [11:0]                  base_q;
 
 wire capture = take & head_valid;
 wire held_clk;
@@ -269,6 +271,7 @@ always @(posedge held_clk) begin
     tuple_row_q      <= tuple_row;
     tuple_fp_q       <= tuple_fp;
     offset_q         <= offset;
+    base_q           <= port_base;
 end
 
 assign held_valid          = valid;
@@ -281,6 +284,7 @@ assign held_own_half       = own_half_q;
 assign held_fields         = fields_q;
 assign held_rotation       = rotation_q;
 assign held_offset         = offset_q;
+assign held_base           = base_q;
 
 // ----------------------------------------------------------------------------
 // Buckets and fingerprints in the issue cycle

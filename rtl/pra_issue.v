@@ -10,7 +10,6 @@ module pra_issue #(
     input                          rst,
 
     input                          enable,
-    input  [11:0]                  port_base,
     input                          bank_full,
 
     input                          held_valid_0,
@@ -23,6 +22,7 @@ module pra_issue #(
     input  [31:0]                  held_fields_0,
     input  [2:0]                   held_rotation_0,
     input  [NUM_BANKS*BLOCK_W-1:0] held_offset_0,
+    input  [11:0]                  held_base_0,
     input  [NUM_BANKS*10-1:0]      held_bucket_0,
     input  [NUM_BANKS*15-1:0]      held_fp_0,
 
@@ -36,6 +36,7 @@ module pra_issue #(
     input  [31:0]                  held_fields_1,
     input  [2:0]                   held_rotation_1,
     input  [NUM_BANKS*BLOCK_W-1:0] held_offset_1,
+    input  [11:0]                  held_base_1,
     input  [NUM_BANKS*10-1:0]      held_bucket_1,
     input  [NUM_BANKS*15-1:0]      held_fp_1,
 
@@ -180,6 +181,8 @@ end
 // ----------------------------------------------------------------------------
 // Fields from bit 0: alloc, release, lookup, reject, half, rotation (3),
 // release bank (3), grant fields (32), then the block index of each bank.
+// The block is formed with the base held beside the request since its hash
+// edge, so a PORT_BASE write while it waits cannot move its grant's port.
 wire [NUM_BANKS*BLOCK_W-1:0] block_0;
 wire [NUM_BANKS*BLOCK_W-1:0] block_1;
 
@@ -187,8 +190,8 @@ localparam [BLOCK_W-1:0] BLOCK_ZERO = 0;
 
 generate
     for (bank = 0; bank < NUM_BANKS; bank = bank + 1) begin : block
-        assign block_0[bank*BLOCK_W +: BLOCK_W] = held_offset_0[bank*BLOCK_W +: BLOCK_W] + (BLOCK_ZERO | port_base);
-        assign block_1[bank*BLOCK_W +: BLOCK_W] = held_offset_1[bank*BLOCK_W +: BLOCK_W] + (BLOCK_ZERO | port_base);
+        assign block_0[bank*BLOCK_W +: BLOCK_W] = held_offset_0[bank*BLOCK_W +: BLOCK_W] + (BLOCK_ZERO | held_base_0);
+        assign block_1[bank*BLOCK_W +: BLOCK_W] = held_offset_1[bank*BLOCK_W +: BLOCK_W] + (BLOCK_ZERO | held_base_1);
     end
 endgenerate
 

@@ -223,6 +223,7 @@ wire [2:0]                   held_rotation_0;
 wire [NUM_BANKS*10-1:0]      held_bucket_0;
 wire [NUM_BANKS*15-1:0]      held_fp_0;
 wire [NUM_BANKS*BLOCK_W-1:0] held_offset_0;
+wire [11:0]                  held_base_0;
 
 wire                         held_valid_1;
 wire [1:0]                   held_opcode_1;
@@ -237,6 +238,7 @@ wire [2:0]                   held_rotation_1;
 wire [NUM_BANKS*10-1:0]      held_bucket_1;
 wire [NUM_BANKS*15-1:0]      held_fp_1;
 wire [NUM_BANKS*BLOCK_W-1:0] held_offset_1;
+wire [11:0]                  held_base_1;
 
 pra_hash #(
     .NUM_BANKS (NUM_BANKS),
@@ -261,6 +263,7 @@ pra_hash #(
     .held_fields         (held_fields_0),
     .held_rotation       (held_rotation_0),
     .held_offset         (held_offset_0),
+    .held_base           (held_base_0),
     .half                (half_0),
     .held_bucket         (held_bucket_0),
     .held_fp             (held_fp_0)
@@ -289,6 +292,7 @@ pra_hash #(
     .held_fields         (held_fields_1),
     .held_rotation       (held_rotation_1),
     .held_offset         (held_offset_1),
+    .held_base           (held_base_1),
     .half                (half_1),
     .held_bucket         (held_bucket_1),
     .held_fp             (held_fp_1)
@@ -321,7 +325,6 @@ pra_issue #(
     .clk                   (core_clk),
     .rst                   (rst),
     .enable                (enable),
-    .port_base             (port_base),
     .bank_full             (bank_full),
     .held_valid_0          (held_valid_0),
     .held_opcode_0         (held_opcode_0),
@@ -333,6 +336,7 @@ pra_issue #(
     .held_fields_0         (held_fields_0),
     .held_rotation_0       (held_rotation_0),
     .held_offset_0         (held_offset_0),
+    .held_base_0           (held_base_0),
     .held_bucket_0         (held_bucket_0),
     .held_fp_0             (held_fp_0),
     .held_valid_1          (held_valid_1),
@@ -345,6 +349,7 @@ pra_issue #(
     .held_fields_1         (held_fields_1),
     .held_rotation_1       (held_rotation_1),
     .held_offset_1         (held_offset_1),
+    .held_base_1           (held_base_1),
     .held_bucket_1         (held_bucket_1),
     .held_fp_1             (held_fp_1),
     .issue_0               (issue_0),

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # The released top with the cones of eco/counter_clear/rtl.patch copied in.
 # Everything but the files, the design, the faults and [frozen] repeats
-# pra_top.toml, which stays as release 1.0 signed it off.
+# pra_top.toml.
 include = ["signoff/pra_top.limits.toml", "signoff/pra_top_counter_clear.removed.toml"]
 design  = "designs/pra_top_counter_clear.json"
 
@@ -24,7 +24,7 @@ gds   = "build/counter_clear/pra_top/pra_top.gds"
 [frozen]
 start  = "build/pra_top/9_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 changes only the event counters and the answer status; every other cell, pin and clock branch is release 1.0's"
+reason = "the counter clear changes only the event counters and the answer status; every other cell, pin and clock branch is the released top's"
 
 # The committed list must be the one that the ECO stage just wrote.
 [[rebuilt]]
@@ -32,9 +32,9 @@ committed = "signoff/pra_top_counter_clear.removed.toml"
 built     = "build/counter_clear/pra_top/10_eco.removed.toml"
 
 # ---- ECO targets -------------------------------------------------------------
-# Set from the cone file before the first sign-off run: 707 cells in the
-# cones of the 200 changed registers, 597 cells in the old ones, and the
-# nets of both with the counters' and events' outputs. Each bound allows a
+# Set from the cone file of the ECO's first build: 707 cells in the cones
+# of the 200 changed registers, 597 cells in the old ones, and the nets of
+# both with the counters' and events' outputs. Each bound allows a
 # quarter more for the repair of the routed copy.
 [[goal]]
 figure = "cells_added"
