@@ -519,7 +519,7 @@ early-top-grade: counter-clear-synth
 	signoff run signoff/$(TOP)_1000.toml --early build/counter_clear/synth/1_synth.v
 
 ci-parts: ci-bank-function ci-top-function ci-counter-clear ci-flow early-top bank-monitor ci-grade-function \
-          write-buffer-test write-buffer-test-bad \
+          write-buffer-test write-buffer-test-bad release-port-test release-port-test-bad \
           early-top-grade ci-six-bank-function six-bank-early
 
 ci:
@@ -568,7 +568,7 @@ signoff:
 signoff-released:
 	$(MAKE) -j1 signoff-bank SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(BANK) >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 check-floorplan-bank check-bank eco-bad scan-flush-bank reset-xcheck bank-monitor bank-monitor-bad \
-	    write-buffer-test write-buffer-test-bad
+	    write-buffer-test write-buffer-test-bad release-port-test release-port-test-bad
 	$(MAKE) -j1 signoff-top SIGNOFF_ARGS="$(SIGNOFF_WHOLE)" || echo $(TOP) >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 corridors-top check-top scan-flush-top flat-timing clock-table clock-table-bad
 	$(MAKE) -j1 flat-timing-capture bank-timing-capture flat-timing-capture-bad clock-table-capture clock-table-capture-bad
@@ -614,6 +614,7 @@ endif
 # ============================================================================
 ifeq ($(GRADE),)
 include derivative/six_bank/six_bank.mk
+include tests/release_port.mk
 endif
 
 # ============================================================================
