@@ -23,7 +23,8 @@ set files [dict create \
     bank_netlist $bank_out/layout/final.v \
     top_spef     $top_out/parasitics/$tag.spef \
     bank_spef    $bank_out/parasitics/$tag.spef \
-    sdc          $sdc]
+    sdc          $sdc \
+    sram_sdc     constraints/pra_top_sram.sdc]
 dict for {kind path} $files {
     if {![file readable $path]} { error "flat_timing: no $kind ($path)" }
 }
@@ -71,6 +72,12 @@ foreach bank $banks { read_spef -path $bank [dict get $files bank_spef] }
 set ::clock_tree_built 1
 read_sdc [dict get $files sdc]
 set_propagated_clock [all_clocks]
+
+# The SRAM derate needs the SRAM's cell in every bank copy; an empty match
+# would derate every cell instead.
+set sram_count [llength [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]]
+if {$sram_count != 4 * $bank_count} { error "flat_timing: $sram_count SRAM instances, not [expr {4 * $bank_count}]" }
+read_sdc [dict get $files sram_sdc]
 
 # Every driver with loads must carry parasitics, or the run stops. A driver
 # whose net reaches nothing (the reserved request bits, unused adder
