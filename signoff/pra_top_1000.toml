@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # pra_top_1000.toml  Sign-off of the slice top at the 1,000 MHz grade
 # ----------------------------------------------------------------------------
-# Release 1.1's routed top (the RTL with eco/counter_clear/rtl.patch) with
+# The routed counter clear top (the RTL with eco/counter_clear/rtl.patch) with
 # clk at 1,000 MHz, after a timing ECO of threshold swaps.
 include = "signoff/pra_top_1000.limits.toml"
 design  = "designs/pra_top_1000.json"
@@ -9,8 +9,8 @@ design  = "designs/pra_top_1000.json"
 patience = 3
 
 # ---- files -----------------------------------------------------------------
-# Release 1.1's synthesis of the patched RTL, which the layout must still
-# equal, and the grade's timing ECO on release 1.1's routed top
+# The synthesis of the patched RTL, which the layout must still
+# equal, and the grade's timing ECO on the counter clear's routed top
 # (flow/grade/grade.mk) with the grade's banks.
 [files]
 synth = "build/counter_clear/synth/1_synth.v"
@@ -23,13 +23,14 @@ gds   = "build/pra_top_1000/pra_top.gds"
 [frozen]
 start  = "build/counter_clear/pra_top/10_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the grade swaps cells on release 1.1's late paths to faster thresholds of the same footprint; every pin, clock branch, cell place and wire stays"
+reason = "the grade swaps cells on the counter clear top's late paths to faster thresholds of the same footprint; every pin, clock branch, cell place and wire stays"
 
 # ---- ECO targets -------------------------------------------------------------
-# Set from the ECO stage's first run, 25 swapped cells, with a quarter more.
+# Set from the ECO stage's run on the top laid out from the held-base RTL,
+# 41 swapped cells, with a quarter more.
 [[goal]]
 figure = "cells_resized"
-max    = 32
+max    = 52
 
 [[goal]]
 figure = "cells_added"
