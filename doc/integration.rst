@@ -55,6 +55,26 @@ release 1.1 were written from that build (handoff_5). The figures below
 are release 1.0's unless they name a release 1.1 run; the ECO changes none
 of them except where a release 1.1 run is named.
 
+Release 1.3 mends the port that a release rejected while the slice is
+disabled returns after a ``PORT_BASE`` write (interface specification,
+sections 3.2 and 6.4). Each request holds the base of its hash edge, which
+adds 24 flops to the spine, so the top is laid out again from its RTL by
+the same scripts, and the counter clear ECO and the grade's threshold swaps
+are made on that layout. The outline, pins, pin order, bump points, port
+budgets and the bank partition with all its views are unchanged. On the
+development build (make_signoff_2) the ECO'd top signs off with +29.1 ps
+setup at SS and +12.9 ps hold at FF (counter_clear_signoff_10), and flat
+timing with the eight banks, which now derates the SRAMs by 10 % as the
+bank's own constraints do, reads +39.3 ps setup at SS and +12.9 ps hold at
+FF in func, +13.6 ps hold at FF in shift, a ``clk`` insertion of 567.4 ps
+late at SS and a skew across the hierarchy of 46.9 ps at SS and 30.9 ps at
+FF. The mean ``clk`` arrival at the top's port registers is 510.5 ps at SS
+and 296.0 ps at FF, and that of ``ring_clk`` 734.0 ps at SS and 459.2 ps
+at FF, with the ``clk`` port registers within 10.4 ps of their mean. The
+chip's registers at the far end of each link must be timed against these
+arrivals. Timing figures below that name release 1.0 or 1.1 runs are of
+the earlier layout.
+
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
 
@@ -1177,10 +1197,11 @@ or based on estimates are listed in the following table.
        to their pins only.
      - bank_signoff_5, top_signoff_4
    * - SRAM timing
-     - The SRAM model has a typical view only. The bank's constraints
-       derate its delays and checks by 10 % at every corner, and every path
-       through an SRAM is an estimate.
-     - bank_signoff_5, flat_timing_4
+     - The SRAM model has a typical view only. The bank's constraints and,
+       for every bank copy, the flat timing's SRAM constraints derate its
+       delays and checks by 10 % at every corner, and every path through an
+       SRAM is an estimate.
+     - bank_signoff_5, make_signoff_2
    * - SRAM power and drop
      - Rest on the abstract model with 6 mW per SRAM added, and are
        estimates.

@@ -528,24 +528,24 @@ measured figures. The insertion limit is 595 ps and the skew limit 100 ps.
      - bank_signoff_3, bank_route_1
    * - Insertion, ``clk`` to every sink
      - at most 595 ps
-     - 574.7 ps late at SS (spine)
-     - flat_timing_3
+     - 567.4 ps late at SS (spine)
+     - make_signoff_2
    * - Skew between bank instances, spread of the bank means
      - 40 ps
-     - 16.5 ps at SS, 21.0 ps at FF
-     - flat_timing_3
+     - 18.8 ps at SS, 15.1 ps at FF
+     - make_signoff_2
    * - Skew inside a bank, spread of one bank's sinks
      - 40 ps
      - 20.7 ps at SS
-     - flat_timing_3
+     - make_signoff_2
    * - Skew between spine and banks, spine sinks beyond the bank sinks' range
      - 20 ps
-     - 4.9 ps at SS, 0 at FF
-     - flat_timing_3
+     - 7.4 ps at SS, 0 at FF
+     - make_signoff_2
    * - Skew across the hierarchy
      - at most 100 ps
-     - 42.1 ps at SS, 36.8 ps at FF
-     - flat_timing_3
+     - 46.9 ps at SS, 30.9 ps at FF
+     - make_signoff_2
 
 Every share is read on one set of arrivals, midway between early and late
 at each sink, as in the clock table below. The split keeps the bank sinks
@@ -554,27 +554,23 @@ that range, so that every pair of sinks lies within 100 ps. The on-chip
 variation between early and late arrivals is not part of the skew budget,
 because the 5% derate is applied to every timed path. The spine-to-bank
 share is the distance by which the spine's sinks reach beyond the range of
-all bank sinks: 4.9 ps at SS and none at FF (flat_timing_3). An earlier
-reading took the spine's mean against the earliest bank mean (22.0 ps at
-SS, against ``bank[4]``), which counts the 16.5 ps spread of the trunk taps
-a second time, since that spread is already the share between bank
-instances. The trunk is balanced at clock tree synthesis to 10 ps between
-bank pins on placement estimates; routed, the far banks are reached
-earlier, and the taps spread 16.5 ps at SS and 21.0 ps at FF. The trunk to
-a far bank is mostly wire, which does not speed up at FF, while the path to
-a near bank is mostly delay cells (22.8 ps at SS, 11.5 ps at FF), so the
-near banks lag at SS and lead at FF. The spine's share is kept at 20 ps
-because hold on the spine-to-bank paths at FF depends on it: at the latest
-copy (``bank[0]``, 13.9 ps after the spine's mean at FF) the worst such path
-keeps 11.7 ps, and a further 6 ps of offset would leave it near zero. The
-spine's latest sink, 574.7 ps at SS, lies within the 595 ps insertion limit,
-and a spine 20 ps beyond the latest bank sink would lie at 588 ps. The request and grant port
-registers sit next to their pins and are clocked within 30 ps of the mean
-arrival (-7.0 to +12.1 ps at SS, top_route_1), because their budgets count
-from that arrival.
+all bank sinks: 7.4 ps at SS and none at FF (make_signoff_2). The trunk is
+balanced at clock tree synthesis to 10 ps between bank pins on placement
+estimates; routed, the bank means spread 18.8 ps at SS and 15.1 ps at FF.
+The trunk to a far bank is mostly wire, which does not speed up at FF,
+while the path to a near bank is mostly delay cells, so the near banks lag
+at SS and lead at FF. The bank means lie 20.0 to 1.2 ps ahead of the
+spine's mean at SS and from 5.4 ps ahead to 9.7 ps behind it at FF. The
+spine's share is kept at 20 ps because hold on the spine-to-bank paths at
+FF depends on it: at the latest copy at FF (``bank[0]``) the worst such
+path keeps 40.8 ps, and the scan inputs into it 24.4 ps. The spine's
+latest sink, 567.4 ps at SS, lies within the 595 ps insertion limit. The
+request and grant port registers sit next to their pins and are clocked
+within 30 ps of the mean arrival (within 10.4 ps at every corner,
+counter_clear_signoff_10), because their budgets count from that arrival.
 
-The per-instance clock table of flat_timing_3 is given in the following
-table, in ps, with the banks from the spine outwards on each side. Distance
+The per-instance clock table of release 1.3's slice (make_signoff_2) is
+given in the following table, in ps, with the banks from the spine outwards on each side. Distance
 is that of the bank's middle from the middle of the spine. Insertion is the
 earliest early arrival at FF and the latest late arrival at SS, skew is the
 spread of the arrivals midway between early and late, and hold is the worst
@@ -596,17 +592,17 @@ hold slack at the instance's registers.
    * - ``bank[3]``
      - 103.5
      - 1,813
-     - 264.1
-     - 568.1
-     - 20.6
+     - 261.8
+     - 564.1
+     - 20.7
      - 15.9
      - 39.3
      - 13.6
    * - ``bank[2]``
      - 218.6
      - 1,813
-     - 269.8
-     - 563.0
+     - 265.4
+     - 556.7
      - 20.6
      - 15.9
      - 39.3
@@ -614,8 +610,8 @@ hold slack at the instance's registers.
    * - ``bank[1]``
      - 333.8
      - 1,813
-     - 273.7
-     - 556.1
+     - 269.1
+     - 549.4
      - 20.6
      - 15.9
      - 39.3
@@ -623,35 +619,35 @@ hold slack at the instance's registers.
    * - ``bank[0]``
      - 449.0
      - 1,813
-     - 281.9
-     - 554.2
+     - 275.3
+     - 545.2
      - 20.6
      - 15.9
      - 39.3
-     - 11.7
+     - 13.6
    * - ``bank[7]``
      - 103.5
      - 1,813
-     - 262.4
-     - 565.8
-     - 20.7
+     - 261.4
+     - 563.9
+     - 20.6
      - 15.9
      - 39.3
      - 13.6
    * - ``bank[6]``
      - 218.7
      - 1,813
-     - 266.8
-     - 559.4
-     - 20.6
+     - 264.7
+     - 556.2
+     - 20.7
      - 15.9
      - 39.3
      - 13.6
    * - ``bank[5]``
      - 333.9
      - 1,813
-     - 271.4
-     - 552.6
+     - 267.6
+     - 547.3
      - 20.6
      - 15.9
      - 39.3
@@ -659,21 +655,21 @@ hold slack at the instance's registers.
    * - ``bank[4]``
      - 449.1
      - 1,813
-     - 278.2
-     - 549.4
+     - 273.7
+     - 543.0
      - 20.6
      - 15.9
      - 39.3
      - 13.6
-   * - spine
-     - 0
-     - 6,466
-     - 269.8
-     - 574.7
-     - 19.9
-     - 19.8
-     - 25.0
-     - 12.7
+   * - ``spine``
+     - -
+     - 6,490
+     - 268.3
+     - 567.4
+     - 26.5
+     - 19.4
+     - 38.3
+     - 12.9
 
 The worst slack of the paths that cross each bank's edge is given in the
 following table, in ps, from the same run. Inputs are the paths from spine
@@ -696,86 +692,86 @@ parentheses.
      - Outputs, hold SS
      - Outputs, hold FF
    * - ``bank[3]``
-     - +470.5 (commit)
-     - +745.5 (commit)
-     - +85.9 (control)
-     - +32.6 (control)
-     - +471.9 (status)
-     - +757.1 (status)
-     - +115.6 (result)
-     - +50.2 (result)
+     - +418.3 (commit)
+     - +717.1 (commit)
+     - +108.3 (control)
+     - +43.7 (control)
+     - +459.6 (status)
+     - +752.8 (status)
+     - +119.7 (result)
+     - +37.3 (result)
    * - ``bank[2]``
-     - +274.3 (probe)
-     - +660.5 (commit)
-     - +94.5 (control)
-     - +21.1 (control)
-     - +333.7 (status)
-     - +670.0 (status)
-     - +117.4 (result)
-     - +59.9 (result)
+     - +227.3 (commit)
+     - +632.7 (commit)
+     - +103.4 (probe)
+     - +35.1 (probe)
+     - +225.6 (status)
+     - +630.3 (status)
+     - +83.9 (result)
+     - +40.4 (result)
    * - ``bank[1]``
-     - +226.2 (probe)
-     - +636.4 (probe)
-     - +101.9 (control)
-     - +17.5 (control)
-     - +276.8 (status)
-     - +618.7 (status)
-     - +129.3 (result)
-     - +63.7 (result)
+     - +168.2 (commit)
+     - +603.6 (commit)
+     - +121.9 (control)
+     - +40.3 (control)
+     - +169.4 (status)
+     - +589.5 (status)
+     - +129.8 (result)
+     - +73.3 (result)
    * - ``bank[0]``
-     - +212.9 (probe)
-     - +632.9 (probe)
-     - +208.1 (probe)
-     - +58.3 (control)
-     - +194.7 (status)
-     - +567.8 (status)
-     - +196.3 (result)
-     - +119.4 (result)
+     - +151.7 (commit)
+     - +577.4 (commit)
+     - +138.0 (control)
+     - +40.8 (control)
+     - +179.8 (status)
+     - +554.8 (status)
+     - +228.8 (result)
+     - +117.5 (result)
    * - ``bank[7]``
-     - +433.1 (probe)
-     - +746.8 (probe)
-     - +84.3 (control)
-     - +30.4 (control)
-     - +477.7 (status)
-     - +763.2 (status)
-     - +125.5 (result)
-     - +43.0 (result)
+     - +461.9 (probe)
+     - +753.1 (commit)
+     - +68.7 (commit)
+     - +29.4 (control)
+     - +433.5 (status)
+     - +741.7 (status)
+     - +116.7 (status)
+     - +35.5 (status)
    * - ``bank[6]``
-     - +309.7 (probe)
-     - +679.8 (probe)
-     - +99.8 (probe)
-     - +34.1 (probe)
-     - +309.5 (status)
-     - +672.7 (status)
-     - +143.9 (result)
-     - +68.6 (result)
+     - +248.3 (commit)
+     - +642.9 (commit)
+     - +90.1 (probe)
+     - +31.7 (probe)
+     - +244.1 (status)
+     - +643.3 (status)
+     - +147.7 (result)
+     - +69.7 (result)
    * - ``bank[5]``
-     - +210.0 (probe)
-     - +634.5 (probe)
-     - +131.8 (control)
-     - +42.3 (control)
-     - +227.4 (status)
-     - +617.7 (status)
-     - +272.7 (result)
-     - +140.9 (status)
+     - +165.8 (commit)
+     - +611.9 (probe)
+     - +141.3 (probe)
+     - +50.0 (probe)
+     - +150.7 (status)
+     - +569.2 (status)
+     - +255.0 (status)
+     - +126.8 (status)
    * - ``bank[4]``
-     - +215.0 (probe)
-     - +623.4 (probe)
-     - +202.9 (probe)
-     - +72.4 (probe)
-     - +246.1 (result)
-     - +613.5 (status)
-     - +329.0 (result)
-     - +180.9 (result)
+     - +177.3 (commit)
+     - +585.5 (probe)
+     - +251.9 (probe)
+     - +101.5 (probe)
+     - +139.7 (status)
+     - +531.8 (status)
+     - +373.6 (result)
+     - +196.2 (result)
 
 In shift mode every hold figure equals that of func, and setup is at least
-+9,128 ps against the 10,000 ps period. Setup at SS falls from near to far
-on both sides as the wire grows, to +212.9 ps on the inputs and +194.7 ps
-on the outputs of ``bank[0]``. Hold at FF does not follow the distance. It
-is worst at ``bank[1]`` and ``bank[2]`` (+17.5 and +21.1 ps), because the
-trunk brings their clock later than that of the near banks and their wire is
-shorter than that of the far banks. The registers at the two ends of each
-group's worst paths, over all copies and both corners, are listed in the
++9,073 ps against the 10,000 ps period. Setup at SS falls from near to far
+on both sides as the wire grows, to +151.7 ps on the inputs of ``bank[0]``
+and +139.7 ps on the outputs of ``bank[4]``. Hold at FF does not follow
+the distance. It is worst at ``bank[7]`` and ``bank[6]`` (+29.4 and +31.7
+ps), the near copies on the east side, whose clock comes late from the
+trunk over a short wire. The registers at the two ends of each group's
+worst paths, over all copies and both corners, are listed in the
 following table.
 
 .. list-table::
@@ -806,9 +802,9 @@ following table.
        ``u_clear.busy``
      - ``u_status.full_seen``, ``idle_seen``, ``clear_busy_seen``
 
-No boundary hold at FF is under 10 ps. The scan path from the top port
-``scan_in[2]`` into ``bank[0]`` holds by +11.7 ps at FF in func mode, the
-design's worst hold, because ``bank[0]`` is the latest copy at FF.
+No boundary hold at FF is under 29 ps. The scan paths from the top's scan
+inputs into ``bank[0]`` hold by +24.4 ps at FF in func mode, because
+``bank[0]`` is the latest copy at FF.
 
 
 Resets
@@ -1923,8 +1919,13 @@ Flat timing
 -----------
 
 Flat timing links the netlists and parasitics of the top and of the bank, the
-latter once for each of the eight instances, and times them as one design
-(flat_timing_1). The worst slacks are given in the following table.
+latter once for each of the eight instances, and times them as one design.
+It reads the top's constraints of each mode and then
+``constraints/pra_top_sram.sdc``, which derates the SRAMs of every bank copy
+as the bank's own constraints do: 0.90 early and 1.10 late on their delays
+and 1.10 late on their checks, because the SRAM has a typical view only.
+The worst slacks of release 1.3's slice (the counter clear top) are given
+in the following table (make_signoff_2).
 
 .. list-table::
    :header-rows: 1
@@ -1936,43 +1937,46 @@ latter once for each of the eight instances, and times them as one design
      - shift SS
      - shift FF
    * - Setup
-     - +41.1 ps
-     - +278.1 ps
-     - +5,188.5 ps
-     - +5,579.6 ps
+     - +39.3 ps
+     - +275.4 ps
+     - +5,076.6 ps
+     - +5,514.5 ps
    * - Hold
-     - +25.0 ps
-     - +11.7 ps
+     - +38.3 ps
+     - +12.9 ps
      - +39.9 ps
-     - +12.7 ps
+     - +13.6 ps
    * - ``req*`` to registers, setup
-     - +41.1 ps
-     - +278.1 ps
-     - +5,446.9 ps
-     - +5,688.5 ps
+     - +39.3 ps
+     - +275.4 ps
+     - +5,445.6 ps
+     - +5,686.4 ps
    * - ``req*`` to registers, hold
-     - +25.0 ps
-     - +17.7 ps
-     - +73.4 ps
-     - +35.4 ps
+     - +59.5 ps
+     - +25.5 ps
+     - +71.0 ps
+     - +30.3 ps
    * - Registers to ``gnt*``, setup
-     - +219.1 ps
-     - +423.0 ps
-     - +5,587.7 ps
-     - +5,788.1 ps
+     - +239.3 ps
+     - +421.7 ps
+     - +5,607.5 ps
+     - +5,786.2 ps
    * - Registers to ``gnt*``, hold
-     - +126.1 ps
-     - +46.6 ps
-     - +175.9 ps
-     - +75.6 ps
+     - +130.8 ps
+     - +55.2 ps
+     - +182.3 ps
+     - +82.1 ps
 
-The worst hold path at FF lies inside ``bank[0].u_bank`` (+11.7 ps, against
-+13.6 ps in the bank's own sign-off). In shift mode a clock gate whose test
-enable is held high passes no clock edge in flat timing, so only 485 of each
-bank's 1,813 sinks and 4,563 of the spine's 6,466 are timed there. The
-sign-off command times them all. The clock table and the worst paths
-across each bank's edge are given in section 4.2 (flat_timing_3). In shift
-mode the scan pins of every bank but the ``scan_out`` of ``bank[7]`` have no
+The worst hold path at FF lies in the spine (+12.9 ps); inside each bank
+copy the worst is +13.6 ps, as in the bank's own sign-off. Timed on the top
+before the counter clear ECO, the SRAM paths keep at least +87.2 ps of
+setup at SS into an SRAM input and +166.8 ps of hold at FF from an SRAM
+read, 5.0 and 10.9 ps less than without the SRAM derate (make_signoff_2).
+In shift mode a clock gate whose test enable is held high passes no clock
+edge in flat timing, so only 485 of each bank's 1,813 sinks and 4,563 of
+the spine's 6,490 are timed there. The sign-off command times them all.
+The clock table and the worst paths across each bank's edge are given in
+section 4.2. In shift mode the scan pins of every bank but the ``scan_out`` of ``bank[7]`` have no
 timed path, for the same reason.
 
 Not run

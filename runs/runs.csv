@@ -109,3 +109,9 @@ six_bank_signoff_2,2026-12-25,229d07d,pra_top_6bank,sign-off (whole run),85.8,0.
 six_bank_flat_timing_2,2026-12-25,229d07d,pra_bank and pra_top_6bank,flat timing and clock table (six banks),73.0,0.0,9.8,,,,
 six_bank_handoff_1,2026-12-25,229d07d,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; development build),,,,,,,
 ci_9,2026-12-25,3645e52,pra_bank and pra_top and pra_top_6bank,CI command (make ci),,,,,,,
+release_port_1,2026-12-25,eb73301,pra_top and pra_top_6bank,rejected release port unit test and layouts from the held-base RTL,35.5,0.0,10.0,,0,,
+bank_signoff_11,2026-12-25,a5fb3a3,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
+pra_bank_1000_signoff_6,2026-12-25,a5fb3a3,pra_bank_1000,sign-off (whole run),24.5,0.0,13.6,,0,2296.6,17277
+top_signoff_10,2026-12-25,a5fb3a3,pra_top,sign-off (whole run),30.0,0.0,11.1,,0,5741.7,41184
+counter_clear_signoff_10,2026-12-25,a5fb3a3,pra_top_counter_clear,sign-off (whole run),29.1,0.0,12.9,,0,5757.6,41374
+pra_top_1000_signoff_6,2026-12-25,a5fb3a3,pra_top_1000,sign-off (whole run; FAIL on the swap goal),10.8,0.0,12.9,,0,5757.6,41374

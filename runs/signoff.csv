@@ -41,38 +41,38 @@ pra_top,bench_empty_allocs_per_cycle,2
 pra_top,bench_idle_latency_cycles,8
 pra_top,bench_window_end_ns,23414.2
 pra_top,bench_window_start_ns,21282.2
-pra_top,cell_area_um2,5593.3
+pra_top,cell_area_um2,5741.72
 pra_top,core_area_um2,168497
 pra_top,die_area_um2,169768
 pra_top,excepted_endpoints,370
 pra_top,exceptions,16
-pra_top,hold_slack_ns,0.007924
+pra_top,hold_slack_ns,0.011137
 pra_top,max_delays_ns,16.0667
 pra_top,period_ns,1.06667
-pra_top,power_mw,336.696
-pra_top,setup_slack_ns,0.031218
-pra_top,synth_cells,23876
-pra_top,timed_endpoints,27880
-pra_top,wire_length_um,433732
+pra_top,power_mw,337.135
+pra_top,setup_slack_ns,0.030024
+pra_top,synth_cells,24035
+pra_top,timed_endpoints,27976
+pra_top,wire_length_um,436042
 pra_top_1000,bench_allocs_per_cycle,1.737
 pra_top_1000,bench_cycles,23492
 pra_top_1000,bench_empty_allocs_per_cycle,2
 pra_top_1000,bench_idle_latency_cycles,8
 pra_top_1000,bench_window_end_ns,21964.5
 pra_top_1000,bench_window_start_ns,19964.5
-pra_top_1000,cell_area_um2,5606.11
+pra_top_1000,cell_area_um2,5757.61
 pra_top_1000,core_area_um2,168497
 pra_top_1000,die_area_um2,169768
 pra_top_1000,excepted_endpoints,762
 pra_top_1000,exceptions,22
-pra_top_1000,hold_slack_ns,0.010696
+pra_top_1000,hold_slack_ns,0.012934
 pra_top_1000,max_delays_ns,16
 pra_top_1000,period_ns,1
-pra_top_1000,power_mw,345.792
-pra_top_1000,setup_slack_ns,0.02451
-pra_top_1000,synth_cells,24314
-pra_top_1000,timed_endpoints,41820
-pra_top_1000,wire_length_um,440475
+pra_top_1000,power_mw,346.256
+pra_top_1000,setup_slack_ns,0.010765
+pra_top_1000,synth_cells,24357
+pra_top_1000,timed_endpoints,41964
+pra_top_1000,wire_length_um,442973
 pra_top_6bank,bench_allocs_per_cycle,1.685
 pra_top_6bank,bench_cycles,18952
 pra_top_6bank,bench_empty_allocs_per_cycle,1.901
@@ -99,16 +99,16 @@ pra_top_counter_clear,bench_empty_allocs_per_cycle,2
 pra_top_counter_clear,bench_idle_latency_cycles,8
 pra_top_counter_clear,bench_window_end_ns,23414.2
 pra_top_counter_clear,bench_window_start_ns,21282.2
-pra_top_counter_clear,cell_area_um2,5606.11
+pra_top_counter_clear,cell_area_um2,5757.61
 pra_top_counter_clear,core_area_um2,168497
 pra_top_counter_clear,die_area_um2,169768
 pra_top_counter_clear,excepted_endpoints,754
 pra_top_counter_clear,exceptions,16
-pra_top_counter_clear,hold_slack_ns,0.010696
+pra_top_counter_clear,hold_slack_ns,0.012934
 pra_top_counter_clear,max_delays_ns,16.0667
 pra_top_counter_clear,period_ns,1.06667
-pra_top_counter_clear,power_mw,336.703
-pra_top_counter_clear,setup_slack_ns,0.03045
-pra_top_counter_clear,synth_cells,24314
-pra_top_counter_clear,timed_endpoints,27880
-pra_top_counter_clear,wire_length_um,440475
+pra_top_counter_clear,power_mw,337.142
+pra_top_counter_clear,setup_slack_ns,0.029113
+pra_top_counter_clear,synth_cells,24357
+pra_top_counter_clear,timed_endpoints,27976
+pra_top_counter_clear,wire_length_um,442973
