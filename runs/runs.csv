@@ -115,3 +115,7 @@ pra_bank_1000_signoff_6,2026-12-25,a5fb3a3,pra_bank_1000,sign-off (whole run),24
 top_signoff_10,2026-12-25,a5fb3a3,pra_top,sign-off (whole run),30.0,0.0,11.1,,0,5741.7,41184
 counter_clear_signoff_10,2026-12-25,a5fb3a3,pra_top_counter_clear,sign-off (whole run),29.1,0.0,12.9,,0,5757.6,41374
 pra_top_1000_signoff_6,2026-12-25,a5fb3a3,pra_top_1000,sign-off (whole run; FAIL on the swap goal),10.8,0.0,12.9,,0,5757.6,41374
+six_bank_signoff_3,2026-12-25,a5fb3a3,pra_top_6bank,sign-off (whole run),46.8,0.0,11.7,,0,4797.0,32991
+make_signoff_2,2026-12-25,a5fb3a3,pra_bank and pra_top and pra_top_6bank,make signoff (six configurations; development build),29.1,0.0,12.9,0,0,,
+handoff_10,2026-12-26,38cbd95,pra_bank and pra_top_counter_clear,hand-off views (make handoff; Liberty check fails on the shift view at SS),,,,,,,
+six_bank_handoff_2,2026-12-26,38cbd95,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; stopped without the slice's manifest),,,,,,,

@@ -80,19 +80,19 @@ pra_top_6bank,bench_idle_latency_cycles,8
 pra_top_6bank,bench_intake_stop_cycles,71
 pra_top_6bank,bench_window_end_ns,18885.8
 pra_top_6bank,bench_window_start_ns,16753.8
-pra_top_6bank,cell_area_um2,4804.37
+pra_top_6bank,cell_area_um2,4796.95
 pra_top_6bank,core_area_um2,123020
 pra_top_6bank,die_area_um2,123997
 pra_top_6bank,excepted_endpoints,762
 pra_top_6bank,exceptions,22
-pra_top_6bank,hold_slack_ns,0.009804
+pra_top_6bank,hold_slack_ns,0.01165
 pra_top_6bank,max_delays_ns,16.0667
 pra_top_6bank,period_ns,1.06667
-pra_top_6bank,power_mw,253.357
-pra_top_6bank,setup_slack_ns,0.085773
-pra_top_6bank,synth_cells,20860
-pra_top_6bank,timed_endpoints,36162
-pra_top_6bank,wire_length_um,314299
+pra_top_6bank,power_mw,253.17
+pra_top_6bank,setup_slack_ns,0.046847
+pra_top_6bank,synth_cells,20887
+pra_top_6bank,timed_endpoints,36306
+pra_top_6bank,wire_length_um,309029
 pra_top_counter_clear,bench_allocs_per_cycle,1.737
 pra_top_counter_clear,bench_cycles,23399
 pra_top_counter_clear,bench_empty_allocs_per_cycle,2
