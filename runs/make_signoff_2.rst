@@ -29,7 +29,7 @@ Configuration                    Whole run                                   Rec
 ``pra_top_counter_clear``        SIGNOFF PASS, 32 checks, 6 of 6 faults      counter_clear_signoff_10
 ``pra_top_1000``                 SIGNOFF FAIL, goals: 41 cells resized, at   pra_top_1000_signoff_6
                                  most 32
-``pra_top_1000``, goal at 52     GRADE_RESULT                                pra_top_1000_signoff_7
+``pra_top_1000``, goal at 52     SIGNOFF PASS, 31 checks                     pra_top_1000_signoff_7
 ``pra_top_6bank``                SIGNOFF PASS, 30 checks, 8 of 8 faults      six_bank_signoff_3
 ===============================  ==========================================  ===========================
 
