@@ -1336,11 +1336,12 @@ everything that this section does not give is as for release 1.1.
 
 The figures below come from the derivative's final layout stage (``9_eco``
 in ``build/pra_top_6bank``) and its stage reports, unless they name a run.
-The derivative's whole sign-off run on the development build
-(six_bank_signoff_2, ``signoff/pra_top_6bank.toml``) ended in SIGNOFF
-PASS, and flat timing with the six banks and the hand-off views
-(six_bank_handoff_1) take that run's parasitics. The release run from an
-empty build folder has not been made.
+The derivative carries release 1.3's held ``PORT_BASE`` and is laid out
+from it. Its whole sign-off run on the development build
+(six_bank_signoff_3, ``signoff/pra_top_6bank.toml``) ended in SIGNOFF
+PASS, and flat timing with the six banks takes that run's parasitics
+(make_signoff_2). The release run from an empty build folder has not been
+made.
 
 Outline and banks
 -----------------
@@ -1502,8 +1503,8 @@ The static drop at the top is 1.19 % on ``VDD`` and 1.39 % on ``VSS``
 against 2 % (``reports/5_place.ir.rpt``, six_bank_place_4). These figures
 come from the placed layout and the SRAM's abstract model at 6 mW per SRAM
 and are estimates. The sign-off command's drop on the routed top, at the
-workload's power with the same bumps, is 1.85 % on ``VDD`` and 1.57 % on
-``VSS`` (six_bank_signoff_2), also an estimate.
+workload's power with the same bumps, is 1.79 % on ``VDD`` and 1.57 % on
+``VSS`` (six_bank_signoff_3), also an estimate.
 
 Function at the ports
 ---------------------
@@ -1583,30 +1584,30 @@ arrival, with a bank's flops counted through the bank view's insertion
      - FF
    * - ``clk`` pins of the banks
      - 6
-     - 225.5 to 238.5 ps
-     - 131.2 to 141.7 ps
+     - 226.1 to 238.8 ps
+     - 131.4 to 142.2 ps
    * - Bank flops
      - 6 x 1,813
-     - 431 to 483 ps
+     - 432 to 483 ps
      - 253 to 288 ps
    * - Spine flops
-     - 5,602
-     - 452.6 to 474.4 ps, mean 463.9 ps
-     - 259.1 to 269.4 ps, mean 264.5 ps
+     - 5,626
+     - 462.9 to 487.4 ps, mean 478.8 ps
+     - 265.1 to 277.6 ps, mean 271.2 ps
    * - Request and grant port registers
      - 615
-     - 459.8 to 474.4 ps, mean 468.6 ps
-     - 259.3 to 268.4 ps, mean 262.5 ps
+     - 465.4 to 487.4 ps, mean 481.4 ps
+     - 265.1 to 273.6 ps, mean 269.5 ps
    * - Ring flops, on ``ring_clk``
      - 112
-     - 598.3 to 606.7 ps, mean 605.2 ps
-     - 352.5 to 359.4 ps, mean 358.2 ps
+     - 565.3 to 570.1 ps, mean 568.6 ps
+     - 327.4 to 332.0 ps, mean 330.7 ps
 
-The latest ``clk`` sink is reached at 483 ps at SS, inside the insertion
-limit of 595 ps. The port registers lie within -4.1 to +10.5 ps of the
+The latest ``clk`` sink is reached at 487 ps at SS, inside the insertion
+limit of 595 ps. The port registers lie within -13.4 to +8.6 ps of the
 spine mean at SS, inside the 30 ps that their budgets allow. The port
 budgets count from the mean arrival at the port registers, which the same
-report of the slice's routed layout gives as 521.4 ps at SS, 52.8 ps later
+report of the slice's routed layout gives as 509.7 ps at SS, 28.3 ps later
 than on the derivative. A chip that takes the derivative must therefore
 time its link registers against the derivative's own arrivals.
 
@@ -1614,9 +1615,9 @@ Timing
 ------
 
 Flat timing with the six bank copies and both levels' extracted
-parasitics (six_bank_flat_timing_2, ``make six-bank-flat-timing
-six-bank-clock-table`` on the derivative's sign-off netlists) meets every
-limit. Its worst figures by mode are given in the following table.
+parasitics (make_signoff_2, ``make six-bank-flat-timing
+six-bank-clock-table`` on the derivative's sign-off netlists), with the
+SRAMs derated by 10 %, meets every limit. Its worst figures by mode are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1628,21 +1629,21 @@ limit. Its worst figures by mode are given in the following table.
      - Setup, FF
      - Hold, FF
    * - func
-     - +73.0 ps
-     - +29.9 ps
-     - +303.2 ps
-     - +9.8 ps
+     - +46.8 ps
+     - +29.4 ps
+     - +293.2 ps
+     - +11.4 ps
    * - shift
-     - +5,337.2 ps
-     - +39.9 ps
-     - +5,647.2 ps
-     - +9.8 ps
+     - +5,255.6 ps
+     - +37.0 ps
+     - +5,641.6 ps
+     - +11.6 ps
 
 The clock table by instance is given in the following table (ps).
 Insertion runs from ``clk`` to every flop and SRAM clock pin, the latest
-at SS and the earliest at FF. The latest insertion is 515.5 ps against the
-limit of 595 ps, and the skew across the hierarchy is 37.3 ps at SS and
-27.1 ps at FF against 100 ps.
+at SS and the earliest at FF. The latest insertion is 530.1 ps against the
+limit of 595 ps, and the skew across the hierarchy is 50.1 ps at SS and
+27.9 ps at FF against 100 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1659,26 +1660,26 @@ limit of 595 ps, and the skew across the hierarchy is 37.3 ps at SS and
      - Hold shift
    * - ``bank[0]``
      - 1,813
-     - 246.7
-     - 499.1
+     - 247.7
+     - 500.5
      - 20.6
      - 15.9
      - 39.3
-     - 13.6
+     - 11.4
      - 14.8
    * - ``bank[1]``
      - 1,813
-     - 240.6
-     - 503.5
-     - 20.7
+     - 241.2
+     - 504.4
+     - 20.6
      - 15.9
      - 39.3
      - 13.6
      - 14.8
    * - ``bank[2]``
      - 1,813
-     - 236.9
-     - 510.8
+     - 237.5
+     - 511.6
      - 20.6
      - 15.9
      - 39.3
@@ -1686,8 +1687,8 @@ limit of 595 ps, and the skew across the hierarchy is 37.3 ps at SS and
      - 14.8
    * - ``bank[3]``
      - 1,813
-     - 245.1
-     - 497.1
+     - 245.5
+     - 497.6
      - 20.6
      - 15.9
      - 39.3
@@ -1695,39 +1696,39 @@ limit of 595 ps, and the skew across the hierarchy is 37.3 ps at SS and
      - 14.8
    * - ``bank[4]``
      - 1,813
-     - 239.1
-     - 501.6
-     - 20.7
-     - 15.9
+     - 239.5
+     - 502.1
+     - 20.6
+     - 16.0
      - 39.3
      - 13.6
      - 14.8
    * - ``bank[5]``
      - 1,813
-     - 236.1
-     - 510.4
+     - 236.5
+     - 510.8
      - 20.6
      - 15.9
      - 39.3
      - 13.6
      - 14.8
    * - spine
-     - 5,602
-     - 242.7
-     - 515.5
-     - 15.4
-     - 13.2
-     - 29.9
-     - 9.8
-     - 9.8
+     - 5,626
+     - 247.9
+     - 530.1
+     - 19.8
+     - 12.4
+     - 29.4
+     - 11.6
+     - 11.6
 
-At the banks' edges the worst setup is +202.3 ps (``bank[0]``, status
-outputs) and the worst hold +19.9 ps at FF (``bank[2]``, commit inputs).
+At the banks' edges the worst setup is +172.2 ps (``bank[3]``, inputs)
+and the worst hold +22.6 ps at FF (``bank[1]``, inputs).
 
 Scan capture is timed by the derivative's sign-off configuration, with the
 banks through their views, and flat in the same run as above: setup
-+5,338.3 ps at SS and hold +9.8 ps at FF, with the ring-to-core crossings
-at +28.4 ps of hold.
++5,251.1 ps at SS and hold +9.6 ps at FF, with the ring-to-core crossings
+at +35.5 ps of hold.
 
 Scan chains
 -----------
@@ -1757,20 +1758,21 @@ chains.
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - spine flops of the core domain
-     - 5,602
+     - 5,626
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - flops of the ring domain
      - 112
 
-The chains hold 16,568 flops in all. At 100 MHz the longest chain, chain 4,
-takes 56.0 us to load. Capture is constrained as on the slice
+The chains hold 16,592 flops in all. At 100 MHz the longest chain, chain 4,
+takes 56.3 us to load. Capture is constrained as on the slice
 (``constraints/test/pra_top_capture.sdc``), and the derivative's sign-off
 configuration times it as a third mode. The chip must change ``scan_en``
 at the derivative's pin between 383.0 ps after a rising edge of
 ``scan_clk`` and 914.2 ps before the next at SS, and between 241.5 ps and
 547.0 ps at FF (``make SIX_BANK=1 handoff-scan-enable``,
-six_bank_handoff_1), over 16,887 enable pins.
+six_bank_handoff_1, on the layout before release 1.3's mend; not measured
+again), over 16,887 enable pins.
 
 Hand-off
 --------
@@ -1793,7 +1795,11 @@ files, the three netlist checks (137,049 leaf cells with the banks as
 netlists) and 18 Liberty comparisons, the top's within 1.09 ps of its own
 timing. ``make SIX_BANK=1 handoff-bad`` failed on each bad input, and the
 manifest names six_bank_signoff_2 for the top and bank_signoff_10 for the
-bank.
+bank. Those views are of the layout before release 1.3's mend. On release
+1.3's layout every view check of the derivative passes, its top's Liberty
+views within 1.31 ps of its own timing, but the hand-off stops at the
+comparison with the slice's manifest, which the slice's hand-off does not
+yet write (six_bank_handoff_2).
 
 Hand-off views
 ==============
