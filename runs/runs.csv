@@ -120,3 +120,4 @@ make_signoff_2,2026-12-25,a5fb3a3,pra_bank and pra_top and pra_top_6bank,make si
 handoff_10,2026-12-26,38cbd95,pra_bank and pra_top_counter_clear,hand-off views (make handoff; Liberty check fails on the shift view at SS),,,,,,,
 six_bank_handoff_2,2026-12-26,38cbd95,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; stopped without the slice's manifest),,,,,,,
 pra_top_1000_signoff_7,2026-12-26,8cf9f99,pra_top_1000,sign-off (whole run),10.8,0.0,12.9,,0,5757.6,41374
+ci_10,2026-12-26,b9097e4,pra_bank and pra_top and pra_top_6bank,CI command (make ci),,,,,,,
