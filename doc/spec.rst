@@ -1894,25 +1894,23 @@ in make_signoff_2).
      - +9,171.9
      - +14.6
    * - pra_top, func
-     - +26.6
-     - +37.7
-     - +278.4
-     - +12.6
+     - +35.5
+     - +37.5
+     - +279.7
+     - +10.0
    * - pra_top, shift
-     - +5,082.2
-     - +34.8
-     - +5,524.0
-     - +12.6
+     - +5,011.6
+     - +37.5
+     - +5,481.8
+     - +11.2
 
 The top's stage times the bank copies through their Liberty views, and the
 flat timing in section 9.7 covers the boundary paths with parasitics.
 
-The top's whole sign-off passes (top_signoff_3), and again at the release
-bars from an empty build folder, with the release-only planted faults and
-the same figures (top_signoff_4, release 1.0).
-Its slack, timed by the bank's Liberty views, is +31.2 ps for setup at SS and
-+7.9 ps for hold at FF, with a clock latency of 577.6 ps, a skew of 19.9 ps
-and a static drop of 1.57% (an estimate). What is not run or not judged is
+The top's whole sign-off passes on release 1.3's layout (top_signoff_10,
+development build). Its slack, timed by the bank's Liberty views, is +30.0
+ps for setup at SS and +11.1 ps for hold at FF, with a skew of 27.1 ps and
+a static drop of 1.66% (an estimate). What is not run or not judged is
 listed in section 9.8.
 
 Flat timing
