@@ -30,9 +30,16 @@ adder into ``u_intake_0.ready`` (374.8 ps of data against a clock arrival
 of 470.4 ps and an 18.2 ps setup time), which gives an arc of -77.4 ps,
 where the view's setup arc is -64.4 ps, 13 ps later.
 
+The grade's views were checked too (``make GRADE=1000 handoff-check``, on
+pra_top_1000_signoff_7's layout). Its top's shift and capture views at SS
+fail the same check at the same port, by 12.89 ps, and every other view
+passes, so the grade's hand-off stops there as well::
+
+  check_liberty: FAIL pra_top_shift_SS 36 slacks, largest difference -12.89 ps at req0_valid (input) setup, tolerance 10.0 ps, 2 findings
+
 3. Open
 -------
 
 The cause of the 13 ps is not found. The tolerance is not widened. Until
-the shift view agrees with the design, release 1.3's slice has no
-hand-off.
+the shift view agrees with the design, release 1.3's slice and its grade
+have no hand-off.
