@@ -32,15 +32,15 @@ at every edge of its window. A phase of allocations and reserved opcodes
 checks port 0. The run takes about a second at either bank count. Before
 and after the mend (commit 173cbed), on seed 1:
 
-==================================  ========================  ========================
-Sources                             Before (planted fault)    After
-==================================  ========================  ========================
-``rtl/``, eight banks               FAIL, 34 mismatches,      PASS, 11,998 releases
-                                    50,275 returned as 17,971 checked
-Release 1.1's patched sources       not run                   PASS
-Six-bank derivative's sources       FAIL, 34 mismatches,      PASS
-                                    50,275 returned as 9,663
-==================================  ========================  ========================
+==================================  ===========================  ==========================
+Sources                             Before (planted fault)       After
+==================================  ===========================  ==========================
+``rtl/``, eight banks               FAIL, 34 mismatches, 50,275  PASS, 11,998 releases
+                                    returned as 17,971           checked
+Release 1.1's patched sources       not run                      PASS
+Six-bank derivative's sources       FAIL, 34 mismatches, 50,275  PASS
+                                    returned as 9,663
+==================================  ===========================  ==========================
 
 Every run made 18 ``PORT_BASE`` and 11 ``PORT_BLOCKS`` writes, all read
 back, and took 6,399 requests on each lane without a waiting cycle. Seeds
@@ -74,17 +74,16 @@ and the grade's bank rebuild to DEFs byte-equal to release_5's
 (``03606134...`` and ``7a28f6b0...``). The layout tool's figures at the end
 of each stage are given in the following table.
 
-==========================  ================  ==========  ===========  ==============
-Layout                      Setup SS, func    Hold FF     Router       Stage work
-==========================  ================  ==========  ===========  ==============
-Top (``9_eco``)             +35.51 ps         +9.99 ps    0 violations no repair needed
-Counter clear (``10_eco``)  +35.34 ps         +12.89 ps   0 violations 718 cells in,
-                                                                       565 out, 44
-                                                                       repaired
-Grade bank (``10_eco``)     +16.43 ps         +14.59 ps   -            21 swaps
-Grade top (``11_eco``)      +15.09 ps         +12.89 ps   -            41 swaps
-Six-bank top (``9_eco``)    +40.18 ps         +10.42 ps   0 violations no repair needed
-==========================  ================  ==========  ===========  ==============
+==========================  ==============  ==========  ============  ================
+Layout                      Setup SS, func  Hold FF     Router        Stage work
+==========================  ==============  ==========  ============  ================
+Top (``9_eco``)             +35.51 ps       +9.99 ps    0 violations  no repair needed
+Counter clear (``10_eco``)  +35.34 ps       +12.89 ps   0 violations  718 cells in, 565
+                                                                      out, 44 repaired
+Grade bank (``10_eco``)     +16.43 ps       +14.59 ps   -             21 swaps
+Grade top (``11_eco``)      +15.09 ps       +12.89 ps   -             41 swaps
+Six-bank top (``9_eco``)    +40.18 ps       +10.42 ps   0 violations  no repair needed
+==========================  ==============  ==========  ============  ================
 
 The top's synthesis holds 6,602 flops (24 more than before, 6,490 of them
 on the core clock's spine chain) and 24,035 cells. The counter clear

@@ -1,5 +1,5 @@
 six_bank_handoff_2: the derivative's views of release 1.3, blocked by the slice's
-================================================================================
+=================================================================================
 
 ``make SIX_BANK=1 handoff handoff-bad`` in the development build after
 make_signoff_2, with six_bank_signoff_3 and bank_signoff_11 as the
