@@ -247,8 +247,13 @@ $(HANDOFF_TOP)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_TOP)/$(HANDOFF_CELL).v $(HANDOFF
 	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_VIEW_SDC) LIB_OUT=$@ \
 	    $(call handoff_top_layout,$(TOP_VIEW_SCRIPT),$(HANDOFF_WORK)/logs/timing_model_$*.log)
 
-# The shift views come from the shift constraints in the same way. Their
-# pattern has the shorter stem, so make takes it for pra_top_shift_*.lib.
+# The shift views come from the shift constraints in the same way, except
+# that scan_en is left free while the view is written (FREE_PORTS): with the
+# scan flops' SE held by case analysis, the model writer takes their outputs
+# as switching at the slowest slew, and the view came out up to 12.9 ps
+# slower than the top's own timing at req0_valid. The views are checked
+# with scan_en held. Their pattern has the shorter stem, so make takes it
+# for pra_top_shift_*.lib.
 TOP_SHIFT_SDC := $(HANDOFF_WORK)/view_sdc/shift/$(TOP)_shift.sdc
 
 $(TOP_SHIFT_SDC): $(TOP_SDC) scripts/view_sdc.py
@@ -258,7 +263,7 @@ $(HANDOFF_TOP)/$(HANDOFF_CELL)_shift_%.lib: $(HANDOFF_TOP)/$(HANDOFF_CELL).v $(H
                                             $(TOP_SHIFT_SDC) $(TOP_VIEW_SCRIPT)
 	@echo "hand-off timing view: $(HANDOFF_CELL), shift, $*"
 	@CORNER=$(call corner_of,$*) NETLIST=$< TOP_SPEF=$(HANDOFF_TOP)/$(HANDOFF_CELL)_$*.spef \
-	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_SHIFT_SDC) LIB_OUT=$@ \
+	    BANK_SPEF=$(HANDOFF_BANK)/$(BANK)_$*.spef VIEW_SDC=$(TOP_SHIFT_SDC) FREE_PORTS=scan_en LIB_OUT=$@ \
 	    $(call handoff_top_layout,$(TOP_VIEW_SCRIPT),$(HANDOFF_WORK)/logs/timing_model_shift_$*.log)
 
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/$(HANDOFF_CELL),.gds .lef .v) \
