@@ -9,21 +9,22 @@
 .PHONY: handoff handoff-check handoff-bad handoff-scan-enable
 
 # ---- release and the layouts it hands off ---------------------------------------------------
-# Release 1.1: the released bank as it is, and the top with the counter
-# clear ECO (flow/pra_top/counter_clear.mk) on its released layout.
-# Release 1.2 is the speed grade: its bank and top after the grade's timing
-# ECO (flow/grade/grade.mk), in a folder beside release 1.1's. The cells
-# keep their names, so the files do too.
+# The slice: the bank as it is, and the top with the counter clear ECO
+# (flow/pra_top/counter_clear.mk) on its layout.
+# GRADE=1000 is the speed grade: its bank and top after the grade's timing
+# ECO (flow/grade/grade.mk), in a folder beside the slice's. The cells keep
+# their names, so the files do too.
 # SIX_BANK=1 hands off the derivative pra_top_6bank, its own top with six
-# copies of release 1.1's bank. Its bank files are release 1.1's, copied.
+# copies of the slice's bank. Its bank files are the slice's, copied.
 ifneq ($(SIX_BANK),)
 ifneq ($(GRADE),)
-$(error SIX_BANK and GRADE exclude each other: the derivative has release 1.1's period only)
+$(error SIX_BANK and GRADE exclude each other: the derivative has the slice's period only)
 endif
 endif
 
+SLICE_RELEASE       := 1.3
 ifeq ($(GRADE)$(SIX_BANK),)
-HANDOFF_RELEASE     := 1.1
+HANDOFF_RELEASE     := $(SLICE_RELEASE)
 HANDOFF             := build/handoff
 HANDOFF_WORK        := build/handoff_work
 HANDOFF_BAD         := build/handoff_bad
@@ -40,8 +41,8 @@ HANDOFF_CELL        := $(TOP)
 HANDOFF_BANK_COPIES := 8
 else ifeq ($(SIX_BANK),)
 # The release's name holds spaces, so it is quoted for the manifest's
-# command. Release 1.1's picture in doc/ stays as it is.
-HANDOFF_RELEASE     := '1.2, $(GRADE_NAME) grade'
+# command. The slice's picture in doc/ stays as it is.
+HANDOFF_RELEASE     := '1.3, $(GRADE_NAME) grade'
 HANDOFF             := build/handoff/grade_$(GRADE)
 HANDOFF_WORK        := build/handoff_work$(GRADE_SUFFIX)
 HANDOFF_BAD         := build/handoff_bad$(GRADE_SUFFIX)
@@ -60,7 +61,7 @@ else
 # HANDOFF_TOP_SIGNOFF may be set on the command line to the folder of a
 # timing-only run, which holds the parasitics but no report, to build and
 # check the views ahead of the whole run. The manifest then refuses.
-HANDOFF_RELEASE     := 'six-bank derivative'
+HANDOFF_RELEASE     := '1.3, six-bank derivative'
 HANDOFF             := build/handoff/six_bank
 HANDOFF_WORK        := build/handoff_work_six_bank
 HANDOFF_BAD         := build/handoff_bad_six_bank
@@ -81,7 +82,7 @@ HANDOFF_BANK_SIGNOFF := $(BANK_SIGNOFF)
 
 # ---- layout sessions ----------------------------------------------------------------------------
 # Sessions that read the constraints take the grade's period from TOP_ENV.
-# It goes in front only when a grade sets it, so that release 1.1's
+# It goes in front only when a grade sets it, so that the slice's
 # commands keep their form. The derivative's top sessions are told its bank
 # count in the same way.
 HANDOFF_TOP_ENV     := $(if $(SIX_BANK),BANK_COPIES=$(HANDOFF_BANK_COPIES))
@@ -171,8 +172,8 @@ HANDOFF_BANK_FILES := $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef .v) \
                       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/$(BANK)_$(mode).sdc) \
                       $(BANK_SHIFT_LIBS)
 
-# ---- release 1.1's bank files -------------------------------------------------------------------
-# The derivative takes the bank's hand-off files from release 1.1's folder
+# ---- the slice's bank files ----------------------------------------------------------------------
+# The derivative takes the bank's hand-off files from the slice's folder
 # as they are, so that the chip sees one bank in both products. That folder
 # is written by make handoff without SIX_BANK. Its files are named one by
 # one, so that make does not take them for intermediate files and skip them
@@ -186,7 +187,7 @@ $(HANDOFF_BANK)/%: $(RELEASE_BANK)/%
 	@mkdir -p $(dir $@) && cp $< $@
 
 $(RELEASE_BANK_FILES):
-	@echo "hand-off: no $@, so make handoff must write release 1.1's bank files first"; exit 1
+	@echo "hand-off: no $@, so make handoff must write the slice's bank files first"; exit 1
 endif
 
 # ============================================================================
@@ -206,7 +207,7 @@ $(HANDOFF_TOP)/$(HANDOFF_CELL).lef: $(HANDOFF_TOP_BUILD)/$(HANDOFF_TOP_STAGE).od
 $(HANDOFF_TOP)/$(HANDOFF_CELL)_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef
 	@mkdir -p $(dir $@) && cp $< $@
 
-# Named one by one for the same reason as release 1.1's bank files.
+# Named one by one for the same reason as the slice's bank files.
 ifneq ($(SIX_BANK),)
 $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(tag).spef):
 	@echo "hand-off: no $@, which the derivative's whole sign-off run writes (make signoff-six-bank)"; exit 1
@@ -251,9 +252,10 @@ $(HANDOFF_TOP)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_TOP)/$(HANDOFF_CELL).v $(HANDOFF
 # that scan_en is left free while the view is written (FREE_PORTS): with the
 # scan flops' SE held by case analysis, the model writer takes their outputs
 # as switching at the slowest slew, and the view came out up to 12.9 ps
-# slower than the top's own timing at req0_valid. The views are checked
-# with scan_en held. Their pattern has the shorter stem, so make takes it
-# for pra_top_shift_*.lib.
+# slower than the top's own timing at req0_valid. A false path from the
+# freed port keeps arcs for scan_en, which the mode holds, out of the view.
+# The views are checked with scan_en held. Their pattern has the shorter
+# stem, so make takes it for pra_top_shift_*.lib.
 TOP_SHIFT_SDC := $(HANDOFF_WORK)/view_sdc/shift/$(TOP)_shift.sdc
 
 $(TOP_SHIFT_SDC): $(TOP_SDC) scripts/view_sdc.py
@@ -277,7 +279,7 @@ HANDOFF_FILES := $(HANDOFF_BANK_FILES) $(HANDOFF_TOP_FILES)
 # Picture of the routed bank
 # ============================================================================
 # Kept out of flow/pra_bank/, whose every script is an input of each bank
-# stage. Only release 1.1's bank is drawn.
+# stage. Only the slice's bank is drawn.
 ifeq ($(GRADE),)
 doc/$(BANK)_layout.png: $(BANK_BUILD)/$(BANK_FINAL).def flow/handoff/picture_bank.tcl
 	@echo "picture: $(BANK) from $(BANK_FINAL)"
@@ -398,14 +400,14 @@ netlist_check = TOP=$(1) NETLIST=$(2) LEF=$(3) BLOCK=$(4) BLOCK_COPIES=$(5) BLOC
 	$(call layout_status,$(1),$(HANDOFF_WORK),flow/handoff/check_netlist.tcl,$(HANDOFF_CHECKS)/$(8).log); \
 	check=$$?; grep '^check_netlist' $(HANDOFF_CHECKS)/$(8).log || tail -n 5 $(HANDOFF_CHECKS)/$(8).log
 
-# ---- the derivative's bank against release 1.1 ------------------------------------------------
+# ---- the derivative's bank against the slice's --------------------------------------------------
 # $(call same_as_release,FOLDER,LIST): every bank file in FOLDER has the
-# SHA-256 that release 1.1's manifest gives it, and the manifest lists all
+# SHA-256 that the slice's manifest gives it, and the manifest lists all
 # of them. The derivative's own checks and bad inputs run just ahead of
 # each verdict. Without SIX_BANK they are empty, so that the released
 # commands keep their form.
 ifneq ($(SIX_BANK),)
-same_as_release = head -n 1 $(RELEASE_MANIFEST) | grep -qx '\# release 1.1' \
+same_as_release = head -n 1 $(RELEASE_MANIFEST) | grep -qx '\# release $(SLICE_RELEASE)' \
 	&& awk -F'\t' '$$4 == "$(BANK)" { print $$3 "  $(1)/" $$1 }' $(RELEASE_MANIFEST) > $(2) \
 	&& [ $$(wc -l < $(2)) -eq $(words $(HANDOFF_BANK_FILES)) ] && sha256sum --check --quiet $(2) \
 	&& echo "bank files: PASS, $(words $(HANDOFF_BANK_FILES)) files in $(1) as $(RELEASE_MANIFEST) lists them" \
@@ -506,7 +508,7 @@ handoff: handoff-check $(HANDOFF_PICTURE)
 # a changed cell, a netlist that does not link, a fast bank view with the
 # slow clock-to-output, the top's functional view in place of its shift
 # view, a sign-off report whose DEF has changed since, and one that failed.
-# The derivative adds a bank file changed since release 1.1 and a level
+# The derivative adds a bank file changed since the slice's hand-off and a level
 # without a sign-off run.
 handoff-bad: $(PORT_SLACK)/$(BANK)_design_FF.tsv $(HANDOFF_WORK)/$(BANK)_view.v $(HANDOFF_BANK)/$(BANK)_SS.lib \
              $(PORT_SLACK)/shift/$(HANDOFF_CELL)_design_FF.tsv $(HANDOFF_WORK)/$(HANDOFF_CELL)_view.v $(HANDOFF_TOP)/$(HANDOFF_CELL)_FF.lib $(TOP_SHIFT_SDC) \

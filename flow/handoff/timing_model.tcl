@@ -25,7 +25,10 @@ foreach bank $banks { read_spef -path $bank $::env(BANK_SPEF) }
 # ---- constraints and view -------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-if {[info exists ::env(FREE_PORTS)]} { unset_case_analysis [get_ports $::env(FREE_PORTS)] }
+if {[info exists ::env(FREE_PORTS)]} {
+    unset_case_analysis [get_ports $::env(FREE_PORTS)]
+    set_false_path -from [get_ports $::env(FREE_PORTS)]
+}
 set_propagated_clock [all_clocks]
 set library [file rootname [file tail $::env(LIB_OUT)]]
 write_timing_model -library_name $library -cell_name pra_top $::env(LIB_OUT)
