@@ -121,3 +121,5 @@ handoff_10,2026-12-26,38cbd95,pra_bank and pra_top_counter_clear,hand-off views 
 six_bank_handoff_2,2026-12-26,38cbd95,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; stopped without the slice's manifest),,,,,,,
 pra_top_1000_signoff_7,2026-12-26,8cf9f99,pra_top_1000,sign-off (whole run),10.8,0.0,12.9,,0,5757.6,41374
 ci_10,2026-12-26,b9097e4,pra_bank and pra_top and pra_top_6bank,CI command (make ci),,,,,,,
+handoff_11,2026-12-26,f9f4180,pra_bank and pra_top_counter_clear; pra_bank_1000 and pra_top_1000,hand-off views (make handoff and make GRADE=1000 handoff; shift views written with scan_en free; development build),,,,,,,
+six_bank_handoff_3,2026-12-26,f9f4180,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; development build),,,,,,,
