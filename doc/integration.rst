@@ -19,61 +19,34 @@ the hardened partition ``pra_bank``, each of which holds four
 the Quzhou-PRA interface specification, and the design behind them in the
 Quzhou-PRA specification.
 
-Release 1.0 (commit 33719a2) rebuilt both levels from an empty build
-folder (release_1), signed them off at the release bars (bank_signoff_5,
-top_signoff_4) and timed them as one design with extracted parasitics
-(flat_timing_4). The figures below come from these runs and hold for the
-hand-off views of that release (handoff_2). A figure that only an older run
-gives is marked with that run's name. Every figure that rests on the SRAM's
-abstract model is marked as an estimate.
+These notes describe release 1.3. Its top is the layout of the counter
+clear stage (``10_eco`` in ``build/counter_clear/pra_top``), signed off by
+the configuration ``pra_top_counter_clear`` under the design name
+``pra_top``. A ring write to one of the six event counters (0x08 to 0x0D)
+clears it and answers status 0x01 with data 0 (interface specification,
+section Counters). The stage adds 755 cells to the routed top, removes 565
+and resizes one. It moves no cell and changes no port, pin, pin order,
+outline or clock tree cell (counter_clear_signoff_10). The partition
+``pra_bank`` and all its views are byte-equal to those of earlier releases.
 
-Release 1.1 changes the top only. A ring write to one of the six event
-counters (0x08 to 0x0D) clears it and answers 0x01 with data 0, where
-release 1.0 answers 0x02 (interface specification, section Counters). The
-change is a functional ECO on release 1.0's routed top: 707 cells of the
-new counter and status logic replace 597 of the old, and no pin, outline,
-clock tree cell, register or scan connection changes (counter_clear_eco_1).
-The bank partition and its views are release 1.0's. The top's views of
-release 1.1 come from the ECO'd layout (``build/counter_clear/pra_top``,
-stage ``10_eco``). No port path passes through the changed logic. Flat
-timing of the ECO'd top with the eight banks reads +41.6 ps setup at SS and
-+12.7 ps hold at FF in func, and +12.6 ps hold at FF in capture, and its
-clock table meets every limit (counter_clear_eco_1). The ECO's whole
-sign-off run passed with +30.5 ps setup at SS, +11.9 ps hold at FF in func
-and +10.7 ps in shift, a clock latency of 577.7 ps and a skew of 19.8 ps
-(counter_clear_signoff_3). The top's release 1.1 views differ from its
-own timing by at most 1.31 ps, as release 1.0's did, and the ``scan_en``
-window at the pin is that of release 1.0 within 0.2 ps (handoff_4).
+The figures below come from the development build's ``make signoff``
+(make_signoff_2). It signed off the bank (bank_signoff_11) and the top
+(counter_clear_signoff_10), timed both levels as one design with extracted
+parasitics, and ran the project's own checks on the final layouts. A figure
+from the layout's own stage reports names the run that built the layout
+(release_port_1). A bank figure that names an earlier run was measured on
+the same bank layout. Every figure that rests on the SRAM's abstract model
+is marked as an estimate.
 
-Release 1.1 is commit bf74b8e. From a clean checkout and an empty build
-folder, ``make signoff RELEASE=1`` (release_2) rebuilt both levels and the
-ECO'd top and signed off the bank (bank_signoff_7), release 1.0's top
-(top_signoff_6) and the ECO'd top (counter_clear_signoff_5) at the release
-bars in one command, with the figures above; flat timing of the ECO'd top
-met every limit in func, shift and capture there. The hand-off views of
-release 1.1 were written from that build (handoff_5). The figures below
-are release 1.0's unless they name a release 1.1 run; the ECO changes none
-of them except where a release 1.1 run is named.
-
-Release 1.3 mends the port that a release rejected while the slice is
-disabled returns after a ``PORT_BASE`` write (interface specification,
-sections 3.2 and 6.4). Each request holds the base of its hash edge, which
-adds 24 flops to the spine, so the top is laid out again from its RTL by
-the same scripts, and the counter clear ECO and the grade's threshold swaps
-are made on that layout. The outline, pins, pin order, bump points, port
-budgets and the bank partition with all its views are unchanged. On the
-development build (make_signoff_2) the ECO'd top signs off with +29.1 ps
-setup at SS and +12.9 ps hold at FF (counter_clear_signoff_10), and flat
-timing with the eight banks, which now derates the SRAMs by 10 % as the
-bank's own constraints do, reads +39.3 ps setup at SS and +12.9 ps hold at
-FF in func, +13.6 ps hold at FF in shift, a ``clk`` insertion of 567.4 ps
-late at SS and a skew across the hierarchy of 46.9 ps at SS and 30.9 ps at
-FF. The mean ``clk`` arrival at the top's port registers is 510.5 ps at SS
-and 296.0 ps at FF, and that of ``ring_clk`` 734.0 ps at SS and 459.2 ps
-at FF, with the ``clk`` port registers within 10.4 ps of their mean. The
-chip's registers at the far end of each link must be timed against these
-arrivals. Timing figures below that name release 1.0 or 1.1 runs are of
-the earlier layout.
+Both levels pass their whole sign-off. The top keeps +29.1 ps of setup at
+SS and +12.9 ps of hold at FF, timed through the bank's Liberty views
+(counter_clear_signoff_10). Flat timing, which derates the SRAMs of every
+bank copy by 10 % as the bank's own constraints do, meets every limit in
+func, shift and capture. Its worst setup at SS is the request path of
+section 2.3, and its worst hold at FF, +12.9 ps, lies in the spine
+(make_signoff_2). Release 1.3 is not signed off yet, because the one
+``make signoff RELEASE=1`` from an empty build folder that signs off a
+release has not been run. Every hand-off view check passes (handoff_11).
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
@@ -96,31 +69,31 @@ the south-west corner of the die.
      - Run
    * - ``pra_top`` die
      - 1,009.260 x 168.210 um (6.00:1), 169,767.6 um2
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - ``pra_top`` core
      - 1,008.180 x 167.130 um, 0.540 um inside the die
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - ``pra_bank`` outline
      - 105.192 x 140.000 um, 14,726.9 um2
-     - bank_signoff_5
+     - bank_signoff_11
    * - ``pra_bank`` core
      - 103.032 x 137.700 um
-     - bank_signoff_5
+     - bank_signoff_11
    * - Bank row
      - y = 14.064 to 154.064 um
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Corridors
      - 14.064 um south, 14.146 um north of the bank row
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Spine
      - x = 453.768 to 555.504 um (101.736 um)
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Channels between banks
      - 9.960 to 10.008 um
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Placed cells
-     - 39,115 in the spine and 17,277 in each bank, 177,331 in all
-     - top_signoff_4, bank_signoff_5
+     - 41,374 in the spine and 17,277 in each bank, 179,590 in all
+     - counter_clear_signoff_10, bank_signoff_11
    * - Routing layers
      - ``pra_top`` M1 to M7 for signals, M8 and M9 for power. ``pra_bank``
        M1 to M6.
@@ -130,7 +103,7 @@ Bank placement
 --------------
 
 The banks stand in the columns given in the following table, as placed in
-the signed-off layout (top_signoff_4).
+the signed-off layout (counter_clear_signoff_10).
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +164,8 @@ Pin sides
 
 The top's pins are grouped by interface on the north, south and west
 edges, as the following table gives. The east edge carries no pin.
-Positions are pin centres in the signed-off layout (top_signoff_4).
+Positions are pin centres in the signed-off layout
+(counter_clear_signoff_10).
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +397,11 @@ Margins at the ports
 --------------------
 
 The measured margins at the top's ports are given in the following table,
-with setup at SS and hold at FF in func mode. Flat timing links both levels'
-netlists and parasitics, with the bank's once for each of the eight copies.
+with setup at SS and hold at FF in func mode. The first two rows come from
+flat timing, which links both levels' netlists and parasitics, with the
+bank's once for each of the eight copies. The other rows come from the
+top's sign-off, which reports the worst slack at every port and times the
+banks through their Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -435,27 +412,37 @@ netlists and parasitics, with the bank's once for each of the eight copies.
      - Hold, FF
      - Run
    * - ``req*`` inputs to registers
-     - +41.1 ps
-     - +17.7 ps
-     - flat_timing_4
+     - +39.3 ps
+     - +25.5 ps
+     - make_signoff_2
    * - Registers to ``gnt*`` outputs
-     - +219.1 ps
-     - +46.6 ps
-     - flat_timing_4
+     - +239.3 ps
+     - +55.2 ps
+     - make_signoff_2
+   * - ``gnt*_ready`` inputs
+     - +89.2 ps
+     - +32.8 ps
+     - counter_clear_signoff_10
    * - ``req*_ready`` outputs
-     - +227.8 ps
-     - not reported by port
-     - top_signoff_4
+     - +280.4 ps
+     - +100.3 ps
+     - counter_clear_signoff_10
+   * - ``ring_in_*`` inputs
+     - +1,610.7 ps
+     - +27.5 ps
+     - counter_clear_signoff_10
    * - ``ring_out_*`` outputs
-     - +1,688.7 ps
-     - not reported by port
-     - flat_timing_4
+     - +1,581.9 ps
+     - +208.6 ps
+     - counter_clear_signoff_10
 
 The request setup figure is the worst path of the slice. It runs from
 ``req1_valid`` through its port buffer and the adder of the intake's free
-count into the lane's ready register. The other ports have no figure of
-their own in the records. Each meets its budget, because the top's
-sign-off has no failing path in either mode (top_signoff_4).
+count into the lane's ready register. The ``gnt*_ready`` figure ends at the
+enable of a clock gate in the grant queue (``u_grant_1.queue[5]``). The
+scan ports, the resets and ``slice_id`` meet their budgets and bounds as
+well, because the top's sign-off has no failing path in either mode
+(counter_clear_signoff_10).
 
 Clocks
 ======
@@ -517,47 +504,48 @@ late arrival at SS, for balancing the slice against the chip's other sinks.
      - Late, SS
      - Run
    * - ``clk``, spine
-     - 6,466
-     - 269.8 ps
-     - 574.7 ps
-     - flat_timing_4
+     - 6,490
+     - 268.3 ps
+     - 567.4 ps
+     - make_signoff_2
    * - ``clk``, bank copies
      - 8 x 1,813
-     - 262.4 ps (``bank[7]``)
-     - 568.1 ps (``bank[3]``)
-     - flat_timing_4
+     - 261.4 ps (``bank[7]``)
+     - 564.1 ps (``bank[3]``)
+     - make_signoff_2
    * - ``clk``, whole slice
-     - 20,970
-     - 262.4 ps
-     - 574.7 ps
-     - flat_timing_4
+     - 20,994
+     - 261.4 ps
+     - 567.4 ps
+     - make_signoff_2
    * - ``scan_clk``, shift
      - 8 x 485 and 4,563 timed
-     - 277.0 ps (``bank[7]``)
-     - 586.7 ps (spine)
-     - flat_timing_4
+     - 276.0 ps (``bank[7]``)
+     - 584.5 ps (spine)
+     - make_signoff_2
    * - ``ring_clk``
      - 112
-     - 344.7 to 346.2 ps, midway
-     - 560.3 to 562.8 ps, midway
-     - release_1
+     - 430.8 to 439.5 ps, midway
+     - 692.1 to 711.0 ps, midway
+     - release_port_1
 
-The insertion of ``clk`` is held under 595 ps from the pin to every sink,
-and is 574.7 ps late at SS. Its skew across the hierarchy is 42.1 ps at SS
-and 36.8 ps at FF against 100 ps (flat_timing_4). In shift mode flat timing
-passes no clock edge through a clock gate whose test enable is held high,
-so only the sinks listed for ``scan_clk`` are timed there. The sign-off
-times them all. No early or late arrival is recorded for ``ring_clk``, so
-its figures are the arrivals midway between early and late from the routed
-top's clock report.
+The insertion of ``clk`` is held under 595 ps from the pin to every sink.
+Its skew across the hierarchy is 46.9 ps at SS and 30.9 ps at FF against
+100 ps (make_signoff_2). In shift mode flat timing passes no clock edge
+through a clock gate whose test enable is held high, so only the sinks
+listed for ``scan_clk`` are timed there. The sign-off times them all. No
+early or late arrival is recorded for ``ring_clk``, so its figures are the
+arrivals midway between early and late from the clock report of the top's
+counter clear stage (``reports/10_eco.clock.rpt``).
 
 The port budgets of section 2.2 count from the mean clock arrival at the
-slice's port registers. The sign-off measures it at 518.6 ps at SS and
-298.8 ps at FF for ``clk``, at 577.6 ps and 356.7 ps for ``ring_clk``, and
-at 534.9 ps and 307.8 ps for ``scan_clk`` in shift mode (top_signoff_4).
-The chip's registers at the far end of each link must be timed against
-these arrivals. The ``clk`` port registers lie within 12.0 ps of the mean,
-against a limit of 30 ps (top_signoff_4).
+slice's port registers. The sign-off measures it at 510.5 ps at SS and
+296.0 ps at FF for ``clk``, at 734.0 ps and 459.2 ps for ``ring_clk``, and
+at 526.7 ps and 305.2 ps for ``scan_clk`` in shift mode
+(counter_clear_signoff_10). The chip's registers at the far end of each
+link must be timed against these arrivals. The ``clk`` port registers lie
+within 10.4 ps of the mean, inside the 30 ps that their budgets allow
+(counter_clear_signoff_10).
 
 Clock table by instance
 -----------------------
@@ -572,11 +560,11 @@ together, and ``make clock-table-capture`` adds both capture scenes to the
 table. Hold does not depend on the period, so the boundary setup and hold of
 every copy, the crossings between the core and ring domains and the skew
 across the hierarchy are judged there against the functional limits. The
-skew counts the 112 ring registers with the spine and is 42.1 ps at SS and
-36.8 ps at FF. The worst hold between spine and bank is +17.5 ps at FF
-(control pins of ``bank[1]``), and the scan input of ``bank[0]`` holds
-with +10.4 ps. Insertion is reported but not judged, because its 595 ps
-limit is set for ``clk``, and is 592.0 ps late at SS (clock_table_capture_1).
+skew counts the 112 ring registers with the spine and is 46.8 ps at SS and
+31.0 ps at FF. The worst hold between spine and bank is +29.4 ps at FF
+(control pins of ``bank[7]``), and the scan input of ``bank[0]`` holds
+with +24.3 ps. Insertion is reported but not judged, because its 595 ps
+limit is set for ``clk``, and is 584.5 ps late at SS (make_signoff_2).
 
 Resets
 ======
@@ -606,13 +594,16 @@ reset, because the ASAP7 scan flops have no asynchronous reset.
      - 8 ``ring_clk`` cycles (40 ns)
      - 5,000 ps in func and 10,000 ps in shift, no hold
 
-A pin pulse of ``n`` cycles holds the internal reset for at least ``n - 1``
-cycles, and the clock of the domain must run while its reset is held. The
-banks enter and leave reset two core cycles after the spine. The resets may
-be asserted alone or together, in any order. The minimum lengths are
-derived in the Quzhou-PRA specification, section Resets. A core reset must
-last until the ring side has seen the core in reset and its lowered request
-has reached the core, which takes at most 26.4 ns.
+In the signed-off layout the bounds hold with +457.2 ps for ``rst_n`` and
++3,787.2 ps for ``ring_rst_n`` at SS in func mode
+(counter_clear_signoff_10). A pin pulse of ``n`` cycles holds the internal
+reset for at least ``n - 1`` cycles, and the clock of the domain must run
+while its reset is held. The banks enter and leave reset two core cycles
+after the spine. The resets may be asserted alone or together, in any
+order. The minimum lengths are derived in the Quzhou-PRA specification,
+section Resets. A core reset must last until the ring side has seen the
+core in reset and its lowered request has reached the core, which takes at
+most 26.4 ns.
 
 Each reset alone
 ----------------
@@ -663,14 +654,14 @@ and ``ring_out_frame`` of each slice drive ``ring_in_data`` and
 ``ring_clk`` and ``ring_rst_n`` reach every slice. A slice answers only the
 frames whose header carries its own address, which it takes from its
 ``slice_id`` strap, so the sixteen straps must be tied to the distinct
-values 0 to 15. The strap is bounded only by one ring period from the pin
-and has no hold check, so it must not change while the slice runs.
+values 0 to 15. The strap is bounded only by one ring period from the pin,
+which it meets with +3,312.0 ps at SS (counter_clear_signoff_10), and has
+no hold check, so it must not change while the slice runs.
 
 The ring budgets are 2,500 / 0 ps at the inputs and at the outputs, and
 together they split one ring period between two neighbouring slices. The
 wire between the slices and the skew of ``ring_clk`` between them are paid
-from the margin, which is +1,688.7 ps at SS on the outputs
-(flat_timing_4).
+from the ring ports' margins of section 2.3.
 
 Frame timing
 ------------
@@ -765,8 +756,9 @@ Bumps
 -----
 
 The drop figures assume the bump pattern of the sign-off configuration
-(``power.sources`` in ``signoff/pra_top.toml``). Bumps lie on a 50 um grid,
-at x = 29 + 50i um (i = 0 to 19) and y = 34 + 50j um (j = 0 to 2). A bump
+(``power.sources`` in ``signoff/pra_top_counter_clear.toml``, the same as
+in ``signoff/pra_top.toml``). Bumps lie on a 50 um grid, at
+x = 29 + 50i um (i = 0 to 19) and y = 34 + 50j um (j = 0 to 2). A bump
 carries ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd, which
 gives 30 bumps of each net. Each bump feeds its own net's M9 strap of its
 column, and its 16 um pad is taken as nine feed points 2 um apart along
@@ -792,29 +784,29 @@ the SRAM's abstract model and are estimates.
    * - Drop at the top, ``VDD``
      - 1.57 % (11 mV) at ``bank[4]``
      - 2 %
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Drop at the top, ``VSS``
-     - 1.57 % (11 mV) at ``bank[0]``
+     - 1.66 % (11.6 mV) in the spine
      - 2 %
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Drop in a bank, ``VDD``
      - 0.19 % (1.3 mV) at SRAM 2
      - 1 %
-     - bank_signoff_5
+     - bank_signoff_11
    * - Drop in a bank, ``VSS``
      - 0.21 % (1.46 mV)
      - 1 %
-     - bank_signoff_5
+     - bank_signoff_11
    * - Power of a bank
      - 39.0 mW, 35.1 mW of it in the four SRAMs
      -
-     - bank_signoff_5
+     - bank_signoff_11
    * - Power of the slice
-     - 336.7 mW, 312.2 mW of it in the eight banks
+     - 337.1 mW, 312.2 mW of it in the eight banks
      -
-     - top_signoff_4
+     - counter_clear_signoff_10
 
-The drops of the two levels add, to at most 1.78 % against 3 % per rail.
+The drops of the two levels add, to at most 1.87 % against 3 % per rail.
 A bank is analysed fed at its M6 supply pins and the top at its bumps, with
 each bank drawing the power of its own run. The SRAMs count 6 mW each by
 the specification's limits, and the abstract's typical Liberty view adds
@@ -836,7 +828,7 @@ and a GDS, all written from the routed bank. The abstract is a block of
 ``VDD`` and 32 ``VSS`` straps on M6, 0.288 um wide, across the whole width
 at a pitch of 4.32 um, which the top's M7 straps take by vias. The signal
 pins are placed as in the following table, in the bank's own frame
-(bank_signoff_5).
+(bank_signoff_11).
 
 .. list-table::
    :header-rows: 1
@@ -887,8 +879,8 @@ In the mirrored copies (banks 4 to 7) east and west are exchanged and the
 x positions mirrored. The top drives both probe tag pins of a bank from one
 net and both commit tag pins from another. The bank's clock tree adds 246 ps
 on average at SS and at most 282.7 ps late, with a skew of 20.6 ps
-(bank_signoff_5, release_1). The port registers lie within 10.3 ps of
-the mean arrival (bank_signoff_5).
+(bank_signoff_11, make_signoff_2). The port registers lie within 10.3 ps of
+the mean arrival (bank_signoff_11).
 
 Port budgets
 ------------
@@ -933,9 +925,10 @@ Margins by port group
 The margins measured at the bank's port groups are given in the following
 table. The bank's own sign-off times one copy against the budgets above,
 the top's sign-off times the bank pins through the bank's Liberty views, and
-flat timing times all eight copies with both levels' parasitics. A record
-gives only the worst path of each check, so a group has a figure of its own
-only where that path falls in it.
+flat timing times all eight copies with both levels' parasitics. Each
+figure is the worst over the group's pins, read from the slack that the
+sign-off reports at every port and endpoint and from the boundary tables of
+flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -943,46 +936,53 @@ only where that path falls in it.
 
    * - Group
      - Pins
-     - One copy against the budgets (bank_signoff_5)
-     - Top, Liberty views (top_signoff_4)
-     - Worst of eight copies, flat (flat_timing_4)
+     - One copy against the budgets (bank_signoff_11)
+     - Top, Liberty views (counter_clear_signoff_10)
+     - Worst of eight copies, flat (make_signoff_2)
    * - Probes, ``rst``, ``clear_start`` (north inputs)
      - 60
-     - hold +15.1 ps at SS (``probe_bucket_0[9]``)
-     - not recorded
-     - setup +210.0 ps at SS (probes, ``bank[5]``), hold +17.5 ps at FF
-       (``clear_start``, ``bank[1]``)
+     - setup +137.7 ps at SS (``probe_tag_1[0]``), hold +15.1 ps at SS
+       (``probe_bucket_0[9]``)
+     - setup +176.9 ps at SS (probes, ``bank[0]``), hold +28.0 ps at FF
+       (``rst``, ``bank[7]``)
+     - setup +172.7 ps at SS (probes, ``bank[0]``), hold +29.4 ps at FF
+       (``rst``, ``bank[7]``)
    * - Commits (south inputs)
      - 16
-     - not recorded
-     - not recorded
-     - setup +233.1 ps at SS (``bank[1]``), hold +36.9 ps at FF (``bank[2]``)
+     - setup +149.7 ps at SS (``commit_tag_0[0]``), hold +20.5 ps at FF
+       (``commit_op_1``)
+     - setup +152.8 ps at SS (``bank[0]``), hold +30.7 ps at FF (``bank[7]``)
+     - setup +151.7 ps at SS (``bank[0]``), hold +32.3 ps at FF (``bank[7]``)
    * - Results and flags (south outputs)
      - 21
-     - setup +103.7 ps at SS (``clear_busy``), hold +109.9 ps at SS
+     - setup +103.7 ps at SS (``clear_busy``), hold +51.7 ps at FF
        (``result_free_slot_0[1]``)
-     - not recorded
-     - setup +194.7 ps at SS (``clear_busy``, ``bank[0]``), hold +43.0 ps at
+     - setup +129.3 ps at SS (``clear_busy``, ``bank[4]``), hold +39.0 ps at
        FF (results, ``bank[7]``)
+     - setup +139.7 ps at SS (``clear_busy``, ``bank[4]``), hold +35.5 ps at
+       FF (``idle``, ``bank[7]``)
    * - Scan inputs (west)
      - 6
-     - not recorded
-     - hold +7.9 ps at FF in shift (``scan_in[0]`` of ``bank[0]``)
-     - setup +232.5 ps at SS, hold +11.7 ps at FF (``bank[0]``)
+     - setup +262.9 ps at SS (``scan_in[3]``), hold +20.4 ps at SS
+       (``scan_in[1]``)
+     - setup +125.9 ps at SS (``bank[4]``), hold +22.6 ps at FF in shift
+       (``scan_in[2]`` of ``bank[0]``)
+     - setup +141.2 ps at SS (``bank[4]``), hold +24.4 ps at FF (``bank[0]``)
    * - Scan outputs (east)
      - 4
-     - hold +44.8 ps at FF (``scan_out[1]``)
-     - not recorded
-     - setup +249.1 ps at SS (``bank[7]``), hold +28.5 ps at FF (``bank[6]``)
+     - setup +142.8 ps at SS (``scan_out[3]``), hold +44.8 ps at FF
+       (``scan_out[1]``)
+     - setup +125.9 ps at SS (``bank[3]``), hold +27.2 ps at FF (``bank[6]``)
+     - setup +141.2 ps at SS (``bank[3]``), hold +27.3 ps at FF (``bank[6]``)
 
 Every group meets timing in every copy, in both modes. The flat figures are
 the worst over the eight copies of the functional mode, where each group's
 worst lies, and are listed copy by copy with their start and end registers
 in the per-instance clock table (Quzhou-PRA specification, section Clock
 tree). Setup falls with a copy's distance from the spine, while hold at FF
-is lowest in the middle copies of the west side, where the clock reaches
-the bank a few ps after the spine's launching registers.
-Paths through the SRAMs rest on their typical-only view and are estimates.
+is lowest in ``bank[7]`` and ``bank[6]``, the near copies of the east side,
+whose clock comes late from the trunk over a short wire. Paths through the
+SRAMs rest on their typical-only view and are estimates.
 
 Scan and test
 =============
@@ -991,7 +991,8 @@ Chains
 ------
 
 Every flop is on one of six chains, all of which start and end at the west
-pins. The chains are listed in the following table (release_1).
+pins. The chains are listed in the following table, from the stitch
+check of the final layouts (make_signoff_2).
 
 .. list-table::
    :header-rows: 1
@@ -1015,7 +1016,7 @@ pins. The chains are listed in the following table (release_1).
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - spine flops of the core domain
-     - 6,466
+     - 6,490
      - ``clk``
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
@@ -1023,10 +1024,10 @@ pins. The chains are listed in the following table (release_1).
      - 112
      - ``ring_clk``
 
-The chains hold 21,050 flops in all. A bank's four chains hold 453, 453,
-453 and 450 flops (release_1). At 100 MHz the longest chain, chain 4,
-takes 64.7 us to load. Every chain was flushed through the routed top with
-the routed bank in each copy, without a mismatch (release_1).
+The chains hold 21,074 flops in all. A bank's four chains hold 453, 453,
+453 and 450 flops. At 100 MHz the longest chain, chain 4, takes 64.9 us to
+load. Every chain was flushed through the routed top with the routed bank
+in each copy, without a mismatch (make_signoff_2).
 
 Modes
 -----
@@ -1053,32 +1054,35 @@ The slice is constrained in the two modes given in the following table.
 ``test_mode`` selects the clock at both clock muxes and is static in each
 mode. ``scan_en`` is the shift enable of every scan flop and the test
 enable of every clock gate. In shift mode the ring tree is balanced against
-the core tree at SS (top_cts_1), so that the core and ring chains share
-``scan_clk``. Hold in shift mode is met with +12.7 ps at FF in flat timing
-(flat_timing_4). A capture cycle, with ``scan_en`` low while ``test_mode``
-is high, is timed as its own mode in flat timing and on the bank alone
-(section Capture), but not simulated.
+the core tree at SS, so that the core and ring chains share ``scan_clk``.
+Clock tree synthesis brought the ring flops to 550.3 ps and the core flops
+to 549.9 ps there (``build/pra_top/logs/6_cts.log``, release_port_1). Hold
+in shift mode is met with +13.6 ps at FF in flat timing (make_signoff_2).
+A capture cycle, with ``scan_en`` low while ``test_mode`` is high, is timed
+as its own mode in flat timing and on the bank alone (section Capture), but
+not simulated.
 
 Capture
 -------
 
 In a capture cycle ``test_mode`` stays at 1 and ``scan_en`` is low, so both
-clock muxes pass ``scan_clk`` and every one of the 21,082 registers loads
-its functional input on it: 20,970 in the core domain (the spine, the eight
-bank copies and their SRAMs) and 112 in the ring domain. The core and ring
-domains therefore pulse together on one clock, and the crossings between
-them (the first stages of the synchronisers and the registers that load
-held request and answer data) are timed as single-cycle paths, with no
-exception. The clock gates follow their functional enable, so each bank's
-``clk`` pin carries ``scan_clk`` through the top's trunk as in func mode.
-The ports take the shift budgets of section 2.2 against the mean
-``scan_clk`` arrival, and the resets and ``slice_id`` keep their shift
-bounds. The constraints are ``constraints/test/pra_top_capture.sdc`` and
+clock muxes pass ``scan_clk`` and every one of the 21,106 registers loads
+its functional input on it: 20,994 in the core domain (the spine, the eight
+bank copies and their SRAMs) and 112 in the ring domain (make_signoff_2).
+The core and ring domains therefore pulse together on one clock, and the
+crossings between them (the first stages of the synchronisers and the
+registers that load held request and answer data) are timed as
+single-cycle paths, with no exception. The clock gates follow their
+functional enable, so each bank's ``clk`` pin carries ``scan_clk`` through
+the top's trunk as in func mode. The ports take the shift budgets of
+section 2.2 against the mean ``scan_clk`` arrival, and the resets and
+``slice_id`` keep their shift bounds. The constraints are
+``constraints/test/pra_top_capture.sdc`` and
 ``constraints/test/pra_bank_capture.sdc``.
 
-Capture was timed at 10,000 ps on release 1.0, flat with both levels'
-parasitics and on the bank alone (flat_timing_capture_1). The worst slack
-of each group of paths is given in the following table.
+Capture is timed at 10,000 ps, flat with both levels' parasitics and on
+the bank alone (make_signoff_2). The worst slack of each group of paths is
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1090,30 +1094,30 @@ of each group of paths is given in the following table.
      - Setup, FF
      - Hold, FF
    * - Whole slice, flat
-     - +5,182.6 ps
-     - +23.5 ps
-     - +5,577.9 ps
-     - +10.4 ps
+     - +5,073.1 ps
+     - +38.3 ps
+     - +5,512.4 ps
+     - +12.9 ps
    * - Core to ring crossings
-     - +9,589.9 ps
-     - +116.7 ps
-     - +9,785.6 ps
-     - +43.5 ps
+     - +9,570.3 ps
+     - +139.5 ps
+     - +9,784.2 ps
+     - +44.8 ps
    * - Ring to core crossings
-     - +9,117.8 ps
-     - +107.1 ps
-     - +9,556.3 ps
-     - +39.4 ps
+     - +9,109.0 ps
+     - +63.6 ps
+     - +9,538.0 ps
+     - +32.8 ps
    * - ``scan_in`` to registers
-     - +5,403.0 ps
-     - +85.2 ps
-     - +5,666.0 ps
-     - +10.4 ps
+     - +5,594.4 ps
+     - +84.3 ps
+     - +5,781.1 ps
+     - +22.2 ps
    * - Registers to ``scan_out``
-     - +5,280.1 ps
-     - +302.3 ps
-     - +5,631.5 ps
-     - +131.3 ps
+     - +5,243.1 ps
+     - +193.0 ps
+     - +5,599.2 ps
+     - +93.2 ps
    * - Bank alone
      - +9,006.3 ps
      - +15.7 ps
@@ -1121,10 +1125,12 @@ of each group of paths is given in the following table.
      - +13.6 ps
 
 The ring tree is balanced against the core tree for shift, and in capture
-the means of the two domains lie 10.7 ps apart at SS (525.1 and 535.8 ps)
-and 0.6 ps at FF (309.4 and 308.8 ps). Each crossing must still cover the
-early and late derates of two trees that share only the first stages of
-the ``scan_clk`` tree, about 45 ps at FF. The layout repairs hold on the
+the means of the two domains lie 13.6 ps apart at SS (518.9 ps for the core
+and 532.5 ps for the ring) and 12.4 ps at FF (305.8 and 318.2 ps). Each
+crossing must still cover the early and late derates of two trees that
+share only the first stages of the ``scan_clk`` tree. On the worst
+core-to-ring hold path at FF they open a gap of 59.3 ps (279.7 ps at the
+launch against 339.0 ps at the capture). The layout repairs hold on the
 crossings in the shift constraints, where they share ``scan_clk`` as in
 capture, so they carry the hold buffers that this needs.
 
@@ -1147,11 +1153,11 @@ hold.
 * The functional ports are driven and strobed against ``scan_clk`` with
   the shift budgets, 4,000 ps and 0 ps from the mean arrival.
 
-Capture is not simulated. Releases 1.0 and 1.1 keep their sign-off
-configurations, which list the func and shift modes only, so their capture
-figures come from the project's flat timing alone; the sign-off command
-times every mode that a configuration lists, and the 1,000 MHz grade's
-configurations list capture as a third mode (grade_signoff_1).
+Capture is not simulated. The slice's sign-off configurations list the
+func and shift modes only, so its capture figures come from the project's
+flat timing. The sign-off command times every mode that a configuration
+lists, and the configurations of the 1,000 MHz grade and of the six-bank
+derivative list capture as a third mode.
 
 Capture at the chip
 -------------------
@@ -1161,12 +1167,14 @@ shift mode, so the slice's ports have the arcs of shift mode. Chip timing of
 capture must read the shift views (``pra_top_shift_SS.lib``, ``_TT`` and
 ``_FF``), not the functional ones, whose arcs hang on ``clk`` and
 ``ring_clk``. No capture view is written. The hand-off check times both
-levels in capture against the shift views within its 10 ps, and the Test
-modes part of section Hand-off views gives the reason. No view has an arc
-on ``scan_en``, which both modes hold constant. The chip must change it at
-the slice's pin no sooner than 338.2 ps after a rising edge of ``scan_clk``
-there and no later than 752.8 ps before the next (at SS, which sets both
-limits, handoff_3).
+levels in capture against the shift views with a tolerance of 10 ps, and
+the Test modes part of section Hand-off views gives the reason. Every
+shift view of the top agrees with the top's own capture timing within
+1.15 ps (handoff_11). No view has an arc on ``scan_en``, which both modes
+hold constant. Its window at the slice's pin, with the top's input driver,
+is from 370.3 ps after a rising edge of ``scan_clk`` to 897.3 ps before the
+next at SS, and from 243.4 ps to 548.0 ps at FF (``make
+handoff-scan-enable``, handoff_11).
 
 What the sign-off left out
 ==========================
@@ -1185,84 +1193,82 @@ or based on estimates are listed in the following table.
      - The deck ran on a sample of windows, 36 of the bank's 154 and 344 of
        the top's 1,717. The other windows were not checked. Markers in the
        rules that the kit's stock blocks break too are not judged (17,074 in
-       the bank, 364,705 at the top).
-     - bank_signoff_5, top_signoff_4
+       the bank, 363,226 at the top).
+     - bank_signoff_11, counter_clear_signoff_10
    * - Antennas
      - Not judged, because the ASAP7 kit has no antenna rules.
-     - bank_signoff_5, top_signoff_4
+     - bank_signoff_11, counter_clear_signoff_10
    * - LVS
      - The kit has no LVS deck. The metal and vias of the GDS were traced
        to the cell pins, and no device was extracted. The SRAMs are black
        boxes taken as their LEF pins, and at the top the banks were traced
        to their pins only.
-     - bank_signoff_5, top_signoff_4
+     - bank_signoff_11, counter_clear_signoff_10
    * - SRAM timing
      - The SRAM model has a typical view only. The bank's constraints and,
        for every bank copy, the flat timing's SRAM constraints derate its
        delays and checks by 10 % at every corner, and every path through an
        SRAM is an estimate.
-     - bank_signoff_5, make_signoff_2
+     - bank_signoff_11, make_signoff_2
    * - SRAM power and drop
      - Rest on the abstract model with 6 mW per SRAM added, and are
        estimates.
-     - bank_signoff_5, top_signoff_4
+     - bank_signoff_11, counter_clear_signoff_10
    * - Power activity
      - Taken from a simulation without cell delays, so glitch power is left
        out.
-     - bank_signoff_5, top_signoff_4
+     - bank_signoff_11, counter_clear_signoff_10
    * - Parasitics
      - One set of RC rules serves the slow and the fast corner.
-     - bank_signoff_5, top_signoff_4
+     - bank_signoff_11, counter_clear_signoff_10
    * - Equivalence
      - Compared with ``scan_en`` at 0 only, and ``scan_out`` is not
        compared. Against the RTL, one compare point of the bank (the write
-       buffer's ``almost_full``) and 198 of the top's 20,539 (among them the
+       buffer's ``almost_full``) and 201 of the top's 20,611 (among them the
        hash's block offsets) rest on 64 random runs of 20,000 cycles instead
        of a proof.
-     - bank_signoff_5, top_signoff_4
+     - bank_signoff_11, counter_clear_signoff_10
    * - Crossings
      - Searched in func mode only. ``slice_id`` is listed as a static strap
        and not verified.
-     - top_signoff_4
+     - counter_clear_signoff_10
    * - Banks at the top
      - The top's sign-off times the banks through their Liberty views. Flat
        timing covers the paths through them.
-     - top_signoff_4, flat_timing_4
+     - counter_clear_signoff_10, make_signoff_2
    * - Shift timing, flat
      - Gated flops get no shift clock in flat timing, so 485 of a bank's
-       1,813 sinks and 4,563 of the spine's 6,466 are timed there. The
+       1,813 sinks and 4,563 of the spine's 6,490 are timed there. The
        sign-off times them all.
-     - flat_timing_4
+     - make_signoff_2
    * - Scan capture
-     - Timed for releases 1.0 and 1.1 by the project's flat timing and on
-       the bank alone at SS and FF, since their sign-off configurations
-       list the func and shift modes only; the sign-off command times
-       every mode listed, and the grade's configurations list capture.
-       Not simulated: the scan flush only shifts, on netlists without
-       cell delays.
-     - flat_timing_capture_1, release_1; the ECO'd top: counter_clear_eco_1, release_2
+     - Timed by the project's flat timing and on the bank alone at SS and
+       FF, since the slice's sign-off configurations list the func and
+       shift modes only. Capture is not simulated, because the scan flush
+       only shifts, on netlists without cell delays.
+     - make_signoff_2
 
 The 1,000 MHz grade
 ===================
 
-Release 1.2 adds a grade of the slice whose core clock runs at 1,000 MHz
-(1,000.0 ps). It has release 1.1's function and is release 1.1's routed
-bank and top with faster thresholds on 21 and 25 cells, so the outline,
-pins, pin order, bump map, power grid, clock tree and every cell place are
-those of release 1.1 (grade_eco_1). Either grade fits the same slot. The
-grade is signed off: in the release run at commit 28ade8d (release_5) both
-of its sign-off runs end in SIGNOFF PASS at the release bars
-(pra_bank_1000_signoff_5 and pra_top_1000_signoff_5), with the testbench
-and model mended for three faults that failed a correct slice at the
-grade's period (bench_mend_1). What the grade changes for the chip is
-given in the following table; everything not listed is as for release 1.1.
+The grade runs the core clock at 1,000 MHz (1,000.0 ps) with the slice's
+function, counter clear included. Its bank (``pra_bank_1000``) and top
+(``pra_top_1000``) are the slice's routed bank and top with faster
+thresholds on 21 and 41 cells of the same footprints. No cell is added,
+removed or moved and no net is rerouted, so the outline, pins, pin order,
+bump map, power grid, clock tree and the place of every cell are the
+slice's, and either grade fits the same slot (pra_bank_1000_signoff_6,
+pra_top_1000_signoff_7). Both levels pass their whole sign-off, which
+times capture as a third mode. What the grade changes for the chip is
+given in the following table. Everything that the table does not list is
+as for the slice.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Item
-     - Release 1.1
+     - Slice, 937.5 MHz
      - 1,000 MHz grade
      - Run
    * - ``clk`` period
@@ -1281,67 +1287,74 @@ given in the following table; everything not listed is as for release 1.1.
      - 600 / 40 in, 600 / 0 out
      - unchanged
      - grade_timing_1
-   * - Setup at SS, flat
-     - +41.6 ps
+   * - Setup at SS, bank's sign-off
+     - +73.0 ps
      - +24.5 ps
-     - grade_signoff_1
+     - bank_signoff_11, pra_bank_1000_signoff_6
+   * - Setup at SS, top's sign-off
+     - +29.1 ps
+     - +10.8 ps
+     - counter_clear_signoff_10, pra_top_1000_signoff_7
+   * - Setup at SS, flat
+     - +39.3 ps
+     - +21.0 ps
+     - make_signoff_2
    * - Hold at FF, flat (func, capture)
-     - +12.7, +12.6 ps
-     - +12.7, +12.6 ps
-     - grade_signoff_1
+     - +12.9, +12.9 ps
+     - +12.9, +12.9 ps
+     - make_signoff_2
    * - Insertion, skew across the hierarchy
-     - 574.8 ps, 42.3 / 36.8 ps
-     - 574.8 ps, 42.3 / 36.8 ps
-     - grade_signoff_1
+     - 567.4 ps, 46.9 / 30.9 ps
+     - 567.4 ps, 46.9 / 30.9 ps
+     - make_signoff_2
    * - SLVT share, bank and top
-     - 9.8 %, 5.8 %
-     - 9.9 %, 5.8 %
-     - grade_eco_1
+     - 9.8 %, 8.2 %
+     - 9.9 %, 8.3 %
+     - make_signoff_2
    * - Power of a bank, of the slice (estimates)
-     - 39.0, 336.7 mW
-     - 40.0, 345.8 mW
-     - grade_signoff_1
+     - 39.0, 337.1 mW
+     - 40.0, 346.3 mW
+     - bank_signoff_11, counter_clear_signoff_10, pra_bank_1000_signoff_6,
+       pra_top_1000_signoff_7
    * - Static drop, bank and top (estimates)
-     - 0.21 %, 1.57 %
-     - 0.22 %, 1.64 %
-     - grade_signoff_1
-   * - ``scan_en`` window at the pin, SS (FF)
-     - 338.4 ps after, 752.8 ps before (181.3, 461.0)
-     - unchanged: 338.4, 752.8 (181.3, 461.0)
-     - grade_scan_enable_1
+     - 0.21 %, 1.66 %
+     - 0.22 %, 1.74 %
+     - bank_signoff_11, counter_clear_signoff_10, pra_bank_1000_signoff_6,
+       pra_top_1000_signoff_7
 
-The clock table of the grade is the same per instance as release 1.1's,
-because no clock tree cell or wire changed; its boundary slacks at SS are
-66.7 ps smaller, with the worst spine-to-bank setup path at +143.1 ps
-(``bank[5]`` probe pins) and the worst bank-to-spine path at +134.3 ps
-(``bank[5]`` status pins). The grade's bank views carry its own timing:
-the bank's SS view gives a minimum period of 983.7 ps, where release 1.1's
-gives 1,005.2 ps, so a top at 1,000 MHz must take the grade's bank views.
-Power and drop come from the workload run at the grade's period and rest
-on the SRAM's abstract model.
+The clock table of the grade is the same per instance as the slice's,
+because no clock tree cell or wire differs. At SS its worst spine-to-bank
+setup path keeps +85.1 ps, into the commit pins of ``bank[0]``, 66.6 ps
+less than on the slice, and its worst bank-to-spine path +100.2 ps, from
+the result pins of ``bank[4]`` (make_signoff_2). The grade's bank views
+carry its own timing. The bank's SS view gives a minimum period of
+983.7 ps, where the slice's gives 1,005.2 ps, so a top at 1,000 MHz must
+take the grade's bank views (grade_eco_1). Power and drop come from the
+workload run at the grade's period and rest on the SRAM's abstract model.
+The grade's views pass every hand-off check with the slice's Liberty
+differences, and its ``scan_en`` window at the pin is the slice's
+(handoff_11).
 
 Six-bank derivative
 ===================
 
-``pra_top_6bank`` is a smaller slice for a chip of its own. It has release
-1.1's function at 937.5 MHz with six copies of ``pra_bank`` in place of
-eight, so it holds 24 SRAMs, keeps up to 49,152 claims and offers six
-candidate ports to an allocation. The banks are release 1.1's partition as
-signed off, used through the same abstract, Liberty views, netlist and GDS.
-Only the top was synthesized and laid out again, from release 1.1's RTL
-with ``NUM_BANKS`` = 6 and a release port split of its own (Quzhou-PRA
-specification, section Six-bank derivative). The port names, clocks,
-resets, register ring, modes and port budgets are those of the slice, and
-everything that this section does not give is as for release 1.1.
+``pra_top_6bank`` is a smaller slice for a chip of its own. It has the
+slice's function at 937.5 MHz, counter clear included, with six copies of
+``pra_bank`` in place of eight, so it holds 24 SRAMs, keeps up to 49,152
+claims and offers six candidate ports to an allocation. The banks are the
+slice's partition as signed off, used through the same abstract, Liberty
+views, netlist and GDS. Only the top is synthesized and laid out, from the
+slice's RTL with ``NUM_BANKS`` = 6 and a release port split of its own
+(Quzhou-PRA specification, section Six-bank derivative). The port names,
+clocks, resets, register ring, modes and port budgets are those of the
+slice, and everything that this section does not give is as for the slice.
 
 The figures below come from the derivative's final layout stage (``9_eco``
-in ``build/pra_top_6bank``) and its stage reports, unless they name a run.
-The derivative carries release 1.3's held ``PORT_BASE`` and is laid out
-from it. Its whole sign-off run on the development build
+in ``build/pra_top_6bank``, built in release_port_1) and its stage reports,
+unless they name a run. Its whole sign-off run on the development build
 (six_bank_signoff_3, ``signoff/pra_top_6bank.toml``) ended in SIGNOFF
 PASS, and flat timing with the six banks takes that run's parasitics
-(make_signoff_2). The release run from an empty build folder has not been
-made.
+(make_signoff_2).
 
 Outline and banks
 -----------------
@@ -1379,7 +1392,7 @@ the slice.
      - 3.024 um west, 2.970 um east
      - ``9_eco.def``
    * - Standard cells at the top
-     - 33,363, besides 9,481 taps and the fill
+     - 32,991, besides 9,481 taps and the fill
      - ``reports/9_eco.area.rpt``
    * - Routing layers
      - M1 to M7 for signals, M8 and M9 for power, as ``pra_top``
@@ -1499,12 +1512,10 @@ bump carries ``VDD`` where ``i + j`` is even and ``VSS`` where it is odd,
 which gives 23 bumps of ``VDD`` and 22 of ``VSS``. Each bump feeds its own
 net's M9 strap 3 um beside its column as on the slice, and the feed points
 are listed in ``build/pra_top_6bank/bumps_VDD.csv`` and ``bumps_VSS.csv``.
-The static drop at the top is 1.19 % on ``VDD`` and 1.39 % on ``VSS``
-against 2 % (``reports/5_place.ir.rpt``, six_bank_place_4). These figures
-come from the placed layout and the SRAM's abstract model at 6 mW per SRAM
-and are estimates. The sign-off command's drop on the routed top, at the
-workload's power with the same bumps, is 1.79 % on ``VDD`` and 1.57 % on
-``VSS`` (six_bank_signoff_3), also an estimate.
+The sign-off command's static drop on the routed top, at the workload's
+power with these bumps, is 1.79 % on ``VDD`` and 1.57 % on ``VSS`` against
+2 % (six_bank_signoff_3). It rests on the SRAM's abstract model at 6 mW per
+SRAM and is an estimate.
 
 Function at the ports
 ---------------------
@@ -1617,7 +1628,8 @@ Timing
 Flat timing with the six bank copies and both levels' extracted
 parasitics (make_signoff_2, ``make six-bank-flat-timing
 six-bank-clock-table`` on the derivative's sign-off netlists), with the
-SRAMs derated by 10 %, meets every limit. Its worst figures by mode are given in the following table.
+SRAMs derated by 10 %, meets every limit. Its worst figures by mode are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1764,15 +1776,14 @@ chains.
      - flops of the ring domain
      - 112
 
-The chains hold 16,592 flops in all. At 100 MHz the longest chain, chain 4,
-takes 56.3 us to load. Capture is constrained as on the slice
+The chains hold 16,592 flops in all, and every chain was flushed without
+a mismatch (make_signoff_2). At 100 MHz the longest chain, chain 4, takes
+56.3 us to load. Capture is constrained as on the slice
 (``constraints/test/pra_top_capture.sdc``), and the derivative's sign-off
-configuration times it as a third mode. The chip must change ``scan_en``
-at the derivative's pin between 383.0 ps after a rising edge of
-``scan_clk`` and 914.2 ps before the next at SS, and between 241.5 ps and
-547.0 ps at FF (``make SIX_BANK=1 handoff-scan-enable``,
-six_bank_handoff_1, on the layout before release 1.3's mend; not measured
-again), over 16,887 enable pins.
+configuration times it as a third mode. The window of ``scan_en`` at the
+derivative's pin, with the top's input driver, is from 347.1 ps after a
+rising edge of ``scan_clk`` to 946.0 ps before the next at SS, and from
+187.1 ps to 554.5 ps at FF (six_bank_handoff_3).
 
 Hand-off
 --------
@@ -1780,54 +1791,32 @@ Hand-off
 ``make SIX_BANK=1 handoff`` writes the derivative's views into
 ``build/handoff/six_bank/``. They are the 28 files of section 13.1, with
 ``pra_top_6bank`` in place of ``pra_top`` in the top's folder and its file
-names. The ``pra_bank`` folder holds the files of release 1.1's hand-off
+names. The ``pra_bank`` folder holds the files of the slice's hand-off
 (``build/handoff/pra_bank``) byte for byte, and the check fails unless each
-of them has the SHA-256 that release 1.1's manifest gives it. The top's
-views come from the final layout stage and from the parasitics of the
-derivative's whole sign-off run (``build/signoff/pra_top_6bank``), and its
-SDC views from the slice's constraints. The manifest is written only once
-``runs/runs.csv`` names a whole sign-off run of ``pra_top_6bank`` that
-ended in PASS and whose build files have not changed since.
+of them has the SHA-256 that the slice's manifest of the same release gives
+it. The top's views come from the final layout stage and from the
+parasitics of the derivative's whole sign-off run
+(``build/signoff/pra_top_6bank``), and its SDC views from the slice's
+constraints. The manifest is written only once ``runs/runs.csv`` names a
+whole sign-off run of ``pra_top_6bank`` that ended in PASS and whose build
+files have not changed since.
 
-From the development build (six_bank_handoff_1) the 28 views were written
-and every view check passed: both abstracts against their DEFs, both GDS
-files, the three netlist checks (137,049 leaf cells with the banks as
-netlists) and 18 Liberty comparisons, the top's within 1.09 ps of its own
-timing. ``make SIX_BANK=1 handoff-bad`` failed on each bad input, and the
-manifest names six_bank_signoff_2 for the top and bank_signoff_10 for the
-bank. Those views are of the layout before release 1.3's mend. On release
-1.3's layout every view check of the derivative passes, its top's Liberty
-views within 1.31 ps of its own timing, but the hand-off stops at the
-comparison with the slice's manifest, which the slice's hand-off does not
-yet write (six_bank_handoff_2).
+Every view check of the derivative passes (six_bank_handoff_3): both
+abstracts against their DEFs, both GDS files, the three netlist checks
+(136,677 leaf cells with the banks as netlists) and 18 Liberty comparisons,
+the top's within 1.31 ps of its own timing in func and 1.06 ps in shift and
+capture. ``make SIX_BANK=1 handoff-bad`` fails on each bad input.
 
 Hand-off views
 ==============
 
-The views handed to the chip team are listed below. For release 1.0,
-handoff_2 wrote them from the ECO stage (``9_eco``) of both levels, on the
-build that bank_signoff_5 and top_signoff_4 signed off. The text below was
-written for handoff_1, on the routed stage of an older tree. Its Liberty
-differences are also those of the release views (handoff_2). The three
-groups that are not compared read 276 to 512 ps better in the release views
-than in the top's own timing (``rst_n`` at FF is the 276 ps), not 324 to
-512 ps as given below.
-
-For release 1.1, handoff_5 wrote the same 28 files in the build of the
-release run (release_2): from the released bank, signed off there by
-bank_signoff_7, and from the ECO stage of the top (``10_eco`` in
-``build/counter_clear/pra_top``), signed off there by
-counter_clear_signoff_5. The manifest's first line names the release, and
-its last column the run that covers each file. Every view check passed,
-with the Liberty differences of handoff_4 and, for the top, of release 1.0
-within 0.01 ps.
-
-For release 1.2, handoff_8 wrote release 1.1's 28 files again and
-handoff_9 the grade's 28 files (``build/handoff/grade_1000/``), both in
-the build of the release run (release_5). The grade's manifest names its
-PASS runs, pra_bank_1000_signoff_5 and pra_top_1000_signoff_5; its
-Liberty views carry the grade's period, and its SDC views give ``clk``
-1,000.0 ps. Release 1.1's views keep their names and content for chips
-that take the 937.5 MHz grade.
+The views handed to the chip team are listed below. They are written by
+``make handoff`` from the bank's final stage and the counter clear top
+(``10_eco`` in ``build/counter_clear/pra_top``), with the parasitics of the
+sign-off runs that the manifest names. The manifest's first line names the
+release, and its last column the run that covers each file. The figures
+below come from handoff_11. The 1,000 MHz grade's views are written in the
+same way by ``make GRADE=1000 handoff`` into ``build/handoff/grade_1000/``,
+with the grade's period in every Liberty and SDC view.
 
 .. include:: integration_views.rst

@@ -7,11 +7,12 @@ Hand-off views
 
 The slice is handed to the chip as the views of ``pra_top`` and of its
 partition ``pra_bank``, written by ``make handoff`` into ``build/handoff/``.
-Every view comes from the final stage of its level (``BANK_FINAL`` and
-``TOP_FINAL``, both ``9_eco`` now) and from the parasitics that the level's
-whole sign-off run extracted. No layout stage runs. The figures below come
-from handoff_3, on the release 1.0 build signed off by bank_signoff_5 and
-top_signoff_4. Figures that time the SRAMs rest on the abstract
+Every view comes from the final stage of its level (``9_eco`` of the bank,
+and ``10_eco`` of the top in ``build/counter_clear/pra_top``, the counter
+clear stage) and from the parasitics that the level's whole sign-off run
+extracted. No layout stage runs. The figures below come from handoff_11, on
+the development build of release 1.3 signed off by bank_signoff_11 and
+counter_clear_signoff_10. Figures that time the SRAMs rest on the abstract
 ``fakeram_256x128`` model and are estimates.
 
 Files
@@ -62,7 +63,7 @@ The files are listed in the following table. ``CORNER`` is SS, TT or FF and
      - ``pra_top.v`` and both levels' SPEF
    * - ``pra_top/pra_top_shift_CORNER.lib``
      - timing view at the slice's ports in shift mode, every arc on
-       ``scan_clk``
+       ``scan_clk``, written with ``scan_en`` free (below)
      - ``pra_top.v`` and both levels' SPEF
    * - ``pra_top/pra_top.v``
      - hierarchical netlist, module ``pra_bank`` ahead of ``pra_top``
@@ -83,7 +84,14 @@ level are equal. Each timing view is written from its mode's
 constraints without ``set_driving_cell``, since the timer folds a driver into
 every arc. A view's library is named after its file (``pra_top_shift_SS``),
 and its cell after the level, so the chip reads one library per mode and
-corner. The manifest is written only when each level's sign-off report
+corner. The top's shift views are written with ``scan_en`` left free and a
+false path from it, and checked with it held. With the scan flops' SE held
+by case analysis, the timing model writer takes their outputs as switching
+at the slowest slew. The lane's free count drives the adders behind
+``req0_valid`` without a buffer, so the shift view read that port 12.9 ps
+later than the top's own timing at SS (handoff_10). Written with
+``scan_en`` free it agrees within 1.15 ps (handoff_11), and the false path
+keeps arcs for ``scan_en``, which the mode holds, out of the view. The manifest is written only when each level's sign-off report
 says PASS and every build file that the report lists is unchanged since. It
 takes the run's name from the last whole sign-off row of the level in
 ``runs/runs.csv`` (``BANK_SIGNOFF_RUN`` and ``TOP_SIGNOFF_RUN`` override it).
@@ -155,14 +163,14 @@ or a single port) must agree within 10 ps.
 
 The tolerance lies between the view's own error and the smallest error that
 matters at the chip. The views' largest difference from full timing is
-8.1 ps, at the bank's ``scan_out`` setup at SS, and the top's is 1.3 ps. The
+8.1 ps, at the bank's ``scan_out`` setup at SS, and the top's is 1.4 ps. The
 bank's hold repair aims 15 ps above zero, and flat timing reads hold inside a
 bank about 5 ps worse than the bank alone, which leaves 10 ps for a view's
 error before a hold miss at a bank port can hide from the top. The tolerance
 is set to that bound, 10 ps, which is 1.9 ps above the largest difference
 seen.
 
-The largest differences of handoff_3 are given in the following table in ps.
+The largest differences of handoff_11 are given in the following table in ps.
 
 ================  =========  ======  ======  ======
 View              Mode       SS      TT      FF
@@ -170,17 +178,17 @@ View              Mode       SS      TT      FF
 pra_bank          func       -8.11   -5.30   -3.35
 pra_bank_shift    shift      -8.11   -5.30   -3.35
 pra_bank_shift    capture    -8.11   -5.30   -3.35
-pra_top           func       -1.31   -1.04   -0.70
-pra_top_shift     shift      -0.96   -0.90   -0.85
-pra_top_shift     capture    -0.96   -0.90   -0.85
+pra_top           func       -1.36   -1.15   -0.76
+pra_top_shift     shift      -1.15   -0.82   -0.95
+pra_top_shift     capture    -1.15   -0.82   -0.95
 ================  =========  ======  ======  ======
 
 Three groups of the top are not compared, and every run prints them.
 ``rst_n``, ``ring_rst_n`` and ``slice_id`` are bounded by ``set_max_delay
 -ignore_clock_latency``, which no Liberty arc can carry. The view turns the
 bound into a setup arc that counts the clock latency, so it reads these ports
-324 to 512 ps better than the top does in func mode, and 283 to 489 ps better
-in shift and capture. The chip must keep the same exceptions on them.
+273 to 662 ps better than the top does in func mode, and 280 to 487 ps better
+in shift and capture (handoff_11). The chip must keep the same exceptions on them.
 
 Test modes
 ----------
@@ -220,7 +228,8 @@ from shift by more than a few ps. The reasons are as follows.
   the state of its test enable. A capture view of the top at SS and at FF
   needed 3.6 and 2.3 ps less hold there than the shift view gives, so the
   shift view is the pessimistic one. Every other table agreed within
-  0.02 ps (handoff_3).
+  0.02 ps (handoff_3, on release 1.0's layout; not repeated on release
+  1.3's).
 
 The Liberty check confirms it for every corner. Each level's own capture
 timing agrees with its shift view within the same 10 ps, with the same
@@ -228,39 +237,39 @@ largest differences as in shift (table above).
 
 No view has an arc on ``scan_en``, because both modes hold it constant. The
 chip must switch it between shift and capture so that it reaches every scan
-flop and clock gate (21,465 pins) between the two edges of ``scan_clk``
+flop and clock gate (21,489 pins) between the two edges of ``scan_clk``
 around it. ``make handoff-scan-enable`` frees ``scan_en`` in capture,
 launches it at a rising edge of ``scan_clk`` at the slice's pins, and gives
 the window at the slice's ``scan_en`` pin in the following table
-(handoff_3).
+(handoff_11). The 1,000 MHz grade gives the same window.
 
 ==========  =================================  ===================================
 Corner      Earliest change after a rising     Latest change before the next
             edge of ``scan_clk``               rising edge
 ==========  =================================  ===================================
-SS          338.2 ps                           752.8 ps
-FF          181.3 ps                           461.0 ps
+SS          370.3 ps                           897.3 ps
+FF          243.4 ps                           548.0 ps
 ==========  =================================  ===================================
 
 A ``scan_en`` that changes on the falling edge of ``scan_clk`` at the slice's
-pins keeps at least 4.2 ns from either limit.
+pins keeps at least 4.1 ns from either limit.
 
 Speed grade views
 -----------------
 
-``make GRADE=1000 handoff`` writes the views of the 1,000 MHz grade, release
-1.2, into ``build/handoff/grade_1000/``. The cells keep their names, so the
-folder holds ``pra_bank/`` and ``pra_top/`` with the same file names as
-release 1.1, and a manifest of its own whose header names the release. The
-checks are the same as for release 1.1, with their work files in
-``build/handoff_work_1000/``. Release 1.1's picture of the bank in ``doc/``
-is not redrawn.
+``make GRADE=1000 handoff`` writes the views of the 1,000 MHz grade into
+``build/handoff/grade_1000/``. The cells keep their names, so the folder
+holds ``pra_bank/`` and ``pra_top/`` with the same file names as the
+slice's, and a manifest of its own whose header names the grade. The
+checks are the same as for the slice, with their work files in
+``build/handoff_work_1000/``. The picture of the bank in ``doc/`` is not
+redrawn.
 
 Every session that reads the constraints runs with ``CLK_PERIOD_PS`` set to
 1000.0, so the grade's SDC files and the timing views written here time
 ``clk`` at 1,000 ps. The bank's functional views are the ones that the
 grade's flow wrote at the same period. The ring and scan clocks keep their
-periods. The grade's views differ from release 1.1's as given in the
+periods. The grade's views differ from the slice's as given in the
 following table.
 
 .. list-table::
@@ -268,8 +277,8 @@ following table.
    :widths: 28 36 36
 
    * - Item
-     - Release 1.1
-     - Release 1.2, 1,000 MHz grade
+     - Slice
+     - 1,000 MHz grade
    * - ``clk`` period in the SDC and Liberty views
      - 1,066.67 ps (937.5 MHz)
      - 1,000 ps
@@ -292,7 +301,7 @@ following table.
      - ``build/handoff/grade_1000/``
 
 The manifest is written only when both of the grade's sign-off runs have
-passed and still cover its layouts, as for release 1.1.
+passed and still cover its layouts, as for the slice.
 
 Limits
 ------
@@ -300,8 +309,8 @@ Limits
 The views rest on the sign-off runs named in the manifest. The SDC of each
 mode names the register nearest the mean clock arrival at SS, and the sign-off
 run picks the register at each corner, so at FF its budgets may count from
-another register a few ps away. The shift views were written after release
-1.0, on tree 603dbe3, from the release's layouts. Capture is not a sign-off
-mode, and the check times only its ports, not its internal paths. The GDS
+another register a few ps away. Capture is not a sign-off mode of the
+slice's configuration, and the check times only its ports, not its
+internal paths. The GDS
 check reads the layout's cells but not its shapes against the database,
 which the sign-off command does.
