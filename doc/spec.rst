@@ -903,7 +903,7 @@ synchronizer. Register groups with a common load enable are clocked through a
 clock gate, the ASAP7 ``ICGx1_ASAP7_75t_R`` behind a wrapper, whose test
 enable is driven by ``scan_en`` so that the gates are open during shift. Each bank
 chain holds about 453 flops (bank_place_1), and the spine chains 4 and 5 hold
-6,466 and 112 flops (top_place_1), each starting and ending at the west pins.
+6,490 and 112 flops (make_signoff_2), each starting and ending at the west pins.
 
 Floorplan
 =========
@@ -1734,9 +1734,9 @@ They are listed in the following table with their results.
    * - Scan shift simulation of the top (``make scan-flush-top``)
      - every pattern shifted through the six chains of the routed top, with
        the routed bank's netlist in each of the eight copies (3,624, 3,624,
-       3,624, 3,600, 6,466 and 112 flops). It fails on the spine's two chains
+       3,624, 3,600, 6,490 and 112 flops). It fails on the spine's two chains
        crossed, as it must.
-     - passes (scan_flush_top_1)
+     - passes (scan_flush_top_1; make_signoff_2 on release 1.3's layout)
    * - Floorplan check
      - utilization, channels, keep-outs, pin sides, macro orientation, chains
        and routing layers
