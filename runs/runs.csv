@@ -123,3 +123,10 @@ pra_top_1000_signoff_7,2026-12-26,8cf9f99,pra_top_1000,sign-off (whole run),10.8
 ci_10,2026-12-26,b9097e4,pra_bank and pra_top and pra_top_6bank,CI command (make ci),,,,,,,
 handoff_11,2026-12-26,f9f4180,pra_bank and pra_top_counter_clear; pra_bank_1000 and pra_top_1000,hand-off views (make handoff and make GRADE=1000 handoff; shift views written with scan_en free; development build),,,,,,,
 six_bank_handoff_3,2026-12-26,f9f4180,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; development build),,,,,,,
+bank_signoff_12,2026-12-26,5f18c2d,pra_bank,sign-off (whole run),73.0,0.0,13.6,,0,2296.6,17277
+pra_bank_1000_signoff_7,2026-12-26,5f18c2d,pra_bank_1000,sign-off (whole run),24.5,0.0,13.6,,0,2296.6,17277
+top_signoff_11,2026-12-26,5f18c2d,pra_top,sign-off (whole run),30.0,0.0,11.1,,0,5741.7,41184
+pra_top_1000_signoff_8,2026-12-26,5f18c2d,pra_top_1000,sign-off (whole run),10.8,0.0,12.9,,0,5757.6,41374
+counter_clear_signoff_11,2026-12-26,5f18c2d,pra_top_counter_clear,sign-off (whole run),29.1,0.0,12.9,,0,5757.6,41374
+six_bank_signoff_4,2026-12-26,5f18c2d,pra_top_6bank,sign-off (whole run),46.8,0.0,11.7,,0,4797.0,32991
+release_6,2026-12-26,5f18c2d,pra_bank and pra_top and pra_top_6bank,make signoff RELEASE=1 (six configurations; 13236 s),10.8,0.0,11.1,0,0,,
