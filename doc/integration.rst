@@ -44,9 +44,11 @@ SS and +12.9 ps of hold at FF, timed through the bank's Liberty views
 bank copy by 10 % as the bank's own constraints do, meets every limit in
 func, shift and capture. Its worst setup at SS is the request path of
 section 2.3, and its worst hold at FF, +12.9 ps, lies in the spine
-(make_signoff_2). Release 1.3 is not signed off yet, because the one
-``make signoff RELEASE=1`` from an empty build folder that signs off a
-release has not been run. Every hand-off view check passes (handoff_11).
+(make_signoff_2). Release 1.3 is signed off: ``make signoff RELEASE=1``
+from a clean checkout of commit 5f18c2d and an empty build folder
+(release_6) rebuilt these layouts byte for byte and ended in SIGNOFF PASS
+for every configuration, and the hand-off views were written and checked
+from that build (handoff_12, six_bank_handoff_4).
 
 .. image:: pra_top_layout.png
    :alt: Routed pra_top, 1,009 x 168 um, banks 0 to 3 west and 7 to 4 east of the spine
@@ -1170,11 +1172,11 @@ capture must read the shift views (``pra_top_shift_SS.lib``, ``_TT`` and
 levels in capture against the shift views with a tolerance of 10 ps, and
 the Test modes part of section Hand-off views gives the reason. Every
 shift view of the top agrees with the top's own capture timing within
-1.15 ps (handoff_11). No view has an arc on ``scan_en``, which both modes
+1.15 ps (handoff_12). No view has an arc on ``scan_en``, which both modes
 hold constant. Its window at the slice's pin, with the top's input driver,
 is from 370.3 ps after a rising edge of ``scan_clk`` to 897.3 ps before the
 next at SS, and from 243.4 ps to 548.0 ps at FF (``make
-handoff-scan-enable``, handoff_11).
+handoff-scan-enable``, handoff_12).
 
 What the sign-off left out
 ==========================
@@ -1333,7 +1335,7 @@ take the grade's bank views (grade_eco_1). Power and drop come from the
 workload run at the grade's period and rest on the SRAM's abstract model.
 The grade's views pass every hand-off check with the slice's Liberty
 differences, and its ``scan_en`` window at the pin is the slice's
-(handoff_11).
+(handoff_12).
 
 Six-bank derivative
 ===================
@@ -1783,7 +1785,7 @@ a mismatch (make_signoff_2). At 100 MHz the longest chain, chain 4, takes
 configuration times it as a third mode. The window of ``scan_en`` at the
 derivative's pin, with the top's input driver, is from 347.1 ps after a
 rising edge of ``scan_clk`` to 946.0 ps before the next at SS, and from
-187.1 ps to 554.5 ps at FF (six_bank_handoff_3).
+187.1 ps to 554.5 ps at FF (six_bank_handoff_4).
 
 Hand-off
 --------
@@ -1801,7 +1803,7 @@ constraints. The manifest is written only once ``runs/runs.csv`` names a
 whole sign-off run of ``pra_top_6bank`` that ended in PASS and whose build
 files have not changed since.
 
-Every view check of the derivative passes (six_bank_handoff_3): both
+Every view check of the derivative passes (six_bank_handoff_4): both
 abstracts against their DEFs, both GDS files, the three netlist checks
 (136,677 leaf cells with the banks as netlists) and 18 Liberty comparisons,
 the top's within 1.31 ps of its own timing in func and 1.06 ps in shift and
@@ -1815,7 +1817,7 @@ The views handed to the chip team are listed below. They are written by
 (``10_eco`` in ``build/counter_clear/pra_top``), with the parasitics of the
 sign-off runs that the manifest names. The manifest's first line names the
 release, and its last column the run that covers each file. The figures
-below come from handoff_11. The 1,000 MHz grade's views are written in the
+below come from handoff_12. The 1,000 MHz grade's views are written in the
 same way by ``make GRADE=1000 handoff`` into ``build/handoff/grade_1000/``,
 with the grade's period in every Liberty and SDC view.
 

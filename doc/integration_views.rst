@@ -10,9 +10,9 @@ partition ``pra_bank``, written by ``make handoff`` into ``build/handoff/``.
 Every view comes from the final stage of its level (``9_eco`` of the bank,
 and ``10_eco`` of the top in ``build/counter_clear/pra_top``, the counter
 clear stage) and from the parasitics that the level's whole sign-off run
-extracted. No layout stage runs. The figures below come from handoff_11, on
-the development build of release 1.3 signed off by bank_signoff_11 and
-counter_clear_signoff_10. Figures that time the SRAMs rest on the abstract
+extracted. No layout stage runs. The figures below come from handoff_12, on
+the build of release 1.3's release run (release_6) signed off by
+bank_signoff_12 and counter_clear_signoff_11. Figures that time the SRAMs rest on the abstract
 ``fakeram_256x128`` model and are estimates.
 
 Files
@@ -90,7 +90,7 @@ by case analysis, the timing model writer takes their outputs as switching
 at the slowest slew. The lane's free count drives the adders behind
 ``req0_valid`` without a buffer, so the shift view read that port 12.9 ps
 later than the top's own timing at SS (handoff_10). Written with
-``scan_en`` free it agrees within 1.15 ps (handoff_11), and the false path
+``scan_en`` free it agrees within 1.15 ps (handoff_12), and the false path
 keeps arcs for ``scan_en``, which the mode holds, out of the view. The manifest is written only when each level's sign-off report
 says PASS and every build file that the report lists is unchanged since. It
 takes the run's name from the last whole sign-off row of the level in
@@ -170,7 +170,7 @@ error before a hold miss at a bank port can hide from the top. The tolerance
 is set to that bound, 10 ps, which is 1.9 ps above the largest difference
 seen.
 
-The largest differences of handoff_11 are given in the following table in ps.
+The largest differences of handoff_12 are given in the following table in ps.
 
 ================  =========  ======  ======  ======
 View              Mode       SS      TT      FF
@@ -188,7 +188,7 @@ Three groups of the top are not compared, and every run prints them.
 -ignore_clock_latency``, which no Liberty arc can carry. The view turns the
 bound into a setup arc that counts the clock latency, so it reads these ports
 273 to 662 ps better than the top does in func mode, and 280 to 487 ps better
-in shift and capture (handoff_11). The chip must keep the same exceptions on them.
+in shift and capture (handoff_12). The chip must keep the same exceptions on them.
 
 Test modes
 ----------
@@ -241,7 +241,7 @@ flop and clock gate (21,489 pins) between the two edges of ``scan_clk``
 around it. ``make handoff-scan-enable`` frees ``scan_en`` in capture,
 launches it at a rising edge of ``scan_clk`` at the slice's pins, and gives
 the window at the slice's ``scan_en`` pin in the following table
-(handoff_11). The 1,000 MHz grade gives the same window.
+(handoff_12). The 1,000 MHz grade gives the same window.
 
 ==========  =================================  ===================================
 Corner      Earliest change after a rising     Latest change before the next

@@ -130,3 +130,5 @@ pra_top_1000_signoff_8,2026-12-26,5f18c2d,pra_top_1000,sign-off (whole run),10.8
 counter_clear_signoff_11,2026-12-26,5f18c2d,pra_top_counter_clear,sign-off (whole run),29.1,0.0,12.9,,0,5757.6,41374
 six_bank_signoff_4,2026-12-26,5f18c2d,pra_top_6bank,sign-off (whole run),46.8,0.0,11.7,,0,4797.0,32991
 release_6,2026-12-26,5f18c2d,pra_bank and pra_top and pra_top_6bank,make signoff RELEASE=1 (six configurations; 13236 s),10.8,0.0,11.1,0,0,,
+handoff_12,2026-12-26,4685ed5,pra_bank and pra_top_counter_clear; pra_bank_1000 and pra_top_1000,hand-off views (make handoff and make GRADE=1000 handoff; release 1.3 from release_6),,,,,,,
+six_bank_handoff_4,2026-12-26,4685ed5,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; release 1.3 from release_6),,,,,,,
