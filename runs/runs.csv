@@ -132,3 +132,4 @@ six_bank_signoff_4,2026-12-26,5f18c2d,pra_top_6bank,sign-off (whole run),46.8,0.
 release_6,2026-12-26,5f18c2d,pra_bank and pra_top and pra_top_6bank,make signoff RELEASE=1 (six configurations; 13236 s),10.8,0.0,11.1,0,0,,
 handoff_12,2026-12-26,4685ed5,pra_bank and pra_top_counter_clear; pra_bank_1000 and pra_top_1000,hand-off views (make handoff and make GRADE=1000 handoff; release 1.3 from release_6),,,,,,,
 six_bank_handoff_4,2026-12-26,4685ed5,pra_bank and pra_top_6bank,hand-off views (make SIX_BANK=1 handoff; release 1.3 from release_6),,,,,,,
+ci_11,2026-12-26,bf78cd4,pra_bank and pra_top and pra_top_6bank,CI command (make ci),,,,,,,
